@@ -1,0 +1,275 @@
+Interface
+=========
+
+Onomichi-STAP is seen from outside through two AXI4-Stream ports, one AXI4-Lite slave, two clocks, two resets and the scan ports. This note gives everything that a testbench or a driver needs. Numeric rules are in the specification (doc/spec.rst, "Number formats").
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 983.04 MHz (1.017 ns). Streams, data path and sequencer.
+   * - ``cfg_clk``
+     - in
+     - 491.52 MHz (2.034 ns), edge-aligned with ``core_clk`` from the same source. Every rising edge of ``cfg_clk`` coincides with a rising edge of ``core_clk``.
+   * - ``core_rst_n``
+     - in
+     - Active low. Asserted asynchronously, released through a two-stage synchronizer on ``core_clk``.
+   * - ``cfg_rst_n``
+     - in
+     - Active low. Asserted asynchronously, released through a two-stage synchronizer on ``cfg_clk``.
+
+The two clocks are timed as one synchronous system. Signals that pass between the domains need no synchronizer, but a single ``core_clk`` cycle is not always seen by ``cfg_clk``, so every event that goes from the core to the register file is held for two ``core_clk`` cycles.
+
+Port streams
+------------
+
+Input stream (west edge, ``core_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``s_axis_tdata``
+     - 64
+     - Two complex samples. Bits [15:0] I and [31:16] Q of the even degree of freedom, bits [47:32] I and [63:48] Q of the odd one. Signed two's complement.
+   * - ``s_axis_tvalid``
+     - 1
+     - Beat valid.
+   * - ``s_axis_tready``
+     - 1
+     - Beat accepted when high together with ``s_axis_tvalid``.
+   * - ``s_axis_tlast``
+     - 1
+     - Last beat of a problem.
+
+Output stream (east edge, ``core_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``m_axis_tdata``
+     - 64
+     - Two filtered range cells. Bits [15:0] I and [31:16] Q of the even cell, bits [47:32] I and [63:48] Q of the odd cell.
+   * - ``m_axis_tuser``
+     - 8
+     - Shared exponent of the packet, the same on all 32 beats.
+   * - ``m_axis_tvalid``
+     - 1
+     - Beat valid.
+   * - ``m_axis_tready``
+     - 1
+     - Sink ready.
+   * - ``m_axis_tlast``
+     - 1
+     - High on beat 31 of every packet.
+
+AXI4-Lite slave (south edge, ``cfg_clk``): ``s_axil_awaddr[7:0]``, ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr[7:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``. There are no protection signals.
+
+Scan (south edge): ``scan_en``, ``scan_in[6:0]`` and ``scan_out[6:0]``. In functional operation ``scan_en`` is held at 0 and ``scan_in`` is ignored. The chains are listed in the specification ("Scan").
+
+Problem framing
+---------------
+
+A problem is 256 beats: range cell ``c`` (0 to 63) occupies beats ``4c`` to ``4c+3``, and beat ``4c+k`` carries degrees of freedom ``2k`` and ``2k+1`` of that cell. The degree of freedom ``d`` is ``beam + 4 * doppler_bin``. ``s_axis_tlast`` must be high on beat 255 and nowhere else.
+
+Every input packet (the beats up to and including one with ``s_axis_tlast`` high) gives exactly one output packet, in order. A packet of any length other than 256 beats is a bad problem:
+
+* An early ``s_axis_tlast`` (on beat ``n < 255``) closes the problem at that beat.
+* A missing ``s_axis_tlast`` on beat 255 closes the problem at beat 255. The beats that follow are accepted and dropped up to and including the next beat with ``s_axis_tlast`` high, and framing restarts after it.
+
+A bad problem sets ``STATUS.FRAME`` and produces an output packet of 32 beats with ``m_axis_tdata`` zero and ``m_axis_tuser`` zero.
+
+Output packet
+-------------
+
+Beat ``b`` (0 to 31) carries range cells ``2b`` and ``2b+1``. Each output sample is the filtered value of its range cell, rounded and saturated to 16 bits. The filtered value is ``tdata_sample * 2^(tuser - 125)`` (doc/spec.rst, "Weight apply"). A problem with a pivot error, a bad frame or all weights zero sends zeros with ``m_axis_tuser`` zero.
+
+The block holds up to 8 output beats when ``m_axis_tready`` is low. Once they are full, the weight apply stops, and input backpressure follows (``s_axis_tready`` falls) when both snapshot sets are busy.
+
+Input acceptance and idle
+-------------------------
+
+``s_axis_tready`` is registered on the ungated clock. It is low while the loader's clock branch is stopped. When ``s_axis_tvalid`` rises with the branch stopped, the branch is started and ``s_axis_tready`` rises three cycles later, then stays high while a set slot is free. The loader's branch stops again after its problem is complete and the input has been quiet for 16 cycles. The source must hold a beat while ``s_axis_tready`` is low, as AXI4-Stream requires, so no beat is lost across a wake-up.
+
+``s_axis_tready`` also falls when no slot of the filling set is free (both sets serving). At the specified rate of one problem per 1,024 cycles it never does.
+
+AXI4-Lite transfers
+-------------------
+
+* A write is taken in a cycle where ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write response is waiting. ``s_axil_awready`` and ``s_axil_wready`` are high together in that cycle only. The response is valid from the next cycle until ``s_axil_bready``.
+* A read is taken in a cycle where ``s_axil_arvalid`` is high and no read response is waiting (``s_axil_arready`` high). The data is valid from the next cycle until ``s_axil_rready``.
+* A read and a write taken in the same cycle are independent. If they address the same register, the read returns the value from before the write.
+* ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS`` and ``SAT_COUNT`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there.
+* Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing.
+* The low two address bits are ignored.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x53544150
+     - Block identifier.
+   * - 0x04
+     - ``PARAM``
+     - RO
+     - 0x00000102
+     - [7:0] number of covariance lanes, [15:8] register map version (1).
+   * - 0x08
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``COMMIT``. Writing 1 requests that the staging registers be copied into a configuration bank. It reads 1 until the copy has been made. Writing 0 has no effect.
+   * - 0x0C
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Sticky error flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``. Read-only state: [8] ``IDLE`` (no problem accepted and not yet sent, and the input quiet), [9] ``LOADER_AWAKE``.
+   * - 0x10
+     - ``SAT_COUNT``
+     - RW
+     - 0
+     - Output samples that saturated, I and Q counted apart; holds at 0xFFFFFFFF. Any write clears it.
+   * - 0x14
+     - ``PROBLEMS_IN``
+     - RO
+     - 0
+     - Input packets accepted, modulo 2^32.
+   * - 0x18
+     - ``PROBLEMS_OUT``
+     - RO
+     - 0
+     - Output packets completed, modulo 2^32.
+   * - 0x20
+     - ``MASK_LO``
+     - RW, staging
+     - 0xFFFFFFFF
+     - Training mask, range cells 0 to 31 (bit ``c`` selects cell ``c``).
+   * - 0x24
+     - ``MASK_HI``
+     - RW, staging
+     - 0
+     - Training mask, range cells 32 to 63.
+   * - 0x28
+     - ``LOAD_LO``
+     - RW, staging
+     - 0
+     - Diagonal loading, bits [31:0] of a 40-bit unsigned value.
+   * - 0x2C
+     - ``LOAD_HI``
+     - RW, staging
+     - 0
+     - Diagonal loading, bits [39:32] in [7:0]; bits [31:8] read 0.
+   * - 0x40 + 4n
+     - ``STEER[n]``
+     - RW, staging
+     - 0
+     - Steering vector, n = 0 to 15, FP32. ``STEER[2d]`` is the real part and ``STEER[2d+1]`` the imaginary part of element ``d``.
+
+The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the core domain and cleared by ``core_rst_n``. ``STATUS`` and the staging registers are kept in the configuration domain and cleared by ``cfg_rst_n``.
+
+Configuration commit
+--------------------
+
+Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. At the next problem start (the first accepted beat of an input packet) the staging values are copied into one of two configuration banks, and ``COMMIT`` clears. That problem and all later ones use the new bank until the next commit. Every problem keeps the bank that it started with until its output packet is sent.
+
+* While ``COMMIT`` reads 1, a write to a staging register is refused with ``SLVERR`` and changes nothing, so a commit always copies the values that were present when it was set.
+* A second commit waits, with ``COMMIT`` still reading 1, until no problem in flight uses the older bank.
+* A commit and a problem start in the same cycle: the copy is made for that problem if the commit was set in an earlier ``core_clk`` cycle; a commit written in that very cycle is taken at the next problem start.
+* After ``core_rst_n``, the first problem start always copies the staging registers into a bank, whether or not a commit is pending, and a pending commit is cleared by that copy. So the configuration in force after a core reset is the one that the registers read back.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Drops every problem in flight and the output buffer, frees both snapshot sets, and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank.
+   * - both
+     - the longer of the two
+     - Both effects.
+
+While a reset is asserted, and until its synchronizer has released it, the ports behind it accept and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are low during ``core_rst_n``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low during ``cfg_rst_n``. The masking acts as soon as the reset pin falls, without waiting for a clock edge. A transfer that a source holds through the reset is taken after release, as if it had just been offered.
+
+The logic reset inside each domain is the synchronizer's output taken through two more flip-flops, so it asserts on a clock edge. All staging bits therefore clear in one ``cfg_clk`` cycle, and a commit that meets a ``cfg_rst_n`` is either copied whole before that edge or not at all.
+
+The minimum lengths cover the asynchronous assertion and its two flip-flops, the clock-gate enable flip-flop and its gate (while a reset is asserted every clock gate of its domain is enabled), and the deepest pipeline that must clear. The first ``core_clk`` edge after ``core_rst_n`` has been released for two cycles may carry a beat, and likewise an AXI4-Lite request after ``cfg_rst_n``.
+
+Status events
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+     - Output of that problem
+   * - ``MASK_OVER``
+     - the mask of a problem has more than 32 bits set
+     - computed from the 32 lowest selected range cells
+   * - ``MASK_EMPTY``
+     - the mask of a problem is zero
+     - computed from the loading alone
+   * - ``PIVOT``
+     - a pivot is zero or negative after flushing
+     - zeros, ``tuser`` 0
+   * - ``FRAME``
+     - an input packet is not 256 beats long
+     - zeros, ``tuser`` 0
+   * - ``SATURATION``
+     - an output sample saturates
+     - saturated samples, counted in ``SAT_COUNT``
+
+A hardware event and a software clear of the same ``STATUS`` bit in one cycle leave the bit set. A write to ``SAT_COUNT`` in a cycle that also counts saturations leaves the count at that cycle's saturations.
+
+Shared resources
+----------------
+
+The order of requests that can meet on one resource is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI4-Lite read and write of one register in one cycle
+     - The read returns the old value.
+   * - Register write and hardware status update in one cycle
+     - The hardware set wins (``STATUS``), the count restarts from that cycle's increments (``SAT_COUNT``).
+   * - Commit and problem start in one cycle
+     - As in "Configuration commit".
+   * - Weight apply and a covariance lane on one snapshot set
+     - The weight apply reads first; the lane read waits one cycle. A set sees at most one access a cycle.
+   * - Read and write of one matrix memory address in one cycle
+     - Never issued: the engine orders its own accesses and the lanes write only the matrix that the engine does not use. The memory would return the old word.
+   * - A reset in any cycle of a transfer between the clocks
+     - ``cfg_rst_n`` during a commit: the copy happens whole or not at all. ``core_rst_n`` during a commit: the commit stays pending and is taken by the first problem start after the reset. A status event lost to ``core_rst_n`` is not reported.

@@ -1,0 +1,175 @@
+Onomichi-STAP specification
+===========================
+
+Onomichi-STAP is the clutter-suppression engine of the radio unit. It takes the angle-Doppler cube on a 64-bit AXI4-Stream, forms an 8x8 sample covariance for each problem, factors and solves it in FP32 against a programmed steering vector, and filters the problem's 64 range cells with the adaptive weights. It runs at 983.04 MHz (1.017 ns) on ASAP7 and sustains one problem per 1,024 cycles. Ports, registers and reset behaviour are in doc/interface.rst.
+
+Data flow
+---------
+
+A problem is 8 degrees of freedom over 64 range cells: 512 complex samples in 256 beats. A snapshot is one range cell's 8 samples (256 bits, 4 beats).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Snapshot loader
+     - ``stap_loader``
+     - Counts beats and writes beat ``k`` of each snapshot into SRAM ``k`` of the filling set. Frames problems as doc/interface.rst states.
+   * - Snapshot memory
+     - ``stap_snap_mem``
+     - Eight ``fakeram_256x64`` in sets A and B of four. Address = slot x 64 + range cell. One read returns a whole snapshot. One read arbiter per set, the weight apply first.
+   * - Covariance lane
+     - ``stap_cov_lane``
+     - One complex MAC per cycle and an exact 40-bit accumulator pair per owned element. Adds the loading to the diagonal, converts to FP32 and writes the matrix memory.
+   * - Matrix memory
+     - ``stap_mat_mem``
+     - Two ``fakeregfile_64x64`` (1R1W). The lanes write one while the engine factors in place in the other.
+   * - Factor and solve
+     - ``stap_solve``, ``stap_fma`` (two), ``stap_rsqrt``
+     - Cholesky factorization, forward and back substitution.
+   * - Weight apply
+     - ``stap_wapply``
+     - Converts the weights to 18-bit fixed point with a shared exponent, and filters the 64 range cells, two complex MACs per cycle.
+   * - Output
+     - ``stap_axis_out``
+     - Two cells a beat, 32 beats, ``tuser`` = exponent. 8-beat buffer.
+   * - Control
+     - ``stap_axil_regs``, ``stap_seq``
+     - AXI4-Lite register file (``cfg_clk``). Sequencer for sets, matrices, units and root clock gates (``core_clk``).
+   * - Wrappers
+     - ``stap_sram_256x64``, ``stap_sram_64x64``, ``stap_clock_gate``, ``stap_reset_sync``
+     - The only modules that name a memory macro, a clock-gate cell or a synchronizer.
+
+Number formats
+--------------
+
+These rules fix every result bit. The reference model (model/stap_model.py) implements them, and the RTL matches it bit for bit.
+
+Notation: ``x[c][d]`` is the input sample of range cell ``c`` and degree of freedom ``d``, a complex number with signed 16-bit parts. ``RNE`` is rounding to the nearest value, ties to even.
+
+Training cells
+~~~~~~~~~~~~~~
+
+The training set ``T`` is the set of range cells whose mask bit is 1. If more than 32 bits are set, ``T`` holds the 32 lowest of them and ``MASK_OVER`` is set. If the mask is zero, ``T`` is empty and ``MASK_EMPTY`` is set.
+
+Covariance
+~~~~~~~~~~
+
+For ``i >= j`` (36 elements, lower triangle including the diagonal)::
+
+    R[i][j] = sum over c in T of x[c][i] * conj(x[c][j])
+    re = sum (xi.re * xj.re + xi.im * xj.im)
+    im = sum (xi.im * xj.re - xi.re * xj.im)
+
+Both parts are exact 40-bit signed integers. Each product of two 16-bit values is at most 2^30, so a part is at most 32 x 2^31 = 2^36 in magnitude. The diagonal's imaginary part is zero.
+
+The loading ``Ld`` (40-bit unsigned) is added to each diagonal element as a 41-bit unsigned sum ``D = R[i][i].re + Ld``, at most 2^36 + 2^40 - 1. Off-diagonal parts are converted from 40-bit signed integers, the diagonal from the 41-bit unsigned sum, each to FP32 by RNE. Zero converts to +0.
+
+Matrix layout
+~~~~~~~~~~~~~
+
+Element ``(i, j)`` with ``i >= j`` is word ``8i + j`` of a matrix memory: bits [31:0] the real part and bits [63:32] the imaginary part, both FP32. The engine factors in place, so after the factorization word ``8i + j`` (``i > j``) holds ``L[i][j]`` and word ``9j`` holds ``r[j] = 1/L[j][j]`` with an imaginary part of +0. The upper-triangle words ``8j + i`` (``i > j``) are free for the engine.
+
+FP32 operations
+~~~~~~~~~~~~~~~
+
+Every floating-point result is made by one of two operations.
+
+``fma(a, b, c)`` returns ``a * b + c`` rounded once:
+
+* An operand with exponent field 0 is read as zero of its sign (subnormals flush to zero). An operand with exponent field 255 is read with exponent field 254 and its own fraction, so no infinity or NaN is ever produced.
+* The exact value ``x = a * b + c`` is rounded to a 24-bit significand by RNE, with an unbounded exponent.
+* If ``x`` is exactly zero, the result is -0 only when the product (sign ``sa xor sb``) and ``c`` are both zero and both negative. Every other exact zero, including two terms that cancel, gives +0.
+* If the rounded magnitude is 2^128 or more, the result is the largest finite value (0x7F7FFFFF) with the sign of ``x``.
+* If the rounded magnitude is below 2^-126, the result is zero with the sign of ``x``.
+
+``mul(a, b)`` is ``fma(a, b, -0)``, which is ``a * b`` rounded once, with the product's sign kept on zero.
+
+``rsqrt(d)`` is defined for a positive normal ``d`` with exponent field ``e`` and fraction ``f`` in integer fixed point:
+
+1. ``M = 2^23 + f``. If ``e`` is odd, ``X = 2 M`` and ``k = (e - 127) / 2``. If ``e`` is even, ``X = 4 M`` and ``k = (e - 128) / 2``. ``X / 2^24`` lies in [1, 4), and ``d = (X / 2^24) * 2^(2k)``.
+2. Seed: ``p = 1`` if ``e`` is even, else 0, and ``i = f[22:18]``. ``S = floor(256 / sqrt(mid) + 1/2)`` with ``mid = (1 + p) * (1 + (2i + 1) / 64)``. ``Y0 = S * 2^20``.
+3. Two Newton steps, for ``n = 0, 1``, all values unsigned integers and shifts truncating::
+
+       T = (Yn * Yn) >> 28
+       U = (X * T) >> 24
+       V = 3 * 2^28 - U
+       Yn+1 = (Yn * V) >> 29
+
+4. ``Y = max(Y2, 2^27)``. ``m = RNE(Y / 16)`` (24 bits plus a carry). If ``m = 2^24``, the result has fraction 0 and exponent field ``127 - k``. Otherwise it has fraction ``m - 2^23`` and exponent field ``126 - k``. The sign is +.
+
+The model checks, over every fraction of both parities, that ``V`` stays positive and that step 4 never clamps by more than 2 LSB.
+
+Cholesky factorization
+~~~~~~~~~~~~~~~~~~~~~~
+
+Right-looking, column by column, in place. For ``j = 0`` to 7::
+
+    dj = A[j][j].re
+    if dj is zero or negative: pivot error, stop
+    r[j] = rsqrt(dj)
+    for i = j+1 .. 7:
+        L[i][j].re = mul(A[i][j].re, r[j])
+        L[i][j].im = mul(A[i][j].im, r[j])
+    for k = j+1 .. 7, for i = k .. 7:
+        a = L[i][j], b = L[k][j]
+        if i == k:
+            t = fma(-a.re, a.re, A[k][k].re)
+            A[k][k].re = fma(-a.im, a.im, t)
+        else:
+            t = fma(-a.re, b.re, A[i][k].re)
+            A[i][k].re = fma(-a.im, b.im, t)
+            t = fma(-a.im, b.re, A[i][k].im)
+            A[i][k].im = fma(a.re, b.im, t)
+
+This is ``A[i][k] -= L[i][j] * conj(L[k][j])`` with a fixed order of the two terms. The diagonal's imaginary part is not updated and stays +0. Negation flips the sign bit only.
+
+Forward and back substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s`` is the problem's steering vector. Forward, ``L y = s``, for ``j = 0`` to 7::
+
+    t = s[j]
+    for k = 0 .. j-1:
+        t.re = fma(-L[j][k].re, y[k].re, t.re)
+        t.re = fma( L[j][k].im, y[k].im, t.re)
+        t.im = fma(-L[j][k].re, y[k].im, t.im)
+        t.im = fma(-L[j][k].im, y[k].re, t.im)
+    y[j].re = mul(t.re, r[j])
+    y[j].im = mul(t.im, r[j])
+
+Back, ``L^H w = y``, for ``j = 7`` down to 0::
+
+    t = y[j]
+    for k = j+1 .. 7:
+        t.re = fma(-L[k][j].re, w[k].re, t.re)
+        t.re = fma(-L[k][j].im, w[k].im, t.re)
+        t.im = fma(-L[k][j].re, w[k].im, t.im)
+        t.im = fma( L[k][j].im, w[k].re, t.im)
+    w[j].re = mul(t.re, r[j])
+    w[j].im = mul(t.im, r[j])
+
+The engine may interleave these operations in any order that respects their data dependences. Each chain above is evaluated in the order written, so the result does not depend on the schedule. A pivot error makes every weight zero.
+
+Weight apply
+~~~~~~~~~~~~
+
+The 16 weight parts are converted to signed 18-bit integers with one exponent. ``E`` is the largest exponent field among the 16 parts. If ``E`` is 0 (every part is zero, or the problem had a pivot or frame error), every ``q`` is 0 and the packet's ``tuser`` is 0. Otherwise ``tuser = E``, and each part with exponent field ``e`` and significand ``M = 2^23 + f`` (``M = 0`` when ``e = 0``) becomes::
+
+    s = E - e + 7
+    q = sign * min(RNE(M / 2^s), 2^17 - 1)
+
+For each range cell ``c``, with ``q[d]`` the converted ``w[d]``::
+
+    acc.re = sum over d of (q[d].re * x[c][d].re + q[d].im * x[c][d].im)
+    acc.im = sum over d of (q[d].re * x[c][d].im - q[d].im * x[c][d].re)
+    out    = clamp(floor((acc + 2^17) / 2^18), -32768, 32767)
+
+This is ``conj(w) * x`` summed over the degrees of freedom, exact in a 38-bit accumulator, and then rounded half up. A clamped part counts once in ``SAT_COUNT`` and sets ``STATUS.SATURATION``. The filtered value is ``out * 2^(tuser - 125)``.
+
+Accuracy against a double-precision solve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model also solves each problem in double precision from the same integer covariance and loading. For a matrix whose condition number is below 1,000, every weight part agrees with the double-precision one within 2^-10 of the largest weight magnitude, and every output part within 4 LSB plus 2^-9 of the largest output magnitude of that problem.
