@@ -42,6 +42,23 @@ A problem is 8 degrees of freedom over 64 range cells: 512 complex samples in 25
      - ``stap_sram_256x64``, ``stap_sram_64x64``, ``stap_clock_gate``, ``stap_reset_sync``
      - The only modules that name a memory macro, a clock-gate cell or a synchronizer.
 
+Problem pipeline
+----------------
+
+The loader fills the four slots of one snapshot set while the other set serves. A set changes from filling to serving when its four slots are full, or when the input has had no beat for 1,024 cycles and the other set has been released. A set changes back to filling after the last weight-apply read of its last problem. No frame marker closes a set.
+
+While a set serves, its problems go through three stages in a pipeline. The covariance of problem k+1 runs during the solve of problem k, and the weight apply of problem k runs during the solve of problem k+1. The two matrix memories alternate between problems: the lanes write one while the engine factors in the other.
+
+The stage lengths, in ``core_clk`` cycles, are:
+
+* Covariance: ``C = 32 x 36 / LANES + 40``. Each training snapshot is read once and shared by all lanes, and each lane spends one cycle on each of its elements. The 40 cycles cover the read latency, the loading and conversion, and the writes into the matrix memory. C is 616 at two lanes and 424 at three.
+* Solve: ``S``, from the engine's start to its last weight. The budget is 760.
+* Weight apply: ``A = 64 x 8 / 2 + 24 = 280``, two complex MACs per cycle over 64 cells of 8 degrees of freedom.
+
+At steady input (256 beats every 1,024 cycles) the other set fills in 4,096 cycles, so a full set must serve in ``C + 4 S + A <= 4,096``. With C = 616 and A = 280 this needs S <= 800, and the budget of 760 leaves 160 cycles. A partly filled set of m <= 3 problems serves in ``C + m S + A <= 3,176`` cycles, so it is released before the other set can fill, and ``s_axis_tready`` never falls at steady input. Each FMA stage adds about 30 to 70 cycles to S, because the critical chain of each column and of each substitution step is a few FMA latencies long.
+
+Each snapshot set has one read arbiter. The weight apply has priority, and a lane read that loses waits one cycle, which the lanes' 18-cycle snapshot period absorbs. A set therefore sees at most one access a cycle.
+
 Number formats
 --------------
 
@@ -172,4 +189,54 @@ This is ``conj(w) * x`` summed over the degrees of freedom, exact in a 38-bit ac
 Accuracy against a double-precision solve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model also solves each problem in double precision from the same integer covariance and loading. For a matrix whose condition number is below 1,000, every weight part agrees with the double-precision one within 2^-10 of the largest weight magnitude, and every output part within 4 LSB plus 2^-9 of the largest output magnitude of that problem.
+The model also solves each problem in double precision from the same integer covariance and loading. For a matrix whose condition number is below 1,000, every weight part agrees with the double-precision one within 2^-13 of the largest weight magnitude, and every output part within 2 LSB plus 2^-12 of the largest output magnitude of that problem.
+
+Clocks, gating and resets
+-------------------------
+
+``core_clk`` and ``cfg_clk`` enter at the south edge from one source and are timed together. Their trees are balanced to each other at the registers that exchange data (the register file's staging outputs, the commit handshake, the status events and the counters).
+
+Every flip-flop sits behind a clock gate except the AXI4-Lite handshake, the input wake logic, the reset synchronizers and the gate enable flops, a few dozen flops in all. The gated-flop share must be at least 92%.
+
+* Root gates. One integrated clock gate per branch (loader, set A, set B, each lane, engine, weight apply, output) sits in a cluster beside the clock entry. Its enable comes from a flop beside it on the ungated trunk, so the enable path is short. The sequencer decides one cycle earlier over a normal path across the block.
+* Fine gates are inferred by synthesis for each register group with a common enable inside the units. Multiplier operands are held in gated input registers, which isolates the multipliers without adding logic to their paths.
+* The snapshot SRAM clocks hang on their set's branch, and the matrix SRAM clocks on the engine's branch.
+* While a domain's reset is asserted every gate enable of that domain is on, so the synchronous reset reaches every branch.
+* ``scan_en`` drives the test enable of every gate, so every branch runs during shift.
+
+Resets are synchronous inside the logic, because no scan flop has an asynchronous reset. ``stap_reset_sync`` asserts asynchronously and releases through two flops, and the logic reset is its output through two more flops. The port masking and the minimum reset lengths are in doc/interface.rst.
+
+Timing budgets
+--------------
+
+The specification's port delays count from the mean clock arrival at the registers. With 30 ps of setup uncertainty the logic inside the block gets 1,017 - 30 - 410 = 577 ps on the input stream, 1,017 - 30 - 530 = 457 ps on the output stream and 2,034 - 30 - 915 = 1,089 ps on AXI4-Lite. Every port is registered at the boundary, so these budgets hold one input or output buffer and the wire to the edge.
+
+The lane's ports face registers in the top a short distance away. Its budgets are set in its constraints (constraints/), so that the two levels add up to one ``core_clk`` period with margin for the clock skew between them.
+
+Power
+-----
+
+At idle ``core_clk`` keeps running, so whole branches stop at the root gates. The loader wakes on ``s_axis_tvalid``, and every other branch runs only while it has a problem. The targets are standard-cell power at idle within 12% of full load, and at quarter load (one problem per 4,096 cycles) within 40% of full load. They are measured on the final netlist with parasitics, with the activity of testbench runs at full load, quarter load and idle.
+
+The IR-drop budget of 3% per rail is shared out as 0.5% inside a lane and 2.5% at the top. The floorplan, power grid and bump model are in doc/floorplan.rst.
+
+Cell budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate (cells)
+     - Specification's ceiling
+   * - Each lane
+     - 8,000
+     - 16,000
+   * - Top without lanes
+     - 36,000
+     - 72,000
+   * - Whole block at two lanes
+     - 52,000
+     -
+
+At most 25% of the cells may be SLVT. The measured counts are in runs/synthesis.rst.
