@@ -108,8 +108,8 @@ Input acceptance and idle
 AXI4-Lite transfers
 -------------------
 
-* A write is taken in a cycle where ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no write response is waiting. ``s_axil_awready`` and ``s_axil_wready`` are high together in that cycle only. The response is valid from the next cycle until ``s_axil_bready``.
-* A read is taken in a cycle where ``s_axil_arvalid`` is high and no read response is waiting (``s_axil_arready`` high). The data is valid from the next cycle until ``s_axil_rready``.
+* ``s_axil_awready`` and ``s_axil_wready`` are registered and rise together for one cycle, one ``cfg_clk`` cycle after both ``s_axil_awvalid`` and ``s_axil_wvalid`` are seen high with no write response waiting. The write is taken in that cycle, and the response is valid from the next cycle until ``s_axil_bready``.
+* ``s_axil_arready`` is registered and rises for one cycle, one cycle after ``s_axil_arvalid`` is seen high with no read response waiting. The read is taken in that cycle, and the data is valid from the next cycle until ``s_axil_rready``.
 * A read and a write taken in the same cycle are independent. If they address the same register, the read returns the value from before the write.
 * ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS`` and ``SAT_COUNT`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there.
 * Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing.
@@ -140,7 +140,7 @@ Registers
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``COMMIT``. Writing 1 requests that the staging registers be copied into a configuration bank. It reads 1 until the copy has been made. Writing 0 has no effect.
+     - [0] ``COMMIT``. Writing 1 requests that the staging registers be copied into a configuration bank. It reads 1 until the copy has been made. Writing 0, or writing while it reads 1, has no effect.
    * - 0x0C
      - ``STATUS``
      - RW1C
@@ -197,6 +197,7 @@ Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. A
 * While ``COMMIT`` reads 1, a write to a staging register is refused with ``SLVERR`` and changes nothing, so a commit always copies the values that were present when it was set.
 * A second commit waits, with ``COMMIT`` still reading 1, until no problem in flight uses the older bank.
 * A commit and a problem start in the same cycle: the copy is made for that problem if the commit was set in an earlier ``core_clk`` cycle; a commit written in that very cycle is taken at the next problem start.
+* A bank counts as in use until the last output beat of every problem that uses it has been taken on ``m_axis``.
 * After ``core_rst_n``, the first problem start always copies the staging registers into a bank, whether or not a commit is pending, and a pending commit is cleared by that copy. So the configuration in force after a core reset is the one that the registers read back.
 
 Resets
@@ -222,7 +223,7 @@ While a reset is asserted, and until its synchronizer has released it, the ports
 
 The logic reset inside each domain is the synchronizer's output taken through two more flip-flops, so it asserts on a clock edge. All staging bits therefore clear in one ``cfg_clk`` cycle, and a commit that meets a ``cfg_rst_n`` is either copied whole before that edge or not at all.
 
-The minimum lengths cover the asynchronous assertion and its two flip-flops, the clock-gate enable flip-flop and its gate (while a reset is asserted every clock gate of its domain is enabled), and the deepest pipeline that must clear. The first ``core_clk`` edge after ``core_rst_n`` has been released for two cycles may carry a beat, and likewise an AXI4-Lite request after ``cfg_rst_n``.
+The minimum lengths cover the asynchronous assertion and its two flip-flops, the clock-gate enable flip-flop and its gate (while a reset is asserted every clock gate of its domain is enabled), and the deepest pipeline that must clear. After the reset pin rises, ``s_axis_tready`` rises on the fifth ``core_clk`` edge, so a beat held through the reset is taken on the sixth. AXI4-Lite requests held through ``cfg_rst_n`` are taken in the same way, once the ready outputs are unmasked.
 
 Status events
 -------------
@@ -248,6 +249,8 @@ Status events
    * - ``SATURATION``
      - an output sample saturates
      - saturated samples, counted in ``SAT_COUNT``
+
+``FRAME`` and ``PROBLEMS_IN`` change when the loader closes a problem, ``MASK_OVER`` and ``MASK_EMPTY`` when its covariance runs, and ``PIVOT`` when its solve ends. A bad frame skips the covariance and the solve, so it never sets the mask flags. ``SATURATION`` and ``SAT_COUNT`` count a beat when it enters the output buffer. ``PROBLEMS_OUT`` counts when the last beat of a packet is taken.
 
 A hardware event and a software clear of the same ``STATUS`` bit in one cycle leave the bit set. A write to ``SAT_COUNT`` in a cycle that also counts saturations leaves the count at that cycle's saturations.
 

@@ -117,7 +117,7 @@ Every floating-point result is made by one of two operations.
 
 4. ``Y = max(Y2, 2^27)``. ``m = RNE(Y / 16)`` (24 bits plus a carry). If ``m = 2^24``, the result has fraction 0 and exponent field ``127 - k``. Otherwise it has fraction ``m - 2^23`` and exponent field ``126 - k``. The sign is +.
 
-The model checks, over every fraction of both parities, that ``V`` stays positive and that step 4 never clamps by more than 2 LSB.
+The model checks, over every fraction of both parities, that ``V`` stays positive and that step 4 never clamps by more than 2 LSB of the result (32 units of ``Y``). Over all 2^24 inputs the smallest ``V`` is 531,591,200 and ``Y2`` never falls below 2^27 + 2, so the clamp never acts.
 
 Cholesky factorization
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +125,7 @@ Cholesky factorization
 Right-looking, column by column, in place. For ``j = 0`` to 7::
 
     dj = A[j][j].re
-    if dj is zero or negative: pivot error, stop
+    if dj is not a positive normal number: pivot error, stop
     r[j] = rsqrt(dj)
     for i = j+1 .. 7:
         L[i][j].re = mul(A[i][j].re, r[j])
@@ -141,7 +141,7 @@ Right-looking, column by column, in place. For ``j = 0`` to 7::
             t = fma(-a.im, b.re, A[i][k].im)
             A[i][k].im = fma(a.re, b.im, t)
 
-This is ``A[i][k] -= L[i][j] * conj(L[k][j])`` with a fixed order of the two terms. The diagonal's imaginary part is not updated and stays +0. Negation flips the sign bit only.
+This is ``A[i][k] -= L[i][j] * conj(L[k][j])`` with a fixed order of the two terms. A pivot word with its sign bit set or its exponent field 0 (including -0) is a pivot error. After a pivot error the matrix words that the engine leaves behind are not specified. The diagonal's imaginary part is not updated and stays +0. Negation flips the sign bit only.
 
 Forward and back substitution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

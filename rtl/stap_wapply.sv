@@ -401,9 +401,14 @@ module stap_wapply (
   logic [67:0] push_entry;
   logic [2:0]  push_saturated;
 
+  logic [63:0] push_data;
+
+  // A zeroed problem may read slots that were never written, so its beats are
+  // forced to zero rather than left to the products of zero weights.
   assign push = acc_complete && acc_odd;
-  assign push_saturated = 3'(even_saturated) + 3'(cell_re_saturated) + 3'(cell_im_saturated);
-  assign push_entry = {acc_last, push_saturated, cell_im, cell_re, even_cell};
+  assign push_saturated = zero_weights ? 3'd0 : 3'(even_saturated) + 3'(cell_re_saturated) + 3'(cell_im_saturated);
+  assign push_data = zero_weights ? 64'd0 : {cell_im, cell_re, even_cell};
+  assign push_entry = {acc_last, push_saturated, push_data};
   assign pop = buffer_valid[0] && out_ready;
 
   always_ff @(posedge clk) begin
