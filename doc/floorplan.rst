@@ -1,0 +1,228 @@
+Floorplan, power grid and scan
+==============================
+
+Onomichi-STAP is laid out on two levels. The covariance lane ``stap_cov_lane`` is hardened once and placed twice at the top ``stap`` (``u_lane0`` and ``u_lane1``). The floorplan follows the data flow from west to east: the input stream enters at the west edge, the snapshot memory fills two rows of SRAMs, the lanes sit on the 256-bit snapshot bus east of the rows, and the engine, the matrix memories and the output formatter lie towards the east edge. The scripts are in ``flow/``, with the settings of each level in ``flow/LEVEL.cfg.tcl``, and ``make layout-lane layout-top`` runs them.
+
+.. image:: images/stap.png
+   :width: 100%
+
+Sizes
+-----
+
+Both outlines are sized from the first netlist after the scan swap, which replaces every ``DFFHQNxN`` by the ``SDFHxN`` of the same drive (0.0729 um2 more a flop). They are then frozen in ``core_size``. The core margin is 1.08 um (four rows, twenty sites) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top
+   * - Cell area after the scan swap
+     - 1,477.8 um2 (2,284 flops)
+     - 6,289.0 um2 (8,119 scan flops)
+   * - Lane cells (two lanes)
+     -
+     - 2,955.6 um2
+   * - SRAM area (8 x 702.24 + 2 x 234.08)
+     -
+     - 6,086.1 um2
+   * - Starting utilization
+     - 60%
+     - 54%
+   * - Core
+     - 49.626 x 49.680 um
+     - 206.388 x 137.700 um
+   * - Die
+     - 51.786 x 51.840 um
+     - 208.548 x 139.860 um (1.49:1)
+
+The top's core area is (6,289.0 + 2,955.6 + 6,086.1) / 0.54 = 28,390 um2, at a width of 1.5 times the height. The lanes count by their cell area, so their own 60% packing raises the density of the rest of the top slightly.
+
+The lane is square. Two lanes stacked on the snapshot bus with a 4.32 um gap take 108 um of the top's 137.7 um core height, which leaves a band of about 14 um under the lower lane for the clock entry and the root gates, and one over the upper lane for the engine. Its 60% utilization leaves room for the clock tree and hold buffers at a block that routes on M2 to M5 alone. The snapshot edge is 51.8 um long and carries 257 pins at two M4 tracks each.
+
+Top floorplan
+-------------
+
+The x positions below are the lower left corners of the macros in um. The memories' M4 pins are put on M4 tracks (pitch 0.048 um) in every orientation, which moves a macro by at most one track towards the inside of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - Content
+   * - Loader strip
+     - 1.08 to 14.04
+     - Loader, next to ``s_axis_`` on the west edge.
+   * - Snapshot memory
+     - 14.04 to 106.84
+     - Set A along the north edge, set B along the south edge. Each row is four ``fakeram_256x64`` in two pairs: SRAM, 10.8 um pin channel, SRAM, 4.32 um gap, SRAM, 10.8 um pin channel, SRAM. The read multiplexer and the weight apply lie in the 49 um channel between the rows.
+   * - Lanes
+     - 115.78 to 167.56
+     - ``u_lane0`` north of the middle of the core and ``u_lane1`` south of it, both R0, snapshot pins west and results east.
+   * - Engine
+     - 167.56 to 199.10
+     - Factor-and-solve engine, between the lanes and the matrix memories.
+   * - Matrix memory
+     - 199.10 to 207.46
+     - Two ``fakeregfile_64x64`` flush with the east edge of the core, one in each corner, pins west towards the engine. The output formatter lies between them next to ``m_axis_``.
+
+The ``fakeram_256x64`` has all its pins on the left edge, data out at the bottom and address and control at the top. The orientations are chosen so that both pin edges of a pair face their shared channel and the control pins face the read multiplexer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+   * - North (set A)
+     - R180
+     - MX
+     - R180
+     - MX
+   * - South (set B)
+     - MY
+     - R0
+     - MY
+     - R0
+
+Placement rows are cut 2.16 um around each SRAM and 1.08 um around each lane, so the 10.8 um pin channels keep 6.5 um of rows for the buffers that the SRAM inputs need for hold.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - West
+     - East
+     - South
+   * - Top
+     - ``s_axis_*`` (67)
+     - ``m_axis_*`` (75)
+     - ``s_axil_*`` (98), clocks, resets, ``scan_*`` (15)
+   * - Lane
+     - ``snap_*`` (257)
+     - ``res_*``, ``busy`` (74)
+     - clock, reset, ``lane_id``, ``clear``, ``finish``, ``loading``, scan
+
+Pins are on M4 (west and east) and M5 (south). Each bus is kept together in bit order. The clocks enter the top within 1.5 um of x = 141.7 um, the middle of the lane column, and the lane's clock enters at the middle of its south edge.
+
+The eight root gates (the ``ICGx1`` of each ``stap_clock_gate``) are found as the clock gates that a clock port feeds through buffers alone. They are placed in a column just north of the clock pins, one in every other row so that no stretch of rail feeds two of them, and held there (FIRM).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Top: width / pitch (um)
+     - Lane: width / pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018, every row
+     - 0.018, every row
+   * - M5
+     - vertical
+     - 0.12 / 2.16
+     - 0.12 / 0.756
+   * - M6
+     - horizontal
+     - 0.288 / 5.4
+     - 0.288 / 2.16 (supply pins)
+   * - M7
+     - vertical
+     - 0.544 / 10.8, and 0.544 / 5.4 over the snapshot SRAMs
+     -
+   * - M8
+     - horizontal
+     - 1.6 / 10.0
+     -
+   * - M9
+     - vertical
+     - 1.6 / 8.0
+     -
+
+The pitch is that of a VDD and VSS pair. M6 and M8 both run horizontally, so the sparse M7 straps join them, and they also cross the lanes' M6 supply pins. The V6 and V7 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, to keep the cut spacing of the rule deck. The SRAM supply pins are M4 lines, taken up by the M5 straps. The core's own M6 straps are kept off the lanes while the grid is built, because the lane abstract leaves M6 open between its supply pins for the top's signals. The M8 and M9 straps carry nothing but power, and the M9 pitch of 8 um puts at least two straps of each net under every bump pad.
+
+IR drop
+~~~~~~~
+
+The top is fed by bump pads of 16 um on the M9 straps, one VDD and one VSS pad in each 40 x 40 um cell of a grid that starts at the die origin (pad centres at 10 um and 30 um within the cell). Pads that lie wholly on the die are used, which gives 20 VDD and 15 VSS pads. ``scripts/bump_sources.py`` reads them from the grid's DEF and writes a source file for each net and a ``[power]`` table of feed points every 2 um along the straps under each pad (``build/stap/bumps.toml``). The lane is fed on all its M6 pins.
+
+The analysis runs at the typical corner (0.70 V) with the default switching activity. Each ``fakeram_256x64`` draws 3.5 mW, each ``fakeregfile_64x64`` 2.0 mW and each lane 15.6 mW, the lane's own figure at placement. The limits are 2.5% at the top and 0.5% in the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Grid
+     - VDD drop
+     - VSS drop
+   * - Lane, placed
+     - M5 pitch 5.4, M6 pitch 5.4
+     - 2.08%
+     - 2.34%
+   * - Lane, placed
+     - M5 pitch 0.756, M6 pitch 2.16
+     - 0.46%
+     - 0.43%
+   * - Top, floorplan (macros alone)
+     - as in the table above
+     - 0.72%
+     - 0.85%
+   * - Top, placed
+     - M5 pitch 5.4
+     - 2.04%
+     - 2.07%
+   * - Top, placed
+     - M5 pitch 2.16, no denser M7 over the SRAMs
+     - 1.13%
+     - 1.34%
+   * - Top, placed
+     - M5 pitch 2.16, M7 pitch 5.4 over the SRAMs
+     - 1.15%
+     - 1.34%
+
+In both levels the drop sits in the cell rows, in the rails and the via stacks between M2 and M5, and the density of M5 straps decides it. Over the SRAM rows the drop stays below 0.3%, and the denser M7 there changes the top's figure by less than 0.02%. The densest M5 in the lane blocks about a third of its top signal layer. Sign-off's own IR check needs the workload's power on the routed netlist, so these figures are estimates until then.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNxN`` is swapped for the ``SDFHxN`` of the same drive and threshold, with SE on ``scan_en``. The four ``DFFASRHQNx1`` of the reset synchronizers have no scan twin and stay off the chains. After global placement each chain is stitched by location: flops are grouped by root gate, the groups are taken from west to east, and each group is walked in 4 um bands of alternating direction. A clock domain with several chains is cut into equal parts.
+
+The SDFH has only QN, so each flop passes the inverse of its SI on. The stitch joins QN to SI, and the shift simulation must count one inversion for each flop and each inverter that repair puts on a chain (``scripts/check_floorplan.py`` prints the count per chain). Where a chain passes from one root gate's branch to another, a ``DLLx1`` lockup latch, clocked by the launching flop's clock and open while that clock is low, holds the bit for half a cycle. The order of each chain is written to ``build/LEVEL/scan_chains.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Elements
+     - Lockup latches
+   * - core0 to core3
+     - ``scan_in[0:3]``, ``scan_out[0:3]``
+     - ``core_clk``
+     - 1,855, 1,852, 1,852, 1,850
+     - 4, 1, 1, 0
+   * - cfg
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - 716
+     - 0
+   * - lane0, lane1
+     - ``scan_in[5:6]``, ``scan_out[5:6]``
+     - ``core_clk`` (lane branch)
+     - one lane each, 2,284 flops inside
+     - 0
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed levels. It holds the starting utilization to 54% (within 2 points) and the placed one to at most 70%, the aspect to 1.5:1, the cells out of the macro halos, every port to its side, the SRAM orientations and pairs, the matrix memories and lanes to their places, the routing and supply layers to the settings, and every scan flop to exactly one chain from its ``scan_in`` to its ``scan_out`` port with SE on ``scan_en``. A missing input fails the check. The flow itself stops on a macro outside the core or on another, an unconnected supply pin, an untimed endpoint or an unclocked register.

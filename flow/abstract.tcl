@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build_dir/6_placed.odb
+
+# The views are timed without set_driving_cell, which would add the clock port's driver to every arc.
+set source [open $::env(SDC)]
+set target [open $build_dir/abstract.sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $build_dir/abstract.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+# The supply pin layer is closed over the whole block by the writer. The pins alone are left
+# there, so the top can route between the straps.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  set lef [open $build_dir/$level.lef]
+  set lines [split [read $lef] \n]
+  close $lef
+  set kept {}
+  set inside 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\M} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\M} $line]} {
+      set inside 0
+    }
+    if {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set dropping [expr {$layer in $abstract_open_layers}]
+    }
+    if {!($inside && $dropping)} {
+      lappend kept $line
+    }
+  }
+  set lef [open $build_dir/$level.lef w]
+  puts -nonewline $lef [join $kept \n]
+  close $lef
+}

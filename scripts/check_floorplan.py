@@ -1,0 +1,478 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+# TARGETS
+# Pin sides are matched in order, and the first pattern that fits a port decides.
+TARGETS = {
+    "stap": {
+        "utilization": 0.54,
+        "aspect": 1.5,
+        "pin_sides": [("s_axis_*", "W"), ("m_axis_*", "E"), ("*", "S")],
+        "signal_layers": "M2-M7",
+        "power_layers": ["M8", "M9"],
+        "macro_halo": {"fakeram_256x64": 2.0, "fakeregfile_64x64": 2.0, "stap_cov_lane": 1.0},
+        "chains": 7,
+    },
+    "stap_cov_lane": {
+        "pin_sides": [("snap_*", "W"), ("res_*", "E"), ("busy", "E"), ("*", "S")],
+        "signal_layers": "M2-M5",
+        "supply_pin_layer": "M6",
+        "chains": 1,
+    },
+}
+UTILIZATION_TOLERANCE = 0.02
+PLACED_UTILIZATION_LIMIT = 0.70
+ASPECT_TOLERANCE = 0.02
+TAP_MASTERS = ("TAPCELL_",)
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def note(message):
+    print(f"     {message}")
+
+
+# DEF AND LEF READING
+def section(text, name):
+    match = re.search(rf"\n{name} \d+ ;(.*?)\nEND {name}", text, re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    box = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = box
+    rows = re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text)
+    design["rows"] = [(int(x), int(y), int(nx), int(step)) for x, y, _, nx, _, step, _ in rows]
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        components[name] = {
+            "master": master,
+            "placed": bool(place),
+            "x": int(place.group(2)) if place else 0,
+            "y": int(place.group(3)) if place else 0,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        use = re.search(r"\+\s+USE\s+(\S+)", rest)
+        pins.setdefault(name, []).append({
+            "net": net,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) if place else None,
+            "y": int(place.group(2)) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+    design["pins"] = pins
+    nets = {}
+    for entry in section(text, "NETS").split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+    design["nets"] = nets
+    design["special_layers"] = {}
+    for entry in section(text, "SPECIALNETS").split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+\d+", match.group(2)))
+            design["special_layers"][match.group(1)] = layers
+    return design
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, width, height in re.findall(r"\nMACRO (\S+).*?\n\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def read_settings(path):
+    text = open(path).read()
+    settings = {}
+    for name, value in re.findall(r"^set (\w+) (\S.*?)\s*(?:;#.*)?$", text, re.M):
+        settings[name] = value.strip()
+    chains = re.search(r"set scan_chains \{(.*?)\n\}", text, re.S)
+    settings["scan_chains"] = []
+    if chains:
+        for name, port_in, port_out, rest in re.findall(r"(\w+)\s+\{in (\S+) out (\S+) (.*)\}", chains.group(1)):
+            clocks = re.search(r"clocks \{([^}]*)\}", rest)
+            block = re.search(r"block (\S+)", rest)
+            settings["scan_chains"].append({
+                "name": name, "in": port_in, "out": port_out,
+                "clocks": clocks.group(1).split() if clocks else [],
+                "block": block.group(1) if block else None,
+            })
+    return settings
+
+
+def number(setting, default=None):
+    try:
+        return float(re.sub(r"[{}]", "", setting).split()[0])
+    except (AttributeError, IndexError, ValueError):
+        return default
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# RULES
+def check_outline(level, target, scan, placed, sizes, build):
+    units = placed["units"]
+    lx, ly, ux, uy = (v / units for v in placed["die"])
+    width, height = ux - lx, uy - ly
+    if "aspect" in target:
+        aspect = width / height
+        note(f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+        if abs(aspect - target["aspect"]) > ASPECT_TOLERANCE:
+            fail(f"outline: aspect {aspect:.3f}, target {target['aspect']}")
+    rows = placed["rows"]
+    if not rows:
+        fail("outline: no rows")
+        return
+    core_lx = min(r[0] for r in rows) / units
+    core_ly = min(r[1] for r in rows) / units
+    core_ux = max(r[0] + r[2] * r[3] for r in rows) / units
+    core_uy = max(r[1] for r in rows) / units + 0.270
+    core_area = (core_ux - core_lx) * (core_uy - core_ly)
+
+    def cell_area(design):
+        area = {"cells": 0.0, "macros": 0.0, "blocks": 0.0}
+        for name, component in design["components"].items():
+            master = component["master"]
+            if master.startswith(TAP_MASTERS):
+                continue
+            if master not in sizes:
+                fail(f"outline: no LEF size for {master}")
+                continue
+            w, h = sizes[master]
+            if master == "stap_cov_lane":
+                area["blocks"] += lane_cell_area(build)
+            elif w * h > 20.0:
+                area["macros"] += w * h
+            else:
+                area["cells"] += w * h
+        return area
+
+    start = cell_area(scan)
+    utilization = sum(start.values()) / core_area
+    note(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, starting utilization {100 * utilization:.1f}% "
+         f"(cells {start['cells']:.0f}, lane cells {start['blocks']:.0f}, memories {start['macros']:.0f} um2)")
+    if "utilization" in target and abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
+        fail(f"outline: starting utilization {100 * utilization:.1f}%, target {100 * target['utilization']:.0f}%")
+    end = cell_area(placed)
+    placed_utilization = sum(end.values()) / core_area
+    note(f"placed utilization {100 * placed_utilization:.1f}%")
+    if placed_utilization > PLACED_UTILIZATION_LIMIT:
+        fail(f"outline: placed utilization {100 * placed_utilization:.1f}% over {100 * PLACED_UTILIZATION_LIMIT:.0f}%")
+
+
+def lane_cell_area(build):
+    path = os.path.join(os.path.dirname(os.path.normpath(build)), "stap_cov_lane", "outline.rpt")
+    match = re.search(r"cell_area_um2 (\S+)", open(path).read())
+    return float(match.group(1))
+
+
+def check_placement(design):
+    unplaced = [n for n, c in design["components"].items() if not c["placed"]]
+    if unplaced:
+        fail(f"placement: {len(unplaced)} instances unplaced, such as {unescape(unplaced[0])}")
+
+
+def check_keep_outs(target, design, sizes):
+    units = design["units"]
+    halos = target.get("macro_halo", {})
+    boxes = []
+    for name, component in design["components"].items():
+        if component["master"] in halos:
+            w, h = sizes[component["master"]]
+            if component["orient"] in ("E", "W", "FE", "FW"):
+                w, h = h, w
+            x, y = component["x"] / units, component["y"] / units
+            halo = halos[component["master"]]
+            boxes.append((name, x - halo, y - halo, x + w + halo, y + h + halo))
+    intruders = 0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master in halos or master not in sizes or master.startswith(TAP_MASTERS):
+            continue
+        w, h = sizes[master]
+        x, y = component["x"] / units, component["y"] / units
+        for macro, x0, y0, x1, y1 in boxes:
+            if x < x1 and x0 < x + w and y < y1 and y0 < y + h:
+                intruders += 1
+                if intruders <= 3:
+                    fail(f"keep-out: {unescape(name)} inside the halo of {unescape(macro)}")
+                break
+    note(f"keep-outs: {len(boxes)} macros, {intruders} cells inside a halo")
+
+
+def side_of(design, pin):
+    lx, ly, ux, uy = design["die"]
+    distances = {"W": pin["x"] - lx, "E": ux - pin["x"], "S": pin["y"] - ly, "N": uy - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_pins(target, design):
+    wrong = 0
+    count = 0
+    for name, shapes in sorted(design["pins"].items()):
+        for pin in shapes:
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            count += 1
+            if pin["x"] is None:
+                fail(f"pins: {name} is not placed")
+                continue
+            expected = next(side for pattern, side in target["pin_sides"] if fnmatch.fnmatchcase(name, pattern))
+            side = side_of(design, pin)
+            if side != expected:
+                wrong += 1
+                if wrong <= 5:
+                    fail(f"pins: {name} on side {side}, target {expected}")
+    note(f"pins: {count} signal pins, {wrong} on a wrong side")
+
+
+# Pins of fakeram_256x64 and fakeregfile_64x64 are on the left edge of the master, so
+# R0 and MX keep them west and R180 and MY turn them east.
+PINS_WEST = {"N", "FS"}
+PINS_EAST = {"S", "FN"}
+
+
+def check_macros(level, design, sizes):
+    if level != "stap":
+        return
+    units = design["units"]
+    srams = sorted((c["y"], c["x"], n, c["orient"]) for n, c in design["components"].items()
+                   if c["master"] == "fakeram_256x64")
+    if len(srams) != 8:
+        fail(f"macros: {len(srams)} snapshot memories, target 8")
+        return
+    middle = (design["die"][1] + design["die"][3]) / 2
+    for row_name, row in (("south", srams[:4]), ("north", srams[4:])):
+        row = sorted(row, key=lambda item: item[1])
+        ys = {item[0] for item in row}
+        if len(ys) != 1:
+            fail(f"macros: the {row_name} row is not aligned")
+        flipped = all(item[0] > middle for item in row) == (row_name == "north")
+        if not flipped:
+            fail(f"macros: the {row_name} row lies on the wrong half")
+        vertical = {"north": {"FS", "S"}, "south": {"N", "FN"}}[row_name]
+        for first, second in ((row[0], row[1]), (row[2], row[3])):
+            if first[3] not in PINS_EAST or second[3] not in PINS_WEST:
+                fail(f"macros: pair {unescape(first[2])}, {unescape(second[2])} ({first[3]}, {second[3]}) "
+                     "does not face one channel")
+            for item in (first, second):
+                if item[3] not in vertical:
+                    fail(f"macros: {unescape(item[2])} in {item[3]} turns its control pins away from the middle")
+        note(f"macros: {row_name} row {' '.join(item[3] for item in row)} at y {row[0][0] / units:.2f}")
+    matrices = [(n, c) for n, c in design["components"].items() if c["master"] == "fakeregfile_64x64"]
+    lanes = [c for c in design["components"].values() if c["master"] == "stap_cov_lane"]
+    for name, component in matrices:
+        if component["orient"] not in PINS_WEST:
+            fail(f"macros: matrix memory {unescape(name)} in {component['orient']} turns its pins from the engine")
+        if lanes and component["x"] < max(l["x"] for l in lanes):
+            fail(f"macros: matrix memory {unescape(name)} is not east of the lanes")
+    rows_east = max(item[1] for item in srams) + sizes["fakeram_256x64"][0] * units
+    for lane in lanes:
+        if lane["orient"] != "N" or lane["x"] < rows_east:
+            fail("macros: a lane is turned or lies west of the memory rows")
+
+
+def check_layers(level, target, settings, design):
+    if settings.get("signal_layers") != target["signal_layers"]:
+        fail(f"layers: signal layers {settings.get('signal_layers')}, target {target['signal_layers']}")
+    low, high = target["signal_layers"].split("-")
+    allowed = LAYER_ORDER[LAYER_ORDER.index(low) - 1:LAYER_ORDER.index(high) + 1]
+    clock = settings.get("clock_layers", "")
+    if not clock or any(layer not in allowed for layer in clock.split("-")):
+        fail(f"layers: clock layers {clock} outside the signal layers")
+    for name, shapes in design["pins"].items():
+        for pin in shapes:
+            if pin["use"] in ("POWER", "GROUND"):
+                if "supply_pin_layer" in target and pin["layer"] != target["supply_pin_layer"]:
+                    fail(f"layers: supply pin {name} on {pin['layer']}, target {target['supply_pin_layer']}")
+            elif pin["layer"] not in allowed:
+                fail(f"layers: pin {name} on {pin['layer']}, above the signal layers")
+    if "supply_pin_layer" in target:
+        if settings.get("supply_pin_layer") != target["supply_pin_layer"]:
+            fail(f"layers: supply pins set on {settings.get('supply_pin_layer')}")
+        if not any(p["use"] in ("POWER", "GROUND") for shapes in design["pins"].values() for p in shapes):
+            fail("layers: the block has no supply pins")
+    top_allowed = set(LAYER_ORDER[:LAYER_ORDER.index(high) + 1])
+    for net, layers in design["special_layers"].items():
+        if net not in ("VDD", "VSS"):
+            fail(f"layers: special net {net}")
+        extra = layers - top_allowed - set(target.get("power_layers", [])) - {target.get("supply_pin_layer")}
+        if extra:
+            fail(f"layers: {net} straps on {sorted(extra)}")
+        missing = set(target.get("power_layers", [])) - layers
+        if missing:
+            fail(f"layers: {net} has no straps on {sorted(missing)}")
+    note(f"layers: signals {target['signal_layers']}, clocks {clock}, supplies "
+         f"{', '.join(sorted(set().union(*design['special_layers'].values())))}")
+
+
+def check_scan(level, target, settings, design):
+    nets = design["nets"]
+    components = design["components"]
+    pin_net = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+    port_net = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                port_net[pin] = net
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    repeaters = {n for n, c in components.items() if re.match(r"(BUF|INV|HB)", c["master"])}
+
+    # Repair may put buffers and inverter pairs on the enable and between chain elements.
+    def through_repeaters(net):
+        found = []
+        inversions = {}
+        stack = [(net, 0)]
+        while stack:
+            current, inverted = stack.pop()
+            for inst, pin in nets.get(current, []):
+                if inst in repeaters and pin == "A":
+                    odd = inverted + components[inst]["master"].startswith("INV")
+                    output = pin_net.get((inst, "Y"))
+                    if output:
+                        stack.append((output, odd))
+                elif inst != "PIN":
+                    found.append((inst, pin, inverted))
+                else:
+                    found.append(("PIN", pin, inverted))
+        return found
+
+    enable = settings.get("scan_enable", "scan_en")
+    enable_pins = {(i, p) for i, p, inverted in through_repeaters(port_net.get(enable)) if not inverted % 2}
+    off_enable = [f for f in flops if (f, "SE") not in enable_pins]
+    if off_enable:
+        fail(f"scan: {len(off_enable)} flops with SE off the scan enable, such as {unescape(off_enable[0])}")
+
+    def follow(net, seen, chain_out):
+        elements = []
+        inversions = 0
+        while True:
+            loads = through_repeaters(net)
+            if any(i == "PIN" and p == chain_out for i, p, _ in loads):
+                return elements, inversions
+            scan_loads = [(i, p, inv) for i, p, inv in loads if i != "PIN" and (
+                (p == "SI" and i in flops)
+                or (p == "D" and components[i]["master"].startswith("DLL"))
+                or (p == "scan_in" and components[i]["master"] == "stap_cov_lane"))]
+            if len(scan_loads) != 1:
+                fail(f"scan: net {unescape(net)} feeds {len(scan_loads)} scan loads")
+                return elements, inversions
+            inst, pin, inverted = scan_loads[0]
+            inversions += inverted
+            if inst in seen:
+                fail(f"scan: {unescape(inst)} is on the chain twice")
+                return elements, inversions
+            seen.add(inst)
+            if pin == "SI":
+                elements.append(inst)
+                inversions += 1
+                net = pin_net.get((inst, "QN"))
+            elif pin == "D":
+                net = pin_net.get((inst, "Q"))
+            else:
+                elements.append(inst)
+                net = pin_net.get((inst, "scan_out"))
+            if net is None:
+                fail(f"scan: the chain stops at {unescape(inst)}")
+                return elements, inversions
+
+    chains = settings["scan_chains"]
+    if len(chains) != target["chains"]:
+        fail(f"scan: {len(chains)} chains set, target {target['chains']}")
+    seen = set()
+    stitched = set()
+    lengths = []
+    for chain in chains:
+        start = port_net.get(chain["in"])
+        if start is None or chain["out"] not in port_net:
+            fail(f"scan: chain {chain['name']} has no port {chain['in']} or {chain['out']}")
+            continue
+        elements, inversions = follow(start, seen, chain["out"])
+        stitched.update(e for e in elements if e in flops)
+        if chain["block"] and elements != [chain["block"]]:
+            fail(f"scan: chain {chain['name']} should hold {chain['block']} alone")
+        lengths.append(f"{chain['name']} {len(elements)} ({inversions} inversions)")
+    missing = flops - stitched
+    if missing:
+        fail(f"scan: {len(missing)} flops on no chain, such as {unescape(sorted(missing)[0])}")
+    note(f"scan: {len(flops)} flops, chains {', '.join(lengths)}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--settings", help="default flow/LEVEL.cfg.tcl")
+    parser.add_argument("--def", dest="placed", help="default BUILD/6_placed.def")
+    args = parser.parse_args()
+
+    target = TARGETS[args.level]
+    settings_path = args.settings or os.path.join("flow", f"{args.level}.cfg.tcl")
+    placed_path = args.placed or os.path.join(args.build, "6_placed.def")
+    scan_path = os.path.join(args.build, "3_scan.def")
+    lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeregfile_64x64")]
+    if args.level == "stap":
+        lefs.append(os.path.join(os.path.dirname(os.path.normpath(args.build)), "stap_cov_lane", "stap_cov_lane.lef"))
+    for path in [settings_path, placed_path, scan_path] + lefs:
+        if not os.path.exists(path):
+            print(f"FAIL missing input {path}")
+            return 1
+
+    print(f"check_floorplan: {args.level}, {placed_path}")
+    sizes = read_lef_sizes(lefs)
+    settings = read_settings(settings_path)
+    placed = read_def(placed_path)
+    scan = read_def(scan_path)
+    check_outline(args.level, target, scan, placed, sizes, args.build)
+    check_placement(placed)
+    check_keep_outs(target, placed, sizes)
+    check_pins(target, placed)
+    check_macros(args.level, placed, sizes)
+    check_layers(args.level, target, settings, placed)
+    check_scan(args.level, target, settings, placed)
+    print(f"check_floorplan: {args.level} {'FAILED' if failures else 'passed'}, {len(failures)} faults")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
