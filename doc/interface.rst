@@ -101,7 +101,7 @@ The block holds up to 8 output beats when ``m_axis_tready`` is low. Once they ar
 Input acceptance and idle
 -------------------------
 
-``s_axis_tready`` is registered on the ungated clock. It is low while the loader's clock branch is stopped. When ``s_axis_tvalid`` rises with the branch stopped, the branch is started and ``s_axis_tready`` rises three cycles later, then stays high while a set slot is free. The loader's branch stops again after its problem is complete and the input has been quiet for 16 cycles. The source must hold a beat while ``s_axis_tready`` is low, as AXI4-Stream requires, so no beat is lost across a wake-up.
+``s_axis_tready`` is registered on the ungated clock. It is low while the loader's clock branch is stopped. The first ``core_clk`` edge that sees ``s_axis_tvalid`` high with the branch stopped starts the branch, ``s_axis_tready`` rises on the second edge after that one, and the beat is taken on the third. ``s_axis_tready`` then stays high while a set slot is free. The loader's branch stops again once no packet is in progress and ``s_axis_tvalid`` has been low for 16 cycles. The source must hold a beat while ``s_axis_tready`` is low, as AXI4-Stream requires, so no beat is lost across a wake-up.
 
 ``s_axis_tready`` also falls when no slot of the filling set is free (both sets serving). At the specified rate of one problem per 1,024 cycles it never does.
 
@@ -110,7 +110,8 @@ AXI4-Lite transfers
 
 * ``s_axil_awready`` and ``s_axil_wready`` are registered and rise together for one cycle, one ``cfg_clk`` cycle after both ``s_axil_awvalid`` and ``s_axil_wvalid`` are seen high with no write response waiting. The write is taken in that cycle, and the response is valid from the next cycle until ``s_axil_bready``.
 * ``s_axil_arready`` is registered and rises for one cycle, one cycle after ``s_axil_arvalid`` is seen high with no read response waiting. The read is taken in that cycle, and the data is valid from the next cycle until ``s_axil_rready``.
-* A read and a write taken in the same cycle are independent. If they address the same register, the read returns the value from before the write.
+* A read returns the register's value at the edge that takes it. A read and a write taken on the same edge are independent, and if they address the same register the read returns the value from before the write. A hardware event on that edge shows on the next read.
+* Bits that the register map does not name read 0.
 * ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS`` and ``SAT_COUNT`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there.
 * Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing.
 * The low two address bits are ignored.
@@ -145,7 +146,7 @@ Registers
      - ``STATUS``
      - RW1C
      - 0
-     - Sticky error flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``. Read-only state: [8] ``IDLE`` (no problem accepted and not yet sent, and the input quiet), [9] ``LOADER_AWAKE``.
+     - Sticky error flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``. Read-only state: [8] ``IDLE`` (every accepted problem has been sent and the loader branch is stopped), [9] ``LOADER_AWAKE`` (the loader branch runs).
    * - 0x10
      - ``SAT_COUNT``
      - RW
@@ -192,11 +193,11 @@ The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the
 Configuration commit
 --------------------
 
-Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. At the next problem start (the first accepted beat of an input packet) the staging values are copied into one of two configuration banks, and ``COMMIT`` clears. That problem and all later ones use the new bank until the next commit. Every problem keeps the bank that it started with until its output packet is sent.
+Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. At the next problem start (the first accepted beat of an input packet) the staging values are copied into one of two configuration banks, and ``COMMIT`` clears. That problem and all later ones use the new bank until the next commit. Every problem keeps the bank that it started with until its output packet is sent. ``COMMIT`` reads 0 from the second ``cfg_clk`` edge after the copy at the latest.
 
 * While ``COMMIT`` reads 1, a write to a staging register is refused with ``SLVERR`` and changes nothing, so a commit always copies the values that were present when it was set.
 * A second commit waits, with ``COMMIT`` still reading 1, until no problem in flight uses the older bank.
-* A commit and a problem start in the same cycle: the copy is made for that problem if the commit was set in an earlier ``core_clk`` cycle; a commit written in that very cycle is taken at the next problem start.
+* A commit and a problem start in the same cycle: the copy is made for that problem if the commit was set in an earlier ``core_clk`` cycle; a commit written in that very cycle is taken at the next problem start. A staging write taken on the edge of the copy is not part of the copy (it is refused anyway while ``COMMIT`` reads 1).
 * A bank counts as in use until the last output beat of every problem that uses it has been taken on ``m_axis``.
 * After ``core_rst_n``, the first problem start always copies the staging registers into a bank, whether or not a commit is pending, and a pending commit is cleared by that copy. So the configuration in force after a core reset is the one that the registers read back.
 
@@ -250,7 +251,7 @@ Status events
      - an output sample saturates
      - saturated samples, counted in ``SAT_COUNT``
 
-``FRAME`` and ``PROBLEMS_IN`` change when the loader closes a problem, ``MASK_OVER`` and ``MASK_EMPTY`` when its covariance runs, and ``PIVOT`` when its solve ends. A bad frame skips the covariance and the solve, so it never sets the mask flags. ``SATURATION`` and ``SAT_COUNT`` count a beat when it enters the output buffer. ``PROBLEMS_OUT`` counts when the last beat of a packet is taken.
+``FRAME`` and ``PROBLEMS_IN`` change when the loader closes a problem, ``MASK_OVER`` and ``MASK_EMPTY`` when its covariance runs, and ``PIVOT`` when its solve ends. A bad frame takes a slot like any problem but skips the covariance and the solve, so it never sets the mask or pivot flags and never saturates. ``SATURATION`` and ``SAT_COUNT`` count a beat when it enters the output buffer. ``PROBLEMS_OUT`` counts when the last beat of a packet is taken.
 
 A hardware event and a software clear of the same ``STATUS`` bit in one cycle leave the bit set. A write to ``SAT_COUNT`` in a cycle that also counts saturations leaves the count at that cycle's saturations.
 
@@ -275,4 +276,4 @@ The order of requests that can meet on one resource is fixed as follows.
    * - Read and write of one matrix memory address in one cycle
      - Never issued: the engine orders its own accesses and the lanes write only the matrix that the engine does not use. The memory would return the old word.
    * - A reset in any cycle of a transfer between the clocks
-     - ``cfg_rst_n`` during a commit: the copy happens whole or not at all. ``core_rst_n`` during a commit: the commit stays pending and is taken by the first problem start after the reset. A status event lost to ``core_rst_n`` is not reported.
+     - ``cfg_rst_n`` during a commit: the copy happens whole or not at all. It is never made when ``cfg_rst_n`` falls 8 or more ``core_clk`` cycles before the problem start, and either outcome can occur inside that window. ``core_rst_n`` during a commit: the commit stays pending and is taken by the first problem start after the reset. A status event lost to ``core_rst_n`` is not reported.

@@ -48,6 +48,11 @@ module stap
   // RESETS
   logic core_async_n;
   logic core_reset_n;
+  logic checks_on;
+
+  // The assertions look at the reset pin as well, because the logic reset is
+  // itself a flop whose start value is unknown until the pin has acted.
+  assign checks_on = core_rst_n && core_reset_n;
   logic cfg_async_n;
   logic cfg_reset_n;
 
@@ -333,6 +338,7 @@ module stap
   stap_seq u_seq (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .check_en     (checks_on),
     .loader_busy  (loader_busy),
     .close        (close),
     .close_bad    (close_bad),
@@ -425,6 +431,7 @@ module stap
     .core_clk       (core_clk),
     .set_clk        (set_clk),
     .rst_n          (core_reset_n),
+    .check_en       (checks_on),
     .serving        (serving),
     .wr_valid       (wr_valid),
     .wr_set         (wr_set),
@@ -559,6 +566,7 @@ module stap
   stap_mat_mem u_mat (
     .clk          (engine_clk),
     .rst_n        (core_reset_n),
+    .check_en     (checks_on),
     .engine_matrix(solve_matrix),
     .engine_ren   (mat_ren),
     .engine_raddr (mat_raddr),
@@ -659,7 +667,7 @@ module stap
   // CHECKS
   // The sequencer sees loader events on the trunk clock, so the loader branch must take the same edge.
   always_ff @(posedge core_clk) begin
-    if (core_reset_n) begin
+    if (checks_on) begin
       assert (!(solve_start && solve_busy));
       assert (!(wapply_start && wapply_busy));
       assert (!(lane_clear && |lane_busy));

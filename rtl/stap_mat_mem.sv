@@ -4,6 +4,7 @@ module stap_mat_mem
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              check_en,    // assertions only
 
   // Engine port on its matrix
   input  logic              engine_matrix,
@@ -95,7 +96,7 @@ module stap_mat_mem
     );
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (check_en) begin
         assert (!(lane_here && engine_wen && engine_here));
       end
     end

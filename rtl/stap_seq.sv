@@ -4,6 +4,7 @@ module stap_seq
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_en,          // assertions only
 
   // Loader
   input  logic        loader_busy,
@@ -510,7 +511,7 @@ module stap_seq
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_en) begin
       assert (!(close && !fill_valid_q));
       assert (push_ptr - wapply_ptr <= PTR_BITS'(QUEUE_DEPTH));
       assert (!(cov_done && !cov_busy));

@@ -5,6 +5,7 @@ module stap_snap_mem
   input  logic         core_clk,
   input  logic [1:0]   set_clk,
   input  logic         rst_n,
+  input  logic         check_en,          // assertions only
   input  logic [1:0]   serving,
 
   // Loader writes
@@ -82,7 +83,7 @@ module stap_snap_mem
     end
 
     always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (check_en) begin
         assert (!(read && wr_valid && wr_set == 1'(s)));
         assert (!(grant_wapply && grant_lane));
       end
