@@ -538,14 +538,24 @@ module stap_solve (
   logic [31:0] fma1_b;
   logic [31:0] fma1_c;
 
+  // Index 0 has no cache entry and selects entry 1, so the multiplexer is total.
+  function automatic logic [63:0] cache_word(input logic [2:0] index);
+    cache_word = cache[1];
+    for (int n = 2; n < 8; n++) begin
+      if (index == 3'(n)) begin
+        cache_word = cache[n];
+      end
+    end
+  endfunction
+
   always_comb begin
     case (op_issue.a_sel)
-      A_CACHE: a_word = cache[op_issue.a_idx];
+      A_CACHE: a_word = cache_word(op_issue.a_idx);
       A_MEM: a_word = mat_rdata;
       default: a_word = {recip, recip};
     endcase
     case (op_issue.b_sel)
-      B_CACHE: b_word = cache[op_issue.b_idx];
+      B_CACHE: b_word = cache_word(op_issue.b_idx);
       B_VECTOR: b_word = vector[op_issue.b_idx];
       B_RESULT: b_word = result;
       default: b_word = mat_rdata;
