@@ -33,6 +33,44 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Every gate must pass the
+# clock while scan_en is high, or the flops behind it stop during shift.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable_net
+  incr gates_joined
+}
+puts "SCAN: $gates_joined clock gates joined to $scan_enable"
+
+# Tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set loaded 1
+    }
+  }
+  if {!$loaded} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Flops with an asynchronous reset have no scan twin and stay off the chains (reset synchronizers).
 set left {}
 foreach inst [$block getInsts] {
