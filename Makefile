@@ -1,0 +1,199 @@
+THREADS ?= 4
+BUILD := build
+TOP := stap
+LANE := stap_cov_lane
+LEVELS := $(LANE) $(TOP)
+TOP_DIR := $(BUILD)/$(TOP)
+LANE_DIR := $(BUILD)/$(LANE)
+STAMP := scripts/stamp
+SIGNOFF ?= signoff
+PYTHON ?= python3
+comma := ,
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# SOURCES
+# The RTL lists of the design descriptions, in their order. Memory models
+# there serve simulation only, since synthesis maps the macros by Liberty.
+rtl_files = $(filter rtl/%,$(shell jq -r '.files[]' $(1)))
+TOP_RTL := $(call rtl_files,design.json)
+LANE_RTL := $(call rtl_files,designs/$(LANE).json)
+
+# CONSTRAINTS
+TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
+TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
+LANE_SDC_FUNC := constraints/$(LANE)_func.sdc
+LANE_SDC_SHIFT := constraints/$(LANE)_shift.sdc
+
+# NETLISTS
+TOP_NETLIST := $(TOP_DIR)/synth.v
+LANE_NETLIST := $(LANE_DIR)/synth.v
+
+# Layout stages. The layout include sets LAYOUT_ALL (every result down to
+# the hand-off views), CI_LAYOUT (the top through global placement with its
+# checks), TOP_PLACED_NETLIST, TOP_PLACED_DEF and LANE_PLACED_DEF,
+# CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
+-include flow/layout.mk
+
+.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed \
+  bumps bench mutants early ci ci-layout ci-settings signoff clean FORCE
+FORCE:
+
+all: synth $(LAYOUT_ALL)
+
+# SYNTHESIS
+# Each stage reruns when the content of its inputs changes (scripts/stamp).
+synth: synth-lane synth-top
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(LANE_DIR)/synth.sum: FORCE
+	@$(STAMP) $@ $(LANE_RTL) $(LANE_SDC_FUNC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS)
+
+$(LANE_NETLIST): $(LANE_DIR)/synth.sum
+	@echo "synthesis: $(LANE)"
+	@$(call SYNTH_RUN,$(LANE),$(LANE_RTL),$(LANE_SDC_FUNC),,$(LANE_DIR)/synth,$@)
+
+# The lane is hardened on its own, so the top keeps it as a black box, timed
+# by a model of the lane's netlist.
+LANE_MODEL := $(LANE_DIR)/synth/$(LANE)_synth.lib
+
+$(LANE_MODEL): $(LANE_NETLIST) $(LANE_SDC_FUNC) scripts/block_model.tcl
+	@echo "timing model: $(LANE)"
+	@MODEL_LIBS='$(SYNTH_CELL_LIBS)' MODEL_NETLIST=$(LANE_NETLIST) MODEL_TOP=$(LANE) \
+	  MODEL_SDC=$(LANE_SDC_FUNC) MODEL_OUT=$@ $(call PNR_RUN,scripts/block_model.tcl,$(LANE_DIR)/synth/model.log)
+
+$(TOP_DIR)/synth.sum: $(LANE_MODEL) FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC_FUNC) $(LANE_MODEL) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS)
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.sum
+	@echo "synthesis: $(TOP)"
+	@$(call SYNTH_RUN,$(TOP),$(TOP_RTL),$(TOP_SDC_FUNC),$(LANE),$(TOP_DIR)/synth,$@,$(LANE_MODEL))
+
+# Cells by threshold and unit, and gated flip-flops, of the whole block
+figures: $(LANE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/netlist_figures.py $(LANE_DIR)/synth/netlist.json
+	$(PYTHON) scripts/netlist_figures.py $(TOP_DIR)/synth/netlist.json \
+	  --block $(LANE)=$(LANE_DIR)/synth/netlist.json --max-slvt 25 --min-gated 92
+
+# EQUIVALENCE
+# A job is filled in from its template. Where the reference holds x (reads
+# past the end of an array), the netlist may give any value there. A block
+# below the level is compared at its pins, by its timing model.
+# $(call equiv_job,template,folder,top,clocks,control rule,block models)
+define equiv_job
+golden_x=free; \
+if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.v.findings; then golden_x=dont_care; fi; \
+sed -e "s|@TOP@|$(3)|" -e "s|@CLOCKS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(6),'in/$(notdir $(lib))', )|; s|, \]|]|" \
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" $(1) > $(2)/job.yaml
+endef
+
+equiv: equiv-synth
+equiv-synth: $(LANE_DIR)/equiv_synth/pass $(TOP_DIR)/equiv_synth/pass
+
+$(LANE_DIR)/equiv_synth/pass: $(LANE_NETLIST) tools/equivalence/synth.yaml
+	@echo "equivalence: $(LANE) synthesis against RTL"
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@$(call REFERENCE_RUN,$(LANE),$(LANE_RTL),,$(@D)/in/ref.v) > $(@D)/reference.log 2>&1
+	@cp $(LANE_NETLIST) $(@D)/in/net.v
+	@cp -r $(LANE_DIR)/synth/hints $(@D)/in/hints
+	@$(call equiv_job,tools/equivalence/synth.yaml,$(@D),$(LANE),'core_clk',on)
+	@$(call EQUIV_RUN,$(@D),job.yaml)
+	@touch $@
+
+# Two clocks, so the control rule is off and crossings stay with sign-off.
+$(TOP_DIR)/equiv_synth/pass: $(TOP_NETLIST) $(LANE_MODEL) tools/equivalence/synth.yaml
+	@echo "equivalence: $(TOP) synthesis against RTL"
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@$(call REFERENCE_RUN,$(TOP),$(TOP_RTL),$(LANE),$(@D)/in/ref.v) > $(@D)/reference.log 2>&1
+	@cp $(TOP_NETLIST) $(LANE_MODEL) $(@D)/in/
+	@mv $(@D)/in/$(notdir $(TOP_NETLIST)) $(@D)/in/net.v
+	@cp -r $(TOP_DIR)/synth/hints $(@D)/in/hints
+	@$(call equiv_job,tools/equivalence/synth.yaml,$(@D),$(TOP),'core_clk'$(comma) 'cfg_clk',off,$(LANE_MODEL))
+	@$(call EQUIV_RUN,$(@D),job.yaml)
+	@touch $@
+
+# The placed top holds scan, so scan_en is held low and the scan outputs,
+# which the RTL ties low, are taken off both sides.
+equiv-placed: $(TOP_DIR)/equiv_placed/pass
+
+$(TOP_DIR)/equiv_placed/pass: $(TOP_PLACED_NETLIST) $(LANE_MODEL) tools/equivalence/placed.yaml
+	@test -n "$(TOP_PLACED_NETLIST)" || { echo "equivalence: no placed netlist of $(TOP)"; exit 1; }
+	@echo "equivalence: $(TOP) placed netlist against RTL"
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@$(call REFERENCE_RUN,$(TOP),$(TOP_RTL),$(LANE),$(@D)/in/ref.v,scan_out) > $(@D)/reference.log 2>&1
+	@$(PYTHON) scripts/remove_outputs.py $(TOP) scan_out < $(TOP_PLACED_NETLIST) > $(@D)/in/net.v
+	@cp $(LANE_MODEL) $(@D)/in/
+	@cp -r $(TOP_DIR)/synth/hints $(@D)/in/hints
+	@$(call equiv_job,tools/equivalence/placed.yaml,$(@D),$(TOP),'core_clk'$(comma) 'cfg_clk',off,$(LANE_MODEL))
+	@$(call EQUIV_RUN,$(@D),job.yaml)
+	@touch $@
+
+# BUMPS
+# Sign-off reads the top's bump table from a committed copy, and holds that
+# copy equal to the one built from the power grid. make bumps renews it.
+$(TOP_DIR)/stap_bumps.toml: $(TOP_DIR)/bumps.toml
+	@{ echo "# Generated by make bumps from the top's power grid"; cat $<; } > $@
+
+bumps: $(TOP_DIR)/stap_bumps.toml
+	@cp $< signoff/stap_bumps.toml
+
+# SIGN-OFF
+# Each partial run writes to a folder of its own.
+bench:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff/$$level.mutants || exit 1; \
+	done
+
+# Each level is judged on its placed layout where the layout include names
+# one, else on its netlist.
+LANE_EARLY := $(or $(LANE_PLACED_DEF),$(LANE_NETLIST))
+TOP_EARLY := $(or $(TOP_PLACED_DEF),$(TOP_NETLIST))
+
+early: $(LANE_EARLY) $(TOP_EARLY)
+	$(SIGNOFF) run signoff/$(LANE).toml --early $(LANE_EARLY) -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(LANE).early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY) -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(TOP).early
+
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) synth
+	$(MAKE) ci-layout
+	$(MAKE) early
+	$(MAKE) equiv-placed
+	$(MAKE) ci-settings
+
+ci-layout:
+	@test -n "$(CI_LAYOUT)" || { echo "ci: the layout include names no placement target"; exit 1; }
+	$(MAKE) $(CI_LAYOUT)
+
+ci-settings:
+	@test -n "$(CI_SETTINGS_CHECK)" || { echo "ci: the layout include names no settings check"; exit 1; }
+	$(MAKE) $(CI_SETTINGS_CHECK)
+
+# The lane first, since the top reads its views and its verdict. Both run
+# even if the lane fails, and the target fails if either does.
+signoff: all $(TOP_DIR)/stap_bumps.toml
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/signoff

@@ -1,0 +1,2324 @@
+`timescale 1ns / 1ps
+
+module stap_tb;
+
+  // LIMITS AND MARGINS
+  localparam int MAX_PROBLEMS = 32;
+  localparam int MAX_CONFIGS = 10;
+  localparam int MAX_PAIRS = MAX_PROBLEMS * MAX_CONFIGS;
+  localparam int MAX_RECORDS = 1024;
+  localparam int STAGING_WORDS = 20;
+  localparam int GUARD = 8;            // a bank freed this close to a problem start leaves its commit undecided
+  localparam int SETTLE = 16;          // core cycles for an event to show in the register file
+  localparam int QUIET = 64;           // input quiet long enough for the loader to stop
+  localparam int CFG_UNMASK = 12;      // core edges after cfg_rst_n rises before a held request must be seen
+
+  // STATUS BITS
+  localparam int MASK_OVER = 0;
+  localparam int MASK_EMPTY = 1;
+  localparam int PIVOT = 2;
+  localparam int FRAME = 3;
+  localparam int SATURATION = 4;
+  localparam int IDLE = 8;
+  localparam int LOADER_AWAKE = 9;
+
+  // REGISTER MAP
+  localparam logic [7:0] ID_ADDR = 8'h00;
+  localparam logic [7:0] PARAM_ADDR = 8'h04;
+  localparam logic [7:0] CONTROL_ADDR = 8'h08;
+  localparam logic [7:0] STATUS_ADDR = 8'h0C;
+  localparam logic [7:0] SAT_COUNT_ADDR = 8'h10;
+  localparam logic [7:0] PROBLEMS_IN_ADDR = 8'h14;
+  localparam logic [7:0] PROBLEMS_OUT_ADDR = 8'h18;
+  localparam logic [7:0] MASK_LO_ADDR = 8'h20;
+  localparam logic [7:0] MASK_HI_ADDR = 8'h24;
+  localparam logic [7:0] LOAD_LO_ADDR = 8'h28;
+  localparam logic [7:0] LOAD_HI_ADDR = 8'h2C;
+  localparam logic [7:0] STEER_ADDR = 8'h40;
+  localparam logic [31:0] ID_VALUE = 32'h5354_4150;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+
+  typedef enum int {
+    REG_NONE, REG_ID, REG_PARAM, REG_CONTROL, REG_STATUS, REG_SAT_COUNT,
+    REG_PROBLEMS_IN, REG_PROBLEMS_OUT, REG_STAGING
+  } register_kind_t;
+
+  // CLOCKS AND BENCH TICKS
+  // Stimulus changes a quarter period after each core edge and the monitor samples at three
+  // quarters, so neither races the design's edges nor its gated clocks.
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic drive_tick = 1'b0;
+  logic sample_tick = 1'b0;
+  logic step_tick = 1'b0;
+  longint edge_count = -1;             // core edges so far, cfg_clk rises on even ones
+  real period_ns = 1.017;
+
+  initial begin : clock_generator
+    int period_ps;
+    int drive_ps;
+    int high_ps;
+    int sample_ps;
+    int step_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.017;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    drive_ps = period_ps / 4;
+    high_ps = period_ps / 2;
+    sample_ps = (3 * period_ps) / 4;
+    step_ps = (7 * period_ps) / 8;
+    forever begin
+      edge_count = edge_count + 1;
+      core_clk = 1'b1;
+      cfg_clk = (edge_count % 2 == 0);
+      step_tick = 1'b0;
+      #((drive_ps) / 1000.0);
+      drive_tick = 1'b1;
+      #((high_ps - drive_ps) / 1000.0);
+      core_clk = 1'b0;
+      drive_tick = 1'b0;
+      #((sample_ps - high_ps) / 1000.0);
+      sample_tick = 1'b1;
+      #((step_ps - sample_ps) / 1000.0);
+      sample_tick = 1'b0;
+      step_tick = 1'b1;
+      #((period_ps - step_ps) / 1000.0);
+    end
+  end
+
+  // DESIGN
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  wire s_axis_tready;
+  wire [63:0] m_axis_tdata;
+  wire [7:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  logic m_axis_tready = 1'b0;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [6:0] scan_in = '0;
+  wire [6:0] scan_out;
+
+  stap dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN OPTIONS
+  string test_name = "workload";
+  int seed = 1;
+  int corrupt_beat = -1;               // output beat whose expected value is spoiled on purpose
+  bit trace = 1'b0;
+  longint watchdog_limit = 200000;
+
+  // TEST CASES
+  logic [31:0] case_counts [0:2];
+  logic [63:0] problem_beats [0:MAX_PROBLEMS*256-1];
+  logic [31:0] config_words [0:MAX_CONFIGS*32-1];
+  logic [71:0] expected_beats [0:MAX_PAIRS*32-1];
+  logic [31:0] pair_info [0:MAX_PAIRS-1];
+  int problem_total = 0;
+  int config_total = 0;
+  int pair_covered [MAX_PAIRS];
+
+  // RANDOM NUMBERS
+  longint unsigned random_state = 64'h0123_4567_89AB_CDEF;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  // FAILURE
+  bit failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s: %s (core edge %0d, %0t)", test_name, reason, edge_count, $realtime);
+    $finish;
+  endfunction
+
+  function automatic real edge_ns(longint edge_number);
+    return edge_number * period_ns;
+  endfunction
+
+  // REGISTER DECODE
+  function automatic register_kind_t register_kind(logic [7:0] address);
+    logic [5:0] word;
+    word = address[7:2];
+    if (word == 6'h00) return REG_ID;
+    if (word == 6'h01) return REG_PARAM;
+    if (word == 6'h02) return REG_CONTROL;
+    if (word == 6'h03) return REG_STATUS;
+    if (word == 6'h04) return REG_SAT_COUNT;
+    if (word == 6'h05) return REG_PROBLEMS_IN;
+    if (word == 6'h06) return REG_PROBLEMS_OUT;
+    if (word >= 6'h08 && word <= 6'h0B) return REG_STAGING;
+    if (word >= 6'h10 && word <= 6'h1F) return REG_STAGING;
+    return REG_NONE;
+  endfunction
+
+  function automatic int staging_index(logic [7:0] address);
+    if (address[7:2] <= 6'h0B)
+      return int'(address[7:2]) - 8;
+    return int'(address[7:2]) - 16 + 4;
+  endfunction
+
+  function automatic logic [7:0] staging_address(int index);
+    if (index < 4)
+      return MASK_LO_ADDR + 8'(4 * index);
+    return STEER_ADDR + 8'(4 * (index - 4));
+  endfunction
+
+  function automatic logic [31:0] strobe_mask(logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // CONFIGURATION MODEL
+  logic [31:0] staging [STAGING_WORDS];
+  int bank_config [2];
+  int bank_users [2];
+  longint bank_last_end [2];
+  int current_bank = 0;
+  bit fresh_after_core_reset = 1'b1;
+  bit commit_pending = 1'b0;
+  longint commit_edge = -1;            // edge that set COMMIT
+  longint commit_reset_edge = -1;       // cfg_rst_n fell while the commit was pending
+  int reset_commit_config = -1;              // what that commit would copy
+  longint copy_edge = -1000000;
+  longint core_release_edge = -1000000;
+  longint cfg_release_edge = -1000000;
+  bit copy_took_commit = 1'b0;
+  int copies = 0;
+  longint last_waiting_start = -1000000;
+  int unresolved_record = -1;
+
+  function automatic void reset_staging();
+    for (int w = 0; w < STAGING_WORDS; w++)
+      staging[w] = '0;
+    staging[0] = 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic int staging_config();
+    for (int c = 0; c < config_total; c++) begin
+      bit same;
+      same = 1'b1;
+      for (int w = 0; w < STAGING_WORDS; w++)
+        if (config_words[c*32 + w] !== staging[w])
+          same = 1'b0;
+      if (same)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  // COMMIT state as the register file must show it at edge e: 1, 0, or -1 for either.
+  function automatic int commit_reads(longint e);
+    if (commit_pending && commit_edge < e && commit_reset_edge < 0)
+      return 1;
+    if (commit_pending)
+      return -1;
+    if (!copy_took_commit || cfg_release_edge > copy_edge || e >= commit_clear_edge(copy_edge))
+      return 0;
+    if (e == copy_edge)
+      return 1;
+    return -1;
+  endfunction
+
+  // COMMIT reads 0 from the second cfg_clk edge after the copy; cfg_clk rises on even core edges.
+  function automatic longint commit_clear_edge(longint copy);
+    return copy + (copy % 2 == 0 ? 4 : 3);
+  endfunction
+
+  // PROBLEM RECORDS
+  typedef struct {
+    int problem;
+    int config_index;
+    int alternative;                   // second possible configuration after a reset met a commit
+    int bank;
+    int previous_bank;
+    bit bad;
+    bit dropped;
+    int epoch;
+    longint start_edge;
+    longint last_edge;                 // last input beat
+    longint end_edge;                  // last output beat, or the reset that dropped it
+    int beats_out;
+    bit match_main;
+    bit match_alternative;
+    int flags_sure;
+    int flags_possible;
+    int saturations_low;
+    int saturations_high;
+  } record_t;
+
+  record_t records [MAX_RECORDS];
+  int record_count = 0;
+  int output_queue [$];
+  int epoch = 0;
+  int outputs_done = 0;
+  int output_beats = 0;
+  longint last_input_edge = -1000000;
+  longint last_valid_edge = -1000000;
+  longint last_output_edge = -1000000;
+
+  function automatic int status_flags(int pair);
+    logic [31:0] info;
+    info = pair_info[pair];
+    return int'(info[2:0]) | (info[3] ? (1 << SATURATION) : 0);
+  endfunction
+
+  function automatic int pair_saturations(int pair);
+    logic [31:0] info;
+    info = pair_info[pair];
+    return int'(info[23:16]);
+  endfunction
+
+  function automatic void fill_flags(int index);
+    int main_pair;
+    int other_pair;
+    if (records[index].bad) begin
+      records[index].flags_sure = 1 << FRAME;
+      records[index].flags_possible = (1 << FRAME) | (1 << MASK_OVER) | (1 << MASK_EMPTY) | (1 << PIVOT);
+      records[index].saturations_low = 0;
+      records[index].saturations_high = 0;
+      return;
+    end
+    if (records[index].config_index < 0) begin
+      records[index].flags_sure = 0;
+      records[index].flags_possible = 0;
+      records[index].saturations_low = 0;
+      records[index].saturations_high = 0;
+      return;
+    end
+    main_pair = records[index].problem * config_total + records[index].config_index;
+    records[index].flags_sure = status_flags(main_pair);
+    records[index].flags_possible = status_flags(main_pair);
+    records[index].saturations_low = pair_saturations(main_pair);
+    records[index].saturations_high = pair_saturations(main_pair);
+    if (records[index].alternative >= 0) begin
+      other_pair = records[index].problem * config_total + records[index].alternative;
+      records[index].flags_sure &= status_flags(other_pair);
+      records[index].flags_possible |= status_flags(other_pair);
+      if (pair_saturations(other_pair) < records[index].saturations_low)
+        records[index].saturations_low = pair_saturations(other_pair);
+      if (pair_saturations(other_pair) > records[index].saturations_high)
+        records[index].saturations_high = pair_saturations(other_pair);
+    end
+  endfunction
+
+  // Decide the configuration of a problem that starts at edge e, as the commit rules give it.
+  function automatic void choose_config(longint e, output int config_index, output int alternative,
+                                        output int bank, output int previous, input bit apply);
+    bit copy;
+    bit ambiguous;
+    int older;
+    copy = 1'b0;
+    ambiguous = 1'b0;
+    older = current_bank ^ 1;
+    previous = current_bank;
+    if (fresh_after_core_reset) begin
+      copy = 1'b1;
+    end else if (commit_pending && commit_edge < e) begin
+      if (commit_reset_edge >= 0 && e > commit_reset_edge + 8) begin
+        copy = 1'b0;
+        if (apply)
+          commit_pending = 1'b0;
+      end else if (bank_users[older] == 0) begin
+        if (apply && e - bank_last_end[older] <= GUARD)
+          fail($sformatf("bench: bank %0d freed %0d cycles before a problem start, too close to judge the commit",
+                         older, e - bank_last_end[older]));
+        copy = 1'b1;
+        ambiguous = commit_reset_edge >= 0;
+      end else if (apply) begin
+        last_waiting_start = e;
+      end
+    end
+    alternative = -1;
+    if (copy) begin
+      bank = fresh_after_core_reset ? 0 : older;
+      config_index = ambiguous ? reset_commit_config : staging_config();
+      if (ambiguous)
+        alternative = bank_config[current_bank];
+      if (apply) begin
+        bank_config[bank] = config_index;
+        current_bank = bank;
+        copy_took_commit = commit_pending;
+        commit_pending = 1'b0;
+        commit_reset_edge = -1;
+        copy_edge = e;
+        copies++;
+        fresh_after_core_reset = 1'b0;
+      end
+    end else begin
+      bank = current_bank;
+      config_index = bank_config[current_bank];
+    end
+  endfunction
+
+  function automatic int predicted_config();
+    int config_index;
+    int alternative;
+    int bank;
+    int previous;
+    choose_config(edge_count + 1, config_index, alternative, bank, previous, 1'b0);
+    return config_index;
+  endfunction
+
+  function automatic int start_record(longint e, int problem, bit bad);
+    int index;
+    int config_index;
+    int alternative;
+    int bank;
+    int previous;
+    if (record_count == MAX_RECORDS)
+      fail("bench: too many input packets for the record table");
+    if (unresolved_record >= 0)
+      fail("bench: a problem started before an uncertain configuration copy was resolved");
+    index = record_count;
+    record_count++;
+    choose_config(e, config_index, alternative, bank, previous, 1'b1);
+    records[index].problem = problem;
+    records[index].config_index = config_index;
+    records[index].alternative = alternative;
+    records[index].bank = bank;
+    records[index].previous_bank = previous;
+    records[index].bad = bad;
+    records[index].dropped = 1'b0;
+    records[index].epoch = epoch;
+    records[index].start_edge = e;
+    records[index].last_edge = -1;
+    records[index].end_edge = -1;
+    records[index].beats_out = 0;
+    records[index].match_main = 1'b1;
+    records[index].match_alternative = alternative >= 0;
+    fill_flags(index);
+    if (alternative >= 0)
+      unresolved_record = index;
+    bank_users[bank]++;
+    output_queue.push_back(index);
+    return index;
+  endfunction
+
+  function automatic void finish_record(int index, longint e);
+    int bank;
+    bank = records[index].bank;
+    records[index].end_edge = e;
+    bank_users[bank]--;
+    bank_last_end[bank] = e;
+    if (bank != current_bank && e - last_waiting_start <= GUARD)
+      fail($sformatf("bench: bank %0d freed %0d cycles after a problem start, too close to judge the commit",
+                     bank, e - last_waiting_start));
+    if (index == unresolved_record) begin
+      unresolved_record = -1;
+      if (!records[index].match_main) begin
+        current_bank = records[index].previous_bank;
+        records[index].config_index = records[index].alternative;
+      end
+      records[index].alternative = -1;
+      fill_flags(index);
+    end
+    if (!records[index].bad && records[index].config_index >= 0)
+      pair_covered[records[index].problem * config_total + records[index].config_index]++;
+    outputs_done++;
+    last_output_edge = e;
+  endfunction
+
+  // STATUS AND COUNTER MODEL
+  longint flag_sure_after [10];        // a problem that starts later must set the flag
+  longint flag_possible_after [10];    // a problem that ended well before cannot show
+  longint saturation_clear_edge = 0;
+  bit core_judged = 1'b0;
+  bit cfg_judged = 1'b0;
+
+  function automatic void clear_flag(int bit_index, longint e);
+    flag_sure_after[bit_index] = e;
+    flag_possible_after[bit_index] = e;
+  endfunction
+
+  function automatic void flag_bounds(longint e, output int must, output int may);
+    must = 0;
+    may = 0;
+    for (int i = 0; i < record_count; i++) begin
+      for (int b = 0; b <= SATURATION; b++) begin
+        if (records[i].flags_sure[b] && !records[i].dropped && records[i].end_edge >= 0
+            && records[i].start_edge > flag_sure_after[b] && records[i].end_edge + SETTLE < e)
+          must |= 1 << b;
+        if (records[i].flags_possible[b] && records[i].start_edge < e
+            && (records[i].end_edge < 0 || records[i].end_edge + SETTLE >= flag_possible_after[b]))
+          may |= 1 << b;
+      end
+    end
+  endfunction
+
+  function automatic void count_bounds(register_kind_t kind, longint e, output longint low, output longint high);
+    low = 0;
+    high = 0;
+    for (int i = 0; i < record_count; i++) begin
+      if (records[i].epoch != epoch)
+        continue;
+      case (kind)
+        REG_PROBLEMS_IN: begin
+          if (records[i].last_edge >= 0 && records[i].last_edge + SETTLE < e)
+            low++;
+          if (records[i].start_edge < e)
+            high++;
+        end
+        REG_PROBLEMS_OUT: begin
+          if (!records[i].dropped && records[i].end_edge >= 0 && records[i].end_edge + SETTLE < e)
+            low++;
+          if (!records[i].dropped && records[i].end_edge >= 0 && records[i].end_edge < e)
+            high++;
+        end
+        default: begin
+          if (!records[i].dropped && records[i].end_edge >= 0 && records[i].start_edge > saturation_clear_edge
+              && records[i].end_edge + SETTLE < e)
+            low += records[i].saturations_low;
+          if (records[i].start_edge < e
+              && (records[i].end_edge < 0 || records[i].end_edge + SETTLE >= saturation_clear_edge))
+            high += records[i].saturations_high;
+        end
+      endcase
+    end
+  endfunction
+
+  function automatic bit problem_in_flight_surely(longint e);
+    for (int i = 0; i < record_count; i++)
+      if (records[i].epoch == epoch && !records[i].dropped && records[i].start_edge + SETTLE < e
+          && (records[i].end_edge < 0 || records[i].end_edge > e))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit all_quiet(longint e);
+    if (output_queue.size() != 0 || source_active)
+      return 1'b0;
+    return last_output_edge + SETTLE < e && last_valid_edge + QUIET < e && last_input_edge + QUIET < e
+           && core_release_edge + QUIET < e;
+  endfunction
+
+  // INPUT STREAM SOURCE
+  typedef struct {
+    int problem;                       // -1: chosen when beat 0 is offered
+    int length;
+    int last_at;                       // beat that carries tlast
+    longint earliest;                  // first edge that may take beat 0
+    int gap;                           // idle cycles before beat 0
+    int spacing;                       // idle cycles between beats, negative for random up to -spacing
+    int pause_at;
+    int pause_cycles;
+  } packet_t;
+
+  packet_t source_queue [$];
+  packet_t source_packet;
+  bit source_active = 1'b0;
+  int source_beat = 0;
+  int source_wait = 0;
+  int source_record = -1;
+  bit source_restart = 1'b0;
+  bit source_hold = 1'b0;              // no new problem starts while set
+  bit auto_stream = 1'b0;
+  int auto_spacing = 0;
+  int auto_gap = 0;
+  bit steady_input = 1'b0;
+  int wake_wait = 0;
+  int chooser_turn = 0;
+
+  function automatic packet_t make_packet(int problem);
+    packet_t packet;
+    packet.problem = problem;
+    packet.length = 256;
+    packet.last_at = 255;
+    packet.earliest = 0;
+    packet.gap = 0;
+    packet.spacing = 0;
+    packet.pause_at = -1;
+    packet.pause_cycles = 0;
+    return packet;
+  endfunction
+
+  // While a commit waits, problems keep starting (and must not take it) until the older bank is nearly free.
+  function automatic bit older_bank_closing();
+    return commit_pending && bank_users[current_bank ^ 1] <= 2 && !older_bank_free();
+  endfunction
+
+  function automatic bit packet_bad(packet_t packet);
+    return packet.length != 256 || packet.last_at != 255;
+  endfunction
+
+  function automatic bit pair_started(int problem, int config_index);
+    foreach (output_queue[i])
+      if (records[output_queue[i]].problem == problem && records[output_queue[i]].config_index == config_index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Pick the least covered problem for the configuration that the next start will take.
+  function automatic int choose_problem();
+    int config_index;
+    int best;
+    int best_score;
+    config_index = predicted_config();
+    if (config_index < 0)
+      return random_below(problem_total);
+    best = 0;
+    best_score = 1 << 30;
+    for (int k = 0; k < problem_total; k++) begin
+      int p;
+      int score;
+      p = (k + chooser_turn) % problem_total;
+      score = 4 * pair_covered[p * config_total + config_index] + (status_flags(p * config_total + config_index) != 0 ? 0 : 1);
+      for (int i = 0; i < output_queue.size(); i++)
+        if (records[output_queue[i]].problem == p && records[output_queue[i]].config_index == config_index)
+          score += 4;
+      if (score < best_score) begin
+        best = p;
+        best_score = score;
+      end
+    end
+    chooser_turn++;
+    return best;
+  endfunction
+
+  function automatic logic [63:0] beat_data(int problem, int beat);
+    if (beat < 256)
+      return problem_beats[problem * 256 + beat];
+    return {random_word(), random_word()};
+  endfunction
+
+  // OUTPUT STREAM SINK
+  int sink_ready_percent = 100;
+
+  // AXI4-LITE MASTER
+  typedef struct {
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint at_edge;                   // first edge that may take it
+    int address_delay;                 // cfg cycles before awvalid (or arvalid)
+    int data_delay;                    // cfg cycles before wvalid
+    int ready_delay;                   // cfg cycles of bready (or rready) low
+    int serial;
+  } request_t;
+
+  request_t write_queue [$];
+  request_t read_queue [$];
+  request_t write_current;
+  request_t read_current;
+  int write_state = 0;                 // 0 idle, 1 offered, 2 waiting for the response
+  int read_state = 0;
+  int write_address_wait = 0;
+  int write_data_wait = 0;
+  int write_ready_wait = 0;
+  int read_address_wait = 0;
+  int read_ready_wait = 0;
+  int write_serial = 0;
+  int read_serial = 0;
+  int write_response [int];            // -1 when a reset dropped it
+  int read_response [int];
+  logic [31:0] read_value [int];
+
+  // Expectations formed when the design takes a request.
+  bit write_outstanding = 1'b0;
+  int write_allowed = 0;               // mask of response codes
+  bit write_deferred = 1'b0;           // staging write applied only if answered OKAY
+  int write_deferred_index = 0;
+  logic [31:0] write_deferred_value = '0;
+  longint write_taken_edge = 0;
+  bit read_outstanding = 1'b0;
+  register_kind_t read_kind = REG_NONE;
+  logic [31:0] read_expected = '0;
+  int read_commit = 0;
+  logic [1:0] read_expected_response = OKAY;
+  longint read_low = 0;
+  longint read_high = 0;
+  int read_must = 0;
+  int read_may = 0;
+  int read_idle = -1;
+  int read_awake = -1;
+  longint read_taken_edge = 0;
+  logic [31:0] last_rdata = '0;
+  logic [1:0] last_rresp = '0;
+  logic [1:0] last_bresp = '0;
+  bit held_b = 1'b0;
+  bit held_r = 1'b0;
+  longint write_due = -1;              // edge that must take the request now offered
+  longint read_due = -1;
+  longint write_offered = -1;          // first edge of the request now offered
+  longint read_offered = -1;
+
+  // RESET REQUESTS
+  longint core_fall_at = -1;
+  longint core_rise_at = -1;
+  longint cfg_fall_at = -1;
+  longint cfg_rise_at = -1;
+  bit core_pin_seen = 1'b1;
+  bit cfg_pin_seen = 1'b1;
+
+  // HANDSHAKES SEEN BY THE MONITOR FOR THE NEXT EDGE
+  bit in_fire = 1'b0;
+  bit out_fire = 1'b0;
+  bit aw_fire = 1'b0;
+  bit b_fire = 1'b0;
+  bit ar_fire = 1'b0;
+  bit r_fire = 1'b0;
+  bit out_held = 1'b0;
+  logic [72:0] out_held_value = '0;
+
+  // DRIVERS
+  always @(posedge drive_tick) begin
+    drive_resets();
+    drive_source();
+    drive_sink();
+    if (cfg_clk)
+      drive_axil();
+    drop_responses();
+  end
+
+  task automatic drive_resets();
+    if (edge_count == core_fall_at)
+      core_rst_n = 1'b0;
+    if (edge_count == core_rise_at)
+      core_rst_n = 1'b1;
+    if (edge_count == cfg_fall_at)
+      cfg_rst_n = 1'b0;
+    if (edge_count == cfg_rise_at)
+      cfg_rst_n = 1'b1;
+    if (!core_rst_n && core_pin_seen)
+      source_restart = 1'b1;
+  endtask
+
+  // A response still owed when cfg_rst_n falls is lost; a request not yet taken is held through the reset.
+  task automatic drop_responses();
+    if (!cfg_rst_n && cfg_pin_seen) begin
+      if (write_state == 2) begin
+        write_response[write_current.serial] = -1;
+        write_state = 0;
+        s_axil_bready = 1'b0;
+      end
+      if (read_state == 2) begin
+        read_response[read_current.serial] = -1;
+        read_state = 0;
+        s_axil_rready = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic drive_source();
+    int spacing;
+    if (in_fire && source_active) begin
+      source_beat++;
+      if (source_beat == source_packet.length) begin
+        source_active = 1'b0;
+      end else begin
+        spacing = source_packet.spacing;
+        source_wait = spacing < 0 ? random_below(1 - spacing) : spacing;
+        if (source_beat == source_packet.pause_at)
+          source_wait += source_packet.pause_cycles;
+      end
+    end
+    if (source_restart) begin
+      source_restart = 1'b0;
+      if (source_active) begin
+        source_beat = 0;
+        source_wait = 0;
+      end
+    end
+    if (!source_active && source_queue.size() == 0 && auto_stream) begin
+      packet_t packet;
+      packet = make_packet(-1);
+      packet.spacing = auto_spacing;
+      packet.gap = auto_gap;
+      source_queue.push_back(packet);
+    end
+    if (!source_active && source_queue.size() != 0) begin
+      source_packet = source_queue.pop_front();
+      source_active = 1'b1;
+      source_beat = 0;
+      source_wait = source_packet.gap;
+    end
+
+    if (!source_active) begin
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (s_axis_tvalid && !in_fire && source_beat < source_packet.length && core_rst_n)
+      return;
+    if (source_wait > 0) begin
+      source_wait--;
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (source_beat == 0) begin
+      if (edge_count + 1 < source_packet.earliest) begin
+        s_axis_tvalid = 1'b0;
+        return;
+      end
+      if (source_hold || older_bank_closing()) begin
+        s_axis_tvalid = 1'b0;
+        return;
+      end
+      if (source_packet.problem < 0)
+        source_packet.problem = choose_problem();
+    end
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = beat_data(source_packet.problem, source_beat);
+    s_axis_tlast = source_beat == source_packet.last_at;
+  endtask
+
+  task automatic drive_sink();
+    bit ready;
+    ready = random_below(100) < sink_ready_percent;
+    m_axis_tready = ready;
+  endtask
+
+  task automatic drive_axil();
+    // write channel
+    if (write_state == 1 && aw_fire) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      write_state = 2;
+      write_ready_wait = write_current.ready_delay;
+    end
+    if (write_state == 2) begin
+      if (b_fire) begin
+        write_response[write_current.serial] = int'(last_bresp);
+        write_state = 0;
+        s_axil_bready = 1'b0;
+      end else if (write_ready_wait > 0) begin
+        write_ready_wait--;
+        s_axil_bready = 1'b0;
+      end else begin
+        s_axil_bready = 1'b1;
+      end
+    end
+    if (write_state == 0 && write_queue.size() != 0 && edge_count + 4 >= write_queue[0].at_edge) begin
+      write_current = write_queue.pop_front();
+      write_state = 1;
+      write_address_wait = write_current.address_delay;
+      write_data_wait = write_current.data_delay;
+    end
+    if (write_state == 1) begin
+      if (!s_axil_awvalid) begin
+        if (write_address_wait > 0) begin
+          write_address_wait--;
+        end else begin
+          s_axil_awvalid = 1'b1;
+          s_axil_awaddr = write_current.address;
+        end
+      end
+      if (!s_axil_wvalid) begin
+        if (write_data_wait > 0) begin
+          write_data_wait--;
+        end else begin
+          s_axil_wvalid = 1'b1;
+          s_axil_wdata = write_current.data;
+          s_axil_wstrb = write_current.strobe;
+        end
+      end
+    end
+
+    // read channel
+    if (read_state == 1 && ar_fire) begin
+      s_axil_arvalid = 1'b0;
+      read_state = 2;
+      read_ready_wait = read_current.ready_delay;
+    end
+    if (read_state == 2) begin
+      if (r_fire) begin
+        read_response[read_current.serial] = int'(last_rresp);
+        read_value[read_current.serial] = last_rdata;
+        read_state = 0;
+        s_axil_rready = 1'b0;
+      end else if (read_ready_wait > 0) begin
+        read_ready_wait--;
+        s_axil_rready = 1'b0;
+      end else begin
+        s_axil_rready = 1'b1;
+      end
+    end
+    if (read_state == 0 && read_queue.size() != 0 && edge_count + 4 >= read_queue[0].at_edge) begin
+      read_current = read_queue.pop_front();
+      read_state = 1;
+      read_address_wait = read_current.address_delay;
+    end
+    if (read_state == 1 && !s_axil_arvalid) begin
+      if (read_address_wait > 0) begin
+        read_address_wait--;
+      end else begin
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = read_current.address;
+      end
+    end
+  endtask
+
+  // MONITOR
+  always @(posedge sample_tick) begin
+    longint e;
+    e = edge_count + 1;
+    monitor_resets(e);
+    monitor_input(e);
+    monitor_output(e);
+    if (!cfg_clk)
+      monitor_axil(e);
+    else begin
+      aw_fire = 1'b0;
+      ar_fire = 1'b0;
+      b_fire = 1'b0;
+      r_fire = 1'b0;
+    end
+  end
+
+  function automatic void monitor_resets(longint e);
+    if (!core_rst_n && core_pin_seen) begin
+      for (int i = 0; i < record_count; i++)
+        if (records[i].epoch == epoch && records[i].end_edge < 0) begin
+          records[i].dropped = 1'b1;
+          records[i].end_edge = e - 1;
+        end
+      output_queue.delete();
+      bank_users[0] = 0;
+      bank_users[1] = 0;
+      bank_last_end[0] = -1000000;
+      bank_last_end[1] = -1000000;
+      fresh_after_core_reset = 1'b1;
+      unresolved_record = -1;
+      epoch++;
+      out_held = 1'b0;
+      wake_wait = 0;
+    end
+    if (core_rst_n && !core_pin_seen) begin
+      core_release_edge = e - 1;
+      saturation_clear_edge = e - 1;
+      core_judged = 1'b1;
+    end
+    core_pin_seen = core_rst_n;
+
+    if (!cfg_rst_n && cfg_pin_seen) begin
+      if (commit_pending) begin
+        commit_reset_edge = e - 1;
+        reset_commit_config = staging_config();
+      end
+      reset_staging();
+      write_outstanding = 1'b0;
+      read_outstanding = 1'b0;
+      held_b = 1'b0;
+      held_r = 1'b0;
+      write_due = -1;
+      read_due = -1;
+      write_offered = -1;
+      read_offered = -1;
+    end
+    if (cfg_rst_n && !cfg_pin_seen) begin
+      cfg_release_edge = e - 1;
+      for (int b = 0; b <= SATURATION; b++) begin
+        flag_possible_after[b] = e - 1;
+        flag_sure_after[b] = e - 1 + SETTLE;
+      end
+      commit_pending = 1'b0;
+      commit_reset_edge = -1;
+      cfg_judged = 1'b1;
+    end
+    cfg_pin_seen = cfg_rst_n;
+
+    // ports are masked as soon as a reset pin falls and until its synchronizer lets go
+    if (core_judged || !core_rst_n) begin
+      if ((!core_rst_n || e <= core_release_edge + 2) && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        if (!core_rst_n || core_judged)
+          fail($sformatf("s_axis_tready %b, m_axis_tvalid %b while core_rst_n holds the core in reset",
+                         s_axis_tready, m_axis_tvalid));
+      end
+    end
+    if (!cfg_rst_n || (cfg_judged && e <= cfg_release_edge + 2)) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
+          || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail($sformatf("AXI4-Lite ports not quiet in cfg_rst_n: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+  endfunction
+
+  function automatic void monitor_input(longint e);
+    in_fire = 1'b0;
+    if (s_axis_tvalid)
+      last_valid_edge = e;
+    if (!core_rst_n || !core_judged)
+      return;
+    if ($isunknown(s_axis_tready))
+      fail("s_axis_tready is unknown");
+    in_fire = s_axis_tvalid && s_axis_tready;
+    if (s_axis_tvalid && !s_axis_tready && steady_input) begin
+      if (source_beat != 0)
+        fail($sformatf("s_axis_tready fell at steady input (beat %0d)", source_beat));
+      wake_wait++;
+      if (wake_wait > 4)
+        fail("s_axis_tready did not rise within four cycles of a problem's first beat at steady input");
+    end
+    if (!s_axis_tvalid || s_axis_tready)
+      wake_wait = 0;
+    if (!in_fire)
+      return;
+    if (source_beat == 0)
+      source_record = start_record(e, source_packet.problem, packet_bad(source_packet));
+    if (source_beat == source_packet.length - 1)
+      records[source_record].last_edge = e;
+    last_input_edge = e;
+  endfunction
+
+  function automatic void monitor_output(longint e);
+    logic [72:0] value;
+    logic [71:0] expected;
+    logic [71:0] alternative;
+    int index;
+    int beat;
+    int pair;
+    out_fire = 1'b0;
+    if (!core_rst_n || !core_judged)
+      return;
+    if ($isunknown(m_axis_tvalid))
+      fail("m_axis_tvalid is unknown");
+    value = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    if (out_held) begin
+      if (!m_axis_tvalid)
+        fail("m_axis_tvalid fell before the beat was taken");
+      if (value !== out_held_value)
+        fail("output beat changed while m_axis_tready was low");
+    end
+    out_held = m_axis_tvalid && !m_axis_tready;
+    out_held_value = value;
+    if (!m_axis_tvalid || !m_axis_tready)
+      return;
+    out_fire = 1'b1;
+    if (output_queue.size() == 0)
+      fail($sformatf("output beat %h/%h with no input packet waiting for it", m_axis_tuser, m_axis_tdata));
+    index = output_queue[0];
+    beat = records[index].beats_out;
+    if (records[index].bad) begin
+      expected = '0;
+      alternative = '0;
+    end else begin
+      if (records[index].config_index < 0)
+        fail("bench: a problem ran with staging values that match no case configuration");
+      pair = records[index].problem * config_total + records[index].config_index;
+      expected = expected_beats[pair * 32 + beat];
+      alternative = expected;
+      if (records[index].alternative >= 0)
+        alternative = expected_beats[(records[index].problem * config_total + records[index].alternative) * 32 + beat];
+    end
+    if (output_beats == corrupt_beat)
+      expected[0] = ~expected[0];
+    if ({m_axis_tuser, m_axis_tdata} !== expected)
+      records[index].match_main = 1'b0;
+    if ({m_axis_tuser, m_axis_tdata} !== alternative || records[index].alternative < 0)
+      records[index].match_alternative = 1'b0;
+    if (!records[index].match_main && !records[index].match_alternative) begin
+      string what;
+      what = records[index].bad ? "bad frame" : $sformatf("problem %0d configuration %0d", records[index].problem,
+                                                          records[index].config_index);
+      fail($sformatf("%s, output beat %0d: expected tuser %h tdata %h, got tuser %h tdata %h",
+                     what, beat, expected[71:64], expected[63:0], m_axis_tuser, m_axis_tdata));
+    end
+    if (m_axis_tlast !== (beat == 31))
+      fail($sformatf("m_axis_tlast is %b on beat %0d", m_axis_tlast, beat));
+    records[index].beats_out++;
+    output_beats++;
+    if (beat == 31) begin
+      void'(output_queue.pop_front());
+      finish_record(index, e);
+    end
+  endfunction
+
+  function automatic void monitor_axil(longint e);
+    aw_fire = 1'b0;
+    ar_fire = 1'b0;
+    b_fire = 1'b0;
+    r_fire = 1'b0;
+    if (!cfg_rst_n || !cfg_judged)
+      return;
+    if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+      fail("an AXI4-Lite handshake output is unknown");
+
+    // handshake rules
+    if (s_axil_awready !== s_axil_wready)
+      fail("s_axil_awready and s_axil_wready differ");
+    if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
+      fail("s_axil_awready high without both address and data offered");
+    if (s_axil_awready && s_axil_bvalid)
+      fail("write taken while a write response is waiting");
+    if (s_axil_arready && s_axil_rvalid)
+      fail("read taken while a read response is waiting");
+
+    check_ready("s_axil_awready", s_axil_awready, s_axil_awvalid && s_axil_wvalid && !s_axil_bvalid, e, write_due,
+                write_offered);
+    check_ready("s_axil_arready", s_axil_arready, s_axil_arvalid && !s_axil_rvalid, e, read_due, read_offered);
+
+    // responses
+    if (s_axil_bvalid) begin
+      if (!write_outstanding)
+        fail("write response with no write taken");
+      if (held_b && s_axil_bresp !== last_bresp)
+        fail("s_axil_bresp changed while waiting for bready");
+    end else if (write_outstanding && e > write_taken_edge) begin
+      fail($sformatf("write response not valid %0d cycles after the write was taken", e - write_taken_edge));
+    end
+    if (s_axil_rvalid) begin
+      if (!read_outstanding)
+        fail("read response with no read taken");
+      if (held_r && (s_axil_rdata !== last_rdata || s_axil_rresp !== last_rresp))
+        fail("read response changed while waiting for rready");
+    end else if (read_outstanding && e > read_taken_edge) begin
+      fail($sformatf("read response not valid %0d cycles after the read was taken", e - read_taken_edge));
+    end
+    last_bresp = s_axil_bresp;
+    last_rdata = s_axil_rdata;
+    last_rresp = s_axil_rresp;
+    held_b = s_axil_bvalid && !s_axil_bready;
+    held_r = s_axil_rvalid && !s_axil_rready;
+    if (trace && (s_axil_arvalid || s_axil_awvalid || s_axil_wvalid || s_axil_bvalid || s_axil_rvalid))
+      $display("axil edge %0d: aw %b%b %h w %b%b %h/%h b %b%b %0d ar %b%b %h r %b%b %0d %h", e, s_axil_awvalid, s_axil_awready,
+               s_axil_awaddr, s_axil_wvalid, s_axil_wready, s_axil_wdata, s_axil_wstrb, s_axil_bvalid, s_axil_bready, s_axil_bresp,
+               s_axil_arvalid, s_axil_arready, s_axil_araddr, s_axil_rvalid, s_axil_rready, s_axil_rresp, s_axil_rdata);
+    if (s_axil_bvalid && s_axil_bready) begin
+      b_fire = 1'b1;
+      check_write_response(e);
+    end
+    if (s_axil_rvalid && s_axil_rready) begin
+      r_fire = 1'b1;
+      check_read_response();
+    end
+
+    // requests, the read first since it returns the value from before a write of the same edge
+    if (s_axil_arvalid && s_axil_arready) begin
+      ar_fire = 1'b1;
+      expect_read(s_axil_araddr, e);
+    end
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready) begin
+      aw_fire = 1'b1;
+      take_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb, e);
+    end
+  endfunction
+
+  // A ready output is registered: it rises one cfg_clk cycle after the edge that sees the request with no
+  // response waiting, so the request is taken four core edges after that edge. Just after cfg_rst_n the
+  // edge that first sees a held request is not known, so the take is only bounded there.
+  function automatic void check_ready(string name, logic ready, bit offered, longint e, inout longint due,
+                                      inout longint offered_from);
+    bit unmasking;
+    unmasking = e <= cfg_release_edge + CFG_UNMASK;
+    if (ready && e != due && !(unmasking && offered && offered_from >= 0 && offered_from <= e - 4))
+      fail($sformatf("%s high at edge %0d, expected %0s", name, e, due < 0 ? "low" : $sformatf("at edge %0d", due)));
+    if (!ready && e == due && !unmasking)
+      fail($sformatf("%s low at edge %0d, one cfg_clk cycle after the request was seen at %0d", name, e, e - 4));
+    if (trace && ready && unmasking)
+      $display("%s takes a request %0d core edges after cfg_rst_n rose", name, e - cfg_release_edge);
+    if (ready || !offered) begin
+      due = -1;
+      offered_from = -1;
+    end else begin
+      if (offered_from < 0)
+        offered_from = e;
+      if (due < 0 || (unmasking && e >= due))
+        due = e + 4;
+    end
+  endfunction
+
+  function automatic void take_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, longint e);
+    register_kind_t kind;
+    int commit_state;
+    write_outstanding = 1'b1;
+    write_taken_edge = e;
+    write_deferred = 1'b0;
+    kind = register_kind(address);
+    case (kind)
+      REG_NONE: write_allowed = 1 << DECERR;
+      REG_ID, REG_PARAM, REG_PROBLEMS_IN, REG_PROBLEMS_OUT: write_allowed = 1 << SLVERR;
+      REG_CONTROL: begin
+        write_allowed = 1 << OKAY;
+        if (strobe[0] && data[0] && !commit_pending) begin
+          commit_state = commit_reads(e);
+          if (commit_state < 0)
+            fail("bench: COMMIT written too soon after a copy to know its outcome");
+          if (commit_state == 0) begin
+            commit_pending = 1'b1;
+            commit_edge = e;
+            commit_reset_edge = -1;
+          end
+        end
+      end
+      REG_STATUS: begin
+        write_allowed = 1 << OKAY;
+        if (strobe[0])
+          for (int b = 0; b <= SATURATION; b++)
+            if (data[b])
+              clear_flag(b, e);
+      end
+      REG_SAT_COUNT: begin
+        write_allowed = 1 << OKAY;
+        if (strobe[0])
+          saturation_clear_edge = e;
+      end
+      default: begin
+        int index;
+        logic [31:0] value;
+        index = staging_index(address);
+        value = (staging[index] & ~strobe_mask(strobe)) | (data & strobe_mask(strobe));
+        if (index == 3)
+          value[31:8] = '0;
+        commit_state = commit_reads(e);
+        if (commit_state == 1) begin
+          write_allowed = 1 << SLVERR;
+        end else if (commit_state == 0) begin
+          write_allowed = 1 << OKAY;
+          staging[index] = value;
+        end else begin
+          write_allowed = (1 << OKAY) | (1 << SLVERR);
+          write_deferred = 1'b1;
+          write_deferred_index = index;
+          write_deferred_value = value;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void check_write_response(longint e);
+    if (!write_allowed[s_axil_bresp])
+      fail($sformatf("write to %h answered %0d, expected one of mask %b", write_current.address, s_axil_bresp, write_allowed[3:0]));
+    if (write_deferred && s_axil_bresp == OKAY)
+      staging[write_deferred_index] = write_deferred_value;
+    write_outstanding = 1'b0;
+  endfunction
+
+  function automatic void expect_read(logic [7:0] address, longint e);
+    register_kind_t kind;
+    int must;
+    int may;
+    read_outstanding = 1'b1;
+    read_taken_edge = e;
+    kind = register_kind(address);
+    read_kind = kind;
+    read_expected_response = kind == REG_NONE ? DECERR : OKAY;
+    read_expected = '0;
+    read_idle = -1;
+    read_awake = -1;
+    case (kind)
+      REG_ID: read_expected = ID_VALUE;
+      REG_CONTROL: read_commit = commit_reads(e);
+      REG_STATUS: begin
+        flag_bounds(e, must, may);
+        read_must = must;
+        read_may = may;
+        if (all_quiet(e))
+          read_idle = 1;
+        else if (problem_in_flight_surely(e))
+          read_idle = 0;
+        if (last_input_edge + QUIET < e && last_valid_edge + QUIET < e && core_release_edge + QUIET < e && !source_active)
+          read_awake = 0;
+        else if (last_input_edge >= e - 12 && last_input_edge <= e - 4 && core_release_edge < last_input_edge)
+          read_awake = 1;
+      end
+      REG_SAT_COUNT, REG_PROBLEMS_IN, REG_PROBLEMS_OUT: begin
+        longint low;
+        longint high;
+        count_bounds(kind, e, low, high);
+        read_low = low;
+        read_high = high;
+      end
+      REG_STAGING: read_expected = staging[staging_index(address)];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_read_response();
+    logic [31:0] value;
+    value = s_axil_rdata;
+    read_outstanding = 1'b0;
+    if (s_axil_rresp !== read_expected_response)
+      fail($sformatf("read of %h answered %0d, expected %0d", read_current.address, s_axil_rresp, read_expected_response));
+    case (read_kind)
+      REG_PARAM: begin
+        if (value[31:16] !== 16'h0 || value[15:8] !== 8'h01 || (value[7:0] !== 8'd2 && value[7:0] !== 8'd3))
+          fail($sformatf("PARAM reads %h", value));
+      end
+      REG_CONTROL: begin
+        if (value[31:1] !== '0 || (read_commit >= 0 && value[0] !== read_commit[0]))
+          fail($sformatf("CONTROL reads %h, COMMIT expected %0d", value, read_commit));
+      end
+      REG_STATUS: begin
+        if (value[31:10] !== '0 || value[7:5] !== '0)
+          fail($sformatf("STATUS reads %h, with reserved bits set", value));
+        if ((value[4:0] & read_must[4:0]) !== read_must[4:0])
+          fail($sformatf("STATUS reads %h, flags %b must be set", value, read_must[4:0]));
+        if ((value[4:0] & ~read_may[4:0]) !== '0)
+          fail($sformatf("STATUS reads %h, only flags %b may be set", value, read_may[4:0]));
+        if (read_idle >= 0 && value[IDLE] !== read_idle[0])
+          fail($sformatf("STATUS.IDLE reads %b, expected %0d", value[IDLE], read_idle));
+        if (read_awake >= 0 && value[LOADER_AWAKE] !== read_awake[0])
+          fail($sformatf("STATUS.LOADER_AWAKE reads %b, expected %0d", value[LOADER_AWAKE], read_awake));
+      end
+      REG_SAT_COUNT, REG_PROBLEMS_IN, REG_PROBLEMS_OUT: begin
+        if ($isunknown(value) || longint'(value) < read_low || longint'(value) > read_high)
+          fail($sformatf("register %h reads %0d, expected %0d to %0d", read_current.address, value, read_low, read_high));
+      end
+      default: begin
+        if (value !== read_expected)
+          fail($sformatf("register %h reads %h, expected %h", read_current.address, value, read_expected));
+      end
+    endcase
+  endfunction
+
+  // TEST STEPS
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge step_tick);
+  endtask
+
+  task automatic wait_edge(longint target);
+    while (edge_count < target)
+      @(posedge step_tick);
+  endtask
+
+  function automatic request_t make_request(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    request_t request;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.at_edge = 0;
+    request.address_delay = 0;
+    request.data_delay = 0;
+    request.ready_delay = 0;
+    request.serial = 0;
+    return request;
+  endfunction
+
+  function automatic int queue_write(request_t request);
+    write_serial++;
+    request.serial = write_serial;
+    write_queue.push_back(request);
+    return write_serial;
+  endfunction
+
+  function automatic int queue_read(request_t request);
+    read_serial++;
+    request.serial = read_serial;
+    read_queue.push_back(request);
+    return read_serial;
+  endfunction
+
+  task automatic wait_write(int serial, output int response);
+    longint limit;
+    limit = edge_count + 4000;
+    while (!write_response.exists(serial)) begin
+      if (edge_count > limit)
+        fail("AXI4-Lite write did not complete");
+      @(posedge step_tick);
+    end
+    response = write_response[serial];
+  endtask
+
+  task automatic wait_read(int serial, output int response, output logic [31:0] value);
+    longint limit;
+    limit = edge_count + 4000;
+    while (!read_response.exists(serial)) begin
+      if (edge_count > limit)
+        fail("AXI4-Lite read did not complete");
+      @(posedge step_tick);
+    end
+    response = read_response[serial];
+    value = read_response[serial] >= 0 ? read_value[serial] : '0;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int response;
+    wait_write(queue_write(make_request(address, data, strobe)), response);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    int response;
+    wait_read(queue_read(make_request(address, '0, 4'h0)), response, value);
+  endtask
+
+  task automatic check_register(logic [7:0] address);
+    logic [31:0] value;
+    read_register(address, value);
+  endtask
+
+  task automatic check_all_registers();
+    foreach (staging[w])
+      check_register(staging_address(w));
+    check_register(ID_ADDR);
+    check_register(PARAM_ADDR);
+    check_register(CONTROL_ADDR);
+    check_register(STATUS_ADDR);
+    check_register(SAT_COUNT_ADDR);
+    check_register(PROBLEMS_IN_ADDR);
+    check_register(PROBLEMS_OUT_ADDR);
+  endtask
+
+  task automatic write_config(int config_index);
+    for (int w = 0; w < STAGING_WORDS; w++)
+      write_register(staging_address(w), config_words[config_index * 32 + w]);
+    if (staging_config() != config_index)
+      fail($sformatf("bench: staging does not hold configuration %0d after writing it", config_index));
+  endtask
+
+  task automatic wait_commit_clear();
+    longint limit;
+    limit = edge_count + 60000;
+    while (commit_pending || commit_reads(edge_count + 4) != 0) begin
+      if (edge_count > limit)
+        fail("COMMIT stayed pending");
+      @(posedge step_tick);
+    end
+  endtask
+
+  function automatic bit older_bank_free();
+    return bank_users[current_bank ^ 1] == 0 && edge_count > bank_last_end[current_bank ^ 1] + GUARD;
+  endfunction
+
+  // A commit is written only once the older bank is free, so the next problem start surely takes it.
+  task automatic commit();
+    longint limit;
+    wait_commit_clear();
+    limit = edge_count + 60000;
+    while (!older_bank_free()) begin
+      if (edge_count > limit)
+        fail("problems of the older configuration bank never finished");
+      @(posedge step_tick);
+    end
+    write_register(CONTROL_ADDR, 32'h1);
+  endtask
+
+  // A commit written while the older bank is busy waits; no problem starts until that bank is free.
+  task automatic commit_held();
+    longint limit;
+    wait_commit_clear();
+    source_hold = 1'b1;
+    write_register(CONTROL_ADDR, 32'h1);
+    limit = edge_count + 60000;
+    while (!older_bank_free()) begin
+      if (edge_count > limit)
+        fail("problems of the older configuration bank never finished");
+      @(posedge step_tick);
+    end
+    source_hold = 1'b0;
+  endtask
+
+  task automatic send(packet_t packet);
+    source_queue.push_back(packet);
+  endtask
+
+  task automatic wait_source_empty();
+    longint limit;
+    limit = edge_count + 200000;
+    while (source_active || source_queue.size() != 0) begin
+      if (edge_count > limit)
+        fail("input packets were not accepted");
+      @(posedge step_tick);
+    end
+  endtask
+
+  task automatic wait_drained();
+    longint limit;
+    longint last_progress;
+    int seen;
+    wait_source_empty();
+    last_progress = edge_count;
+    seen = output_beats;
+    while (output_queue.size() != 0) begin
+      if (output_beats != seen) begin
+        seen = output_beats;
+        last_progress = edge_count;
+      end
+      if (edge_count > last_progress + 20000)
+        fail($sformatf("no output for 20000 cycles with %0d packets owed", output_queue.size()));
+      @(posedge step_tick);
+    end
+  endtask
+
+  task automatic wait_quiet();
+    wait_drained();
+    wait_cycles(QUIET + SETTLE + 8);
+  endtask
+
+  task automatic pulse_reset(bit core, bit cfg, int length, longint at = 0);
+    longint fall;
+    fall = at > edge_count + 1 ? at : edge_count + 1;
+    if (core) begin
+      core_fall_at = fall;
+      core_rise_at = fall + length;
+    end
+    if (cfg) begin
+      cfg_fall_at = fall;
+      cfg_rise_at = fall + length;
+    end
+    wait_edge(fall + length + 1);
+  endtask
+
+  task automatic start_up(int config_index);
+    pulse_reset(1'b1, 1'b1, 20);
+    wait_cycles(4);
+    if (config_index >= 0)
+      write_config(config_index);
+    check_register(ID_ADDR);
+    check_register(PARAM_ADDR);
+  endtask
+
+  task automatic check_idle_registers();
+    wait_quiet();
+    check_register(STATUS_ADDR);
+    check_register(SAT_COUNT_ADDR);
+    check_register(PROBLEMS_IN_ADDR);
+    check_register(PROBLEMS_OUT_ADDR);
+    check_register(CONTROL_ADDR);
+  endtask
+
+  // Configurations whose output differs for problem p, to tell banks apart.
+  function automatic bit outputs_differ(int problem, int first, int second);
+    for (int b = 0; b < 32; b++)
+      if (expected_beats[(problem * config_total + first) * 32 + b] !== expected_beats[(problem * config_total + second) * 32 + b])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int count;
+    longint start;
+    int first;
+    real cycles;
+    count = 24;
+    watchdog_limit = 45000;
+    start_up(0);
+    steady_input = 1'b1;
+    first = record_count;
+    start = edge_count + 8;
+    for (int k = 0; k < count; k++) begin
+      packet_t packet;
+      packet = make_packet(k % problem_total);
+      packet.earliest = start + 1024 * k;
+      send(packet);
+    end
+    while (outputs_done < first + 16)
+      wait_cycles(64);
+    check_register(STATUS_ADDR);
+    check_register(PROBLEMS_IN_ADDR);
+    check_register(PROBLEMS_OUT_ADDR);
+    check_register(SAT_COUNT_ADDR);
+    wait_drained();
+    steady_input = 1'b0;
+    cycles = real'(records[first + count - 1].end_edge - records[first + 3].end_edge) / (count - 4);
+    $display("FIGURE cycles_per_problem %0.1f", cycles);
+    $display("FIGURE power_from_ns %0.1f", edge_ns(records[first + 3].end_edge));
+    $display("FIGURE power_to_ns %0.1f", edge_ns(records[first + 15].end_edge));
+    if (cycles > 1024.0)
+      fail($sformatf("%0.1f cycles per problem at steady input", cycles));
+    check_idle_registers();
+  endtask
+
+  // QUARTER LOAD AND IDLE
+  task automatic test_quarter();
+    int count;
+    longint start;
+    int first;
+    count = 6;
+    watchdog_limit = 34000;
+    start_up(9);
+    steady_input = 1'b1;
+    first = record_count;
+    start = edge_count + 8;
+    for (int k = 0; k < count; k++) begin
+      packet_t packet;
+      packet = make_packet((3 * k + 5) % problem_total);
+      packet.earliest = start + 4096 * k;
+      send(packet);
+    end
+    wait_drained();
+    steady_input = 1'b0;
+    $display("FIGURE power_from_ns %0.1f", edge_ns(records[first + 1].start_edge));
+    $display("FIGURE power_to_ns %0.1f", edge_ns(records[first + 5].start_edge));
+    check_idle_registers();
+  endtask
+
+  task automatic test_idle();
+    longint idle_start;
+    watchdog_limit = 20000;
+    start_up(4);
+    for (int k = 0; k < 2; k++)
+      send(make_packet(k + 1));
+    wait_cycles(600);
+    check_register(STATUS_ADDR);
+    check_register(PROBLEMS_IN_ADDR);
+    wait_quiet();
+    idle_start = edge_count;
+    check_idle_registers();
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(1000);
+      check_register(STATUS_ADDR);
+    end
+    $display("FIGURE power_from_ns %0.1f", edge_ns(idle_start));
+    $display("FIGURE power_to_ns %0.1f", edge_ns(edge_count));
+    send(make_packet(3));
+    check_idle_registers();
+  endtask
+
+  // FRAMES
+  task automatic send_frame(int size, longint start, int first_problem);
+    for (int k = 0; k < size; k++) begin
+      packet_t packet;
+      packet = make_packet((first_problem + k) % problem_total);
+      packet.earliest = start + 1024 * k;
+      send(packet);
+    end
+  endtask
+
+  task automatic report_frame(string label, int size, int first);
+    real cycles;
+    cycles = real'(records[first + size - 1].start_edge - records[first].start_edge) / (size - 1);
+    $display("frame of %0d problems %s: cycles_per_problem %0.1f", size, label, cycles);
+    $display("FIGURE cycles_per_problem_frame%0d_%s %0.1f", size, label, cycles);
+    if (cycles > 1025.0)
+      fail($sformatf("frame of %0d problems %s took %0.1f cycles per problem", size, label, cycles));
+  endtask
+
+  task automatic check_partial_close(int first, int size);
+    // A set that is not full closes only after 1,024 quiet input cycles.
+    for (int k = 0; k < size; k++) begin
+      int index;
+      index = first + k;
+      if ((index - first) % 4 == 0 && size - k < 4) begin
+        longint quiet_from;
+        quiet_from = records[first + size - 1].last_edge;
+        if (records[index].end_edge - 31 < quiet_from + 1024)
+          fail($sformatf("problem %0d of a partly filled set came out before 1,024 quiet cycles", k));
+      end
+    end
+  endtask
+
+  task automatic test_frames();
+    int sizes [3];
+    int first;
+    longint start;
+    int frame_first [3];
+    watchdog_limit = 52000;
+    sizes[0] = 5;
+    sizes[1] = 6;
+    sizes[2] = 7;
+    start_up(1);
+    steady_input = 1'b1;
+
+    // back to back
+    first = record_count;
+    start = edge_count + 8;
+    for (int f = 0; f < 3; f++) begin
+      frame_first[f] = record_count + (f == 0 ? 0 : (f == 1 ? 5 : 11));
+      send_frame(sizes[f], start, f * 5);
+      start += 1024 * sizes[f];
+    end
+    wait_source_empty();
+    for (int f = 0; f < 3; f++)
+      report_frame("back_to_back", sizes[f], frame_first[f]);
+    wait_drained();
+
+    // with gaps long enough for a partly filled set to close
+    for (int f = 0; f < 3; f++) begin
+      int frame_start;
+      frame_start = record_count;
+      start = edge_count + 8;
+      send_frame(sizes[f], start, 3 + f * 4);
+      wait_drained();
+      report_frame("with_gap", sizes[f], frame_start);
+      check_partial_close(frame_start + 4, sizes[f] - 4);
+      wait_cycles(300 + 200 * f);
+    end
+    steady_input = 1'b0;
+    check_idle_registers();
+  endtask
+
+  // INPUT GAPS
+  task automatic test_gaps();
+    int gaps [$];
+    int in_set;
+    watchdog_limit = 70000;
+    start_up(6);
+    for (int g = 0; g <= 40; g++)
+      gaps.push_back(g);
+    for (int k = gaps.size() - 1; k > 0; k--) begin
+      int j;
+      int swap;
+      j = random_below(k + 1);
+      swap = gaps[k];
+      gaps[k] = gaps[j];
+      gaps[j] = swap;
+    end
+    // The fourth problem of a set may wait for the other set, so only the three gaps inside a set count.
+    in_set = 0;
+    while (gaps.size() != 0) begin
+      packet_t packet;
+      packet = make_packet(random_below(problem_total));
+      if (in_set == 0) begin
+        packet.gap = 0;
+      end else begin
+        packet.gap = gaps.pop_front();
+      end
+      if (random_below(3) == 0) begin
+        packet.pause_at = 1 + random_below(254);
+        packet.pause_cycles = 1 + random_below(40);
+      end
+      send(packet);
+      in_set = (in_set + 1) % 4;
+    end
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // PAIRS
+  // Every pair runs once, back to back, so the output rate is the design's own capacity.
+  task automatic test_pairs();
+    int first;
+    int covered;
+    real cycles;
+    watchdog_limit = 260000;
+    start_up(0);
+    auto_stream = 1'b1;
+    auto_gap = 0;
+    first = record_count;
+    for (int c = 0; c < config_total; c++) begin
+      int copied;
+      if (c > 0) begin
+        wait_commit_clear();
+        write_config(c);
+        copied = copies;
+        commit();
+        wait_copy(copied);
+      end
+      for (int p = 0; p < problem_total; p++)
+        while (pair_covered[p * config_total + c] == 0 && !pair_started(p, c))
+          wait_cycles(16);
+      if (c % 3 == 1)
+        check_register(STATUS_ADDR);
+    end
+    auto_stream = 1'b0;
+    wait_drained();
+    covered = 0;
+    for (int i = 0; i < problem_total * config_total; i++)
+      covered += pair_covered[i] != 0;
+    $display("pairs checked: %0d of %0d", covered, problem_total * config_total);
+    if (covered != problem_total * config_total)
+      fail("bench: not every problem and configuration pair was run");
+    cycles = real'(records[record_count - 1].end_edge - records[first + 7].end_edge) / (record_count - first - 8);
+    $display("FIGURE capacity_cycles_per_problem %0.1f", cycles);
+    check_idle_registers();
+  endtask
+
+  // CONFIGURATION CHANGES
+  task automatic write_config_high_first(int config_index);
+    for (int w = STAGING_WORDS - 1; w >= 0; w--)
+      write_register(staging_address(w ^ (w < 4 ? 1 : 0)), config_words[config_index * 32 + (w ^ (w < 4 ? 1 : 0))]);
+  endtask
+
+  function automatic int other_config(int current, int problem);
+    for (int k = 1; k < config_total; k++) begin
+      int c;
+      c = (current + k + random_below(config_total)) % config_total;
+      if (c != current && outputs_differ(problem, current, c))
+        return c;
+    end
+    return (current + 1) % config_total;
+  endfunction
+
+  task automatic wait_copy(int earlier_count);
+    longint limit;
+    limit = edge_count + 60000;
+    while (copies == earlier_count) begin
+      if (edge_count > limit)
+        fail("a commit was never taken");
+      @(posedge step_tick);
+    end
+  endtask
+
+  task automatic wait_starts(int count);
+    int target;
+    longint limit;
+    target = record_count + count;
+    limit = edge_count + 20000 * count;
+    while (record_count < target) begin
+      if (edge_count > limit)
+        fail("input packets stopped being accepted");
+      @(posedge step_tick);
+    end
+  endtask
+
+  // Lead packet, then a probe packet whose start edge is known once the lead has started.
+  task automatic place_probe(int lead_problem, int probe_problem, int parity, output int probe_slot, output longint probe_start);
+    packet_t lead;
+    packet_t probe;
+    int earlier_count;
+    earlier_count = record_count;
+    lead = make_packet(lead_problem);
+    probe = make_packet(probe_problem);
+    probe.earliest = 64'h7FFF_FFFF_FFFF;
+    send(lead);
+    send(probe);
+    while (record_count == earlier_count)
+      @(posedge step_tick);
+    probe_slot = earlier_count + 1;
+    probe_start = records[earlier_count].start_edge + 256;
+    if (probe_start % 2 != parity)
+      probe_start++;
+    source_queue[0].earliest = probe_start;
+  endtask
+
+  task automatic test_config();
+    int copied;
+    int next;
+    watchdog_limit = 110000;
+    start_up(1);
+    steady_input = 1'b1;
+    auto_spacing = 3;
+    auto_stream = 1'b1;
+
+    // a rewrite without a commit, high mask word first, changes nothing in flight
+    wait_starts(1);
+    write_config_high_first(0);
+    wait_starts(2);
+    copied = copies;
+    commit();
+    wait_copy(copied);
+
+    // a second commit waits for the older bank while problems start, and staging refuses writes meanwhile
+    wait_commit_clear();
+    write_config(2);
+    copied = copies;
+    write_register(CONTROL_ADDR, 32'h1);
+    for (int k = 0; k < 3; k++) begin
+      write_register(staging_address(4 + random_below(16)), random_word());
+      check_register(CONTROL_ADDR);
+      check_register(staging_address(random_below(STAGING_WORDS)));
+      wait_cycles(300 + random_below(600));
+    end
+    wait_copy(copied);
+    if (records[record_count - 1].start_edge - commit_edge < 1024)
+      fail("bench: the waiting commit saw no problem start while the older bank was busy");
+
+    // cfg_rst_n between a commit and the problem that would take it
+    wait_commit_clear();
+    write_config(3);
+    source_hold = 1'b1;
+    write_register(CONTROL_ADDR, 32'h1);
+    wait_cycles(40);
+    pulse_reset(1'b0, 1'b1, 16);
+    wait_cycles(8);
+    source_hold = 1'b0;
+    check_all_registers();
+    write_config(3);
+    copied = copies;
+    commit();
+    wait_copy(copied);
+
+    // commits written at random points of the pipeline
+    next = 3;
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(random_below(3000));
+      wait_commit_clear();
+      next = (next + 1 + random_below(config_total - 1)) % config_total;
+      write_config(next);
+      copied = copies;
+      commit();
+      check_register(STATUS_ADDR);
+      wait_copy(copied);
+    end
+    auto_stream = 1'b0;
+    steady_input = 1'b0;
+    wait_quiet();
+
+    // commit edges around a problem start: before it is taken by that problem, in or after it by the next
+    for (int d = -3; d <= 2; d++) begin
+      int probe;
+      int problem;
+      int target;
+      longint start;
+      request_t request;
+      problem = random_below(problem_total);
+      target = other_config(bank_config[current_bank], problem);
+      wait_commit_clear();
+      write_config(target);
+      place_probe(random_below(problem_total), problem, (d % 2 == 0) ? 0 : 1, probe, start);
+      request = make_request(CONTROL_ADDR, 32'h1, 4'hF);
+      request.at_edge = start + d;
+      void'(queue_write(request));
+      send(make_packet(random_below(problem_total)));
+      wait_drained();
+      if (records[probe].start_edge != start || commit_edge != start + d)
+        fail($sformatf("bench: commit meant for %0d cycles from a problem start landed at %0d", d, commit_edge - records[probe].start_edge));
+      if ((commit_edge < records[probe].start_edge) != (records[probe].config_index == target))
+        fail($sformatf("problem starting %0d cycles after the commit used the wrong bank", -d));
+      wait_cycles(SETTLE);
+    end
+    check_idle_registers();
+  endtask
+
+  // RESETS
+  int reset_order = 0;
+
+  task automatic first_reset();
+    wait_cycles(2 + random_below(6));
+    case (reset_order)
+      0: pulse_reset(1'b1, 1'b1, 16);
+      1: begin
+        pulse_reset(1'b1, 1'b0, 16);
+        wait_cycles(random_below(4));
+        pulse_reset(1'b0, 1'b1, 16);
+      end
+      default: begin
+        pulse_reset(1'b0, 1'b1, 16);
+        wait_cycles(random_below(4));
+        pulse_reset(1'b1, 1'b0, 16);
+      end
+    endcase
+  endtask
+
+  task automatic wait_output_midway();
+    longint limit;
+    limit = edge_count + 30000;
+    while (!(output_queue.size() != 0 && records[output_queue[0]].beats_out >= 4 && records[output_queue[0]].beats_out < 28
+             && source_active && source_beat > 8)) begin
+      if (edge_count > limit)
+        fail("bench: traffic never reached the point for a reset");
+      @(posedge step_tick);
+    end
+  endtask
+
+  task automatic test_reset();
+    int sweep_cfg;
+    int current;
+    reset_order = seed % 3;
+    sweep_cfg = seed % 2;
+    watchdog_limit = 90000;
+    first_reset();
+    wait_cycles(4);
+    write_config(0);
+    check_all_registers();
+
+    // core_rst_n alone, with a beat and a register read waiting at release
+    $display("reset order %0d from the simulator's start state, then core_rst_n alone", reset_order);
+    auto_stream = 1'b1;
+    auto_gap = 20;
+    wait_output_midway();
+    begin
+      request_t request;
+      request = make_request(PROBLEMS_IN_ADDR, '0, 4'h0);
+      request.at_edge = edge_count + 18;
+      void'(queue_read(request));
+    end
+    pulse_reset(1'b1, 1'b0, 16);
+    check_register(CONTROL_ADDR);
+    wait_starts(3);
+
+    // cfg_rst_n alone, with a write and a read in flight and another read held through it
+    $display("cfg_rst_n alone at core edge %0d", edge_count);
+    wait_output_midway();
+    begin
+      request_t request;
+      void'(queue_write(make_request(STEER_ADDR + 8'h08, random_word(), 4'hF)));
+      void'(queue_read(make_request(STATUS_ADDR, '0, 4'h0)));
+      request = make_request(MASK_LO_ADDR, '0, 4'h0);
+      request.at_edge = edge_count + 6;
+      void'(queue_read(request));
+    end
+    pulse_reset(1'b0, 1'b1, 16, edge_count + 3);
+    check_all_registers();
+    wait_starts(2);
+    write_config(4);
+
+    // both together; staging returns to its defaults, so no beat is offered until it is written again
+    $display("both resets at core edge %0d", edge_count);
+    wait_output_midway();
+    auto_stream = 1'b0;
+    pulse_reset(1'b1, 1'b1, 16);
+    source_queue.delete();
+    source_active = 1'b0;
+    write_config(5);
+    check_all_registers();
+    send(make_packet(random_below(problem_total)));
+    wait_quiet();
+    check_idle_registers();
+
+    // a reset in each cycle of a commit transfer
+    for (int k = 0; k <= 8; k++) begin
+      int probe;
+      int problem;
+      int target;
+      longint start;
+      request_t request;
+      current = bank_config[current_bank];
+      problem = random_below(problem_total);
+      target = other_config(current, problem);
+      write_config(target);
+      place_probe(random_below(problem_total), problem, 0, probe, start);
+      request = make_request(CONTROL_ADDR, 32'h1, 4'hF);
+      request.at_edge = start - 2;
+      void'(queue_write(request));
+      pulse_reset(sweep_cfg == 0, sweep_cfg == 1, 16, start - 2 + k);
+      if (trace) $display("sweep %0d: probe start %0d, commit at %0d, reset fell at %0d", k, start, commit_edge, start - 2 + k);
+      if (sweep_cfg == 1)
+        write_config(target);
+      wait_quiet();
+      check_register(CONTROL_ADDR);
+      if (sweep_cfg == 0 && bank_config[current_bank] != target)
+        fail("after core_rst_n the first problem did not use the staging values");
+      $display("reset %0d cycles after a commit: problem ran with configuration %0d (old %0d, new %0d)",
+               k, records[record_count - 1].config_index, current, target);
+    end
+    check_idle_registers();
+  endtask
+
+  // FRAMING, BACKPRESSURE AND REGISTER COLLISIONS
+  task automatic status_collisions();
+    int read_zero [$];
+    int clear_zero [$];
+    longint lag;
+    lag = -1;
+    for (int trial = 0; trial < 28; trial++) begin
+      packet_t packet;
+      request_t request;
+      int earlier_count;
+      int offset;
+      longint last;
+      int serial;
+      int response;
+      logic [31:0] value;
+      bit reading;
+      reading = trial % 2 == 0;
+      offset = -1 + (trial / 2) % 14;
+      write_register(STATUS_ADDR, 32'h1F);
+      packet = make_packet(random_below(problem_total));
+      packet.length = 4;
+      packet.last_at = 3;
+      packet.earliest = edge_count + 20;
+      if (lag >= 0 && (packet.earliest + lag + 3 + offset) % 2 != 0)
+        packet.earliest++;
+      earlier_count = record_count;
+      send(packet);
+      while (record_count == earlier_count)
+        @(posedge step_tick);
+      lag = records[earlier_count].start_edge - packet.earliest;
+      last = records[earlier_count].start_edge + 3;
+      request = make_request(STATUS_ADDR, 32'h1 << FRAME, 4'h1);
+      request.at_edge = last + offset;
+      if (request.at_edge % 2 != 0)
+        continue;
+      if (reading) begin
+        serial = queue_read(request);
+        wait_read(serial, response, value);
+        if (records[earlier_count].last_edge != last || read_taken_edge != last + offset)
+          continue;
+        if (!value[FRAME])
+          read_zero.push_back(offset);
+      end else begin
+        serial = queue_write(request);
+        wait_write(serial, response);
+        if (records[earlier_count].last_edge != last || write_taken_edge != last + offset)
+          continue;
+        wait_cycles(2 * SETTLE);
+        read_register(STATUS_ADDR, value);
+        if (!value[FRAME])
+          clear_zero.push_back(offset);
+      end
+      wait_cycles(QUIET);
+    end
+    // A clear in the cycle of the hardware event must leave the flag set.
+    foreach (clear_zero[i])
+      foreach (read_zero[j])
+        if (read_zero[j] >= clear_zero[i])
+          fail($sformatf("STATUS.FRAME cleared by a write %0d cycles after a bad frame, yet a read %0d cycles after it still saw 0",
+                         clear_zero[i], read_zero[j]));
+    begin
+      string line;
+      line = "FRAME event: reads saw 0 at offsets";
+      foreach (read_zero[i])
+        line = $sformatf("%s %0d", line, read_zero[i]);
+      line = {line, "; clears won at offsets"};
+      foreach (clear_zero[i])
+        line = $sformatf("%s %0d", line, clear_zero[i]);
+      $display("%s", line);
+    end
+  endtask
+
+  task automatic register_collisions();
+    request_t read_request;
+    request_t write_request;
+    int response;
+    logic [31:0] value;
+    longint at;
+
+    // read and write of one register in one cycle
+    foreach (staging[w]) begin
+      if (random_below(4) != 0)
+        continue;
+      at = edge_count + 8 + (edge_count % 2);
+      read_request = make_request(staging_address(w), '0, 4'h0);
+      read_request.at_edge = at;
+      write_request = make_request(staging_address(w), random_word(), 4'hF);
+      write_request.at_edge = at;
+      void'(queue_read(read_request));
+      wait_write(queue_write(write_request), response);
+      wait_cycles(8);
+      if (read_taken_edge != write_taken_edge)
+        fail("bench: read and write meant for one cycle were taken apart");
+    end
+    at = edge_count + 8 + (edge_count % 2);
+    read_request = make_request(SAT_COUNT_ADDR, '0, 4'h0);
+    read_request.at_edge = at;
+    write_request = make_request(SAT_COUNT_ADDR, '0, 4'h1);
+    write_request.at_edge = at;
+    void'(queue_read(read_request));
+    wait_write(queue_write(write_request), response);
+    wait_cycles(8);
+
+    // decode errors change nothing
+    for (int i = 0; i < 7; i++) begin
+      logic [7:0] address;
+      address = i == 0 ? 8'h1C : i == 1 ? 8'h30 : i == 2 ? 8'h34 : i == 3 ? 8'h3C : i == 4 ? 8'h80 : i == 5 ? 8'hC6 : 8'hFD;
+      write_register(address, random_word());
+      check_register(address);
+    end
+
+    // read-only registers refuse writes
+    write_register(ID_ADDR, random_word());
+    write_register(PARAM_ADDR, random_word());
+    write_register(PROBLEMS_IN_ADDR, random_word());
+    write_register(PROBLEMS_OUT_ADDR, random_word());
+
+    // byte strobes, unaligned addresses and strobe 0 of the control registers
+    for (int k = 0; k < 12; k++) begin
+      int w;
+      w = random_below(STAGING_WORDS);
+      write_register(staging_address(w) | 8'(random_below(4)), random_word(), 4'(random_below(16)));
+      check_register(staging_address(w));
+    end
+    write_register(LOAD_HI_ADDR, 32'hFFFF_FFFF);
+    write_register(CONTROL_ADDR, 32'hFFFF_FFFF, 4'hE);
+    write_register(STATUS_ADDR, 32'hFFFF_FFFF, 4'hE);
+    write_register(SAT_COUNT_ADDR, 32'h0, 4'hE);
+    check_all_registers();
+
+    // address and data apart, and a slow response holding off the next request
+    for (int k = 0; k < 6; k++) begin
+      write_request = make_request(staging_address(random_below(STAGING_WORDS)), random_word(), 4'hF);
+      write_request.address_delay = random_below(4);
+      write_request.data_delay = random_below(4);
+      write_request.ready_delay = random_below(5);
+      void'(queue_write(write_request));
+      read_request = make_request(staging_address(random_below(STAGING_WORDS)), '0, 4'h0);
+      read_request.address_delay = random_below(3);
+      read_request.ready_delay = random_below(5);
+      void'(queue_read(read_request));
+    end
+    wait_cycles(200);
+
+    // staging refuses writes while a commit waits
+    write_config(7);
+    write_register(CONTROL_ADDR, 32'h1);
+    for (int k = 0; k < 4; k++) begin
+      write_register(staging_address(random_below(STAGING_WORDS)), random_word(), 4'(random_below(16)));
+      check_register(CONTROL_ADDR);
+    end
+    check_all_registers();
+  endtask
+
+  task automatic test_stress();
+    int copied;
+    watchdog_limit = 80000;
+    start_up(2);
+    sink_ready_percent = 60;
+    register_collisions();
+    copied = copies;
+    send(make_packet(6));
+    wait_copy(copied);
+
+    // bad frames among good ones, under output backpressure
+    for (int k = 0; k < 14; k++) begin
+      packet_t packet;
+      packet = make_packet(random_below(problem_total));
+      packet.gap = random_below(3) == 0 ? random_below(30) : 0;
+      packet.spacing = random_below(2) == 0 ? -2 : 0;
+      case (k % 7)
+        1: begin
+          packet.length = 1 + random_below(255);
+          packet.last_at = packet.length - 1;
+        end
+        3: begin
+          packet.length = 256 + 1 + random_below(12);
+          packet.last_at = packet.length - 1;
+        end
+        5: begin
+          packet.length = k == 5 ? 1 : 255;
+          packet.last_at = packet.length - 1;
+        end
+        default: ;
+      endcase
+      send(packet);
+      if (k % 4 == 2) begin
+        check_register(STATUS_ADDR);
+        check_register(PROBLEMS_IN_ADDR);
+        check_register(PROBLEMS_OUT_ADDR);
+      end
+    end
+
+    // saturation count cleared while problems saturate
+    write_config(2);
+    commit();
+    for (int k = 0; k < 3; k++)
+      send(make_packet(k == 1 ? 8 : 5));
+    for (int k = 0; k < 30; k++) begin
+      wait_cycles(50 + random_below(150));
+      if (random_below(3) == 0)
+        write_register(SAT_COUNT_ADDR, '0, 4'h1);
+      check_register(SAT_COUNT_ADDR);
+      check_register(STATUS_ADDR);
+    end
+    wait_drained();
+    sink_ready_percent = 100;
+    check_idle_registers();
+    status_collisions();
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // WATCHDOG
+  initial begin : watchdog
+    forever begin
+      @(posedge step_tick);
+      if (edge_count > watchdog_limit)
+        fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_limit));
+    end
+  end
+
+  // MAIN
+  initial begin : main
+    bit random_start;
+    int length;
+    for (int b = 0; b < 10; b++) begin
+      flag_sure_after[b] = 0;
+      flag_possible_after[b] = 0;
+    end
+    for (int i = 0; i < MAX_PAIRS; i++)
+      pair_covered[i] = 0;
+    bank_config[0] = -1;
+    bank_config[1] = -1;
+    bank_users[0] = 0;
+    bank_users[1] = 0;
+    bank_last_end[0] = -1000000;
+    bank_last_end[1] = -1000000;
+    reset_staging();
+    output_queue.delete();
+    source_queue.delete();
+    write_queue.delete();
+    read_queue.delete();
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("corrupt=%d", corrupt_beat));
+    trace = $test$plusargs("trace");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+    void'(random_word());
+
+    case_counts[0] = '0;
+    $readmemh("tests/cases/counts.hex", case_counts);
+    $readmemh("tests/cases/problems.hex", problem_beats);
+    $readmemh("tests/cases/configs.hex", config_words);
+    $readmemh("tests/cases/expected.hex", expected_beats);
+    $readmemh("tests/cases/pairs.hex", pair_info);
+    problem_total = int'(case_counts[0]);
+    config_total = int'(case_counts[1]);
+    if ($isunknown(case_counts[0]) || problem_total < 1 || problem_total > MAX_PROBLEMS
+        || config_total < 1 || config_total > MAX_CONFIGS || case_counts[2] != problem_total * config_total)
+      fail("tests/cases/counts.hex is missing or out of range");
+
+    // Reset runs start from the state the simulator gives and reset each domain alone first.
+    random_start = test_name == "reset";
+    if (random_start) begin
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "frames": test_frames();
+      "gaps": test_gaps();
+      "pairs": test_pairs();
+      "config": test_config();
+      "reset": test_reset();
+      "stress": test_stress();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    $display("output packets checked: %0d", outputs_done);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
