@@ -176,8 +176,11 @@ module stap_axil_regs
   assign write_apply = write_take && write_known && !write_refused;
   assign byte0 = w_strb[0];
 
+  // The response codes are reset so that no output of the port is unknown after reset.
   always_ff @(posedge clk) begin
-    if (write_take) begin
+    if (!rst_n) begin
+      bresp <= RESP_OKAY;
+    end else if (write_take) begin
       if (!write_known) begin
         bresp <= RESP_DECERR;
       end else if (write_refused) begin
@@ -295,6 +298,13 @@ module stap_axil_regs
   always_ff @(posedge clk) begin
     if (read_take) begin
       rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rresp <= RESP_OKAY;
+    end else if (read_take) begin
       rresp <= read_known ? RESP_OKAY : RESP_DECERR;
     end
   end
