@@ -218,6 +218,15 @@ dict for {chain spec} $scan_chains {
     puts $chain_file "$chain\t[incr position]\t[$inst getName]\tflop"
     lappend used $inst
   }
+  # The chain's last flop has no reset, so scan_out is gated by scan_en: it reads 0 in
+  # functional operation and does not toggle with the data.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+  set previous [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $previous
+  $gate setLocation {*}[[lindex $previous_flop 0] getLocation]
+  $gate setPlacementStatus PLACED
   connect_scan_out [dict get $spec out] $previous
   puts "SCAN: chain $chain from [dict get $spec in] to [dict get $spec out], $position elements"
 }
