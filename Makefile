@@ -141,6 +141,49 @@ $(TOP_DIR)/stap_bumps.toml: $(TOP_DIR)/bumps.toml
 bumps: $(TOP_DIR)/stap_bumps.toml
 	@cp $< signoff/stap_bumps.toml
 
+# OWN CHECKS
+# What the sign-off command does not measure, on the final netlists of both
+# levels: scan shift through every chain, outputs known after reset, flat
+# timing across the hierarchy, the idle and quarter-load power ratios, and
+# the gated-flop and SLVT shares.
+CHECKS_DIR := $(BUILD)/checks
+TOP_FINAL := $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
+LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
+OWN_CHECKS := scan-shift x-after-reset flat-timing power-ratio figures-final
+SIGNOFF_SCRIPTS += $(OWN_CHECKS)
+
+.PHONY: $(OWN_CHECKS)
+
+scan-shift: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(TOP_DIR)/final.v --lane-netlist $(LANE_DIR)/final.v \
+	  --chains $(TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
+	  --simulate $(SIM_NETLIST) --out $(CHECKS_DIR)/scan
+
+x-after-reset: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/x_after_reset.py --simulate $(SIM_NETLIST) --rtl design.json \
+	  --netlist $(TOP_NETLIST) $(LANE_NETLIST) --netlist $(TOP_DIR)/final.v $(LANE_DIR)/final.v \
+	  --out $(CHECKS_DIR)/xprop
+
+flat-timing: $(TOP_FINAL) $(LANE_FINAL)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_NETLIST=$(TOP_DIR)/final.v FLAT_SPEF=$(TOP_DIR)/final.spef \
+	  FLAT_LANE_NETLIST=$(LANE_DIR)/final.v FLAT_LANE_SPEF=$(LANE_DIR)/final.spef \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
+	  FLAT_REPORTS=$(CHECKS_DIR)/flat/$$mode \
+	  $(PNR_TCL) scripts/flat_timing.tcl $(CHECKS_DIR)/flat/$${mode}_$$corner.log > /dev/null || status=1; \
+	  grep -h '^flat_timing' $(CHECKS_DIR)/flat/$${mode}_$$corner.log || status=1; done; done; exit $$status
+
+power-ratio: $(TOP_FINAL) $(LANE_FINAL)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(TOP_DIR)/final.v \
+	  --lane-netlist $(LANE_DIR)/final.v --spef $(TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
+	  --simulate $(SIM_NETLIST) --analyse $(PNR_TCL) --out $(CHECKS_DIR)/power
+
+figures-final: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(NETLIST_JSON) $(LANE) $(LANE_DIR)/final.v $(CHECKS_DIR)/figures/$(LANE).json
+	$(NETLIST_JSON) $(TOP) $(TOP_DIR)/final.v $(CHECKS_DIR)/figures/$(TOP).json
+	$(PYTHON) scripts/netlist_figures.py $(CHECKS_DIR)/figures/$(TOP).json \
+	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92
+
 # SIGN-OFF
 # Each partial run writes to a folder of its own.
 bench:

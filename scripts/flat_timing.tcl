@@ -1,0 +1,139 @@
+set platform_dir $::env(PLATFORM_DIR)
+set top_spef $::env(FLAT_SPEF)
+
+# PLACED PARASITICS
+# Before the top is routed, its wires are estimated from the placed database
+# into FLAT_SPEF in a session of its own, which then ends.
+if {[info exists ::env(FLAT_ESTIMATE_FROM)]} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+    }
+  }
+  read_db $::env(FLAT_ESTIMATE_FROM)
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement -spef_file $top_spef
+  exit 0
+}
+
+set netlist $::env(FLAT_NETLIST)
+set lane_netlist $::env(FLAT_LANE_NETLIST)
+set lane_spef $::env(FLAT_LANE_SPEF)
+set mode $::env(FLAT_MODE)
+set sdc $::env(FLAT_SDC)
+set report_dir $::env(FLAT_REPORTS)
+set lane_instances [expr {[info exists ::env(FLAT_LANES)] ? $::env(FLAT_LANES) : {u_lane0 u_lane1}}]
+set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] ? $::env(FLAT_PROPAGATED) : 1}]
+set corner $::env(FLAT_CORNER)
+
+foreach path [list $netlist $lane_netlist $top_spef $lane_spef $sdc] {
+  if {![file exists $path]} {
+    puts "flat_timing: FAIL missing input $path"
+    exit 1
+  }
+}
+file mkdir $report_dir
+
+# LIBRARIES
+# One corner a session, as sign-off times them. The memories have one typical
+# view, which the SDC derates.
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+  }
+}
+foreach memory {fakeram_256x64 fakeregfile_64x64} {
+  read_liberty $platform_dir/lib/NLDM/$memory.lib
+}
+
+# NETLISTS
+# The lane netlist defines the module that the top instantiates, so linking
+# puts every lane cell under its instance.
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeregfile_64x64.lef
+read_verilog $lane_netlist
+read_verilog $netlist
+link_design -hier stap
+
+# PARASITICS
+read_spef $top_spef
+foreach instance $lane_instances {
+  read_spef -path $instance $lane_spef
+}
+
+# CONSTRAINTS
+# The port budgets in the SDC count from the mean clock arrival, so the SDC is
+# read again once the clocks are propagated.
+read_sdc $sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# SLACK
+# Slack is in the library's time unit, picoseconds for this kit.
+set summary [open $report_dir/summary.txt w]
+set failures 0
+foreach check {max min} {
+  set kind [dict get {max setup min hold} $check]
+  set slack [worst_slack -$check]
+  set tns [total_negative_slack -$check]
+  set endpoints $report_dir/${mode}_${corner}_${kind}_endpoints.rpt
+  report_checks -path_delay $check -slack_max 0 -format end -group_path_count 100000 -endpoint_path_count 1 > $endpoints
+  set handle [open $endpoints]
+  set failing [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance input_pins fanout} -digits 1 > $report_dir/${mode}_${corner}_${kind}.rpt
+  set line [format "%s %s %s: worst slack %.1f ps, total %.1f ps, %d failing endpoints" \
+    $mode $corner $kind $slack $tns $failing]
+  puts "flat_timing: $line"
+  puts $summary $line
+  puts "FIGURE flat_${mode}_${corner}_${kind}_wns_ps [format %.1f $slack]"
+  if {$slack < 0} {
+    incr failures
+  }
+}
+
+# CLOCKS
+# The tool's skew takes every pair of clock pins joined by a path, clock gates
+# included. Insertion delay is the rising-edge network latency at the register
+# clock pins of both levels, and its spread is their skew alone.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set skew_report $report_dir/${mode}_${corner}_${name}_skew.rpt
+  set latency_report $report_dir/${mode}_${corner}_${name}_latency.rpt
+  report_clock_skew -clock $clock -digits 1 > $skew_report
+  report_clock_latency -clock $clock -digits 1 > $latency_report
+  set handle [open $skew_report]
+  set found [regexp {(-?[0-9.]+) setup skew} [read $handle] -> skew]
+  close $handle
+  set handle [open $latency_report]
+  set pattern {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\s*\n\s*(-?[0-9.]+) skew}
+  set found [expr {$found && [regexp $pattern [read $handle] -> early late spread]}]
+  close $handle
+  if {!$found} {
+    puts "flat_timing: FAIL no clock figures for $name"
+    incr failures
+    continue
+  }
+  set line [format "%s %s %s: skew %.1f ps, insertion %.1f to %.1f ps, spread %.1f ps" \
+    $mode $corner $name $skew $early $late $spread]
+  puts "flat_timing: $line"
+  puts $summary $line
+  puts "FIGURE flat_${mode}_${corner}_${name}_skew_ps $skew"
+  puts "FIGURE flat_${mode}_${corner}_${name}_insertion_min_ps $early"
+  puts "FIGURE flat_${mode}_${corner}_${name}_insertion_max_ps $late"
+  puts "FIGURE flat_${mode}_${corner}_${name}_spread_ps $spread"
+}
+close $summary
+
+puts "flat_timing: $mode $corner [expr {$failures ? "FAILED" : "passed"}], $failures faults"
+exit [expr {$failures ? 1 : 0}]
