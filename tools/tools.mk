@@ -54,3 +54,9 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/n
 # SIMULATION
 # $(call SIM_RUN,file list,top,seed)
 SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# OWN CHECKS
+# Netlist simulations, router Tcl runs with a time-out, and netlists in JSON.
+SIM_NETLIST := tools/netlist_sim.sh
+PNR_TCL := tools/pnr_tcl.sh
+NETLIST_JSON := tools/netlist_json.sh

@@ -1,0 +1,7 @@
+#!/usr/bin/env bash
+# Usage: tools/pnr_tcl.sh SCRIPT [LOG]
+set -euo pipefail
+script=${1:?a Tcl script is needed}
+log=${2:-/dev/null}
+mkdir -p "$(dirname "$log")"
+exec timeout "${PNR_TIMEOUT:-3600}" laypnr -threads "${THREADS:-4}" -no_splash -exit -log "$log" "$script"
