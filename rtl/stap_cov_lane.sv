@@ -213,9 +213,11 @@ module stap_cov_lane
 
   // MULTIPLY, SUM AND ACCUMULATOR SELECT
   // This register set also carries the conversion reads, with the loading as the real addend.
+  // The select is held twice, once for each accumulator word, so that no flop drives both reads.
   logic signed [40:0]       add_re;
   logic signed [39:0]       add_im;
-  logic [LANE_ELEMENTS-1:0] add_select;
+  logic [LANE_ELEMENTS-1:0] add_select_re;
+  logic [LANE_ELEMENTS-1:0] add_select_im;
   logic [LANE_ELEMENTS-1:0] add_write;
   logic                     add_convert;
   logic                     add_imag;
@@ -227,11 +229,13 @@ module stap_cov_lane
     if (mul_valid) begin
       add_re <= 41'($signed({re_high, 8'd0})) + 41'(re_low);
       add_im <= 40'($signed({im_high, 8'd0})) + 40'(im_low);
-      add_select <= mul_first ? '0 : one_hot(mul_step);
+      add_select_re <= mul_first ? '0 : one_hot(mul_step);
+      add_select_im <= mul_first ? '0 : one_hot(mul_step);
     end else if (issue) begin
       add_re <= (table_diagonal && !convert_part[0]) ? {1'b0, loading} : '0;
       add_im <= '0;
-      add_select <= trained ? one_hot(convert_part[PART_BITS-1:1]) : '0;
+      add_select_re <= trained ? one_hot(convert_part[PART_BITS-1:1]) : '0;
+      add_select_im <= trained ? one_hot(convert_part[PART_BITS-1:1]) : '0;
     end
   end
 
@@ -272,8 +276,8 @@ module stap_cov_lane
     old_re = '0;
     old_im = '0;
     for (int k = 0; k < LANE_ELEMENTS; k++) begin
-      old_re = old_re | (acc_re[k] & {40{add_select[k]}});
-      old_im = old_im | (acc_im[k] & {40{add_select[k]}});
+      old_re = old_re | (acc_re[k] & {40{add_select_re[k]}});
+      old_im = old_im | (acc_im[k] & {40{add_select_im[k]}});
     end
   end
 

@@ -10,18 +10,22 @@ module stap_rsqrt (
 );
 
   // SEQUENCE
-  // One shared multiplier, two cycles a product: X*T0, Y0*V0, Y1*Y1, X*T1, Y1*V1.
-  localparam logic [3:0] SEED = 4'd1;
-  localparam logic [3:0] LAST = 4'd12;
+  // One shared multiplier, three cycles a product: X*T0, Y0*V0, Y1*Y1, X*T1, Y1*V1.
+  // A product loads its operands, forms the partial products and adds them. The first
+  // takes its operands with the seed.
+  localparam logic [4:0] SEED = 5'd1;
+  localparam logic [4:0] LAST = 5'd16;
 
   logic       active;
-  logic [3:0] step;
+  logic [4:0] step;
+  logic       operand_load;
+  logic       partial_load;
   logic       product_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      step <= 4'd0;
+      step <= 5'd0;
       done <= 1'b0;
     end else begin
       done <= active && (step == LAST) && !start;
@@ -32,16 +36,18 @@ module stap_rsqrt (
         if (step == LAST) begin
           active <= 1'b0;
         end
-        step <= step + 4'd1;
+        step <= step + 5'd1;
       end
     end
   end
 
-  assign product_ready = active && step[0] && (step != SEED);
+  assign operand_load = active && ((step == 5'd4) || (step == 5'd7) || (step == 5'd10) || (step == 5'd13));
+  assign partial_load = active && ((step == 5'd2) || (step == 5'd5) || (step == 5'd8) || (step == 5'd11) || (step == 5'd14));
+  assign product_ready = active && ((step == 5'd3) || (step == 5'd6) || (step == 5'd9) || (step == 5'd12) || (step == 5'd15));
 
   // Three cycles ahead of done, so that the engine can schedule the first use
   // of the result for the cycle in which it appears.
-  assign soon = active && (step == LAST - 4'd2);
+  assign soon = active && (step == LAST - 5'd2);
 
   // INPUT REGISTER
   logic [31:0] d_q;
@@ -135,21 +141,26 @@ module stap_rsqrt (
   logic [27:0] t_q;
   logic [29:0] v_q;
   logic [7:0]  exp_q;                     // 126 - k
+  logic [25:0] x_seed;
+  logic [27:0] t_seed;
 
   logic [57:0] product;
 
+  assign x_seed = d_q[23] ? {2'b01, d_q[22:0], 1'b0} : {1'b1, d_q[22:0], 2'b00};
+  assign t_seed = {seed[15:0], 12'd0};
+
   always_ff @(posedge clk) begin
     if (active && (step == SEED)) begin
-      x_q <= d_q[23] ? {2'b01, d_q[22:0], 1'b0} : {1'b1, d_q[22:0], 2'b00};
+      x_q <= x_seed;
       y_q <= {seed[23:16], 20'd0};
-      t_q <= {seed[15:0], 12'd0};
+      t_q <= t_seed;
       exp_q <= 8'((9'd380 - {1'b0, d_q[30:23]}) >> 1);
     end else if (product_ready) begin
       case (step)
-        4'd5, 4'd11: begin
+        5'd6, 5'd15: begin
           y_q <= product[56:29];
         end
-        4'd7: begin
+        5'd9: begin
           t_q <= product[55:28];
         end
         default: begin
@@ -159,32 +170,41 @@ module stap_rsqrt (
     end
   end
 
-  // MULTIPLIER
-  // Stage a forms two partial products from the registered operands, stage b adds them.
+  // MULTIPLIER OPERANDS
+  // The operands are chosen a cycle ahead into registers of their own, so the
+  // select does not sit in front of the partial products.
   logic [29:0] mul_p;
   logic [27:0] mul_q;
+
+  always_ff @(posedge clk) begin
+    if (active && (step == SEED)) begin
+      mul_p <= {4'd0, x_seed};
+      mul_q <= t_seed;
+    end else if (operand_load) begin
+      case (step)
+        5'd10: begin
+          mul_p <= {4'd0, x_q};
+          mul_q <= t_q;
+        end
+        5'd7: begin
+          mul_p <= {2'd0, y_q};
+          mul_q <= y_q;
+        end
+        default: begin
+          mul_p <= v_q;
+          mul_q <= y_q;
+        end
+      endcase
+    end
+  end
+
+  // MULTIPLIER
+  // Stage a forms two partial products from the operand registers, stage b adds them.
   logic [43:0] part_low;
   logic [43:0] part_high;
 
-  always_comb begin
-    case (step)
-      4'd2, 4'd8: begin
-        mul_p = {4'd0, x_q};
-        mul_q = t_q;
-      end
-      4'd4, 4'd10: begin
-        mul_p = v_q;
-        mul_q = y_q;
-      end
-      default: begin
-        mul_p = {2'd0, y_q};
-        mul_q = y_q;
-      end
-    endcase
-  end
-
   always_ff @(posedge clk) begin
-    if (active && !step[0] && (step != LAST)) begin
+    if (partial_load) begin
       part_low <= mul_p * mul_q[13:0];
       part_high <= mul_p * mul_q[27:14];
     end

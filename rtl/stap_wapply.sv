@@ -88,14 +88,27 @@ module stap_wapply (
   // A part is shifted right by the exponent difference plus 6, which keeps the rounding bit as bit 0.
   logic        align_valid;
   logic [2:0]  align_index;
-  logic [2:0]  convert_index;
-  logic [63:0] convert_word;
+  logic [2:0]  word_select [2];           // prep_count - 2, once for each part
+  logic [31:0] convert_float [2];
   logic [17:0] align_value [2];
   logic        align_sticky [2];
   logic        align_sign [2];
 
-  assign convert_index = 3'(prep_count - 4'd2);
-  assign convert_word = weight_word[64 * convert_index +: 64];
+  // The word select is counted a cycle ahead in flops of its own, so the wide read is not
+  // decoded from prep_count.
+  always_ff @(posedge clk) begin
+    if (prep_active) begin
+      for (int p = 0; p < 2; p++) begin
+        word_select[p] <= 3'(prep_count - 4'd1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      convert_float[p] = weight_word[64 * word_select[p] + 32 * p +: 32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,15 +120,15 @@ module stap_wapply (
 
   always_ff @(posedge clk) begin
     if (prep_active && prep_count >= 4'd2 && prep_count <= 4'd9) begin
-      align_index <= convert_index;
+      align_index <= word_select[0];
       for (int p = 0; p < 2; p++) begin
-        automatic logic [7:0]  part_exponent = convert_word[32 * p + 30 -: 8];
-        automatic logic [23:0] significand = (part_exponent != 8'd0) ? {1'b1, convert_word[32 * p + 22 -: 23]} : 24'd0;
+        automatic logic [7:0]  part_exponent = convert_float[p][30:23];
+        automatic logic [23:0] significand = (part_exponent != 8'd0) ? {1'b1, convert_float[p][22:0]} : 24'd0;
         automatic logic [8:0]  difference = {1'b0, shared_exponent} - {1'b0, part_exponent} + 9'd6;
         automatic logic [4:0]  shift = (difference > 9'd24) ? 5'd25 : difference[4:0];
         align_value[p] <= 18'(significand >> shift);
         align_sticky[p] <= (significand & ((24'd1 << shift) - 24'd1)) != 24'd0;
-        align_sign[p] <= convert_word[32 * p + 31];
+        align_sign[p] <= convert_float[p][31];
       end
     end
   end

@@ -2,7 +2,7 @@
 module rsqrt_tb;
 
   localparam int MAX_VECTORS = 65536;
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 17;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
