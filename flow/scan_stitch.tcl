@@ -113,8 +113,26 @@ proc branch_order {flops} {
   return $ordered
 }
 
+# The last flop of a chain has no reset, so at the top each scan output is gated by scan_en:
+# it reads 0 in functional operation and does not toggle with the data. A block leaves its
+# own output ungated, so that its timing view keeps a clocked arc to it.
+proc gate_scan_out {chain net location} {
+  global block db scan_enable scan_out_gated
+  if {!$scan_out_gated} {
+    return $net
+  }
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 # Hardened blocks carry their own chain, which is joined to the top's ports as it stands.
-proc join_block_chain {instance scan_in scan_out} {
+proc join_block_chain {chain instance scan_in scan_out} {
   global block scan_enable
   set inst [$block findInst $instance]
   set in_net [[$block findBTerm $scan_in] getNet]
@@ -129,7 +147,9 @@ proc join_block_chain {instance scan_in scan_out} {
     $enable_pin disconnect
     $enable_pin connect $enable_net
   }
-  connect_scan_out $scan_out [net_of [$inst findITerm scan_out]]
+  set port_box [[$block findBTerm $scan_out] getBBox]
+  set port_location [list [$port_box xMin] [$port_box yMin]]
+  connect_scan_out $scan_out [gate_scan_out $chain [net_of [$inst findITerm scan_out]] $port_location]
 }
 
 # A scan output tied low in the netlist loses its tie, and whatever drove only the tie goes too.
@@ -181,7 +201,7 @@ set lockups 0
 set used {}
 dict for {chain spec} $scan_chains {
   if {[dict exists $spec block]} {
-    join_block_chain [dict get $spec block] [dict get $spec in] [dict get $spec out]
+    join_block_chain $chain [dict get $spec block] [dict get $spec in] [dict get $spec out]
     puts $chain_file "$chain\t0\t[dict get $spec block]\tblock"
     puts "SCAN: chain $chain from [dict get $spec in] to [dict get $spec out] through [dict get $spec block]"
     continue
@@ -218,15 +238,7 @@ dict for {chain spec} $scan_chains {
     puts $chain_file "$chain\t[incr position]\t[$inst getName]\tflop"
     lappend used $inst
   }
-  # The chain's last flop has no reset, so scan_out is gated by scan_en: it reads 0 in
-  # functional operation and does not toggle with the data.
-  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
-  [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect [[$block findBTerm $scan_enable] getNet]
-  set previous [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
-  [$gate findITerm Y] connect $previous
-  $gate setLocation {*}[[lindex $previous_flop 0] getLocation]
-  $gate setPlacementStatus PLACED
+  set previous [gate_scan_out $chain $previous [[lindex $previous_flop 0] getLocation]]
   connect_scan_out [dict get $spec out] $previous
   puts "SCAN: chain $chain from [dict get $spec in] to [dict get $spec out], $position elements"
 }

@@ -77,6 +77,7 @@ set scan_chains {
   lane1 {in scan_in[6] out scan_out[6] block u_lane1}
 }
 set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gated 1
 set root_gate_pattern *u_gate_*
 
 # PLACEMENT

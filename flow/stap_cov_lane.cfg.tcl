@@ -42,6 +42,7 @@ set scan_chains {
   lane {in scan_in out scan_out clocks {core_clk}}
 }
 set lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gated 0
 set root_gate_pattern {}                ;# the root gates are at the top
 
 # ABSTRACT
