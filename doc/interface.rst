@@ -193,7 +193,7 @@ The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the
 Configuration commit
 --------------------
 
-Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. At the next problem start (the first accepted beat of an input packet) the staging values are copied into one of two configuration banks, and ``COMMIT`` clears. That problem and all later ones use the new bank until the next commit. Every problem keeps the bank that it started with until its output packet is sent. ``COMMIT`` reads 0 from the second ``cfg_clk`` edge after the copy at the latest.
+Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. At the next problem start (the first accepted beat of an input packet) the staging values are copied into one of two configuration banks, and ``COMMIT`` clears. That problem and all later ones use the new bank until the next commit. Every problem keeps the bank that it started with until its output packet is sent. A read of ``CONTROL`` taken on the third ``cfg_clk`` edge after the copy, or later, returns ``COMMIT`` = 0.
 
 * While ``COMMIT`` reads 1, a write to a staging register is refused with ``SLVERR`` and changes nothing, so a commit always copies the values that were present when it was set.
 * A second commit waits, with ``COMMIT`` still reading 1, until no problem in flight uses the older bank.
