@@ -63,13 +63,13 @@
       "+test=idle +seed=3",
       "+test=frames +seed=4",
       "+test=config +seed=5",
-      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=gaps +seed=9",
-      "+test=pairs +seed=10",
-      "+test=stress +seed=11",
-      "+test=stress +seed=12"
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=bursts +seed=9",
+      "+test=numeric +seed=10",
+      "+test=stream +seed=11",
+      "+test=stream +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,7 +50,10 @@
     "instance": "dut.u_lane0",
     "seconds": 1,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=numeric +seed=10",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=stream +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,10 +8,9 @@ module stap_tb;
   localparam int MAX_PAIRS = MAX_PROBLEMS * MAX_CONFIGS;
   localparam int MAX_RECORDS = 1024;
   localparam int STAGING_WORDS = 20;
-  localparam int GUARD = 8;            // a bank freed this close to a problem start leaves its commit undecided
+  localparam int GUARD = 0;            // a bank freed on the edge of a problem start leaves its commit undecided
   localparam int SETTLE = 16;          // core cycles for an event to show in the register file
   localparam int QUIET = 64;           // input quiet long enough for the loader to stop
-  localparam int CFG_UNMASK = 12;      // core edges after cfg_rst_n rises before a held request must be seen
 
   // STATUS BITS
   localparam int MASK_OVER = 0;
@@ -36,6 +35,7 @@ module stap_tb;
   localparam logic [7:0] LOAD_HI_ADDR = 8'h2C;
   localparam logic [7:0] STEER_ADDR = 8'h40;
   localparam logic [31:0] ID_VALUE = 32'h5354_4150;
+  localparam logic [31:0] PARAM_VALUE = 32'h0000_0102;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -252,9 +252,11 @@ module stap_tb;
   longint copy_edge = -1000000;
   longint core_release_edge = -1000000;
   longint cfg_release_edge = -1000000;
+  longint cfg_first_sight = -1000000;  // fifth cfg_clk edge after cfg_rst_n rose
   bit copy_took_commit = 1'b0;
   int copies = 0;
   longint last_waiting_start = -1000000;
+  longint closest_free = 1000000;      // fewest cycles from a bank becoming free to the start that took a waiting commit
   int unresolved_record = -1;
 
   function automatic void reset_staging();
@@ -289,9 +291,9 @@ module stap_tb;
     return -1;
   endfunction
 
-  // COMMIT reads 0 from the second cfg_clk edge after the copy; cfg_clk rises on even core edges.
+  // COMMIT reads 0 from the third cfg_clk edge after the copy; cfg_clk rises on even core edges.
   function automatic longint commit_clear_edge(longint copy);
-    return copy + (copy % 2 == 0 ? 4 : 3);
+    return copy + (copy % 2 == 0 ? 6 : 5);
   endfunction
 
   // PROBLEM RECORDS
@@ -306,6 +308,7 @@ module stap_tb;
     int epoch;
     longint start_edge;
     longint last_edge;                 // last input beat
+    longint close_edge;                // beat that closed the problem, 255 at the latest
     longint end_edge;                  // last output beat, or the reset that dropped it
     int beats_out;
     bit match_main;
@@ -343,7 +346,7 @@ module stap_tb;
     int other_pair;
     if (records[index].bad) begin
       records[index].flags_sure = 1 << FRAME;
-      records[index].flags_possible = (1 << FRAME) | (1 << MASK_OVER) | (1 << MASK_EMPTY) | (1 << PIVOT);
+      records[index].flags_possible = 1 << FRAME;
       records[index].saturations_low = 0;
       records[index].saturations_high = 0;
       return;
@@ -392,6 +395,8 @@ module stap_tb;
         if (apply && e - bank_last_end[older] <= GUARD)
           fail($sformatf("bench: bank %0d freed %0d cycles before a problem start, too close to judge the commit",
                          older, e - bank_last_end[older]));
+        if (apply && e - bank_last_end[older] < closest_free)
+          closest_free = e - bank_last_end[older];
         copy = 1'b1;
         ambiguous = commit_reset_edge >= 0;
       end else if (apply) begin
@@ -452,6 +457,7 @@ module stap_tb;
     records[index].epoch = epoch;
     records[index].start_edge = e;
     records[index].last_edge = -1;
+    records[index].close_edge = -1;
     records[index].end_edge = -1;
     records[index].beats_out = 0;
     records[index].match_main = 1'b1;
@@ -461,6 +467,7 @@ module stap_tb;
       unresolved_record = index;
     bank_users[bank]++;
     output_queue.push_back(index);
+    set_fill = (set_fill + 1) % 4;
     return index;
   endfunction
 
@@ -523,7 +530,7 @@ module stap_tb;
         continue;
       case (kind)
         REG_PROBLEMS_IN: begin
-          if (records[i].last_edge >= 0 && records[i].last_edge + SETTLE < e)
+          if (records[i].close_edge >= 0 && records[i].close_edge + SETTLE < e)
             low++;
           if (records[i].start_edge < e)
             high++;
@@ -586,6 +593,13 @@ module stap_tb;
   int auto_gap = 0;
   bit steady_input = 1'b0;
   int wake_wait = 0;
+  int input_quiet = 0;                 // edges with no beat offered and no packet in progress
+  bit input_offered = 1'b0;
+  longint wake_edge = -1;              // edge that offered a beat to a stopped loader
+  int wakes = 0;
+  int set_fill = 0;                    // problems in the filling snapshot set
+  bit set_fill_known = 1'b1;
+  int wake_quiet_seen [42];            // first sights judged, by quiet cycles before them
   int chooser_turn = 0;
 
   function automatic packet_t make_packet(int problem);
@@ -652,6 +666,8 @@ module stap_tb;
 
   // OUTPUT STREAM SINK
   int sink_ready_percent = 100;
+  int sink_stall_permille = 0;         // chance per cycle that the sink stops for 10 to 300 cycles
+  int sink_stall = 0;
 
   // AXI4-LITE MASTER
   typedef struct {
@@ -708,8 +724,6 @@ module stap_tb;
   bit held_r = 1'b0;
   longint write_due = -1;              // edge that must take the request now offered
   longint read_due = -1;
-  longint write_offered = -1;          // first edge of the request now offered
-  longint read_offered = -1;
 
   // RESET REQUESTS
   longint core_fall_at = -1;
@@ -831,9 +845,14 @@ module stap_tb;
   endtask
 
   task automatic drive_sink();
-    bit ready;
-    ready = random_below(100) < sink_ready_percent;
-    m_axis_tready = ready;
+    if (sink_stall == 0 && random_below(1000) < sink_stall_permille)
+      sink_stall = 10 + random_below(291);
+    if (sink_stall > 0) begin
+      sink_stall--;
+      m_axis_tready = 1'b0;
+    end else begin
+      m_axis_tready = random_below(100) < sink_ready_percent;
+    end
   endtask
 
   task automatic drive_axil();
@@ -856,7 +875,7 @@ module stap_tb;
         s_axil_bready = 1'b1;
       end
     end
-    if (write_state == 0 && write_queue.size() != 0 && edge_count + 4 >= write_queue[0].at_edge) begin
+    if (write_state == 0 && write_queue.size() != 0 && edge_count + 6 >= write_queue[0].at_edge) begin
       write_current = write_queue.pop_front();
       write_state = 1;
       write_address_wait = write_current.address_delay;
@@ -901,7 +920,7 @@ module stap_tb;
         s_axil_rready = 1'b1;
       end
     end
-    if (read_state == 0 && read_queue.size() != 0 && edge_count + 4 >= read_queue[0].at_edge) begin
+    if (read_state == 0 && read_queue.size() != 0 && edge_count + 6 >= read_queue[0].at_edge) begin
       read_current = read_queue.pop_front();
       read_state = 1;
       read_address_wait = read_current.address_delay;
@@ -950,9 +969,15 @@ module stap_tb;
       epoch++;
       out_held = 1'b0;
       wake_wait = 0;
+      wake_edge = -1;
+      input_quiet = 0;
+      set_fill = 0;
+      set_fill_known = 1'b1;
     end
     if (core_rst_n && !core_pin_seen) begin
       core_release_edge = e - 1;
+      if (trace)
+        $display("core_rst_n rose after edge %0d", e - 1);
       saturation_clear_edge = e - 1;
       core_judged = 1'b1;
     end
@@ -970,11 +995,12 @@ module stap_tb;
       held_r = 1'b0;
       write_due = -1;
       read_due = -1;
-      write_offered = -1;
-      read_offered = -1;
     end
     if (cfg_rst_n && !cfg_pin_seen) begin
       cfg_release_edge = e - 1;
+      cfg_first_sight = e + (e % 2 == 0 ? 8 : 9);
+      if (trace)
+        $display("cfg_rst_n rose after edge %0d", e - 1);
       for (int b = 0; b <= SATURATION; b++) begin
         flag_possible_after[b] = e - 1;
         flag_sure_after[b] = e - 1 + SETTLE;
@@ -986,19 +1012,63 @@ module stap_tb;
     cfg_pin_seen = cfg_rst_n;
 
     // ports are masked as soon as a reset pin falls and until its synchronizer lets go
-    if (core_judged || !core_rst_n) begin
-      if ((!core_rst_n || e <= core_release_edge + 2) && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-        if (!core_rst_n || core_judged)
-          fail($sformatf("s_axis_tready %b, m_axis_tvalid %b while core_rst_n holds the core in reset",
-                         s_axis_tready, m_axis_tvalid));
-      end
+    if (!core_rst_n || (core_judged && e <= core_release_edge + 5)) begin
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+        fail($sformatf("s_axis_tready %b, m_axis_tvalid %b %0s", s_axis_tready, m_axis_tvalid,
+                       core_rst_n ? $sformatf("on edge %0d after core_rst_n rose", e - core_release_edge)
+                                  : "while core_rst_n is low"));
     end
+    if (core_judged && e == core_release_edge + 6 && s_axis_tready !== 1'b1)
+      fail("s_axis_tready did not rise on the fifth core_clk edge after core_rst_n rose");
     if (!cfg_rst_n || (cfg_judged && e <= cfg_release_edge + 2)) begin
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
           || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
         fail($sformatf("AXI4-Lite ports not quiet in cfg_rst_n: awready %b wready %b arready %b bvalid %b rvalid %b",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
+  endfunction
+
+  // A loader that has stopped takes a new beat on the third edge after the one that sees it. The stop
+  // shows one or two edges after the 16th quiet cycle, so a beat after exactly 16 quiet cycles may find
+  // either state. A slot is surely free when the filling set has begun, or when the problems owed fit
+  // in one set, since the other set is then released.
+  function automatic void check_wake(longint e);
+    bit first_sight;
+    bit slot_free;
+    first_sight = s_axis_tvalid && !input_offered && source_beat == 0 && wake_edge < 0;
+    if (output_queue.size() == 0) begin
+      set_fill = 0;
+      set_fill_known = 1'b1;
+    end
+    if (e - last_input_edge >= 1024 && set_fill != 0 && !(source_active && source_beat > 0))
+      set_fill_known = 1'b0;
+    slot_free = (set_fill_known && set_fill != 0) || output_queue.size() <= 4;
+    if (first_sight && e > core_release_edge + 40 && slot_free) begin
+      wake_quiet_seen[input_quiet > 40 ? 41 : input_quiet]++;
+      if (input_quiet < 16 && !s_axis_tready)
+        fail($sformatf("s_axis_tready low for a beat offered after %0d quiet cycles, before the loader may stop",
+                       input_quiet));
+      if (input_quiet > 16 && s_axis_tready)
+        fail($sformatf("s_axis_tready high after %0d quiet cycles, when the loader branch must have stopped",
+                       input_quiet));
+      if (!s_axis_tready)
+        wake_edge = e;
+    end
+    if (wake_edge >= 0) begin
+      if (e > wake_edge && e < wake_edge + 3 && s_axis_tready)
+        fail($sformatf("s_axis_tready rose %0d edges after a beat woke the loader, expected 3", e - wake_edge));
+      if (e == wake_edge + 3) begin
+        if (!s_axis_tready)
+          fail("s_axis_tready did not rise on the second edge after a beat woke the loader");
+        wakes++;
+        wake_edge = -1;
+      end
+    end
+    input_offered = s_axis_tvalid;
+    if (s_axis_tvalid || (source_active && source_beat > 0))
+      input_quiet = 0;
+    else
+      input_quiet++;
   endfunction
 
   function automatic void monitor_input(longint e);
@@ -1010,6 +1080,7 @@ module stap_tb;
     if ($isunknown(s_axis_tready))
       fail("s_axis_tready is unknown");
     in_fire = s_axis_tvalid && s_axis_tready;
+    check_wake(e);
     if (s_axis_tvalid && !s_axis_tready && steady_input) begin
       if (source_beat != 0)
         fail($sformatf("s_axis_tready fell at steady input (beat %0d)", source_beat));
@@ -1025,6 +1096,8 @@ module stap_tb;
       source_record = start_record(e, source_packet.problem, packet_bad(source_packet));
     if (source_beat == source_packet.length - 1)
       records[source_record].last_edge = e;
+    if (records[source_record].close_edge < 0 && (source_beat == source_packet.length - 1 || source_beat == 255))
+      records[source_record].close_edge = e;
     last_input_edge = e;
   endfunction
 
@@ -1111,9 +1184,9 @@ module stap_tb;
     if (s_axil_arready && s_axil_rvalid)
       fail("read taken while a read response is waiting");
 
-    check_ready("s_axil_awready", s_axil_awready, s_axil_awvalid && s_axil_wvalid && !s_axil_bvalid, e, write_due,
-                write_offered);
-    check_ready("s_axil_arready", s_axil_arready, s_axil_arvalid && !s_axil_rvalid, e, read_due, read_offered);
+    write_due = check_ready("s_axil_awready", s_axil_awready, s_axil_awvalid && s_axil_wvalid && !s_axil_bvalid, e,
+                            write_due);
+    read_due = check_ready("s_axil_arready", s_axil_arready, s_axil_arvalid && !s_axil_rvalid, e, read_due);
 
     // responses
     if (s_axil_bvalid) begin
@@ -1162,27 +1235,19 @@ module stap_tb;
   endfunction
 
   // A ready output is registered: it rises one cfg_clk cycle after the edge that sees the request with no
-  // response waiting, so the request is taken four core edges after that edge. Just after cfg_rst_n the
-  // edge that first sees a held request is not known, so the take is only bounded there.
-  function automatic void check_ready(string name, logic ready, bit offered, longint e, inout longint due,
-                                      inout longint offered_from);
-    bit unmasking;
-    unmasking = e <= cfg_release_edge + CFG_UNMASK;
-    if (ready && e != due && !(unmasking && offered && offered_from >= 0 && offered_from <= e - 4))
-      fail($sformatf("%s high at edge %0d, expected %0s", name, e, due < 0 ? "low" : $sformatf("at edge %0d", due)));
-    if (!ready && e == due && !unmasking)
-      fail($sformatf("%s low at edge %0d, one cfg_clk cycle after the request was seen at %0d", name, e, e - 4));
-    if (trace && ready && unmasking)
+  // response waiting, so the request is taken four core edges after that edge. After cfg_rst_n the fifth
+  // cfg_clk edge is the first that can see a request, as for s_axis_tready.
+  function automatic longint check_ready(string name, logic ready, bit offered, longint e, longint due);
+    if (ready !== (e == due))
+      fail($sformatf("%s is %b at edge %0d, expected high %0s", name, ready, e,
+                     due < 0 ? "only for a request seen" : $sformatf("at edge %0d", due)));
+    if (trace && ready && e < cfg_first_sight + 8)
       $display("%s takes a request %0d core edges after cfg_rst_n rose", name, e - cfg_release_edge);
-    if (ready || !offered) begin
-      due = -1;
-      offered_from = -1;
-    end else begin
-      if (offered_from < 0)
-        offered_from = e;
-      if (due < 0 || (unmasking && e >= due))
-        due = e + 4;
-    end
+    if (ready || !offered)
+      return -1;
+    if (due < 0)
+      return (e > cfg_first_sight ? e : cfg_first_sight) + 4;
+    return due;
   endfunction
 
   function automatic void take_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, longint e);
@@ -1299,8 +1364,8 @@ module stap_tb;
       fail($sformatf("read of %h answered %0d, expected %0d", read_current.address, s_axil_rresp, read_expected_response));
     case (read_kind)
       REG_PARAM: begin
-        if (value[31:16] !== 16'h0 || value[15:8] !== 8'h01 || (value[7:0] !== 8'd2 && value[7:0] !== 8'd3))
-          fail($sformatf("PARAM reads %h", value));
+        if (value !== PARAM_VALUE)
+          fail($sformatf("PARAM reads %h, expected %h", value, PARAM_VALUE));
       end
       REG_CONTROL: begin
         if (value[31:1] !== '0 || (read_commit >= 0 && value[0] !== read_commit[0]))
@@ -1697,7 +1762,7 @@ module stap_tb;
   endtask
 
   // INPUT GAPS
-  task automatic test_gaps();
+  task automatic test_bursts();
     int gaps [$];
     int in_set;
     watchdog_limit = 70000;
@@ -1735,7 +1800,7 @@ module stap_tb;
 
   // PAIRS
   // Every pair runs once, back to back, so the output rate is the design's own capacity.
-  task automatic test_pairs();
+  task automatic test_numeric();
     int first;
     int covered;
     real cycles;
@@ -1908,13 +1973,41 @@ module stap_tb;
       request = make_request(CONTROL_ADDR, 32'h1, 4'hF);
       request.at_edge = start + d;
       void'(queue_write(request));
+
+      // COMMIT still reads 1 on the edge of the copy
+      request = make_request(CONTROL_ADDR, '0, 4'h0);
+      request.at_edge = d == -2 ? start : commit_clear_edge(start) + 2;
+      if (d != -3)
+        void'(queue_read(request));
       send(make_packet(random_below(problem_total)));
       wait_drained();
       if (records[probe].start_edge != start || commit_edge != start + d)
         fail($sformatf("bench: commit meant for %0d cycles from a problem start landed at %0d", d, commit_edge - records[probe].start_edge));
       if ((commit_edge < records[probe].start_edge) != (records[probe].config_index == target))
         fail($sformatf("problem starting %0d cycles after the commit used the wrong bank", -d));
+      if (d != -3 && read_taken_edge != request.at_edge)
+        fail("bench: the COMMIT read meant for the copy landed elsewhere");
       wait_cycles(SETTLE);
+    end
+    check_idle_registers();
+
+    // COMMIT reads 0 from the third cfg_clk edge after a copy on a cfg_clk edge and after one between them
+    for (int parity = 0; parity < 2; parity++) begin
+      int probe;
+      longint start;
+      request_t request;
+      wait_commit_clear();
+      write_config(other_config(bank_config[current_bank], 0));
+      place_probe(random_below(problem_total), random_below(problem_total), parity, probe, start);
+      request = make_request(CONTROL_ADDR, 32'h1, 4'hF);
+      request.at_edge = start - 2 + parity;
+      void'(queue_write(request));
+      request = make_request(CONTROL_ADDR, '0, 4'h0);
+      request.at_edge = commit_clear_edge(start);
+      void'(queue_read(request));
+      wait_drained();
+      if (read_taken_edge != request.at_edge || copy_edge != start)
+        fail("bench: the COMMIT read meant for the third cfg_clk edge after a copy landed elsewhere");
     end
     check_idle_registers();
   endtask
@@ -1922,19 +2015,24 @@ module stap_tb;
   // RESETS
   int reset_order = 0;
 
+  // core_rst_n is low from time zero, because nothing in the core means anything before it has acted.
+  // The configuration domain starts from the simulator's state with its pin high in order 1.
   task automatic first_reset();
-    wait_cycles(2 + random_below(6));
     case (reset_order)
-      0: pulse_reset(1'b1, 1'b1, 16);
+      0: begin
+        core_rise_at = 16;
+        cfg_rise_at = 16;
+        wait_edge(17);
+      end
       1: begin
-        pulse_reset(1'b1, 1'b0, 16);
-        wait_cycles(random_below(4));
+        core_rise_at = 16;
+        wait_edge(17 + random_below(4));
         pulse_reset(1'b0, 1'b1, 16);
       end
       default: begin
-        pulse_reset(1'b0, 1'b1, 16);
-        wait_cycles(random_below(4));
-        pulse_reset(1'b1, 1'b0, 16);
+        cfg_rise_at = 16;
+        core_rise_at = 17 + random_below(8);
+        wait_edge(core_rise_at + 1);
       end
     endcase
   endtask
@@ -1955,7 +2053,7 @@ module stap_tb;
     int current;
     reset_order = seed % 3;
     sweep_cfg = seed % 2;
-    watchdog_limit = 90000;
+    watchdog_limit = 120000;
     first_reset();
     wait_cycles(4);
     write_config(0);
@@ -2005,31 +2103,36 @@ module stap_tb;
     wait_quiet();
     check_idle_registers();
 
-    // a reset in each cycle of a commit transfer
-    for (int k = 0; k <= 8; k++) begin
+    // a reset in each cycle of a commit transfer, and cfg_rst_n on both sides of its window
+    for (int k = 0; k <= (sweep_cfg ? 14 : 8); k++) begin
       int probe;
       int problem;
       int target;
+      int lead;
       longint start;
+      longint fall;
       request_t request;
       current = bank_config[current_bank];
       problem = random_below(problem_total);
       target = other_config(current, problem);
       write_config(target);
       place_probe(random_below(problem_total), problem, 0, probe, start);
+      lead = sweep_cfg ? 14 : 2;
+      fall = start - (sweep_cfg ? 12 : 2) + k;
       request = make_request(CONTROL_ADDR, 32'h1, 4'hF);
-      request.at_edge = start - 2;
+      request.at_edge = start - lead;
       void'(queue_write(request));
-      pulse_reset(sweep_cfg == 0, sweep_cfg == 1, 16, start - 2 + k);
-      if (trace) $display("sweep %0d: probe start %0d, commit at %0d, reset fell at %0d", k, start, commit_edge, start - 2 + k);
+      pulse_reset(sweep_cfg == 0, sweep_cfg == 1, 16, fall);
+      if (commit_edge != start - lead || (sweep_cfg && records[probe].start_edge != start))
+        fail("bench: the commit or the probe of a reset sweep landed elsewhere");
       if (sweep_cfg == 1)
         write_config(target);
       wait_quiet();
       check_register(CONTROL_ADDR);
       if (sweep_cfg == 0 && bank_config[current_bank] != target)
         fail("after core_rst_n the first problem did not use the staging values");
-      $display("reset %0d cycles after a commit: problem ran with configuration %0d (old %0d, new %0d)",
-               k, records[record_count - 1].config_index, current, target);
+      $display("reset %0d cycles before a problem start: problem ran with configuration %0d (old %0d, new %0d)",
+               start - fall, records[probe].config_index, current, target);
     end
     check_idle_registers();
   endtask
@@ -2188,7 +2291,7 @@ module stap_tb;
     check_all_registers();
   endtask
 
-  task automatic test_stress();
+  task automatic test_stream();
     int copied;
     watchdog_limit = 80000;
     start_up(2);
@@ -2198,7 +2301,8 @@ module stap_tb;
     send(make_packet(6));
     wait_copy(copied);
 
-    // bad frames among good ones, under output backpressure
+    // bad frames among good ones, under output backpressure long enough to fill the output buffer
+    sink_stall_permille = 4;
     for (int k = 0; k < 14; k++) begin
       packet_t packet;
       packet = make_packet(random_below(problem_total));
@@ -2226,6 +2330,9 @@ module stap_tb;
         check_register(PROBLEMS_OUT_ADDR);
       end
     end
+
+    wait_drained();
+    sink_stall_permille = 0;
 
     // saturation count cleared while problems saturate
     write_config(2);
@@ -2266,6 +2373,8 @@ module stap_tb;
     end
     for (int i = 0; i < MAX_PAIRS; i++)
       pair_covered[i] = 0;
+    foreach (wake_quiet_seen[q])
+      wake_quiet_seen[q] = 0;
     bank_config[0] = -1;
     bank_config[1] = -1;
     bank_users[0] = 0;
@@ -2297,26 +2406,34 @@ module stap_tb;
         || config_total < 1 || config_total > MAX_CONFIGS || case_counts[2] != problem_total * config_total)
       fail("tests/cases/counts.hex is missing or out of range");
 
-    // Reset runs start from the state the simulator gives and reset each domain alone first.
-    random_start = test_name == "reset";
-    if (random_start) begin
-      core_rst_n = 1'b1;
-      cfg_rst_n = 1'b1;
-    end
+    // Reset runs start from the state that the simulator gives.
+    random_start = test_name == "resets";
+    if (random_start)
+      cfg_rst_n = (seed % 3 == 1);
 
     case (test_name)
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();
       "frames": test_frames();
-      "gaps": test_gaps();
-      "pairs": test_pairs();
+      "bursts": test_bursts();
+      "numeric": test_numeric();
       "config": test_config();
-      "reset": test_reset();
-      "stress": test_stress();
+      "resets": test_reset();
+      "stream": test_stream();
       default: fail($sformatf("no test named %s", test_name));
     endcase
-    $display("output packets checked: %0d", outputs_done);
+    $display("output packets checked: %0d, loader wake-ups timed: %0d", outputs_done, wakes);
+    begin
+      string line;
+      line = "first beats judged by quiet cycles before them (41 for more):";
+      foreach (wake_quiet_seen[q])
+        if (wake_quiet_seen[q] != 0)
+          line = $sformatf("%s %0d:%0d", line, q, wake_quiet_seen[q]);
+      $display("%s", line);
+    end
+    if (closest_free < 1000000)
+      $display("closest commit to a freed bank: %0d cycles", closest_free);
     $display("BENCH PASS");
     $finish;
   end
