@@ -277,3 +277,48 @@ The order of requests that can meet on one resource is fixed as follows.
      - Never issued: the engine orders its own accesses and the lanes write only the matrix that the engine does not use. The memory would return the old word.
    * - A reset in any cycle of a transfer between the clocks
      - ``cfg_rst_n`` during a commit: the copy happens whole or not at all. It is never made when ``cfg_rst_n`` falls 8 or more ``core_clk`` cycles before the problem start, and either outcome can occur inside that window. ``core_rst_n`` during a commit: the commit stays pending and is taken by the first problem start after the reset. A status event lost to ``core_rst_n`` is not reported.
+
+Covariance lane
+---------------
+
+Each covariance lane (``stap_cov_lane``) is a hardened block inside the top, so its ports are an interface of their own. The top ties ``lane_id`` and drives every input from registers beside the lane. The lane's clock is its root gate's output, and ``rst_n`` is the core domain's synchronous logic reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - The lane's branch of ``core_clk``.
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low.
+   * - ``lane_id[1:0]``
+     - in
+     - Lane number ``l``. The lane owns the elements whose index ``n = i (i + 1) / 2 + j`` gives ``n mod LANES = l``, in increasing ``n``.
+   * - ``clear``
+     - in
+     - One-cycle pulse at a problem start. Work in progress is dropped and the accumulators restart from zero. A snapshot or ``finish`` in the same cycle belongs to the new problem.
+   * - ``loading[39:0]``
+     - in
+     - Diagonal loading, held from ``clear`` until the last result is taken.
+   * - ``snap_valid``, ``snap_data[255:0]``
+     - in
+     - One training snapshot, ``x[c][d]`` with I at bits ``[32d+15:32d]`` and Q at ``[32d+31:32d+16]``. Snapshots come at least ``LANE_ELEMENTS`` cycles apart (18 at two lanes).
+   * - ``finish``
+     - in
+     - One-cycle pulse after the last snapshot, or alone for an empty training set.
+   * - ``res_valid``, ``res_addr[5:0]``, ``res_data[63:0]``, ``res_ready``
+     - out, out, out, in
+     - The owned elements converted to FP32, in increasing ``n``, word ``8i + j`` of the matrix memory, with a valid and ready handshake.
+   * - ``res_last``
+     - out
+     - High with the last owned result.
+   * - ``busy``
+     - out
+     - High from ``clear`` until the last result is taken.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - The lane's scan chain, stitched in its layout. ``scan_out`` is tied low in the RTL.
