@@ -37,7 +37,7 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
 
-.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed \
+.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit \
   bumps bench mutants early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
@@ -209,14 +209,39 @@ early: $(LANE_EARLY) $(TOP_EARLY)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY) -j $(THREADS) \
 	  --out $(BUILD)/signoff/$(TOP).early
 
+# MODEL
+# The model's own tests, the committed cases against a fresh generation, and
+# the double-precision comparison, which must also fail on a perturbed weight.
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/check_double.py
+	@if $(PYTHON) model/check_double.py --perturb 0 > $(BUILD)/model_perturb.log 2>&1; then \
+	  echo "model-check: the comparison passed a perturbed weight"; exit 1; \
+	else echo "model-check: a perturbed weight fails the comparison, as it must"; fi
+
+# UNIT BENCHES
+unit:
+	tools/unit_fp.sh
+	tools/unit_data.sh
+	tools/unit_top.sh
+
+# Every step runs even when an earlier one fails, and the last line counts them.
+# A step that needs an earlier one's result fails with it.
+CI_STEPS := model-check bench mutants synth ci-layout early equiv-placed ci-settings
+
 ci:
-	$(MAKE) bench
-	$(MAKE) mutants
-	$(MAKE) synth
-	$(MAKE) ci-layout
-	$(MAKE) early
-	$(MAKE) equiv-placed
-	$(MAKE) ci-settings
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-layout:
 	@test -n "$(CI_LAYOUT)" || { echo "ci: the layout include names no placement target"; exit 1; }
