@@ -3,6 +3,7 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -138,6 +139,112 @@ def build_configs():
     ]
 
 
+# COVARIANCE LANE CASES
+
+# The lane count is taken from the RTL package, so a change of LANES leaves these files stale.
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "stap_pkg.sv")
+with open(PACKAGE) as package:
+    LANES = int(re.search(r"parameter int LANES = (\d+);", package.read()).group(1))
+
+
+def tie_snapshot(rng, base):
+    # Products base * odd that land exactly halfway between two FP32 values,
+    # with both signs and both directions of the tie.
+    low = ((1 << 24) + base - 1) // base
+    samples = [(base, 0)]
+    for _ in range(1, model.DOF):
+        parts = []
+        for _ in range(2):
+            value = rng.randrange(low | 1, 32768, 2)
+            parts.append(-value if rng.getrandbits(1) else value)
+        samples.append(tuple(parts))
+    return samples
+
+
+def build_lane_cases():
+    rng = random.Random(SEED + 1)
+    full = (1 << 40) - 1
+    negative = [(-32768, -32768)] * model.DOF
+    cases = [
+        ("empty, loading 0", [], 0),
+        ("empty, loading 2^39", [], 1 << 39),
+        ("empty, loading 2^40-1", [], full),
+        ("one snapshot at -32768, loading 0", [negative], 0),
+        ("32 snapshots at -32768, loading 2^40-1", [negative] * 32, full),
+        ("32 full-scale snapshots, loading 2^39", [model.full_scale_snapshot(rng) for _ in range(32)], 1 << 39),
+        ("two snapshots", [model.random_snapshot(rng) for _ in range(2)], rng.getrandbits(33)),
+        ("25-bit ties, loading 2^24+1", [tie_snapshot(rng, 1023)], (1 << 24) + 1),
+        ("26-bit ties, loading 2^24+3", [tie_snapshot(rng, 2046)], (1 << 24) + 3),
+        ("three 3-bit snapshots, loading 1", [model.random_snapshot(rng, 3) for _ in range(3)], 1),
+        ("five snapshots, loading 2^40-1", [model.random_snapshot(rng) for _ in range(5)], full),
+        ("17 8-bit snapshots", [model.random_snapshot(rng, 8) for _ in range(17)], rng.getrandbits(20)),
+        ("31 snapshots", [model.random_snapshot(rng) for _ in range(31)], rng.getrandbits(40)),
+        ("32 snapshots, loading 0", [model.random_snapshot(rng, 16) for _ in range(32)], 0),
+        ("four snapshots", [model.random_snapshot(rng) for _ in range(4)], rng.getrandbits(12)),
+        ("one snapshot", [model.random_snapshot(rng)], 1 << 20),
+    ]
+    return cases + length_sweep(cases)
+
+
+def converted_lengths(snapshots, loading):
+    sums = model.covariance(snapshots)
+    found = set()
+    for n, (i, j) in enumerate(model.ELEMENTS):
+        re, im = sums[(i, j)]
+        for value in ([re + loading] if i == j else [re, im]):
+            found.add((n % LANES, abs(value).bit_length()))
+    return found
+
+
+def random_length(rng, longest):
+    width = rng.randint(0, longest)
+    return (1 << width) >> 1 | rng.getrandbits(max(width - 1, 0))
+
+
+def sweep_sample(rng):
+    value = random_length(rng, 15)
+    return -value if rng.getrandbits(1) else value
+
+
+def length_sweep(cases):
+    # Every lane's converter must see a value of each magnitude length that its elements can
+    # reach (41 bits on a diagonal with the loading, else 37). Each round keeps the one of 200
+    # seeded one-snapshot candidates that adds the most missing lengths.
+    rng = random.Random(SEED + 2)
+    missing = set()
+    for lane in range(LANES):
+        owns_diagonal = any(n % LANES == lane for n, (i, j) in enumerate(model.ELEMENTS) if i == j)
+        missing |= {(lane, length) for length in range(42 if owns_diagonal else 38)}
+    for _, snapshots, loading in cases:
+        missing -= converted_lengths(snapshots, loading)
+    sweep = []
+    while missing:
+        best = None
+        for _ in range(200):
+            snapshot = [(sweep_sample(rng), sweep_sample(rng)) for _ in range(model.DOF)]
+            loading = random_length(rng, 40)
+            gain = missing & converted_lengths([snapshot], loading)
+            if best is None or len(gain) > len(best[2]):
+                best = (snapshot, loading, gain)
+        assert best[2], "length sweep found nothing new"
+        sweep.append(("length sweep %d" % len(sweep), [best[0]], best[1]))
+        missing -= best[2]
+    return sweep
+
+
+def build_lane_files(cases):
+    for _, snapshots, _ in cases:
+        assert all(-32768 <= part < 32768 for x in snapshots for sample in x for part in sample)
+    files = {"lane_counts": ["%08x" % len(cases)], "lane_problems": [], "lane_snapshots": [], "lane_expected": []}
+    for _, snapshots, loading in cases:
+        assert len(snapshots) <= model.TRAIN_MAX and loading < 1 << 40
+        files["lane_problems"].append("%02x%010x" % (len(snapshots), loading))
+        files["lane_snapshots"] += ["%064x" % model.snapshot_word(x) for x in snapshots]
+        words = model.covariance_words(model.covariance(snapshots), loading)
+        files["lane_expected"] += ["%02x%016x" % (8 * i + j, words[(i, j)]) for i, j in model.ELEMENTS]
+    return files
+
+
 # FILES
 
 def build_files():
@@ -163,6 +270,7 @@ def build_files():
             files["expected"] += ["%02x%016x" % beat for beat in result["beats"]]
             files["pairs"].append("%08x" % (result["flags"] | (result["saturated"] << 16)))
             results.append((p, c, result))
+    files.update(build_lane_files(build_lane_cases()))
     return problems, configs, files, results
 
 
@@ -177,6 +285,7 @@ def summary(problems, configs, results):
                  % (sum(r["saturated"] for _, _, r in results), max(r["saturated"] for _, _, r in results)))
     lines += ["problem %2d  %s" % (p, name) for p, (name, _) in enumerate(problems)]
     lines += ["config %2d   %s" % (c, name) for c, (name, _) in enumerate(configs)]
+    lines += ["lane case %2d  %s" % (n, name) for n, (name, _, _) in enumerate(build_lane_cases())]
     return "\n".join(lines)
 
 

@@ -44,3 +44,14 @@ reason = "the scan chain is stitched after global placement; the RTL ties scan_o
 
 [power]
 workload = "+test=workload +seed=1"
+
+# LANE TESTBENCH
+[[extra_bench]]
+top = "stap_cov_lane_tb"
+files = ["rtl/stap_pkg.sv", "rtl/stap_cov_lane.sv", "tb/stap_cov_lane_tb.sv"]
+plusargs = [
+  "+lane=0 +seed=1",
+  "+lane=1 +seed=2",
+  "+lane=0 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+lane=1 +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+]
