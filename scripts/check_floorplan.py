@@ -354,9 +354,10 @@ def check_scan(level, target, settings, design):
             if inst == "PIN":
                 port_net[pin] = net
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    repeaters = {n for n, c in components.items() if re.match(r"(BUF|INV|HB)", c["master"])}
+    repeaters = {n for n, c in components.items() if re.match(r"(BUF|INV|HB|CKINV)", c["master"])}
 
-    # Repair may put buffers and inverter pairs on the enable and between chain elements.
+    # Repair may put buffers and inverter pairs on the enable and between chain elements,
+    # and at the top each chain reaches its port through an AND with the scan enable.
     def through_repeaters(net):
         found = []
         inversions = {}
@@ -364,8 +365,8 @@ def check_scan(level, target, settings, design):
         while stack:
             current, inverted = stack.pop()
             for inst, pin in nets.get(current, []):
-                if inst in repeaters and pin == "A":
-                    odd = inverted + components[inst]["master"].startswith("INV")
+                if (inst in repeaters or inst.startswith("scan_out_gate_")) and pin == "A":
+                    odd = inverted + ("INV" in components[inst]["master"])
                     output = pin_net.get((inst, "Y"))
                     if output:
                         stack.append((output, odd))
