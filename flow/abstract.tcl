@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/6_placed.odb
+read_db $build_dir/12_final.odb
 
 # The views are timed without set_driving_cell, which would add the clock port's driver to every arc.
 set source [open $::env(SDC)]
@@ -12,10 +12,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-read_sdc $build_dir/abstract.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+read_sdc $build_dir/abstract.sdc
+set_propagated_clock [all_clocks]
+extract_routed $build_dir/abstract_$corner.spef
 
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 # The supply pin layer is closed over the whole block by the writer. The pins alone are left

@@ -12,7 +12,7 @@ PICTURE_WIDTH_$(TOP) := 1000
 PICTURE_WIDTH_$(LANE) := 480
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 8_repair 9_groute 10_route 11_eco 12_final
 LAYOUT_COMMON := flow/load.tcl
 LANE_CORNERS := slow typical fast
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/$(LANE)_$(corner).lib)
@@ -46,6 +46,31 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_gplace.odb flow/scan_stitch.tcl
 $(BUILD)/$(1)/6_placed.odb: $(BUILD)/$(1)/5_stitch.odb flow/detail_place.tcl flow/report_timing.tcl
 	$$(call layout_step,$(1),$(2),flow/detail_place.tcl,$(BUILD)/$(1)/6_placed.log)
 
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_placed.odb flow/clock_tree.tcl flow/$(1).route.cfg.tcl
+	$$(call layout_step,$(1),$(2),flow/clock_tree.tcl,$(BUILD)/$(1)/7_cts.log)
+
+$(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/7_cts.odb flow/repair.tcl flow/$(1).route.cfg.tcl
+	$$(call layout_step,$(1),$(2),flow/repair.tcl,$(BUILD)/$(1)/8_repair.log)
+
+$(BUILD)/$(1)/9_groute.odb: $(BUILD)/$(1)/8_repair.odb flow/global_route.tcl flow/$(1).route.cfg.tcl
+	$$(call layout_step,$(1),$(2),flow/global_route.tcl,$(BUILD)/$(1)/9_groute.log)
+
+$(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/9_groute.odb flow/detail_route.tcl
+	$$(call layout_step,$(1),$(2),flow/detail_route.tcl,$(BUILD)/$(1)/10_route.log)
+
+$(BUILD)/$(1)/11_eco.odb: $(BUILD)/$(1)/10_route.odb flow/eco.tcl flow/$(1).route.cfg.tcl
+	$$(call layout_step,$(1),$(2),flow/eco.tcl,$(BUILD)/$(1)/11_eco.log)
+
+$(BUILD)/$(1)/12_final.odb: $(BUILD)/$(1)/11_eco.odb flow/finish.tcl flow/$(1).route.cfg.tcl
+	$$(call layout_step,$(1),$(2),flow/finish.tcl,$(BUILD)/$(1)/12_final.log)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/12_final.odb ;
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb scripts/def_to_gds.py $(7)
+	@echo "layout: $(1) GDS"
+	@$(GDS_RUN) $(BUILD)/$(1)/final.def $$@ --top $(1) $(addprefix --cells ,$(GDS_CELLS) $(7)) > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
+
 $(BUILD)/$(1)/ir_%.log: $(BUILD)/$(1)/%.odb flow/ir.tcl $(5)
 	@echo "layout: $(1) IR drop at $$*"
 	@CORNER=typical STAGE=$$* $(call layout_env,$(1),$(2)) $(call PNR_RUN,flow/ir.tcl,$$@)
@@ -58,16 +83,26 @@ doc/images/$(1).png: $(BUILD)/$(1)/6_placed.odb scripts/layout_picture.tcl
 	  || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
 endef
 
-$(eval $(call layout_stages,$(LANE),$(LANE_SDC_FUNC),$(LANE_NETLIST),,,))
-$(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) $(LANE_DIR)/outline.rpt flow/$(TOP).macros.tcl,$(TOP_DIR)/bumps.toml,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef))
+# GDS
+# KLayout streams each level with the platform's layer map and keeps the cells as instances. The
+# memories have no layout of their own and stay empty, as black boxes.
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_RUN = $(KLAYOUT_PYTHON) scripts/def_to_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(GDS_LEFS)) --allow-empty 'fake(ram|regfile)_.*'
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(TOP_DIR)/4_gplace.odb $(TOP_DIR)/6_placed.odb: THREADS = $(PLACE_THREADS)
+$(eval $(call layout_stages,$(LANE),$(LANE_SDC_FUNC),$(LANE_NETLIST),,,,))
+$(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) $(LANE_DIR)/outline.rpt flow/$(TOP).macros.tcl,$(TOP_DIR)/bumps.toml,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef,$(LANE_DIR)/final.gds))
+
+$(TOP_DIR)/4_gplace.odb $(TOP_DIR)/6_placed.odb: private THREADS = $(PLACE_THREADS)
+$(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/9_groute.odb $(BUILD)/$(level)/10_route.odb $(BUILD)/$(level)/11_eco.odb): private THREADS = $(PLACE_THREADS)
 $(LANE_DIR)/outline.rpt: $(LANE_DIR)/1_floorplan.odb
 $(TOP_DIR)/6_placed.v: $(TOP_DIR)/6_placed.odb
 
 # LANE VIEWS
-# Each corner's timing view is written in a session of its own, the LEF with the slow one.
-$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/6_placed.odb flow/abstract.tcl
+# Each corner's timing view is written in a session of its own from the final layout, the LEF with the slow one.
+$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb flow/abstract.tcl
 	@echo "layout: $(LANE) $* view"
 	@CORNER=$* $(call layout_env,$(LANE),$(LANE_SDC_FUNC)) \
 	  $(call PNR_RUN,flow/abstract.tcl,$(LANE_DIR)/abstract_$*.log)
@@ -79,15 +114,35 @@ $(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/$(LANE)_slow.lib
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_pdn.odb scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/2_pdn.def --out $(TOP_DIR)/bumps
 
+# A check or stage that fails leaves no result behind, so make runs it again.
+.DELETE_ON_ERROR:
+
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR)
 
-.PHONY: layout-lane layout-top lane-views ir pictures check-floorplan
-layout-lane: $(LANE_DIR)/6_placed.odb lane-views
-layout-top: $(TOP_DIR)/6_placed.odb
+# Clock slew on every pin of the final trees, in each mode and at each corner, against the kit's
+# sign-off limit and any clock path limit in the SDC.
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_CORNERS := slow typical fast
+CLOCK_SLEW_LOGS := $(foreach level,$(LANE) $(TOP),$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
+  $(BUILD)/$(level)/clock_slew_$(mode)_$(corner).log)))
+
+define clock_slew_check
+$(BUILD)/$(1)/clock_slew_$(2)_%.log: $(BUILD)/$(1)/12_final.odb constraints/$(1)_$(2).sdc scripts/clock_slew.tcl
+	@CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CORNER=$$* $$(call layout_env,$(1),constraints/$(1)_$(2).sdc) \
+	  $$(call PNR_RUN,scripts/clock_slew.tcl,$$@)
+	@grep "^CLOCK SLEW: $(1)_$(2)" $$@
+endef
+$(foreach level,$(LANE) $(TOP),$(foreach mode,func shift,$(eval $(call clock_slew_check,$(level),$(mode)))))
+
+.PHONY: layout-lane layout-top lane-views ir pictures check-floorplan check-clock-slew
+layout-lane: $(LANE_DIR)/final.gds lane-views
+layout-top: $(TOP_DIR)/final.gds
 lane-views: $(LANE_VIEWS)
 ir: $(LANE_DIR)/ir_6_placed.log $(TOP_DIR)/ir_2_pdn.log $(TOP_DIR)/ir_6_placed.log
 pictures: doc/images/$(LANE).png doc/images/$(TOP).png
+
+check-clock-slew: $(CLOCK_SLEW_LOGS)
 
 check-floorplan: $(LANE_DIR)/6_placed.odb $(TOP_DIR)/6_placed.odb
 	$(FLOORPLAN_CHECK) --level $(LANE) --build $(LANE_DIR)
@@ -99,4 +154,4 @@ CI_LAYOUT := $(TOP_DIR)/6_placed.odb
 TOP_PLACED_NETLIST := $(TOP_DIR)/6_placed.v
 TOP_PLACED_DEF := $(TOP_DIR)/6_placed.def
 CI_SETTINGS_CHECK := check-floorplan
-SIGNOFF_SCRIPTS := check-floorplan
+SIGNOFF_SCRIPTS := check-floorplan check-clock-slew

@@ -7,17 +7,28 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 source $flow_dir/$level.cfg.tcl
+source $flow_dir/$level.route.cfg.tcl
 
 # TIMING VIEWS
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-set nldm_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $nldm_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
-  }
+# A stage that times several corners names them in timing_corners before it sources this file.
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
 }
-foreach lib [dict get $macro_libs $corner] {
-  read_liberty $lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+set nldm_dir $platform_dir/lib/NLDM
+foreach view $timing_corners {
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $view] : {}}]
+  set corner_tag [dict get {slow SS typical TT fast FF} $view]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $nldm_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach lib [dict get $macro_libs $view] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # read_db needs an empty database, so the LEF views are read only where the netlist is linked.
@@ -37,6 +48,31 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# Port delays count from the mean clock arrival at the registers. The SDC measures it once the tree
+# stands, so it is read again with propagated clocks and the wires estimated or extracted.
+proc read_tree_constraints {{parasitics {estimate_parasitics -placement}}} {
+  set_propagated_clock [all_clocks]
+  {*}$parasitics
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  {*}$parasitics
+}
+
+# Routed wires are extracted once and read into every corner of the session.
+proc extract_routed {spef} {
+  global platform_dir timing_corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach view $timing_corners {
+    if {[llength $timing_corners] > 1} {
+      read_spef -corner $view $spef
+    } else {
+      read_spef $spef
+    }
+  }
 }
 
 proc save_stage {name} {

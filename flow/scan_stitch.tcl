@@ -190,6 +190,11 @@ proc connect_scan_out {port net} {
   $bterm disconnect
   $bterm connect $net
   if {$old ne "NULL"} {
+    # A net that keeps the port's name after the port has left it reads as the port in the DEF,
+    # which then shows a loop through the scan output gate. It is renamed.
+    if {[$old getName] eq $port} {
+      $old rename "[regsub -all {[\[\]]} $port _]chain"
+    }
     remove_dead_cone $old
   }
 }

@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build_dir/6_placed.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire estimate is 51 ohm/um, more than twice the M5 that the tree is routed on.
+set_wire_rc -clock -layer M5
+
+# TREE
+# The slew aim binds every pin of the tree, gates and buffers too, not only the registers. The
+# memories stay on their branches, where the tree builder takes their clock pins as sinks beside
+# the registers, and hardened blocks as sinks with their own insertion delay.
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -apply_ndr $cts_ndr
+estimate_parasitics -placement
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc clock_pin_of {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return {}
+}
+
+# Latencies of the registers of a clock, all of them or those on paths to or from another clock.
+proc register_latencies {clock {other {}}} {
+  set pins {}
+  if {$other eq {}} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend pins $pin
+      }
+    }
+  } else {
+    foreach {from to side} [list $clock $other startpoint $other $clock endpoint] {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path $side]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set clock_pin [clock_pin_of [get_cells -of_objects $pin]]
+        if {$clock_pin ne {}} {
+          lappend pins $clock_pin
+        }
+      }
+    }
+  }
+  set latencies {}
+  foreach pin [lsort -unique $pins] {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  return $latencies
+}
+
+# CLOCK BALANCE
+# Clocks timed as one system must reach the registers that pass data between them at the same time.
+# The earlier tree gets delay buffers at its root, one at a time and each the cell that brings the
+# means closest, until no cell brings them closer.
+proc crossing_gap {first second} {
+  expr {[mean [register_latencies $first $second]] - [mean [register_latencies $second $first]]}
+}
+
+set delay_count 0
+foreach {first second} $balanced_clocks {
+  set gap [crossing_gap $first $second]
+  puts [format "CLOCK: %s reaches the crossing registers %.1f ps after %s" $first $gap $second]
+  set early [expr {$gap > 0 ? $second : $first}]
+  set port [lindex [get_property [get_clocks $early] sources] 0]
+  while {abs($gap) > $balance_tolerance} {
+    set best {}
+    foreach cell $balance_buffers {
+      set root [get_full_name [get_nets -of_objects $port]]
+      set buffer [insert_buffer -net $root -buffer_cell $cell \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count]
+      estimate_parasitics -placement
+      set trial [crossing_gap $first $second]
+      remove_buffers [get_full_name $buffer]
+      estimate_parasitics -placement
+      if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
+        set best [list $cell $trial]
+      }
+    }
+    if {abs([lindex $best 1]) >= abs($gap)} {
+      break
+    }
+    set root [get_full_name [get_nets -of_objects $port]]
+    insert_buffer -net $root -buffer_cell [lindex $best 0] \
+      -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+    incr delay_count
+    estimate_parasitics -placement
+    set gap [crossing_gap $first $second]
+    puts [format "CLOCK: %s on %s, %s now %.1f ps after %s" [lindex $best 0] $early $first $gap $second]
+  }
+}
+
+# MEMORY CLOCKS
+# Each memory clock pin must lie within the spread of the registers of its clock.
+foreach clock [all_clocks] {
+  set latencies [register_latencies [get_name $clock]]
+  if {[llength $latencies] == 0} {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  puts [format "CLOCK: %s registers at %.1f to %.1f ps, mean %.1f ps" [get_name $clock] $low $high [mean $latencies]]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $memory_masters} {
+      continue
+    }
+    set latency [get_property $pin arrival_max_rise]
+    puts [format "CLOCK: %s at %.1f ps" [get_full_name $pin] $latency]
+    if {$latency < $low - $memory_clock_tolerance || $latency > $high + $memory_clock_tolerance} {
+      error [format "CLOCK: %s at %.1f ps lies off the registers' %.1f to %.1f ps" [get_full_name $pin] $latency $low $high]
+    }
+  }
+}
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage 7_cts
+
+# TREE REPORT
+estimate_parasitics -placement
+report_clock_skew > $build_dir/clock_skew_7_cts.rpt
+report_clock_latency > $build_dir/clock_latency_7_cts.rpt
+report_cts -out_file $build_dir/cts.rpt

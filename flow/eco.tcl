@@ -1,0 +1,30 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build_dir/10_route.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_tree_constraints [list extract_routed $build_dir/10_route.spef]
+
+set timing_report timing_routed
+source $flow_dir/report_timing.tcl
+
+# REPAIR ON EXTRACTED WIRES
+# Only what still fails is mended: cells are sized or added, their nets routed again and extracted.
+set rules $platform_dir/rcx_patterns.rules
+set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+if {$failing} {
+  lassign [split $signal_layers -] bottom_layer top_layer
+  repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+  set markers [finish_route]
+  puts "ECO: $markers markers left after routing"
+  extract_routed $build_dir/11_eco.spef
+  set timing_report timing_eco
+  source $flow_dir/report_timing.tcl
+} else {
+  puts "ECO: nothing fails on the routed layout"
+}
+
+save_stage 11_eco

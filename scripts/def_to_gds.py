@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells.")
+parser.add_argument("def_file")
+parser.add_argument("gds_file")
+parser.add_argument("--top", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file, for its layer map")
+parser.add_argument("--lef", action="append", default=[], help="technology LEF")
+parser.add_argument("--cells", action="append", default=[], help="GDS files with the layouts of the cells")
+parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
+arguments = parser.parse_args()
+
+# READ THE DEF
+# The technology file names its LEF relative to the DEF's folder, so the LEF is given here in full.
+technology = db.Technology()
+technology.load(arguments.tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = [os.path.abspath(path) for path in arguments.lef]
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
+lefdef.produce_obstructions = False
+lefdef.produce_blockages = False
+
+layout = db.Layout()
+layout.read(arguments.def_file, options)
+top = layout.cell(arguments.top)
+if top is None:
+    sys.exit(f"GDS: {arguments.def_file} holds no cell {arguments.top}")
+
+# CELLS
+# The DEF reader leaves the cells as LEF outlines. Their contents are replaced by the cells' own layouts,
+# and vias drawn by the reader stay.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in arguments.cells:
+    layout.read(path)
+
+# Only what the top instantiates is kept.
+result = db.Layout()
+result.dbu = layout.dbu
+result.create_cell(arguments.top).copy_tree(top)
+
+allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty():
+        if allowed and allowed.fullmatch(cell.name):
+            print(f"GDS: {cell.name} has no layout and stays empty")
+        else:
+            print(f"GDS: {cell.name} has no layout in {', '.join(arguments.cells)}")
+            errors += 1
+    elif cell.name != arguments.top and cell.parent_cells() == 0:
+        print(f"GDS: {cell.name} is placed nowhere")
+        errors += 1
+
+if errors:
+    sys.exit(f"GDS: {errors} cells without a layout")
+result.write(arguments.gds_file)
+print(f"GDS: wrote {arguments.gds_file}, {sum(1 for _ in result.each_cell())} cells")
