@@ -50,3 +50,8 @@ workload = "+test=workload +seed=1"
 [[rebuilt]]
 committed = "signoff/stap_bumps.toml"
 built = "build/stap/stap_bumps.toml"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is one 32-bit word, so the byte offset within a word is ignored as doc/interface.rst states"

@@ -1,0 +1,182 @@
+Runs
+====
+
+Onomichi-STAP is built on two levels, the covariance lane ``stap_cov_lane``
+and the top ``stap``, at 1.017 ns (983.04 MHz) on ASAP7. This folder keeps
+one record of each run that decided something, failed ones included.
+
+A run is made with ``make synth``, ``make layout-lane`` or ``make layout-top``
+(``make signoff`` rebuilds both levels and runs sign-off and our own checks),
+and a sign-off run given ``--record`` writes its figures to ``signoff.csv``.
+Figures are the flow's own timing at the slow corner (the ``TIMING`` lines of
+the stage logs) unless marked signoff. A figure shown as not run was not
+measured in that run, and one shown as not kept was measured but not saved
+with the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Global-route overflow
+     - DRC count
+     - Cell area
+     - Record
+   * - Synthesis
+     - lane
+     - synthesis
+     - +1 ps (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,311 um2
+     - ``synthesis.rst``
+   * - Synthesis
+     - top
+     - synthesis
+     - +4 ps (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,684 um2
+     - ``synthesis.rst``
+   * - Placement
+     - lane
+     - 6_placed
+     - +41.3 ps (+23.2 ps before repair)
+     - 0
+     - not kept
+     - not run
+     - not run
+     - 62.8% of the core
+     - ``placement.rst``
+   * - Placement
+     - top
+     - 6_placed
+     - +15.2 ps (-20.5 ps before repair)
+     - 0 (-143 ps before repair)
+     - not kept
+     - not run
+     - not run
+     - 55.3% of the core
+     - ``placement.rst``
+   * - 01
+     - lane
+     - 12_final, sign-off
+     - +11.9 ps, signoff +24.0 ps
+     - 0
+     - +8.4 ps, signoff +7.6 ps
+     - 0
+     - 0
+     - 1,732.2 um2
+     - ``01_lane_first_route.rst``
+   * - 02
+     - lane
+     - 12_final, sign-off
+     - +20.0 ps, signoff +27.5 ps
+     - 0
+     - +10.9 ps, signoff +10.6 ps
+     - 0
+     - 0
+     - 1,743.5 um2
+     - ``02_lane_signoff.rst``
+   * - 03
+     - top
+     - 7_cts (scratch copy)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``03_top_memory_clocks.rst``
+   * - 04
+     - top
+     - 12_final, GDS, sign-off
+     - +3.7 ps, signoff +12.5 ps
+     - 0
+     - +9.8 ps, signoff +9.5 ps
+     - 0
+     - 0
+     - 7,368.9 um2 (signoff)
+     - ``04_top_clock_balance.rst``
+   * - Own checks, first
+     - both
+     - own checks on copies of run 04's layouts
+     - flat +3.7 ps
+     - 0
+     - flat +9.8 ps
+     - not run
+     - not run
+     - not run
+     - ``own_checks_first.rst``
+   * - RTL timing margin
+     - both
+     - top 6_placed, stopped on two unconstrained endpoints
+     - top -15.7 ps before repair, +13.5 ps after
+     - top -78.2 ps before repair
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - ``rtl_timing.rst``
+   * - 05
+     - lane
+     - 11_eco (scratch copy)
+     - +22.6 ps
+     - 0
+     - +15.1 ps
+     - not run
+     - 0
+     - not kept
+     - ``05_eco_trial.rst``
+   * - CI trial
+     - both
+     - 6_placed, floorplan check failed
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 62.5% / 55.1% of the core
+     - ``ci_trial.rst``
+   * - 06
+     - lane
+     - 12_final, sign-off
+     - +23.3 ps, signoff +29.4 ps
+     - 0
+     - +9.9 ps, signoff +9.5 ps
+     - 0
+     - 0
+     - 1,739.4 um2
+     - ``06_lane_new_rtl.rst``
+   * - 07
+     - lane
+     - 12_final, SIGNOFF PASS
+     - +15.9 ps, signoff +25.8 ps
+     - 0
+     - +9.8 ps, signoff +9.5 ps
+     - 0
+     - 0
+     - 1,739.4 um2
+     - ``07_lane_signoff_pass.rst``
+   * - 08
+     - top
+     - 12_final, GDS, sign-off stopped
+     - +6.9 ps, signoff passed (value not kept)
+     - 0
+     - +8.8 ps
+     - not kept
+     - not kept
+     - not kept
+     - ``08_top_scan_outputs.rst``
+
+Placement rows give the placed utilization where no cell area was kept. The
+synthesis areas are before the scan swap. The own checks time the two levels
+flat, at the slow corner for setup and the fast corner for hold.
