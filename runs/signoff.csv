@@ -1,0 +1,40 @@
+name,figure,value
+stap,bench_capacity_cycles_per_problem,637.5
+stap,bench_cycles_per_problem,1024
+stap,bench_cycles_per_problem_frame5_back_to_back,1024
+stap,bench_cycles_per_problem_frame5_with_gap,1024
+stap,bench_cycles_per_problem_frame6_back_to_back,1024
+stap,bench_cycles_per_problem_frame6_with_gap,1024
+stap,bench_cycles_per_problem_frame7_back_to_back,1024
+stap,bench_cycles_per_problem_frame7_with_gap,1024
+stap,bench_power_from_ns,7185.1
+stap,bench_power_to_ns,19682
+stap,cell_area_um2,7330.55
+stap,core_area_um2,28419.6
+stap,die_area_um2,29167.5
+stap,excepted_endpoints,16
+stap,exceptions,7
+stap,hold_slack_ns,0.010569
+stap,max_delays_ns,13.051
+stap,period_ns,1.017
+stap,power_mw,62.2969
+stap,setup_slack_ns,0.008122
+stap,synth_cells,37469
+stap,timed_endpoints,38187
+stap,wire_length_um,406603
+stap_cov_lane,bench_capacity_cycles_per_problem,637.5
+stap_cov_lane,bench_cycles_per_problem,1024
+stap_cov_lane,bench_power_from_ns,7185.1
+stap_cov_lane,bench_power_to_ns,19682
+stap_cov_lane,cell_area_um2,1739.44
+stap_cov_lane,core_area_um2,2465.42
+stap_cov_lane,die_area_um2,2684.59
+stap_cov_lane,excepted_endpoints,0
+stap_cov_lane,exceptions,2
+stap_cov_lane,hold_slack_ns,0.009477
+stap_cov_lane,period_ns,1.017
+stap_cov_lane,power_mw,2.16481
+stap_cov_lane,setup_slack_ns,0.02575
+stap_cov_lane,synth_cells,7258
+stap_cov_lane,timed_endpoints,10148
+stap_cov_lane,wire_length_um,45582.4
