@@ -176,6 +176,36 @@ with the record.
      - not kept
      - not kept
      - ``08_top_scan_outputs.rst``
+   * - 09
+     - top
+     - 12_final, GDS, sign-off
+     - +1.0 ps after the ECO, signoff +8.1 ps
+     - 0
+     - +11.1 ps, signoff +10.6 ps
+     - 0
+     - 0
+     - 7,330.5 um2
+     - ``09_top_signoff.rst``
+   * - 10
+     - top
+     - sign-off of run 09's layout, SIGNOFF PASS
+     - signoff +8.1 ps
+     - 0
+     - signoff +10.6 ps
+     - 0
+     - 0
+     - 7,330.5 um2
+     - ``10_top_signoff_pass.rst``
+   * - own checks
+     - both
+     - final layouts of runs 07 and 09
+     - flat +1.0 ps
+     - 0
+     - flat +9.8 ps
+     - not run
+     - not run
+     - not run
+     - ``own_checks_final.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. The own checks time the two levels
