@@ -37,7 +37,7 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
 
-.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit \
+.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff \
   bumps bench mutants early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
@@ -183,6 +183,31 @@ figures-final: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(NETLIST_JSON) $(TOP) $(TOP_DIR)/final.v $(CHECKS_DIR)/figures/$(TOP).json
 	$(PYTHON) scripts/netlist_figures.py $(CHECKS_DIR)/figures/$(TOP).json \
 	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92
+
+# HAND-OFF
+# The top's abstract and one timing view per corner, each corner in a session
+# of its own, then every view copied into one folder.
+TOP_CORNERS := slow typical fast
+HANDOFF_DIR := $(BUILD)/handoff
+
+$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/12_final.odb flow/abstract.tcl flow/stap_abstract.tcl
+	@echo "layout: $(TOP) $* view"
+	@CORNER=$* $(call layout_env,$(TOP),$(TOP_SDC_FUNC)) \
+	  $(call PNR_RUN,flow/stap_abstract.tcl,$(TOP_DIR)/abstract_$*.log)
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib
+
+handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib) \
+  $(TOP_FINAL) $(LANE_FINAL)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/$(LANE).v
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/$(LANE).spef
+	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own.
