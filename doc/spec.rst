@@ -51,11 +51,11 @@ While a set serves, its problems go through three stages in a pipeline. The cova
 
 The stage lengths, in ``core_clk`` cycles, are:
 
-* Covariance: ``C = 32 x 36 / LANES + 40``. Each training snapshot is read once and shared by all lanes, and each lane spends one cycle on each of its elements. The 40 cycles cover the read latency, the loading and conversion, and the writes into the matrix memory. C is 616 at two lanes and 424 at three.
+* Covariance: ``C = 32 x 36 / LANES + 40``. Each training snapshot is read once and shared by all lanes, and each lane spends one cycle on each of its elements. The 40 cycles cover the read latency, the loading and conversion, and the writes into the matrix memory. C is 616 at two lanes and 424 at three by this count. The RTL measures 644 at two lanes, because the lanes write their results one at a time.
 * Solve: ``S``, from the engine's start to its last weight. The budget is 760. With an FMA latency of 4 and an rsqrt latency of 17 the engine takes 595 cycles for every matrix without a pivot error. Its schedule does not depend on the data, and back substitution alone is a chain of 64 dependent operations (256 cycles).
 * Weight apply: ``A = 64 x 8 / 2 + 24 = 280``, two complex MACs per cycle over 64 cells of 8 degrees of freedom.
 
-At steady input (256 beats every 1,024 cycles) the other set fills in 4,096 cycles, so a full set must serve in ``C + 4 S + A <= 4,096``. With C = 616 and A = 280 this needs S <= 800, and the budget of 760 leaves 160 cycles. At S = 595 a full set serves in 3,276 cycles. A partly filled set of m <= 3 problems serves in ``C + m S + A <= 3,176`` cycles, so it is released before the other set can fill, and ``s_axis_tready`` never falls at steady input. Each FMA stage adds about 30 to 70 cycles to S, because the critical chain of each column and of each substitution step is a few FMA latencies long.
+At steady input (256 beats every 1,024 cycles) the other set fills in 4,096 cycles, so a full set must serve in ``C + 4 S + A <= 4,096``. With C = 616 and A = 280 this needs S <= 800, and the budget of 760 leaves 160 cycles. With the measured C = 644, S = 595 and A = 278 a full set serves in 3,302 cycles. A partly filled set of m <= 3 problems serves in ``C + m S + A <= 3,176`` cycles, so it is released before the other set can fill, and ``s_axis_tready`` never falls at steady input. Each FMA stage adds about 30 to 70 cycles to S, because the critical chain of each column and of each substitution step is a few FMA latencies long.
 
 Each snapshot set has one read arbiter. The weight apply has priority, and a lane read that loses waits one cycle, which the lanes' 18-cycle snapshot period absorbs. A set therefore sees at most one access a cycle.
 
