@@ -79,17 +79,7 @@ figures: $(LANE_NETLIST) $(TOP_NETLIST)
 	  --block $(LANE)=$(LANE_DIR)/synth/netlist.json --max-slvt 25 --min-gated 92
 
 # EQUIVALENCE
-# A job is filled in from its template. Where the reference holds x (reads
-# past the end of an array), the netlist may give any value there. A block
-# below the level is compared at its pins, by its timing model.
-# $(call equiv_job,template,folder,top,clocks,control rule,block models)
-define equiv_job
-golden_x=free; \
-if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.v.findings; then golden_x=dont_care; fi; \
-sed -e "s|@TOP@|$(3)|" -e "s|@CLOCKS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
-  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(6),'in/$(notdir $(lib))', )|; s|, \]|]|" \
-  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" $(1) > $(2)/job.yaml
-endef
+# The job template and its filling are in tools/tools.mk (equiv_job).
 
 equiv: equiv-synth
 equiv-synth: $(LANE_DIR)/equiv_synth/pass $(TOP_DIR)/equiv_synth/pass

@@ -13,9 +13,7 @@ set_wire_rc -clock -layer M5
 # the registers, and hardened blocks as sinks with their own insertion delay.
 set_max_transition $cts_max_slew -clock_path [all_clocks]
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -apply_ndr $cts_ndr
+clock_tree_build $cts_max_skew $cts_max_slew $cts_cluster_size $cts_cluster_diameter $cts_ndr
 estimate_parasitics -placement
 
 proc mean {values} {

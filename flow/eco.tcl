@@ -16,9 +16,8 @@ set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] 
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 if {$failing} {
   lassign [split $signal_layers -] bottom_layer top_layer
-  repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
-  set markers [finish_route]
+  routed_timing_repair $eco_hold_margin $rules $bottom_layer $top_layer
+  set markers [route_finish]
   puts "ECO: $markers markers left after routing"
   extract_routed $build_dir/11_eco.spef
   set timing_report timing_eco

@@ -12,7 +12,7 @@ check_supplies
 
 # CHECKS
 drt::check_drc -output_file $build_dir/drc_final.rpt
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_check]
 puts "FINISH: $wiring_faults wiring faults, report in drc_final.rpt"
 
 save_stage 12_final

@@ -26,47 +26,38 @@ define layout_step
 @$(call layout_env,$(1),$(2)) $(call PNR_RUN,$(3),$(4))
 endef
 
+# Each stage's scripts and other inputs are summed into a stamp (scripts/stamp), which changes only
+# with their content. The databases pass on by date, so a stage that runs again redoes the rest.
+# $(call layout_stage,level,constraints,stage,script,database before,inputs)
+define layout_stage
+$(BUILD)/$(1)/$(3).sum: $(6) FORCE
+	@$$(STAMP) $$@ $(6)
+
+$(BUILD)/$(1)/$(3).odb: $(5) $(BUILD)/$(1)/$(3).sum
+	$$(call layout_step,$(1),$(2),$(4),$(BUILD)/$(1)/$(3).log)
+endef
+
 # $(call layout_stages,level,constraints,netlist,floorplan inputs)
 define layout_stages
-$(BUILD)/$(1)/1_floorplan.odb: $(3) flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl $(LAYOUT_COMMON) $(2) $(4)
-	$$(call layout_step,$(1),$(2),flow/floorplan.tcl,$(BUILD)/$(1)/1_floorplan.log)
-
-$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/$(1).pdn.tcl
-	$$(call layout_step,$(1),$(2),flow/pdn.tcl,$(BUILD)/$(1)/2_pdn.log)
-
-$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl
-	$$(call layout_step,$(1),$(2),flow/scan_swap.tcl,$(BUILD)/$(1)/3_scan.log)
-
-$(BUILD)/$(1)/4_gplace.odb: $(BUILD)/$(1)/3_scan.odb flow/global_place.tcl
-	$$(call layout_step,$(1),$(2),flow/global_place.tcl,$(BUILD)/$(1)/4_gplace.log)
-
-$(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/4_gplace.odb flow/scan_stitch.tcl
-	$$(call layout_step,$(1),$(2),flow/scan_stitch.tcl,$(BUILD)/$(1)/5_stitch.log)
-
-$(BUILD)/$(1)/6_placed.odb: $(BUILD)/$(1)/5_stitch.odb flow/detail_place.tcl flow/report_timing.tcl
-	$$(call layout_step,$(1),$(2),flow/detail_place.tcl,$(BUILD)/$(1)/6_placed.log)
-
-$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_placed.odb flow/clock_tree.tcl flow/$(1).route.cfg.tcl
-	$$(call layout_step,$(1),$(2),flow/clock_tree.tcl,$(BUILD)/$(1)/7_cts.log)
-
-$(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/7_cts.odb flow/repair.tcl flow/$(1).route.cfg.tcl
-	$$(call layout_step,$(1),$(2),flow/repair.tcl,$(BUILD)/$(1)/8_repair.log)
-
-$(BUILD)/$(1)/9_groute.odb: $(BUILD)/$(1)/8_repair.odb flow/global_route.tcl flow/$(1).route.cfg.tcl
-	$$(call layout_step,$(1),$(2),flow/global_route.tcl,$(BUILD)/$(1)/9_groute.log)
-
-$(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/9_groute.odb flow/detail_route.tcl
-	$$(call layout_step,$(1),$(2),flow/detail_route.tcl,$(BUILD)/$(1)/10_route.log)
-
-$(BUILD)/$(1)/11_eco.odb: $(BUILD)/$(1)/10_route.odb flow/eco.tcl flow/$(1).route.cfg.tcl
-	$$(call layout_step,$(1),$(2),flow/eco.tcl,$(BUILD)/$(1)/11_eco.log)
-
-$(BUILD)/$(1)/12_final.odb: $(BUILD)/$(1)/11_eco.odb flow/finish.tcl flow/$(1).route.cfg.tcl
-	$$(call layout_step,$(1),$(2),flow/finish.tcl,$(BUILD)/$(1)/12_final.log)
+$(call layout_stage,$(1),$(2),1_floorplan,flow/floorplan.tcl,,$(3) flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl $(LAYOUT_COMMON) $(2) $(4))
+$(call layout_stage,$(1),$(2),2_pdn,flow/pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,flow/pdn.tcl flow/$(1).pdn.tcl)
+$(call layout_stage,$(1),$(2),3_scan,flow/scan_swap.tcl,$(BUILD)/$(1)/2_pdn.odb,flow/scan_swap.tcl)
+$(call layout_stage,$(1),$(2),4_gplace,flow/global_place.tcl,$(BUILD)/$(1)/3_scan.odb,flow/global_place.tcl)
+$(call layout_stage,$(1),$(2),5_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_gplace.odb,flow/scan_stitch.tcl)
+$(call layout_stage,$(1),$(2),6_placed,flow/detail_place.tcl,$(BUILD)/$(1)/5_stitch.odb,flow/detail_place.tcl flow/report_timing.tcl)
+$(call layout_stage,$(1),$(2),7_cts,flow/clock_tree.tcl,$(BUILD)/$(1)/6_placed.odb,flow/clock_tree.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),8_repair,flow/repair.tcl,$(BUILD)/$(1)/7_cts.odb,flow/repair.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),9_groute,flow/global_route.tcl,$(BUILD)/$(1)/8_repair.odb,flow/global_route.tcl flow/$(1).route.cfg.tcl)
+$(call layout_stage,$(1),$(2),10_route,flow/detail_route.tcl,$(BUILD)/$(1)/9_groute.odb,flow/detail_route.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),11_eco,flow/eco.tcl,$(BUILD)/$(1)/10_route.odb,flow/eco.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),12_final,flow/finish.tcl,$(BUILD)/$(1)/11_eco.odb,flow/finish.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/12_final.odb ;
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb scripts/def_to_gds.py $(7)
+$(BUILD)/$(1)/gds.sum: $(7) FORCE
+	@$$(STAMP) $$@ scripts/def_to_gds.py $(7)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/gds.sum
 	@echo "layout: $(1) GDS"
 	@$(GDS_RUN) $(BUILD)/$(1)/final.def $$@ --top $(1) $(addprefix --cells ,$(GDS_CELLS) $(7)) > $(BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
@@ -102,7 +93,10 @@ $(TOP_DIR)/6_placed.v: $(TOP_DIR)/6_placed.odb
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own from the final layout, the LEF with the slow one.
-$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb flow/abstract.tcl
+$(LANE_DIR)/abstract.sum: FORCE
+	@$(STAMP) $@ flow/abstract.tcl
+
+$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb $(LANE_DIR)/abstract.sum
 	@echo "layout: $(LANE) $* view"
 	@CORNER=$* $(call layout_env,$(LANE),$(LANE_SDC_FUNC)) \
 	  $(call PNR_RUN,flow/abstract.tcl,$(LANE_DIR)/abstract_$*.log)
@@ -124,8 +118,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 # sign-off limit and any clock path limit in the SDC.
 CLOCK_SLEW_LIMIT ?= 60
 CLOCK_CORNERS := slow typical fast
-CLOCK_SLEW_LOGS := $(foreach level,$(LANE) $(TOP),$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS), \
-  $(BUILD)/$(level)/clock_slew_$(mode)_$(corner).log)))
+CLOCK_SLEW_LOGS := $(foreach level,$(LANE) $(TOP),$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/$(level)/clock_slew_$(mode)_$(corner).log)))
 
 define clock_slew_check
 $(BUILD)/$(1)/clock_slew_$(2)_%.log: $(BUILD)/$(1)/12_final.odb constraints/$(1)_$(2).sdc scripts/clock_slew.tcl

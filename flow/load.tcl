@@ -6,6 +6,13 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+
+# The router's own commands are wrapped in procs of the hook file that the make include names.
+if {![info exists ::env(PNR_HOOKS)] || ![file readable $::env(PNR_HOOKS)]} {
+  error "PNR_HOOKS must name the router's hook file, which tools/tools.mk sets"
+}
+source $::env(PNR_HOOKS)
+
 source $flow_dir/$level.cfg.tcl
 source $flow_dir/$level.route.cfg.tcl
 

@@ -11,7 +11,7 @@ read_tree_constraints
 # Every port that switches meets a buffer, and later repairs keep it. buffer_ports leaves out ports
 # that are constant in the mode at hand (the scan enable, and the scan outputs gated by it), which
 # get theirs here.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports
 foreach {port direction} [concat {*}[lmap port [all_inputs -no_clocks] {list $port input}] \
     {*}[lmap port [all_outputs] {list $port output}]] {
@@ -29,7 +29,7 @@ foreach {port direction} [concat {*}[lmap port [all_inputs -no_clocks] {list $po
 # REPAIR
 # Setup is repaired at the slow corner, hold at both, each corner on its own libraries.
 estimate_parasitics -placement
-repair_design -case_ports
+design_repair_case_ports
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 global_connect

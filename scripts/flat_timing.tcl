@@ -110,8 +110,8 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set skew_report $report_dir/${mode}_${corner}_${name}_skew.rpt
   set latency_report $report_dir/${mode}_${corner}_${name}_latency.rpt
-  report_clock_skew -clock $clock -digits 1 > $skew_report
-  report_clock_latency -clock $clock -digits 1 > $latency_report
+  report_clock_skew -clocks $clock -digits 1 > $skew_report
+  report_clock_latency -clocks $clock -digits 1 > $latency_report
   set handle [open $skew_report]
   set found [regexp {(-?[0-9.]+) setup skew} [read $handle] -> skew]
   close $handle
