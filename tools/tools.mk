@@ -48,7 +48,9 @@ EQUIV_BUDGET_S ?= 1800
 
 # PLACE AND ROUTE
 # $(call PNR_RUN,script,log)
-PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+# The layout scripts reach the router's own commands through the procs of the hook file.
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -n 30 $(2); exit 1; }
 
 # SIMULATION
@@ -60,3 +62,16 @@ SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 SIM_NETLIST := tools/netlist_sim.sh
 PNR_TCL := tools/pnr_tcl.sh
 NETLIST_JSON := tools/netlist_json.sh
+
+# EQUIVALENCE JOBS
+# A job is filled in from its template. Where the reference holds x (reads
+# past the end of an array), the netlist may give any value there. A block
+# below the level is compared at its pins, by its timing model.
+# $(call equiv_job,template,folder,top,clocks,control rule,block models)
+define equiv_job
+golden_x=free; \
+if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.v.findings; then golden_x=dont_care; fi; \
+sed -e "s|@TOP@|$(3)|" -e "s|@CLOCKS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(6),'in/$(notdir $(lib))', )|; s|, \]|]|" \
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" $(1) > $(2)/job.yaml
+endef

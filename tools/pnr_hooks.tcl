@@ -1,0 +1,33 @@
+# CLOCK TREE
+proc clock_tree_build {max_skew max_slew cluster_size cluster_diameter ndr} {
+  clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -apply_ndr $ndr
+}
+
+# REPAIR
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Ports under set_case_analysis are buffered like the others. The router leaves their loads
+# alone by default.
+proc design_repair_case_ports {} {
+  repair_design -case_ports
+}
+
+# ROUTING
+# Both return a count, markers left after repair and wiring faults.
+proc route_finish {} {
+  finish_route
+}
+
+proc wiring_check {} {
+  check_wiring
+}
+
+# Failing cells are sized or buffered on extracted wires, and their nets routed and extracted again.
+proc routed_timing_repair {hold_margin rules bottom_layer top_layer} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
