@@ -180,7 +180,10 @@ figures-final: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 TOP_CORNERS := slow typical fast
 HANDOFF_DIR := $(BUILD)/handoff
 
-$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/12_final.odb flow/abstract.tcl flow/stap_abstract.tcl
+$(TOP_DIR)/abstract.sum: FORCE
+	@$(STAMP) $@ flow/abstract.tcl flow/stap_abstract.tcl $(TOP_SDC_FUNC)
+
+$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/12_final.odb $(TOP_DIR)/abstract.sum
 	@echo "layout: $(TOP) $* view"
 	@CORNER=$* $(call layout_env,$(TOP),$(TOP_SDC_FUNC)) \
 	  $(call PNR_RUN,flow/stap_abstract.tcl,$(TOP_DIR)/abstract_$*.log)
