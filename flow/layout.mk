@@ -67,11 +67,14 @@ $(BUILD)/$(1)/ir_%.log: $(BUILD)/$(1)/%.odb flow/ir.tcl $(5)
 	@CORNER=typical STAGE=$$* $(call layout_env,$(1),$(2)) $(call PNR_RUN,flow/ir.tcl,$$@)
 	@grep -E "^(Net|Percentage drop)" $$@
 
-doc/images/$(1).png: $(BUILD)/$(1)/6_placed.odb scripts/layout_picture.tcl
+# The picture is of the final layout. Where pngquant is installed it is cut to 16 colours,
+# which keeps the committed file near 100 kB.
+doc/images/$(1).png: $(BUILD)/$(1)/12_final.odb scripts/layout_picture.tcl
 	@mkdir -p $$(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(6)" DEF=$(BUILD)/$(1)/6_placed.def WIDTH=$$(PICTURE_WIDTH_$(1)) IMAGE=$$@ \
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(6)" DEF=$(BUILD)/$(1)/final.def WIDTH=$$(PICTURE_WIDTH_$(1)) IMAGE=$$@ \
 	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(BUILD)/$(1)/picture.log) > /dev/null \
 	  || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@if command -v pngquant > /dev/null; then pngquant 16 --speed 1 --force --output $$@ -- $$@; fi
 endef
 
 # GDS
