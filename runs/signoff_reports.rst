@@ -1,0 +1,86 @@
+Sign-off reports
+================
+
+These are the check lines of the two whole sign-off runs that passed: the lane in run 07 and the top, reading the lane's views, in run 10. Times are seconds from the start of each run with four jobs.
+
+Top (run 10)
+------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 146 s
+   PASS  crossings    3 of 3 items passed, 163 s
+   PASS  grid         7 of 7 items passed, 211 s
+   PASS  lvs          7 of 7 items passed, 262 s
+   PASS  parasitics   3 of 3 items passed, 354 s
+   PASS  electrical   13 of 13 items passed, 354 s
+   PASS  slack        42 of 42 items passed, 355 s
+   PASS  corners      11 of 11 items passed, 355 s
+   PASS  routing      6 of 6 items passed, 662 s
+   PASS  exceptions   3 of 3 items passed, 715 s
+   PASS  constrained  19 of 19 items passed, 715 s
+   PASS  clocks       16 of 16 items passed, 715 s
+   PASS  sdc          21 of 21 items passed, 715 s
+   PASS  bench        16 of 16 items passed, 760 s
+   PASS  power        4 of 4 items passed, 832 s
+   PASS  rtl          7 of 7 items passed, 836 s
+   PASS  coverage     3 of 3 items passed, 847 s
+   PASS  ir           2 of 2 items passed, 974 s
+   PASS  macros       15 of 15 items passed, 1171 s
+   PASS  gatesim      24 of 24 items passed, 1953 s
+   PASS  drc          3 of 3 items passed, 2166 s
+   PASS  mutants      2 of 2 items passed, 2328 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stap: 30 passed; not applicable: frozen, antenna, faults, record
+
+Lane (run 07)
+-------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 17 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    6 of 6 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  lvs          7 of 7 items passed, 65 s
+   PASS  equiv        5 of 5 items passed, 97 s
+   PASS  routing      5 of 5 items passed, 144 s
+   PASS  crossings    2 of 2 items passed, 164 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   PASS  parasitics   3 of 3 items passed, 298 s
+   PASS  slack        30 of 30 items passed, 299 s
+   PASS  electrical   13 of 13 items passed, 299 s
+   PASS  corners      11 of 11 items passed, 301 s
+   PASS  bench        7 of 7 items passed, 344 s
+   PASS  rtl          6 of 6 items passed, 472 s
+   PASS  clocks       10 of 10 items passed, 516 s
+   PASS  exceptions   3 of 3 items passed, 516 s
+   PASS  constrained  19 of 19 items passed, 516 s
+   PASS  sdc          20 of 20 items passed, 516 s
+   PASS  power        3 of 3 items passed, 527 s
+   PASS  gatesim      8 of 8 items passed, 529 s
+   PASS  ir           2 of 2 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  mutants      2 of 2 items passed, 718 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stap_cov_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
