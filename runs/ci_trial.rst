@@ -78,3 +78,24 @@ Not checked here
 - The make target now runs every step even when one fails, and ends with a
   count of passed and failed steps. The full ``make ci`` was not repeated on a
   clean clone in this run, so its total time is not known from it.
+
+Second trial
+------------
+
+After the lane's own bench and the floorplan-check fix, the whole CI script ran on a clean clone of commit e54f408, with a copy of the locked limits beside it and an empty home folder:
+
+.. code-block:: text
+
+   ci: model-check passed
+   ci: bench passed
+   ci: mutants passed
+   ci: synth passed
+   ci: ci-layout passed
+   ci: early passed
+   ci: equiv-placed passed
+   ci: ci-settings passed
+   8 passed, 0 failed
+
+   real    8m29.257s
+
+The layout step built the lane to its final views and the top through detailed placement at eight threads.
