@@ -206,6 +206,16 @@ with the record.
      - not run
      - not run
      - ``own_checks_final.rst``
+   * - 11
+     - both
+     - clean checkout to GDS, SIGNOFF PASS at both levels, own checks pass
+     - signoff +8.1 ps (top), +25.8 ps (lane)
+     - 0
+     - signoff +10.6 ps (top), +9.5 ps (lane)
+     - 0
+     - 0
+     - 7,330.5 um2 (top)
+     - ``11_clean_signoff.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. The own checks time the two levels
