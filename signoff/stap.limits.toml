@@ -69,3 +69,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_problem"
 max = 1024
+
+# Outline at the specification's 54% starting utilization, 1.5:1, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 29200
