@@ -270,11 +270,15 @@ ci-settings:
 	$(MAKE) $(CI_SETTINGS_CHECK)
 
 # The lane first, since the top reads its views and its verdict. Both run
-# even if the lane fails, and the target fails if either does.
+# even if the lane fails, and the target fails if either does. The release
+# bars apply from release 1.0 on, and SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?= --release
+
 signoff: all $(TOP_DIR)/stap_bumps.toml
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$script || status=1; \
