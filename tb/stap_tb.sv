@@ -11,6 +11,7 @@ module stap_tb;
   localparam int GUARD = 0;            // a bank freed on the edge of a problem start leaves its commit undecided
   localparam int SETTLE = 16;          // core cycles for an event to show in the register file
   localparam int QUIET = 64;           // input quiet long enough for the loader to stop
+  localparam int COVARIANCE_PERIOD = 650;  // packets of one full set, two lanes
 
   // STATUS BITS
   localparam int MASK_OVER = 0;
@@ -1634,6 +1635,25 @@ module stap_tb;
     wait_drained();
     steady_input = 1'b0;
     cycles = real'(records[first + count - 1].end_edge - records[first + 3].end_edge) / (count - 4);
+
+    // Spacing inside each set
+    // Every set is full before it serves, so its packets leave one covariance period apart.
+    begin
+      longint spacing;
+      longint longest;
+      longest = 0;
+      for (int k = 1; k < count; k++) begin
+        if (k % 4 == 0)
+          continue;
+        spacing = records[first + k].end_edge - records[first + k - 1].end_edge;
+        if (spacing > longest)
+          longest = spacing;
+        if (spacing > COVARIANCE_PERIOD)
+          fail($sformatf("packets %0d and %0d of one set ended %0d cycles apart (at most %0d)",
+                         k - 1, k, spacing, COVARIANCE_PERIOD));
+      end
+      $display("longest spacing inside a set: %0d cycles", longest);
+    end
     $display("FIGURE cycles_per_problem %0.1f", cycles);
     $display("FIGURE power_from_ns %0.1f", edge_ns(records[first + 3].end_edge));
     $display("FIGURE power_to_ns %0.1f", edge_ns(records[first + 15].end_edge));
