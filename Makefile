@@ -38,7 +38,7 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 -include flow/layout.mk
 
 .PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff \
-  bumps bench mutants early ci ci-layout ci-settings signoff clean FORCE
+  bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
 all: synth $(LAYOUT_ALL)
@@ -216,6 +216,12 @@ mutants:
 	    --out $(BUILD)/signoff/$$level.mutants || exit 1; \
 	done
 
+coverage:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(THREADS) \
+	    --out $(BUILD)/signoff/$$level.coverage || exit 1; \
+	done
+
 # Each level is judged on its placed layout where the layout include names
 # one, else on its netlist.
 LANE_EARLY := $(or $(LANE_PLACED_DEF),$(LANE_NETLIST))
@@ -246,7 +252,7 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check bench mutants synth ci-layout early equiv-placed ci-settings
+CI_STEPS := model-check bench mutants coverage synth ci-layout early equiv-placed ci-settings
 
 ci:
 	@passed=0; failed=0; \
