@@ -128,17 +128,34 @@ the solve kept through reset). Their port traces were identical in all twelve
 runs as well. Mutant 9 moves each write half a cycle earlier, and no address
 is read in the cycle that writes it. Mutant 109 differs only when the
 covariance set changes in a grant cycle, and the set changes only between
-problems, when no lane read is granted. We did not look for cases against 8,
-21 and 110.
+problems, when no lane read is granted. Mutant 110 keeps a stale result tag
+through a core reset. In a trial copy of the resets run we placed a core
+reset at four points of a solve's issue stream, and the ports still did not
+change, so the stale write lands where the next problem writes before it
+reads. Mutant 21 needs an FMA sum whose leading one falls at bit 43 of 74,
+about 29 bits of cancellation, and mutant 8 reaches a result only through a
+borrow into the kept bits of the rsqrt's product. We wrote no case for these
+two.
 
 CI
 --
 
 ``make coverage`` runs the coverage check of both levels into its own
-folders, and CI runs it after the mutants. At three threads it took
-1 min 10 s (the checks took 37 s for the lane and 30 s for the top). In the
-run above the other changed steps took, per check at three threads: bench
-73 s and 59 s, mutants 117 s and 364 s (lane and top).
+folders, and CI runs it after the mutants. We timed the steps that the new
+check and the new step touch with ``make STEP THREADS=3``, since three threads
+were all that this run could use. CI runs them at eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time at three threads
+   * - ``bench``
+     - 47 s
+   * - ``mutants``
+     - 7 min 4 s (lane 81 s, top 340 s in the check)
+   * - ``coverage`` (new)
+     - 1 min 3 s and 1 min 10 s in two runs
 
 Not run
 -------
@@ -147,5 +164,7 @@ Not run
   top's, since a release runs every check and only one whole run may go at a
   time.
 - ``make ci`` as a whole, at the eight threads that CI uses.
-- Gate-level simulation with the new check. The check counts cycles at the
-  ports, which synthesis does not change, but no gate-level run was made.
+- The gatesim check with the new check in place. As a trial we built the
+  workload run on the final netlists of both levels from the last sign-off
+  runs, and it passed from three random starts and from all ones, with a
+  longest spacing of 650 cycles. The synthesized netlists were not tried.
