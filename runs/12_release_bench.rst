@@ -84,7 +84,7 @@ so its figures are the same either way.
    :header-rows: 1
 
    * - Figure
-     - Before (runs 07 and 10)
+     - Runs 07 (lane) and 10 (top)
      - Run 12
    * - Lane mutants, all, with the lane's own bench
      - 30 of 30
@@ -131,11 +131,10 @@ covariance set changes in a grant cycle, and the set changes only between
 problems, when no lane read is granted. Mutant 110 keeps a stale result tag
 through a core reset. In a trial copy of the resets run we placed a core
 reset at four points of a solve's issue stream, and the ports still did not
-change, so the stale write lands where the next problem writes before it
-reads. Mutant 21 needs an FMA sum whose leading one falls at bit 43 of 74,
-about 29 bits of cancellation, and mutant 8 reaches a result only through a
-borrow into the kept bits of the rsqrt's product. We wrote no case for these
-two.
+change. We did not trace where the stale result goes. Mutant 21 needs an
+FMA sum whose leading one falls at bit 43 of 74, about 29 bits of
+cancellation, and mutant 8 reaches a result only through a borrow into the
+kept bits of the rsqrt's product. We wrote no case for these two.
 
 CI
 --
