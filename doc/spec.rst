@@ -57,7 +57,7 @@ The stage lengths, in ``core_clk`` cycles, are:
 
 At steady input (256 beats every 1,024 cycles) the other set fills in 4,096 cycles, so a full set must serve in ``C + 4 S + A <= 4,096``. With C = 616 and A = 280 this needs S <= 800, and the budget of 760 leaves 160 cycles. With the measured C = 644, S = 595 and A = 278 a full set serves in 3,302 cycles. A partly filled set of m <= 3 problems serves in ``C + m S + A <= 3,176`` cycles, so it is released before the other set can fill, and ``s_axis_tready`` never falls at steady input. Each FMA stage adds about 30 to 70 cycles to S, because the critical chain of each column and of each substitution step is a few FMA latencies long.
 
-At two lanes the covariance is the longest stage, so the problems of a full set leave one covariance period apart. Measured at the output port at steady input, the packets of a set end 649 or 650 cycles apart (C with the start of the next covariance), and the testbench's workload run fails a spacing above 650 cycles.
+At two lanes the covariance is the longest stage, so the problems of a full set leave one covariance period apart. Measured at the output port at steady input (run 12), the packets of a set end 649 or 650 cycles apart (C with the start of the next covariance), and the testbench's workload run fails a spacing above 650 cycles.
 
 Each snapshot set has one read arbiter. The weight apply has priority, and a lane read that loses waits one cycle, which the lanes' 18-cycle snapshot period absorbs. A set therefore sees at most one access a cycle.
 
