@@ -122,7 +122,7 @@ window from 7,185.1 to 19,682.0 ns, and a capacity of 637.5 cycles per problem.
 
 The top's survivors are the same five as in run 10: mutants 8 (bit 19 of the
 rsqrt's low partial product stuck at 0), 9 (the matrix memory's write clock
-inverted), 21 (one leading-zero count of the FMA off by 32), 109 (the set
+inverted), 21 (one leading-zero count of the FMA's normalizer changed), 109 (the set
 index of a lane read taken outside a grant) and 110 (the first result tag of
 the solve kept through reset). Their port traces were identical in all twelve
 runs as well. Mutant 9 moves each write half a cycle earlier, and no address
@@ -131,10 +131,11 @@ covariance set changes in a grant cycle, and the set changes only between
 problems, when no lane read is granted. Mutant 110 keeps a stale result tag
 through a core reset. In a trial copy of the resets run we placed a core
 reset at four points of a solve's issue stream, and the ports still did not
-change. We did not trace where the stale result goes. Mutant 21 needs an
-FMA sum whose leading one falls at bit 43 of 74, about 29 bits of
-cancellation, and mutant 8 reaches a result only through a borrow into the
-kept bits of the rsqrt's product. We wrote no case for these two.
+change. We did not trace where the stale result goes. Mutant 21 acts only
+when the leading one of the FMA's 74-bit sum falls at bit 11, 36 bits below
+the top of the product, so the product and the addend must agree in about 35
+bits. Mutant 8 reaches a result only through a borrow into the kept bits of
+the rsqrt's product. We wrote no case for these two.
 
 CI
 --
