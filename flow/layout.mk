@@ -5,12 +5,16 @@ PLATFORM_DIR ?= $(ASAP7_DIR)
 PYTHON ?= python3
 PLACE_THREADS ?= 8
 
-# Pictures are drawn by OpenROAD itself, since the layout tool draws none. The
-# top needs the larger picture before its cells are drawn at all.
+# Pictures are drawn by OpenROAD itself, since the layout tool draws none. Its
+# viewer runs offscreen, because labels and highlights need it. Each picture is
+# drawn at three times its width, where every cell is drawn, and scaled down.
 OPENROAD ?= openroad
-PICTURE_WIDTH_$(TOP) := 1000
-PICTURE_WIDTH_$(LANE) := 480
-PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+MAGICK ?= magick
+PICTURE_WIDTH_$(TOP) := 900
+PICTURE_WIDTH_$(LANE) := 640
+PICTURE_DRAW_WIDTH_$(TOP) := 2700
+PICTURE_DRAW_WIDTH_$(LANE) := 1920
+PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 8_repair 9_groute 10_route 11_eco 12_final
 LAYOUT_COMMON := flow/load.tcl
@@ -67,14 +71,16 @@ $(BUILD)/$(1)/ir_%.log: $(BUILD)/$(1)/%.odb flow/ir.tcl $(5)
 	@CORNER=typical STAGE=$$* $(call layout_env,$(1),$(2)) $(call PNR_RUN,flow/ir.tcl,$$@)
 	@grep -E "^(Net|Percentage drop)" $$@
 
-# The picture is of the final layout. Where pngquant is installed it is cut to 16 colours,
-# which keeps the committed file near 100 kB.
+# The picture is of the final layout. Where pngquant is installed it is cut to 24 colours
+# without dithering, which keeps the committed file well under 100 kB and the text black.
 doc/images/$(1).png: $(BUILD)/$(1)/12_final.odb scripts/layout_picture.tcl
 	@mkdir -p $$(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(6)" DEF=$(BUILD)/$(1)/final.def WIDTH=$$(PICTURE_WIDTH_$(1)) IMAGE=$$@ \
-	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(BUILD)/$(1)/picture.log) > /dev/null \
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(6)" DEF=$(BUILD)/$(1)/final.def IMAGE=$$@ \
+	  WIDTH=$$(PICTURE_WIDTH_$(1)) DRAW_WIDTH=$$(PICTURE_DRAW_WIDTH_$(1)) \
+	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(BUILD)/$(1)/picture.log) > /dev/null 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
-	@if command -v pngquant > /dev/null; then pngquant 16 --speed 1 --force --output $$@ -- $$@; fi
+	@$(MAGICK) $$@ -resize $$(PICTURE_WIDTH_$(1))x $$@
+	@if command -v pngquant > /dev/null; then pngquant 24 --speed 1 --nofs --force --output $$@ -- $$@; fi
 endef
 
 # GDS
