@@ -1,12 +1,14 @@
 Power
 =====
 
-Onomichi-STAP keeps its power low between problems by stopping whole clock branches at the root gates beside the clock entry. Every branch runs only while it has a problem, and the loader wakes on ``s_axis_tvalid``. 99.1% of the flops (12,697 of 12,813 in the final netlists of both levels) sit behind a clock gate, against the specification's 92%.
+Onomichi-STAP saves power between problems by stopping whole clock branches at the root gates beside the clock entry. A branch runs only while it has a problem, and the loader's branch wakes on ``s_axis_tvalid``. Inside the units, synthesis gates every register group that has a common enable.
+
+The specification limits standard-cell power at idle to 12% of full load and at quarter load (one problem per 4,096 cycles) to 40%, and asks for at least 92% of the flops behind clock gates.
 
 Figures
 -------
 
-The figures below are standard-cell power of the final routed netlists of both levels with their extracted parasitics, at the typical corner, with the activity of the testbench's ``workload``, ``quarter`` and ``idle`` runs over each run's power window. They were measured by ``make power-ratio`` on the layouts that passed sign-off (runs/README.rst, run 10). The SRAM column rests on the abstract views of the memories, whose Liberty carries no measured power, so it is an estimate and is not part of the ratios.
+All figures in the first table come from ``make power-ratio`` in run 11, which rebuilt both levels from a clean checkout of commit 853f3b9 (runs/11_clean_signoff.rst). The same figures were measured on the layouts of runs 07 and 09 (runs/own_checks_final.rst).
 
 .. list-table::
    :header-rows: 1
@@ -16,16 +18,16 @@ The figures below are standard-cell power of the final routed netlists of both l
      - of which clock
      - of which leakage
      - SRAMs (estimate)
-     - Ratio to full load
-     - Specification's limit
-   * - Full load (one problem per 1,024 cycles)
+     - Share of full load
+     - Limit
+   * - Full load, one problem per 1,024 cycles
      - 12.755 mW
      - 5.964 mW
      - 0.056 mW
      - 20.5 mW
      - 100%
      -
-   * - Quarter load (one problem per 4,096 cycles)
+   * - Quarter load, one problem per 4,096 cycles
      - 4.438 mW
      - 2.386 mW
      - 0.059 mW
@@ -40,16 +42,36 @@ The figures below are standard-cell power of the final routed netlists of both l
      - 11.0%
      - 12%
 
-The sign-off command's own power check, on the same workload at the typical corner, gives 62.3 mW for the whole block, of which 55.1 mW is counted on the macros (the lanes at their own measured power and the SRAMs at the specification's 3.5 mW and 2.0 mW). That figure feeds the IR-drop check, which reads 1.83% at the top against its 2.5% share and 0.03% inside a lane against 0.5%.
+.. list-table::
+   :header-rows: 1
 
-Idle
-----
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - Flops behind a clock gate, both levels
+     - 99.1% (12,697 of 12,813)
+     - at least 92%
+     - 11, ``make figures-final``
+   * - Whole block on the workload, as sign-off computes it for the IR-drop check
+     - 62.3 mW, of which 55.1 mW on the macros
+     -
+     - 10, sign-off power check
 
-At idle most of the standard-cell power (1.21 of 1.40 mW) is the clock on the ungated trunk: the tree from the clock pins to the eight root gates and to the 116 flops that must see every edge (the AXI4-Lite handshake, the input wake logic, the reset synchronizers and the gate enables). The idle ratio has 1 point of margin, so a change that lengthens the ungated trunk must be checked against it.
+How they were measured
+----------------------
+
+The standard-cell figures cover the cells of both levels. The final netlists of the top and of both lanes are read with their extracted parasitics and propagated clocks, at the typical corner (0.70 V, 25 C). The activity comes from netlist simulations of the testbench's ``workload``, ``quarter`` and ``idle`` runs, each over the power window that its RTL run prints: 12 problems at full load, 4 problems at quarter load, and about 8,200 cycles after the block has gone quiet at idle, with a ``STATUS`` read every 1,000 cycles. The simulation gives activity to 99.9% of the pins in every run.
+
+The SRAM column rests on the abstract views of the memories, whose Liberty carries no measured power. It is an estimate and is left out of the ratios.
+
+The sign-off figure is not comparable with the others. For the IR-drop check, sign-off charges every ``fakeram_256x64`` 3.5 mW and every ``fakeregfile_64x64`` 2.0 mW, as the specification asks, and each lane its own figure.
+
+At idle nearly all standard-cell power is clock power on the ungated trunk: the tree from the clock pins to the eight root gates, and the few flops that must see every edge (the AXI4-Lite handshake, the input wake logic, the reset synchronizers and the gate enables). A change that lengthens the trunk must be checked against the idle limit, because its margin is small.
 
 Not covered
 -----------
 
-- The SRAM figures are estimates from abstract views, as stated above.
-- Power is computed at the typical corner only. Leakage at the slow corner is several times higher, but it is below 1% of the full-load figure here.
-- Glitches are not counted, since the activity comes from a zero-delay simulation.
+- Power was computed at the typical corner only. The slow corner (100 C) and the fast corner were not run. Leakage is about a twentieth of the idle figure at the typical corner and grows with temperature, so the idle ratio at a hot corner would be higher than the one above.
+- Glitch power is not counted, because the netlist simulation has no cell delays.
+- The SRAM figures are estimates, as stated above.
