@@ -1,58 +1,261 @@
 Integration notes
 =================
 
-Onomichi-STAP is delivered as one hard macro, ``stap``, with the two covariance lanes hardened inside it. The SoC carries two copies, one per sensing sector. This note lists what an integrator needs beyond doc/interface.rst, which gives the ports, registers and behaviour.
+Onomichi-STAP is delivered as one hard macro, ``stap``, with its two covariance lanes hardened inside it. The SoC carries two instances, one per sensing sector, and each has its own ports, clocks, resets and supply connections. The ports, registers and behaviour are specified in doc/interface.rst, and this note adds what the SoC needs to place, clock, power and test the block.
+
+The figures below come from the signed-off layouts. Run 09 built the top and run 10 signed it off, the lane was signed off in run 07, and run 11 rebuilt both levels from a clean checkout of commit 853f3b9 with the same results (runs/README.rst). Each table names its source.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff``.
+``make handoff`` writes every view into ``build/handoff``:
+
+- the layout in GDS, with the lanes merged in and the memory macros left as empty cells, since the kit has no layout for them
+- the abstract in LEF
+- timing views in Liberty at the slow, typical and fast corners
+- the netlists of the top and of the lane, which the top instantiates twice (``u_lane0``, ``u_lane1``)
+- the parasitics of both levels in SPEF, the lane's to be read once for each instance
+- the constraints in SDC, one file for each mode (``func`` and ``shift``)
+
+Clocks
+------
+
+Both clocks enter at the south edge. ``core_clk`` runs at 983.04 MHz (1.017 ns) and ``cfg_clk`` at 491.52 MHz (2.034 ns). They must come from one source with every rising edge of ``cfg_clk`` on a rising edge of ``core_clk``, because the block times them as one synchronous system and has no synchronizer between them. The sign-off took both from ideal, aligned sources with 30 ps of setup and 8 ps of hold uncertainty, so any skew that the SoC adds between the two pins, together with its jitter, must fit inside those margins.
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
+
+The insertion delay is the network latency from the clock pin to the register clock pins of both levels, rising edge, with the 5% derates of the constraints. The mean is the sign-off command's figure and is the reference of the port budgets below. The range comes from our flat timing check, which was not run at the typical corner. The pin load is the input capacitance of the one buffer that each clock pin drives plus its wire, from the top's SPEF, given as the range between rise and fall.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``stap.gds``
-     - Merged with the lanes' layouts. The register-file macros have no layout of their own and stay as abstracts.
-   * - Abstract
-     - ``stap.lef``
-     - Signal pins on M4 (the edges with horizontal tracks) and M5. The supply pins carry the whole grid up to M9, where the SoC connects, and every layer from M1 to M9 is obstructed.
-   * - Timing
-     - ``stap_slow.lib``, ``stap_typical.lib``, ``stap_fast.lib``
-     - One view per corner, each written in a session of its own from the constraints without driving cells.
-   * - Netlist
-     - ``stap.v``, ``stap_cov_lane.v``
-     - The final netlists. The top instantiates the lane twice (``u_lane0``, ``u_lane1``).
-   * - Parasitics
-     - ``stap.spef``, ``stap_cov_lane.spef``
-     - Extracted from the final layouts. For a flat analysis the lane's file is read once for each instance.
-   * - Constraints
-     - ``stap_func.sdc``, ``stap_shift.sdc``
-     - In ps and fF, one file per mode.
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Range at the registers
+     - Load on the clock pin
+   * - ``core_clk``
+     - SS
+     - 297.7 ps
+     - 252.8 to 343.1 ps
+     - 2.57 to 3.14 fF
+   * - ``core_clk``
+     - TT
+     - 217.7 ps
+     - not measured
+     - 2.78 to 3.32 fF
+   * - ``core_clk``
+     - FF
+     - 173.1 ps
+     - 148.3 to 201.4 ps
+     - 3.07 to 3.60 fF
+   * - ``cfg_clk``
+     - SS
+     - 307.3 ps
+     - 279.9 to 339.7 ps
+     - 0.57 to 0.71 fF
+   * - ``cfg_clk``
+     - TT
+     - 222.1 ps
+     - not measured
+     - 0.61 to 0.74 fF
+   * - ``cfg_clk``
+     - FF
+     - 173.2 ps
+     - 158.8 to 189.9 ps
+     - 0.66 to 0.79 fF
 
-Clocks and resets
------------------
+The mean arrivals are from the top's sign-off report of run 10, the ranges from the flat timing check on the same layouts (runs/own_checks_final.rst), and the pin loads were measured on the final layout of run 09 with the slow, typical and fast libraries. The lower end of the ``core_clk`` range lies on flops inside the lanes.
 
-Both clocks enter at the south edge and must come from one source, with every rising edge of ``cfg_clk`` on a rising edge of ``core_clk``. The block times them as one synchronous system, so the SoC must keep their skew at the block's pins within the uncertainty of the constraints (30 ps for setup, 8 ps for hold).
+Resets
+------
 
-The resets may be asserted at any time and need no relation to the clocks. Each must stay low for its minimum length (doc/interface.rst, "Resets"). The block masks its ports as soon as a reset pin falls.
+Both resets are active low. Each is asserted asynchronously, masks the ready and valid outputs of its ports at once and is released through a two-stage synchronizer. The logic reset inside each domain is synchronous, so the clocks must run while a reset is asserted, and the minimum lengths are counted in cycles of the domain's own clock. The two resets are independent. Either can be asserted alone or both together, in any order, and each needs no relation to the clocks. The constraints only bound the delay from each reset pin to one period of its clock and check no hold on it.
 
-Timing budgets
---------------
+.. list-table::
+   :header-rows: 1
 
-The port delays are the specification's, counted from the mean clock arrival at the registers: 410 ps on the input stream, 530 ps on the output stream and 915 ps on AXI4-Lite, for both inputs and outputs. The source of the input stream sits beside the west edge and the detector across the die beyond the east edge, so the SoC's wires must fit inside the rest of each period. Drivers are taken as ``BUFx2_ASAP7_75t_R`` and loads as 4 fF (8 fF on the output stream).
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Drops every problem in flight and the output buffer, frees both snapshot sets and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - Returns the staging registers, ``COMMIT`` and ``STATUS`` to their reset values and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration.
 
-Floorplan and power
--------------------
+At power-up both resets must be asserted for their minimum lengths with both clocks running. After ``core_rst_n`` rises, ``s_axis_tready`` rises on the fifth ``core_clk`` edge. A transfer that a source holds through a reset is taken after release.
 
-The die is 208.5 x 139.9 um (1.49:1). Signals use M1 to M7 and the supplies M8 and M9. The SoC feeds the block through its M9 straps; the IR-drop analysis assumes a 16 um bump pad for VDD and one for VSS in each 40 x 40 um cell, and the block's share of the 3% budget is 2.5% at the top plus 0.5% inside a lane. The bump positions are in ``signoff/stap_bumps.toml``.
+Port budgets
+------------
 
-Power figures, with those that rest on the abstract SRAM views marked as estimates, are in doc/power.rst.
+The external delays are the specification's. They count from the mean clock arrival at the block's registers (the clock table above), so an SoC path that ends or starts at a block pin must meet them against that arrival. The minimum delay is 0 on every port. The block was signed off with inputs driven by ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on the clocks) and outputs loaded with 4 fF (8 fF on the output stream).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay, ``func``
+   * - Input stream
+     - ``s_axis_*``
+     - ``core_clk``
+     - 410 ps
+   * - Output stream
+     - ``m_axis_*``
+     - ``core_clk``
+     - 530 ps
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``cfg_clk``
+     - 915 ps
+   * - Scan, chains on ``core_clk``
+     - ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 3, 5 and 6
+     - ``core_clk``
+     - 407 ps
+   * - Scan, chain on ``cfg_clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - 814 ps
+   * - Resets
+     - ``core_rst_n``, ``cfg_rst_n``
+     - own clock
+     - at most one period, no hold check
+
+In the ``shift`` mode every port has 4,000 ps on its clock and the resets 10,000 ps.
+
+Pin map
+-------
+
+The die is 208.548 x 139.860 um. Positions are along the edge from the die's lower left corner, measured on the final layout of run 09. The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge and layer
+     - Position (um)
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - 3
+     - west, M4
+     - y = 23.7 to 25.1
+   * - ``s_axis_tdata``
+     - 64
+     - west, M4
+     - y = 45.1 to 51.2
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - 3
+     - east, M4
+     - y = 76.8 to 77.6
+   * - ``m_axis_tuser``
+     - 8
+     - east, M4
+     - y = 81.4 to 82.1
+   * - ``m_axis_tdata``
+     - 64
+     - east, M4
+     - y = 86.3 to 92.4
+   * - ``core_rst_n``
+     - 1
+     - south, M5
+     - x = 87.1
+   * - ``scan_en``, ``scan_out``, ``scan_in``
+     - 15
+     - south, M5
+     - x = 109.8 to 116.7
+   * - ``s_axil_*``
+     - 98
+     - south, M5
+     - x = 126.4 to 145.4
+   * - ``cfg_rst_n``
+     - 1
+     - south, M5
+     - x = 133.9
+   * - ``core_clk``, ``cfg_clk``
+     - 2
+     - south, M5
+     - x = 142.7, 143.1
+
+Keep-outs
+---------
+
+The block routes signals on M1 to M7 over its whole area and carries its supply grid on M8 and M9, so no SoC cell or wire may lie over the die. The SoC connects only to the pins at the edges, on the pins' own layers, and to the M9 straps at the bump pads. The west, east and south edges need room for the wires to the pins.
+
+Supply and IR drop
+------------------
+
+The specification allows a static IR drop of 3% per rail, shared out as 2.5% at the top and 0.5% inside each lane, because the drops of the two levels add. The figures below are at the typical corner with the sign-off command's power of the whole block (doc/power.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Measured
+     - Run
+   * - Top
+     - 2.5%
+     - 1.83% (12.8 mV)
+     - 10
+   * - Lane
+     - 0.5%
+     - 0.03%
+     - 07
+
+These figures hold only for the supply that the analysis assumed. The SoC must feed each instance through 16 um bump pads on the block's M9 straps, in a 40 um grid tied to the die's lower left corner. VDD pads are centred at (10 + 40i, 10 + 40j) um and VSS pads at (30 + 40i, 30 + 40j) um, and only pads that lie wholly on the die are used, which gives 20 VDD and 15 VSS pads. The feed points under each pad are listed in ``signoff/stap_bumps.toml``, which ``make bumps`` writes from the top's power grid (``flow/stap.pdn.tcl``). The block's share is counted from the pads, so the drop in the SoC up to the pads is the SoC's own. Each of the two instances must be placed so that the SoC's bumps land in this pattern, or the IR-drop analysis must be run again with the bumps that the SoC provides.
+
+The M9 straps run vertically, 1.6 um wide, with one VDD and one VSS strap in every 8 um. The M8 straps run horizontally, 1.6 um wide, with a pair in every 10 um.
+
+Power of one instance
+---------------------
+
+At the typical corner and full load one instance draws 12.755 mW in its standard cells (run 11). Its SRAMs add an estimated 20.5 mW, which rests on the abstract memory views. The sign-off power check, which charges each SRAM the specification's IR-drop figure, gives 62.3 mW for the whole block (run 10). The idle and quarter-load figures and their conditions are in doc/power.rst.
 
 Test
 ----
 
-Full scan runs at 10 ns on both clocks with ``scan_en`` high. There are seven chains: four on ``core_clk`` (``scan_in[3:0]``), one on ``cfg_clk`` (``scan_in[4]``) and one through each lane (``scan_in[6:5]``). Each chain inverts at every flop (the scan flops have only an inverted output), and the chain lengths and inversion counts are written by the layout flow with each build. The scan outputs read 0 while ``scan_en`` is low. The reset synchronizers' four flops have an asynchronous reset and stay off the chains.
+Full scan runs in the ``shift`` mode. ``scan_en`` drives the test enable of every clock gate, so every branch runs during shift, and the scan outputs are gated by ``scan_en`` and read 0 while it is low. Where a chain passes from one clock branch to another, a lockup latch holds the bit for half a cycle. The four flops of the reset synchronizers have an asynchronous reset and are not on any chain. The scan flops have only an inverted output, so a chain inverts the data when it passes an odd number of inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length (shift cycles)
+     - Output
+   * - core0, core1, core2
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``core_clk``
+     - 1,873 each
+     - inverted
+   * - core3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``core_clk``
+     - 1,870
+     - not inverted
+   * - cfg
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - 716
+     - not inverted
+   * - lane0, lane1
+     - ``scan_in[6:5]``, ``scan_out[6:5]``
+     - ``core_clk`` (lane branch)
+     - 2,302 each
+     - not inverted
+
+The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists (runs/own_checks_final.rst, repeated in run 11). The chain order and the stitch are rebuilt with every layout, so these lengths must be taken again from the release run.
+
+What the SoC must not do
+------------------------
+
+- Write a staging register while ``CONTROL.COMMIT`` reads 1. The write is refused with ``SLVERR`` and changes nothing, so software must wait until ``COMMIT`` reads 0.
+- Drive the two clocks from different sources, or change their phase or ratio.
+- Stop a clock while its reset is asserted, or release a reset before its minimum length.
+- Raise ``scan_en`` in functional operation.
+- Withdraw or change a beat while ``s_axis_tready`` is low. At idle ``s_axis_tready`` is low until the loader's branch has woken, which takes two ``core_clk`` edges after the first one that sees ``s_axis_tvalid``.
+- Send a packet of any length other than 256 beats. The block then sets ``STATUS.FRAME`` and sends a packet of zeros.
