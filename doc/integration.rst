@@ -24,7 +24,7 @@ Both clocks enter at the south edge. ``core_clk`` runs at 983.04 MHz (1.017 ns) 
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 
-The insertion delay is the network latency from the clock pin to the register clock pins of both levels, rising edge, with the 5% derates of the constraints. The mean is the sign-off command's figure and is the reference of the port budgets below. The range comes from our flat timing check, which was not run at the typical corner. The pin load is the input capacitance of the one buffer that each clock pin drives plus its wire, from the top's SPEF, given as the range between rise and fall.
+The insertion delay is the network latency of the rising edge from the clock pin to the register clock pins of both levels. The mean is the sign-off command's figure and is the reference of the port budgets below. The range comes from our flat timing check, with the 5% derates of the constraints, which runs at the slow and fast corners only. The pin load is the input capacitance of the one buffer that each clock pin drives plus its wire, from the top's SPEF, given as the range between rise and fall.
 
 .. list-table::
    :header-rows: 1
