@@ -3,7 +3,7 @@ Power
 
 Onomichi-STAP saves power between problems by stopping whole clock branches at the root gates beside the clock entry. A branch runs only while it has a problem, and the loader's branch wakes on ``s_axis_tvalid``. Inside the units, synthesis gates every register group that has a common enable.
 
-The specification limits standard-cell power at idle to 12% of full load and at quarter load (one problem per 4,096 cycles) to 40%, and asks for at least 92% of the flops behind clock gates.
+The specification limits standard-cell power at idle and at quarter load to shares of the full-load figure, and sets a minimum share of flops behind clock gates. The limits stand in the tables below.
 
 Figures
 -------
