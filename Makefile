@@ -154,14 +154,30 @@ x-after-reset: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_DIR)/final.v $(LANE_DIR)/fin
 	  --netlist $(TOP_NETLIST) $(LANE_NETLIST) --netlist $(TOP_DIR)/final.v $(LANE_DIR)/final.v \
 	  --out $(CHECKS_DIR)/xprop
 
-flat-timing: $(TOP_FINAL) $(LANE_FINAL)
+# Flat timing reads the netlists and parasitics that sign-off wrote at each
+# level, so that its slack compares with the top's sign-off. A sign-off folder
+# of another layout than the one in the build stops it.
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/$(LANE)
+FLAT_DIR := $(CHECKS_DIR)/flat
+
+flat-timing: $(TOP_DIR)/final.def $(LANE_DIR)/final.def
+	@cmp -s $(TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
+	  { echo "flat_timing: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(TOP_DIR)/final.def"; exit 1; }
+	@cmp -s $(LANE_DIR)/final.def $(FLAT_LANE_SIGNOFF)/layout/final.def || \
+	  { echo "flat_timing: FAIL $(FLAT_LANE_SIGNOFF) is not the sign-off of $(LANE_DIR)/final.def"; exit 1; }
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_NETLIST=$(TOP_DIR)/final.v FLAT_SPEF=$(TOP_DIR)/final.spef \
-	  FLAT_LANE_NETLIST=$(LANE_DIR)/final.v FLAT_LANE_SPEF=$(LANE_DIR)/final.spef \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
-	  FLAT_REPORTS=$(CHECKS_DIR)/flat/$$mode \
-	  $(PNR_TCL) scripts/flat_timing.tcl $(CHECKS_DIR)/flat/$${mode}_$$corner.log > /dev/null || status=1; \
-	  grep -h '^flat_timing' $(CHECKS_DIR)/flat/$${mode}_$$corner.log || status=1; done; done; exit $$status
+	  tag=SS; test $$corner = fast && tag=FF; \
+	  log=$(FLAT_DIR)/$${mode}_$$tag.log; rm -f $$log; \
+	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$tag.spef \
+	  FLAT_SDC=constraints/$(TOP)_$$mode.sdc FLAT_REPORTS=$(FLAT_DIR) \
+	  $(PNR_TCL) scripts/flat_timing.tcl $$log > /dev/null || status=1; \
+	  grep -h '^flat_timing' $$log || status=1; \
+	  for kind in setup hold; do grep -q "^flat_timing: $$mode $$tag $$kind: worst slack" $$log || \
+	    { echo "flat_timing: FAIL no $$kind slack for $$mode $$tag"; status=1; }; done; \
+	done; done; exit $$status
 
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(TOP_DIR)/final.v \

@@ -1,30 +1,14 @@
 set platform_dir $::env(PLATFORM_DIR)
-set top_spef $::env(FLAT_SPEF)
-
-# PLACED PARASITICS
-# Before the top is routed, its wires are estimated from the placed database
-# into FLAT_SPEF in a session of its own, which then ends.
-if {[info exists ::env(FLAT_ESTIMATE_FROM)]} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
-    }
-  }
-  read_db $::env(FLAT_ESTIMATE_FROM)
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement -spef_file $top_spef
-  exit 0
-}
-
 set netlist $::env(FLAT_NETLIST)
 set lane_netlist $::env(FLAT_LANE_NETLIST)
+set top_spef $::env(FLAT_SPEF)
 set lane_spef $::env(FLAT_LANE_SPEF)
 set mode $::env(FLAT_MODE)
 set sdc $::env(FLAT_SDC)
 set report_dir $::env(FLAT_REPORTS)
 set lane_instances [expr {[info exists ::env(FLAT_LANES)] ? $::env(FLAT_LANES) : {u_lane0 u_lane1}}]
-set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] ? $::env(FLAT_PROPAGATED) : 1}]
 set corner $::env(FLAT_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
 
 foreach path [list $netlist $lane_netlist $top_spef $lane_spef $sdc] {
   if {![file exists $path]} {
@@ -33,11 +17,11 @@ foreach path [list $netlist $lane_netlist $top_spef $lane_spef $sdc] {
   }
 }
 file mkdir $report_dir
+set prefix $report_dir/${mode}_$tag
 
 # LIBRARIES
 # One corner a session, as sign-off times them. The memories have one typical
 # view, which the SDC derates.
-set tag [dict get {slow SS fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
@@ -66,37 +50,94 @@ foreach instance $lane_instances {
   read_spef -path $instance $lane_spef
 }
 
+# A driver without parasitics is timed on pin loads alone. Only an output
+# that drives nothing, such as an unused carry, may be left out.
+set failures 0
+report_parasitic_annotation -report_unannotated > ${prefix}_annotation.rpt
+set handle [open ${prefix}_annotation.rpt]
+set text [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  puts "flat_timing: FAIL cannot read ${prefix}_annotation.rpt"
+  exit 1
+}
+set listed 0
+set loaded 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  incr listed
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    puts "flat_timing: FAIL unannotated driver $name is not in the netlist"
+    incr loaded
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "input"} {
+      puts "flat_timing: FAIL driver $name has loads and no parasitics"
+      incr loaded
+      break
+    }
+  }
+}
+if {$listed != $unannotated + $partial} {
+  puts "flat_timing: FAIL ${prefix}_annotation.rpt lists $listed drivers against [expr {$unannotated + $partial}] counted"
+  exit 1
+}
+if {$loaded > 0 || $partial > 0} {
+  puts "flat_timing: FAIL $loaded loaded drivers unannotated, $partial partly"
+  incr failures
+}
+
 # CONSTRAINTS
 # The port budgets in the SDC count from the mean clock arrival, so the SDC is
 # read again once the clocks are propagated.
 read_sdc $sdc
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # SLACK
-# Slack is in the library's time unit, picoseconds for this kit.
-set summary [open $report_dir/summary.txt w]
-set failures 0
+# Slack is in the library's time unit, picoseconds for this kit. A worst slack
+# beyond a period means that nothing was timed.
+set summary [open ${prefix}_summary.txt w]
 foreach check {max min} {
   set kind [dict get {max setup min hold} $check]
   set slack [worst_slack -$check]
   set tns [total_negative_slack -$check]
-  set endpoints $report_dir/${mode}_${corner}_${kind}_endpoints.rpt
+  if {![string is double -strict $slack] || abs($slack) > 1e5} {
+    puts "flat_timing: FAIL $mode $tag $kind: no timed path (worst slack '$slack')"
+    incr failures
+    continue
+  }
+  set endpoints ${prefix}_${kind}_endpoints.rpt
   report_checks -path_delay $check -slack_max 0 -format end -group_path_count 100000 -endpoint_path_count 1 > $endpoints
   set handle [open $endpoints]
   set failing [regexp -all -line {VIOLATED} [read $handle]]
   close $handle
+  if {($slack < 0) != ($failing > 0)} {
+    puts "flat_timing: FAIL $endpoints gives $failing failing endpoints against a worst slack of $slack"
+    incr failures
+  }
   report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance input_pins fanout} -digits 1 > $report_dir/${mode}_${corner}_${kind}.rpt
+    -fields {slew capacitance input_pins fanout} -digits 1 > ${prefix}_$kind.rpt
   set line [format "%s %s %s: worst slack %.1f ps, total %.1f ps, %d failing endpoints" \
-    $mode $corner $kind $slack $tns $failing]
+    $mode $tag $kind $slack $tns $failing]
   puts "flat_timing: $line"
   puts $summary $line
-  puts "FIGURE flat_${mode}_${corner}_${kind}_wns_ps [format %.1f $slack]"
+  puts "FIGURE flat_${mode}_${tag}_${kind}_wns_ps [format %.1f $slack]"
   if {$slack < 0} {
     incr failures
   }
@@ -108,8 +149,8 @@ foreach check {max min} {
 # clock pins of both levels, and its spread is their skew alone.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set skew_report $report_dir/${mode}_${corner}_${name}_skew.rpt
-  set latency_report $report_dir/${mode}_${corner}_${name}_latency.rpt
+  set skew_report ${prefix}_${name}_skew.rpt
+  set latency_report ${prefix}_${name}_latency.rpt
   report_clock_skew -clocks $clock -digits 1 > $skew_report
   report_clock_latency -clocks $clock -digits 1 > $latency_report
   set handle [open $skew_report]
@@ -125,15 +166,15 @@ foreach clock [all_clocks] {
     continue
   }
   set line [format "%s %s %s: skew %.1f ps, insertion %.1f to %.1f ps, spread %.1f ps" \
-    $mode $corner $name $skew $early $late $spread]
+    $mode $tag $name $skew $early $late $spread]
   puts "flat_timing: $line"
   puts $summary $line
-  puts "FIGURE flat_${mode}_${corner}_${name}_skew_ps $skew"
-  puts "FIGURE flat_${mode}_${corner}_${name}_insertion_min_ps $early"
-  puts "FIGURE flat_${mode}_${corner}_${name}_insertion_max_ps $late"
-  puts "FIGURE flat_${mode}_${corner}_${name}_spread_ps $spread"
+  puts "FIGURE flat_${mode}_${tag}_${name}_skew_ps $skew"
+  puts "FIGURE flat_${mode}_${tag}_${name}_insertion_min_ps $early"
+  puts "FIGURE flat_${mode}_${tag}_${name}_insertion_max_ps $late"
+  puts "FIGURE flat_${mode}_${tag}_${name}_spread_ps $spread"
 }
 close $summary
 
-puts "flat_timing: $mode $corner [expr {$failures ? "FAILED" : "passed"}], $failures faults"
+puts "flat_timing: $mode $tag [expr {$failures ? "FAILED" : "passed"}], $failures faults"
 exit [expr {$failures ? 1 : 0}]
