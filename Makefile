@@ -156,7 +156,8 @@ x-after-reset: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_DIR)/final.v $(LANE_DIR)/fin
 
 # Flat timing reads the netlists and parasitics that sign-off wrote at each
 # level, so that its slack compares with the top's sign-off. A sign-off folder
-# of another layout than the one in the build stops it.
+# of another layout than the one in the build stops it. Each lane port is then
+# timed again through the lane's Liberty view, as the top's sign-off times it.
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/$(LANE)
 FLAT_DIR := $(CHECKS_DIR)/flat
@@ -177,6 +178,13 @@ flat-timing: $(TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  grep -h '^flat_timing' $$log || status=1; \
 	  for kind in setup hold; do grep -q "^flat_timing: $$mode $$tag $$kind: worst slack" $$log || \
 	    { echo "flat_timing: FAIL no $$kind slack for $$mode $$tag"; status=1; }; done; \
+	  log=$(FLAT_DIR)/$${mode}_$${tag}_views.log; rm -f $$log; \
+	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	  VIEWS_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v VIEWS_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef \
+	  VIEWS_LANE_LEF=$(LANE_DIR)/$(LANE).lef VIEWS_LANE_LIB=$(LANE_DIR)/$(LANE)_$$corner.lib \
+	  VIEWS_FLAT_PORTS=$(FLAT_DIR)/$${mode}_$${tag}_lane_ports.tsv VIEWS_SDC=constraints/$(TOP)_$$mode.sdc \
+	  VIEWS_REPORTS=$(FLAT_DIR) $(PNR_TCL) scripts/lane_views.tcl $$log > /dev/null || status=1; \
+	  grep -h '^lane_views' $$log || status=1; \
 	done; done; exit $$status
 
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)

@@ -143,6 +143,26 @@ foreach check {max min} {
   }
 }
 
+# LANE PORTS
+# The worst path through each lane port, which scripts/lane_views.tcl sets
+# against the same port timed through the lane's Liberty view.
+set ports [open ${prefix}_lane_ports.tsv w]
+foreach instance $lane_instances {
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    if {[get_property $pin name] eq "core_clk"} {
+      continue
+    }
+    set slacks {}
+    foreach check {max min} {
+      set paths [find_timing_paths -path_delay $check -through $pin -group_path_count 1]
+      lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $ports [join [list $name [get_property $pin direction] {*}$slacks] \t]
+  }
+}
+close $ports
+
 # CLOCKS
 # The tool's skew takes every pair of clock pins joined by a path, clock gates
 # included. Insertion delay is the rising-edge network latency at the register
