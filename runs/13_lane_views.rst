@@ -95,7 +95,9 @@ setup and optimistic for hold, by 2.4 to 5.9 ps at SS and 0.9 to 2.6 ps at
 FF. In a scratch session we wrote the views again from sign-off's extraction
 of the lane, with the same script and the extraction replaced by a read of
 sign-off's SPEF. Hold at the outputs then came within 1.6 ps at SS and 1.1 ps
-at FF, and setup at the outputs within 2.4 ps.
+at FF, and setup at the outputs within 2.4 ps. Read against the current top
+layout, those views leave the top's worst slack where it was (+7.6 ps setup
+at SS and +10.6 ps hold at FF with the router's timer).
 
 ``scan_in`` is 3.1 to 3.8 ps optimistic at FF hold with either view. Its path starts
 at the top's ``scan_in`` port, whose input delay counts from the mean clock
