@@ -7,7 +7,8 @@ both netlists with every wire. On the layouts of runs 07 and 09 the top's
 sign-off read +8.1 ps at func SS setup and the flat check +1.0 ps, so the
 views looked 7 ps optimistic. We timed the same paths both ways on the same
 layouts, changing one input at a time, and ran sign-off's timing group again
-(``--only timing``) for the figures below.
+at both levels (``--only timing``) for the figures below. Both repeated their
+earlier slack exactly.
 
 Where the 7 ps came from
 ------------------------
@@ -104,6 +105,9 @@ at the top's ``scan_in`` port, whose input delay counts from the mean clock
 arrival at the registers. Flat, that mean takes the lanes' registers too
 (156.1 ps), and through the views only the top's (160.2 ps), so this is the
 port reference and not the view.
+
+In shift mode the lane's ``scan_out`` adds one more, 3.6 ps optimistic
+at FF hold where the flat slack is +99.9 ps.
 
 The smallest flat slack at any lane port is +72.7 ps for hold at SS and
 +26.8 ps at FF, so none of these errors comes near a failure.
