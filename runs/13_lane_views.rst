@@ -106,8 +106,8 @@ arrival at the registers. Flat, that mean takes the lanes' registers too
 (156.1 ps), and through the views only the top's (160.2 ps), so this is the
 port reference and not the view.
 
-In shift mode the lane's ``scan_out`` adds one more, 3.6 ps optimistic
-at FF hold where the flat slack is +99.9 ps.
+In shift mode the view of ``scan_out`` is also 3.6 ps optimistic at FF
+hold, where the flat slack is +99.9 ps.
 
 The smallest flat slack at any lane port is +72.7 ps for hold at SS and
 +26.8 ps at FF, so none of these errors comes near a failure.
