@@ -49,6 +49,10 @@ worst func SS setup slack:
      - sign-off's
      - views
      - +8.1 ps
+   * - OpenSTA alone
+     - sign-off's
+     - flat, sign-off's lane wires
+     - +8.1 ps
    * - the router's
      - sign-off's
      - views
@@ -63,7 +67,8 @@ worst func SS setup slack:
      - +1.0 ps
 
 The parasitics account for 6.5 ps, the timers for 0.6 ps and the views for
-none of it.
+none of it. OpenSTA alone, flat on sign-off's parasitics, also gives sign-off's
++9.5 ps at FF hold, the lane's own worst path.
 
 The lane's ports both ways
 --------------------------
