@@ -111,7 +111,7 @@ set_propagated_clock [all_clocks]
 
 # SLACK
 # Slack is in the library's time unit, picoseconds for this kit. A worst slack
-# beyond a period means that nothing was timed.
+# far beyond any period means that nothing was timed.
 set summary [open ${prefix}_summary.txt w]
 foreach check {max min} {
   set kind [dict get {max setup min hold} $check]
