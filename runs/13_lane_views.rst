@@ -75,7 +75,9 @@ The lane's ports both ways
 
 We then timed the worst setup and hold path through each of the 758 lane
 ports flat, and again through the views as sign-off does, with the same timer
-and sign-off's parasitics. The items we looked at came out as follows:
+and sign-off's parasitics. In func mode ten of them carry no path in either
+analysis: ``busy``, which the top leaves unread, ``scan_en``, held by case
+analysis, and the tied ``lane_id`` bits. The items we looked at came out as follows:
 
 - Clock pin. The view gives ``core_clk`` 7.25 fF, so the top's leaf buffer
   ``clkbuf_leaf_0__04093_`` drives 10.6 fF through the view and 10.2 fF flat.
