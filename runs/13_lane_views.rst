@@ -67,8 +67,8 @@ worst func SS setup slack:
      - +1.0 ps
 
 The parasitics account for 6.5 ps, the timers for 0.6 ps and the views for
-none of it. OpenSTA alone, flat on sign-off's parasitics, also gives sign-off's
-+9.5 ps at FF hold, the lane's own worst path.
+none of it. OpenSTA alone, flat on sign-off's parasitics, also gives +9.5 ps
+at FF hold on a path inside a lane, as the lane's own sign-off does.
 
 The lane's ports both ways
 --------------------------
@@ -107,11 +107,12 @@ at FF, and setup at the outputs within 2.4 ps. Read against the current top
 layout, those views leave the top's worst slack where it was (+7.6 ps setup
 at SS and +10.6 ps hold at FF with the router's timer).
 
-``scan_in`` is 3.1 to 3.8 ps optimistic at FF hold with either view. Its path starts
-at the top's ``scan_in`` port, whose input delay counts from the mean clock
-arrival at the registers. Flat, that mean takes the lanes' registers too
-(156.1 ps), and through the views only the top's (160.2 ps), so this is the
-port reference and not the view.
+``scan_in`` is 2.9 to 3.8 ps optimistic at FF hold with either view. Its
+path starts at the top's ``scan_in`` port, whose input delay counts from the
+register nearest the mean clock arrival. Flat, that mean takes the lanes'
+registers too, and through the views only the top's. The chosen register's
+clock arrives at 156.1 ps flat and at 160.2 ps through the views, so the
+difference lies in the port's reference and not in the view.
 
 In shift mode the view of ``scan_out`` is also 3.6 ps optimistic at FF
 hold, where the flat slack is +99.9 ps.
