@@ -54,12 +54,13 @@ $(call layout_stage,$(1),$(2),12_final,flow/finish.tcl,$(BUILD)/$(1)/11_eco.odb,
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/12_final.odb ;
 
-$(BUILD)/$(1)/gds.sum: $(7) FORCE
-	@$$(STAMP) $$@ scripts/def_to_gds.py $(7)
+$(BUILD)/$(1)/gds.sum: $(6) $(7) FORCE
+	@$$(STAMP) $$@ scripts/def_to_gds.py $(6) $(7)
 
+# The macros' LEF views give the reader their sizes, without which a flipped macro is placed off its site.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/gds.sum
 	@echo "layout: $(1) GDS"
-	@$(GDS_RUN) $(BUILD)/$(1)/final.def $$@ --top $(1) $(addprefix --cells ,$(GDS_CELLS) $(7)) > $(BUILD)/$(1)/gds.log 2>&1 \
+	@$(GDS_RUN) $(BUILD)/$(1)/final.def $$@ --top $(1) $(addprefix --lef ,$(6)) $(addprefix --cells ,$(GDS_CELLS) $(7)) > $(BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
 
 $(BUILD)/$(1)/ir_%.log: $(BUILD)/$(1)/%.odb flow/ir.tcl $(5)
