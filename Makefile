@@ -37,7 +37,7 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
 
-.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff \
+.PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff handoff-check handoff-arcs \
   bumps bench mutants early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
@@ -176,9 +176,34 @@ figures-final: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 
 # HAND-OFF
 # The top's abstract and one timing view per corner, each corner in a session
-# of its own, then every view copied into one folder.
+# of its own. The netlists and parasitics are written from the final layouts
+# by the open tools, as sign-off reads and extracts them, and the constraints
+# are evaluated on them at each corner into plain SDC.
 TOP_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_LANES := u_lane0 u_lane1
+HANDOFF_TOLERANCE_PS ?= 0.5
+SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/$(TOP)
+STA ?= sta
+MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MEMORY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+TOP_MACRO_LEFS := $(MEMORY_LEFS) $(LANE_DIR)/$(LANE).lef
+OPEN_RUN = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+# The kit's clock gates put a condition on their clock arcs that the timer
+# takes as false once scan_en is held high, so that every gated branch stops
+# in shift. The hand-off sessions read copies of the sequential libraries
+# without that condition.
+HANDOFF_LIB_DIR := $(BUILD)/handoff_lib
+GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+SEQ_LIBS := $(notdir $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_*_nldm_*.lib)))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@grep -q '$(GATE_CONDITION)' $< || { echo "hand-off: no clock gate condition in $<"; exit 1; }
+	sed '/timing_type : combinational_/{n;/$(GATE_CONDITION)/d;}' $< > $@
 
 $(TOP_DIR)/abstract.sum: FORCE
 	@$(STAMP) $@ flow/abstract.tcl flow/stap_abstract.tcl $(TOP_SDC_FUNC)
@@ -190,17 +215,97 @@ $(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/12_final.odb $(TOP_DIR)/abstract.sum
 
 $(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib
 
-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib) \
-  $(TOP_FINAL) $(LANE_FINAL)
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/$(LANE).v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/$(LANE).spef
-	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+# Netlists without the physical cells, and parasitics. The layout flow's own
+# extraction leaves 6.6 ps less setup slack than sign-off's on the same layout,
+# so the hand-off parasitics are extracted from the final DEF as sign-off does.
+# $(call handoff_layout,level,macro LEF views)
+define handoff_layout
+$(HANDOFF_DIR)/$(1).spef: $(BUILD)/$(1)/12_final.odb scripts/handoff_layout.tcl $(2)
+	@echo "hand-off: $(1) netlist and parasitics"
+	@mkdir -p $(HANDOFF_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(BUILD)/$(1)/final.def MACRO_LEFS='$(2)' \
+	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(BUILD)/$(1)/handoff_layout.log)
+
+$(HANDOFF_DIR)/$(1).v: $(HANDOFF_DIR)/$(1).spef ;
+endef
+$(eval $(call handoff_layout,$(LANE),))
+$(eval $(call handoff_layout,$(TOP),$(TOP_MACRO_LEFS)))
+
+# Constraints of each mode at each corner, with plain port delays
+# $(call handoff_sdc,mode,corner)
+define handoff_sdc
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(TOP).spef constraints/$(TOP)_$(1).sdc scripts/handoff_sdc.tcl \
+  $(LANE_DIR)/$(LANE)_$(2).lib $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
+	@echo "hand-off: $(TOP) $(1) constraints at the $(2) corner"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) CORNER=$(2) SOURCE_SDC=constraints/$(TOP)_$(1).sdc \
+	  TARGET_SDC=$$@ TOP=$(TOP) \
+	  NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP).spef MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  MACRO_LIBS='$(MEMORY_LIBS) $(LANE_DIR)/$(LANE)_$(2).lib' \
+	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_sdc_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# Timing views of both levels, the abstract and the layout. The GDS must place
+# both lanes and every memory where the final layout does.
+define handoff_copy
+$(HANDOFF_DIR)/$(notdir $(1)): $(1)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $$< $$@
+endef
+$(foreach view,$(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib $(LANE_DIR)/$(LANE)_$(corner).lib), \
+  $(eval $(call handoff_copy,$(view))))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds scripts/check_gds_cells.py $(TOP_MACRO_LEFS)
+	@echo "hand-off: $(TOP) GDS"
+	@mkdir -p $(HANDOFF_DIR)
+	@$(KLAYOUT_PYTHON) scripts/check_gds_cells.py $< --top $(TOP) --def $(TOP_DIR)/final.def \
+	  $(addprefix --lef ,$(TOP_MACRO_LEFS)) --block $(LANE)=$(LANE_DIR)/final.gds --allow-empty 'fake(ram|regfile)_.*' \
+	  > $(TOP_DIR)/gds_check.log 2>&1 || { cat $(TOP_DIR)/gds_check.log; exit 1; }
+	@grep '^check_gds_cells' $(TOP_DIR)/gds_check.log
+	cp $< $@
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/, $(TOP).gds $(TOP).lef $(TOP).v $(LANE).v $(TOP).spef $(LANE).spef \
+  $(foreach corner,$(TOP_CORNERS),$(TOP)_$(corner).lib $(LANE)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP)_$(mode)_$(corner).sdc)))
+
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))
+
+# A fresh timer reads the hand-off files alone, with the kit's and the
+# memories' Liberty, and must give sign-off's slacks. The lane is read as its
+# timing view, as sign-off reads it, and also flat.
+# $(call handoff_timing,mode,corner,lane)
+define handoff_timing
+$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).log: $(HANDOFF_FILES) scripts/handoff_check.tcl $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) TOP=$(TOP) LANE=$(LANE) LANES='$(HANDOFF_LANES)' \
+	  MODE=$(1) CORNER=$(2) VARIANT=$(3) $$(call OPEN_RUN,$(STA) -no_splash -exit scripts/handoff_check.tcl,$$@)
+	@grep '^handoff_check:' $$@
+endef
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
+  $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_$(lane).log)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
+  $(eval $(call handoff_timing,$(mode),$(corner),$(lane))))))
+
+handoff-check: $(HANDOFF_TIMING)
+	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_TIMING) --signoff $(SIGNOFF_TOP_DIR) \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) --modes $(HANDOFF_MODES) --corners $(TOP_CORNERS)
+
+# The top's Liberty arcs at a few ports, against the same paths timed flat
+ARC_CORNERS := slow fast
+ARC_PORTS := s_axis_tdata[0] core_clk s_axis_tvalid core_clk m_axis_tready core_clk s_axil_awaddr[2] cfg_clk \
+  s_axil_wdata[7] cfg_clk m_axis_tdata[0] core_clk m_axis_tvalid core_clk s_axis_tready core_clk \
+  s_axil_rdata[0] cfg_clk s_axil_bvalid cfg_clk
+
+$(HANDOFF_CHECK_DIR)/arcs_%.log: $(HANDOFF_FILES) scripts/handoff_arcs.tcl $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) TOP=$(TOP) LANE=$(LANE) LANES='$(HANDOFF_LANES)' \
+	  CORNER=$* ARCS_DIR=$(@D) ARC_PORTS='$(ARC_PORTS)' $(call OPEN_RUN,$(STA) -no_splash -exit scripts/handoff_arcs.tcl,$@)
+
+handoff-arcs: $(foreach corner,$(ARC_CORNERS),$(HANDOFF_CHECK_DIR)/arcs_$(corner).log) scripts/liberty_arcs.py
+	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(ARC_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	  --flat $(HANDOFF_CHECK_DIR)/arcs_$(corner).log) --load 'm_axis_*=8' --load '*=4' > $(HANDOFF_CHECK_DIR)/arcs.txt; \
+	  status=$$?; cat $(HANDOFF_CHECK_DIR)/arcs.txt; exit $$status
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own.
