@@ -255,7 +255,8 @@ endef
 $(foreach view,$(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib $(LANE_DIR)/$(LANE)_$(corner).lib), \
   $(eval $(call handoff_copy,$(view))))
 
-$(HANDOFF_DIR)/$(TOP).gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds scripts/check_gds_cells.py $(TOP_MACRO_LEFS)
+$(HANDOFF_DIR)/$(TOP).gds: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(LANE_DIR)/final.gds scripts/check_gds_cells.py \
+  $(TOP_MACRO_LEFS)
 	@echo "hand-off: $(TOP) GDS"
 	@mkdir -p $(HANDOFF_DIR)
 	@$(KLAYOUT_PYTHON) scripts/check_gds_cells.py $< --top $(TOP) --def $(TOP_DIR)/final.def \
@@ -268,7 +269,11 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/, $(TOP).gds $(TOP).lef $(TOP).v $(L
   $(foreach corner,$(TOP_CORNERS),$(TOP)_$(corner).lib $(LANE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP)_$(mode)_$(corner).sdc)))
 
+# Files of an earlier hand-off that this one no longer writes are removed.
 handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF_DIR) && for file in *; do \
+	  case " $(notdir $(HANDOFF_FILES)) " in *" $$file "*) ;; *) echo "hand-off: removing $$file"; rm -rf $$file ;; esac; \
+	done
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))
 
 # A fresh timer reads the hand-off files alone, with the kit's and the
