@@ -213,7 +213,7 @@ $(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/12_final.odb $(TOP_DIR)/abstract.sum
 	@CORNER=$* $(call layout_env,$(TOP),$(TOP_SDC_FUNC)) \
 	  $(call PNR_RUN,flow/stap_abstract.tcl,$(TOP_DIR)/abstract_$*.log)
 
-$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib ;
 
 # Netlists without the physical cells, and parasitics. The layout flow's own
 # extraction leaves 6.6 ps less setup slack than sign-off's on the same layout,

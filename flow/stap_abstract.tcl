@@ -41,6 +41,28 @@ if {$corner eq "slow"} {
     }
     lappend kept $line
   }
+  # Via definitions that no shape uses any longer are dropped with the rest.
+  set used {}
+  foreach line $kept {
+    if {[regexp {^\s+VIA\s+\S+\s+\S+\s+(\S+)\s*;} $line -> name]} {
+      dict set used $name 1
+    }
+  }
+  set lines $kept
+  set kept {}
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^VIA\s+(\S+)} $line -> name]} {
+      set dropping [expr {![dict exists $used $name]}]
+      set via $name
+    }
+    if {!$dropping} {
+      lappend kept $line
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $via} {
+      set dropping 0
+    }
+  }
+
   if {![dict size $shapes]} {
     error "ABSTRACT: $level.lef has no supply pin"
   }

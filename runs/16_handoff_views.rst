@@ -16,7 +16,7 @@ What is written and how
      - 101,836,564
      - the layout flow's GDS stage, then ``scripts/check_gds_cells.py``
    * - ``stap.lef``
-     - 47,400
+     - 44,302
      - ``flow/stap_abstract.tcl`` from the final database
    * - ``stap_slow.lib``, ``stap_typical.lib``, ``stap_fast.lib``
      - 707,946, 700,258, 713,431
@@ -212,14 +212,23 @@ The input checks agree within 3.2 ps. The Liberty's setup arcs are slightly pess
 Abstract and layout
 -------------------
 
-The abstract writer gave VDD and VSS the whole grid as pin shapes, on M1 to M9 with 43,440 vias, and obstructed M9 as well. ``flow/stap_abstract.tcl`` now keeps the 26 M9 straps of each (1.6 um wide, from y = 7.28 to 138.88 um), opens M9 and leaves M1 to M8 obstructed over the whole block. It stops if a supply pin is left without an M9 shape, which we saw with the layer set to M10. The LEF reads back with 261 pins and obstructions on M1 to M8 and the threshold layers.
+The abstract writer gave VDD and VSS the whole grid as pin shapes, on M1 to M9 with 43,440 vias, and obstructed M9 as well. ``flow/stap_abstract.tcl`` now keeps the 26 M9 straps of each (1.6 um wide, from y = 7.28 to 138.88 um), opens M9 and leaves M1 to M8 obstructed over the whole block. The via definitions that only the supply pins used are dropped too, and the LEF shrinks from 5.8 MB to 44 kB. It stops if a supply pin is left without an M9 shape, which we saw with the layer set to M10. The LEF reads back with 261 pins and obstructions on M1 to M8 and the threshold layers.
 
 .. code-block:: text
 
    ABSTRACT: supply pin VDD keeps 26 shapes on M9
    ABSTRACT: supply pin VSS keeps 26 shapes on M9
 
-The GDS check first failed on the signed-off ``final.gds``: the DEF reader had no size for the memories, so the seven flipped ones (S, FS and FN) lay off their sites by 28 or 42 um in y and 16.72 um in x. They are empty cells, which DRC and LVS cannot see, but an integrator who fills them in would get them misplaced. The GDS stage now reads the macros' LEF views.
+The GDS check first failed on the signed-off ``final.gds``: the DEF reader had no size for the memories, so the seven flipped ones (S, FS and FN) lay off their sites by 28 or 42 um in y and 16.72 um in x. They are empty cells, which DRC and LVS cannot see (sign-off's ``gds/cells`` item passed on that GDS), but an integrator who fills them in would get them misplaced. The GDS stage now reads the macros' LEF views. Sign-off's DRC and LVS pass on the new GDS, with the same 72,654 markers of stock-block rules as before:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 250 s
+   PASS  drc          3 of 3 items passed, 1851 s
+           note: the deck ran on 59 of the die's 294 windows; --seed draws others
+           note: 72654 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The GDS check gives, on the old and on the new GDS:
 
 .. code-block:: text
 
@@ -233,8 +242,7 @@ Both lanes are placed where the DEF puts them, and the merged lane cell covers e
 Not run or not met
 ------------------
 
-- The top's GDS changed with the memory placements, and sign-off DRC and LVS were started on it in this run (see below). The whole sign-off of the top was not run on it.
+- The whole sign-off of the top was not run on the new GDS, only its DRC and LVS (``signoff run signoff/stap.toml --only drc,lvs`` with its own ``--out``). The DRC deck ran on 59 of the die's 294 windows, as in every sign-off run.
 - The lane's own LEF, Liberty and GDS were copied as built. This run did not check them beyond the merge.
 - The hand-off netlists leave out the tap cells and carry no supply pins. They were not tried for LVS against the GDS.
-- The LEF keeps the via definitions that the supply pins no longer use.
 - The typical corner was not compared in the arc table, and only ten ports were compared.
