@@ -136,3 +136,36 @@ estimate_parasitics -placement
 report_clock_skew > $build_dir/clock_skew_7_cts.rpt
 report_clock_latency > $build_dir/clock_latency_7_cts.rpt
 report_cts -out_file $build_dir/cts.rpt
+
+# Latencies behind each root gate, hard blocks at their clock pins
+proc sinks_behind {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] || ([string match ICG* $master] && [get_name $pin] eq "CLK")} {
+      lappend sinks {*}[sinks_behind [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+set root_gates {}
+if {$root_gate_pattern ne {}} {
+  set root_gates [get_cells -quiet -filter "ref_name =~ ICG*" $root_gate_pattern]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set report [open $build_dir/clock_branches_7_cts.rpt w]
+puts $report [format "%-36s %7s %7s %7s %6s %7s %7s %7s" gate x_um y_um clk_ps sinks min_ps mean_ps max_ps]
+foreach gate $root_gates {
+  set clock_pin [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
+  set sinks [sinks_behind [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  set latencies [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  lassign [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation] x y
+  puts $report [format "%-36s %7.2f %7.2f %7.1f %6d %7.1f %7.1f %7.1f" [get_full_name $gate] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [get_property $clock_pin arrival_max_rise] \
+    [llength $latencies] [tcl::mathfunc::min {*}$latencies] [mean $latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+close $report
