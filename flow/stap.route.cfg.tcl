@@ -9,7 +9,10 @@ set cts_max_skew 30
 set cts_max_slew 50
 set cts_cluster_size 24
 set cts_cluster_diameter 20
-set cts_ndr none
+
+# The upper half of the tree is routed at double spacing. Its long nets then pick up less
+# coupling, which brings the routed branches closer together.
+set cts_ndr half
 
 # CLOCK BALANCE
 # cfg_clk has the smaller tree, so it is the one that gets delay at its root.
