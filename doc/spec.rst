@@ -206,6 +206,28 @@ Every flip-flop sits behind a clock gate except the AXI4-Lite handshake, the inp
 
 Resets are synchronous inside the logic, because no scan flop has an asynchronous reset. ``stap_reset_sync`` asserts asynchronously and releases through two flops, and the logic reset is its output through two more flops. The port masking and the minimum reset lengths are in doc/interface.rst.
 
+Clock skew target
+~~~~~~~~~~~~~~~~~
+
+The tree costs a register-to-register path the skew between the two clock pins and the 5% derates on the part of the two clock paths that they do not share. If the paths part at latency ``Lp`` and reach the registers at ``L``, the derates add 0.05 (``L`` - ``Lp``) on each side, 0.1 (``L`` - ``Lp``) in all. Setup pays this at SS with the launch late, hold pays it at FF with the capture late. CRPR gives back the shared part.
+
+* Hold. The shortest paths are the scan shift steps, from QN of one ``SDFHx1`` straight to SI of the next. At FF, clock to QN is 35 ps and the SI hold time 7.5 ps. After the 8 ps hold uncertainty and the 10 ps that hold repair keeps in hand, a step needs no hold buffer while the tree costs it at most 35 - 7.5 - 8 - 10 = 9.5 ps. The insertion delay at FF is about 185 ps, so two flops whose clocks part at the root gates pay about 17 ps in derates alone. Only chain neighbours on one leaf driver, with about 15 ps of unshared path, meet the step, and then with at most 8 ps of skew.
+* Setup. Placement leaves the worst paths of the top about 10 ps of slack against ideal clocks (``timing_placed`` in run 09). Between registers under different root gates the clock paths part about 30 ps from the port, so at 325 ps of insertion delay the derates take 0.1 x 295 = 30 ps at SS. That is recovered only by repair after the tree, and the nominal skew must not add more than the slack that placement leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Nominal skew: spread of the late arrivals of ``core_clk`` at the registers of both levels, at SS
+     - at most 10 ps
+   * - Skew between scan chain neighbours, at FF
+     - at most 8 ps, so neighbours share a leaf driver
+   * - Insertion delay: mean register arrival at SS
+     - at most 325 ps
+
+Every 10 ps of insertion delay adds 1 ps of derates to each path between root branches, so the insertion delay must not grow to buy skew. The spread that flat timing prints (the latest late arrival less the earliest early arrival) also holds the early-to-late difference of the whole insertion delay, so it is not the target itself.
+
 Timing budgets
 --------------
 
