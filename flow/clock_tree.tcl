@@ -101,6 +101,76 @@ foreach {first second} $balanced_clocks {
   }
 }
 
+# HARD BLOCKS
+# A hard block's registers sit at its clock pin plus the insertion delay that its Liberty view gives
+# (max_clock_tree_path at the pin's slew). The tree builder leaves them several ps early, and a
+# delay buffer at the pin adds far more than that. The buffer that drives the pin alone is instead
+# given the cell that brings the block's registers closest to the mean of this level's registers
+# within the slew aim.
+proc table_value {index values x} {
+  if {$x <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$x <= $x1 || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+proc block_insertion {lib pin_name slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regexp -indices [format {pin\("?%s"?\)\s*\{} $pin_name] $text found]
+      || ![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
+        [string range $text [lindex $found 1] end] -> template values]
+      || ![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index]} {
+    error "CLOCK: no max_clock_tree_path for $pin_name in $lib"
+  }
+  table_value [split $index ,] [split $values ,] $slew
+}
+
+proc block_gap {pin lib target} {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {$arrival + [block_insertion $lib [get_name $pin] [get_property $pin slew_max_rise]] - $target}
+}
+
+foreach clock [all_clocks] {
+  set target [mean [register_latencies [get_name $clock]]]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set block [get_cells -of_objects $pin]
+    set master [get_property $block ref_name]
+    if {![dict exists $block_cell_area $master]} {
+      continue
+    }
+    set lib [lsearch -inline -glob [dict get $macro_libs $corner] */${master}_$corner.lib]
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set best [list [get_property $driver ref_name] [block_gap $pin $lib $target]]
+    puts [format "CLOCK: %s registers %.1f ps off the mean of %.1f ps" [get_full_name $block] [lindex $best 1] $target]
+    if {abs([lindex $best 1]) <= $balance_tolerance || ![string match BUF* [lindex $best 0]]
+        || [llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+      continue
+    }
+    foreach cell [lsort -unique [concat $cts_buffers $balance_buffers]] {
+      replace_cell $driver $cell
+      estimate_parasitics -placement
+      set gap [block_gap $pin $lib $target]
+      if {abs($gap) < abs([lindex $best 1]) && [get_property $pin slew_max_rise] <= $cts_max_slew} {
+        set best [list $cell $gap]
+      }
+    }
+    replace_cell $driver [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "CLOCK: %s drives %s, its registers now %.1f ps off" [lindex $best 0] [get_full_name $block] [lindex $best 1]]
+  }
+}
+
 # MEMORY CLOCKS
 # Each memory clock pin must lie within the spread of the registers of its clock.
 foreach clock [all_clocks] {
