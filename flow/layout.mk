@@ -12,13 +12,18 @@ PICTURE_WIDTH_$(TOP) := 1000
 PICTURE_WIDTH_$(LANE) := 480
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 8_repair 9_groute 10_route 11_eco 12_final
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
 LAYOUT_COMMON := flow/load.tcl
 LANE_CORNERS := slow typical fast
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/$(LANE)_$(corner).lib)
 
+# The top's core chains are ordered again once its clock tree stands (7_scan_order), so its repair
+# starts from there. The lane has one chain and goes on from the tree.
+REPAIR_FROM_$(LANE) := 7_cts
+REPAIR_FROM_$(TOP) := 7_scan_order
+
 # $(call layout_env,level,constraints)
-layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(2)
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(2) REPAIR_FROM=$(REPAIR_FROM_$(1))
 
 # $(call layout_step,level,constraints,script,log)
 define layout_step
@@ -46,7 +51,7 @@ $(call layout_stage,$(1),$(2),4_gplace,flow/global_place.tcl,$(BUILD)/$(1)/3_sca
 $(call layout_stage,$(1),$(2),5_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_gplace.odb,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),$(2),6_placed,flow/detail_place.tcl,$(BUILD)/$(1)/5_stitch.odb,flow/detail_place.tcl flow/report_timing.tcl)
 $(call layout_stage,$(1),$(2),7_cts,flow/clock_tree.tcl,$(BUILD)/$(1)/6_placed.odb,flow/clock_tree.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
-$(call layout_stage,$(1),$(2),8_repair,flow/repair.tcl,$(BUILD)/$(1)/7_cts.odb,flow/repair.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),8_repair,flow/repair.tcl,$(BUILD)/$(1)/$(REPAIR_FROM_$(1)).odb,flow/repair.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
 $(call layout_stage,$(1),$(2),9_groute,flow/global_route.tcl,$(BUILD)/$(1)/8_repair.odb,flow/global_route.tcl flow/$(1).route.cfg.tcl)
 $(call layout_stage,$(1),$(2),10_route,flow/detail_route.tcl,$(BUILD)/$(1)/9_groute.odb,flow/detail_route.tcl $(PNR_HOOKS))
 $(call layout_stage,$(1),$(2),11_eco,flow/eco.tcl,$(BUILD)/$(1)/10_route.odb,flow/eco.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
@@ -88,6 +93,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call layout_stages,$(LANE),$(LANE_SDC_FUNC),$(LANE_NETLIST),,,,))
 $(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) $(LANE_DIR)/outline.rpt flow/$(TOP).macros.tcl,$(TOP_DIR)/bumps.toml,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef,$(LANE_DIR)/final.gds))
+
+$(eval $(call layout_stage,$(TOP),$(TOP_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(TOP_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(TOP).route.cfg.tcl))
 
 $(TOP_DIR)/4_gplace.odb $(TOP_DIR)/6_placed.odb: private THREADS = $(PLACE_THREADS)
 $(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/9_groute.odb $(BUILD)/$(level)/10_route.odb $(BUILD)/$(level)/11_eco.odb): private THREADS = $(PLACE_THREADS)

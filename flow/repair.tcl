@@ -1,7 +1,7 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/7_cts.odb
+read_db $build_dir/$::env(REPAIR_FROM).odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
