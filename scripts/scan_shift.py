@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+from collections import Counter
 
 SCAN_INPUTS = {"flop": "SI", "lockup": "D", "block": "scan_in"}
 SCAN_OUTPUTS = {"flop": "QN", "lockup": "Q", "block": "scan_out"}
@@ -46,7 +47,8 @@ def tsv_name(text):
 
 # TRACING
 # Follows a net through buffers and inverters to every load that is not a
-# repeater, counting the inverters on the way.
+# repeater, counting the inverters on the way. The top's scan output gates
+# (an AND with scan_en) pass the chain on unchanged during shift.
 def loads_through_repeaters(netlist, net):
     instances, net_loads, aliases = netlist
     found = []
@@ -62,7 +64,7 @@ def loads_through_repeaters(netlist, net):
             stack.append((alias, inversions))
         for instance, pin in net_loads.get(current, []):
             master, connections = instances[instance]
-            if REPEATER.match(master) and pin == "A":
+            if pin == "A" and (REPEATER.match(master) or instance.startswith("scan_out_gate_")):
                 output = connections.get("Y")
                 if output:
                     stack.append((output, inversions + master.startswith("INV")))
@@ -78,7 +80,7 @@ def inversions_between(netlist, net, instance, pin):
     return None
 
 
-def chain_parity(netlist, elements, in_net, out_port, lane_parity, notes):
+def chain_parity(netlist, elements, in_net, out_port, lane_parity, faults):
     instances = netlist[0]
     parity = 0
     net = in_net
@@ -88,7 +90,7 @@ def chain_parity(netlist, elements, in_net, out_port, lane_parity, notes):
         connections = instances[instance][1]
         inverted = inversions_between(netlist, net, instance, SCAN_INPUTS[kind])
         if inverted is None:
-            notes.append(f"no repeater path from {net} to {instance}/{SCAN_INPUTS[kind]}")
+            faults.append(f"no repeater path from {net} to {instance}/{SCAN_INPUTS[kind]}")
             inverted = 0
         parity += inverted
         parity += {"flop": 1, "lockup": 0, "block": lane_parity}[kind]
@@ -97,7 +99,7 @@ def chain_parity(netlist, elements, in_net, out_port, lane_parity, notes):
             raise SystemExit(f"scan_shift: {instance} has no {SCAN_OUTPUTS[kind]} connection")
     inverted = inversions_between(netlist, net, "PORT", out_port)
     if inverted is None:
-        notes.append(f"no repeater path from {net} to port {out_port}")
+        faults.append(f"no repeater path from {net} to port {out_port}")
         inverted = 0
     return (parity + inverted) % 2
 
@@ -128,6 +130,18 @@ def read_chain_ports(path):
         words = dict(re.findall(r"(\w+)\s+(\S+)", re.sub(r"\{[^}]*\}", "", fields)))
         ports[chain] = (words["in"], words["out"], words.get("block"))
     return ports
+
+
+# Every scan flop of a netlist must stand on its chain list exactly once.
+def unlisted_flops(netlist, chains, level, faults):
+    listed = Counter(instance for elements in chains.values() for kind, instance in elements if kind == "flop")
+    flops = {instance for instance, (master, _) in netlist[0].items() if master.startswith("SDFH")}
+    for instance in sorted(flops - set(listed))[:5]:
+        faults.append(f"{level}: scan flop {instance} is on no chain")
+    for instance in sorted(set(listed) - flops)[:5]:
+        faults.append(f"{level}: {instance} of the chain list is no scan flop")
+    for instance in sorted(instance for instance, count in listed.items() if count > 1)[:5]:
+        faults.append(f"{level}: {instance} is listed {listed[instance]} times")
 
 
 def port_index(port):
@@ -162,7 +176,9 @@ def main():
     print(f"scan_shift: {args.netlist} with {args.lane_netlist}")
     top = read_netlist(args.netlist, "stap")
     lane = read_netlist(args.lane_netlist, "stap_cov_lane")
-    notes = []
+    # A chain list that does not follow the netlist fails before any simulation, since the
+    # shift itself checks only the length and the parity of each chain.
+    faults = []
 
     # The lane on its own, then each top chain with the lane inside.
     lane_chains = read_chain_list(args.lane_chains)
@@ -172,7 +188,8 @@ def main():
     lane_in, lane_out, _ = lane_ports["lane"]
     lane_elements = lane_chains["lane"]
     lane_length = sum(kind == "flop" for kind, _ in lane_elements)
-    lane_parity = chain_parity(lane, lane_elements, lane_in, lane_out, 0, notes)
+    lane_parity = chain_parity(lane, lane_elements, lane_in, lane_out, 0, faults)
+    unlisted_flops(lane, lane_chains, "lane", faults)
 
     top_chains = read_chain_list(args.chains)
     top_ports = read_chain_ports(args.settings)
@@ -185,11 +202,15 @@ def main():
         if port_index(scan_out) != index:
             raise SystemExit(f"scan_shift: chain {chain} runs from {scan_in} to {scan_out}")
         length = sum(kind == "flop" for kind, _ in elements) + lane_length * sum(kind == "block" for kind, _ in elements)
-        parity = chain_parity(top, elements, scan_in, scan_out, lane_parity, notes)
+        parity = chain_parity(top, elements, scan_in, scan_out, lane_parity, faults)
         print(f"scan_shift: chain {chain} on port {index}: {length} flops, {'inverting' if parity else 'not inverting'}")
         plusargs += [f"+length{index}={length}", f"+invert{index}={parity}"]
-    for note in notes:
-        print(f"scan_shift: note: {note}")
+    unlisted_flops(top, top_chains, "top", faults)
+    if faults:
+        for fault in faults[:20]:
+            print(f"scan_shift: {fault}")
+        print(f"scan_shift: FAIL the chain lists do not follow the netlists ({len(faults)} faults)")
+        return 1
 
     # SIMULATION
     os.makedirs(args.out, exist_ok=True)
