@@ -318,14 +318,17 @@ foreach chain $reordered {
 
 # LOCKUP LATCHES
 # Where the scan input after a crossing has less hold slack than repair keeps in hand, a lockup
-# latch clocked by the leaf that the chain leaves passes the bit on only once that clock falls. Any other
-# crossing is left to hold repair, which mends a few picoseconds with one buffer, a third of the
-# latch's area.
+# latch clocked by the leaf that the chain leaves passes the bit on only once that clock falls.
+# Other crossings are left to hold repair, which mends a few picoseconds with one buffer, a third
+# of the latch's area. So are crossings that leave a clock gate, because a gate drives its flops
+# with the tree's weakest cell and an extra clock pin there took the slow corner's clock slew to
+# 59.8 ps against the limit of 60 ps.
 estimate_parasitics -placement
 set lockups 0
 foreach crossing $crossings {
   lassign $crossing chain from to
-  if {[hold_slack $to] >= $repair_hold_margin} {
+  set leaf_cell [[[[driver_of [[$from findITerm CLK] getNet]] getInst] getMaster] getName]
+  if {[hold_slack $to] >= $repair_hold_margin || [string match ICG* $leaf_cell]} {
     continue
   }
   set pin [$to findITerm SI]
