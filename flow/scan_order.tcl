@@ -152,16 +152,22 @@ puts [format "SCAN: %d flops and %d lockup latches on %d chains, %.0f um of chai
   [llength $flops] [llength $old_lockups] [llength $reordered] $old_length [short_of_margin $flops]]
 
 # LEAF GROUPS
-# A leaf is the tree buffer or clock gate that drives a flop's clock pin. Flops of one leaf see
-# the same clock edge within a few picoseconds, so a chain can run through them without hold
-# repair.
+# A leaf is the tree buffer or clock gate that drives a flop's clock pin, or the clock port where
+# no tree stands between them. Flops of one leaf see the same clock edge within a few
+# picoseconds, so a chain can run through them without hold repair.
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [list [$net getName] port]
+  }
+  set leaf [$driver getInst]
+  list [$leaf getName] [[$leaf getMaster] getName]
+}
+
 set groups {}
 foreach inst $flops {
-  set driver [driver_of [[$inst findITerm CLK] getNet]]
-  if {$driver eq "NULL"} {
-    error "SCAN: clock pin of [$inst getName] has no driver"
-  }
-  dict lappend groups [[$driver getInst] getName] $inst
+  dict lappend groups [lindex [leaf_of $inst] 0] $inst
 }
 
 # ORDER
@@ -288,13 +294,6 @@ proc net_of {iterm} {
   return $net
 }
 
-set leaf_of {}
-dict for {leaf members} $groups {
-  foreach inst $members {
-    dict set leaf_of $inst $leaf
-  }
-}
-
 set size [expr {([llength $order] + [llength $reordered] - 1) / [llength $reordered]}]
 set crossings {}
 set part 0
@@ -303,7 +302,7 @@ foreach chain $reordered {
   set previous_inst {}
   foreach inst [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
     [$inst findITerm SI] connect $previous
-    if {$previous_inst ne {} && [dict get $leaf_of $previous_inst] ne [dict get $leaf_of $inst]} {
+    if {$previous_inst ne {} && [lindex [leaf_of $previous_inst] 0] ne [lindex [leaf_of $inst] 0]} {
       lappend crossings [list $chain $previous_inst $inst]
     }
     set previous [net_of [$inst findITerm QN]]
@@ -327,8 +326,7 @@ estimate_parasitics -placement
 set lockups 0
 foreach crossing $crossings {
   lassign $crossing chain from to
-  set leaf_cell [[[[driver_of [[$from findITerm CLK] getNet]] getInst] getMaster] getName]
-  if {[hold_slack $to] >= $repair_hold_margin || [string match ICG* $leaf_cell]} {
+  if {[hold_slack $to] >= $repair_hold_margin || [string match ICG* [lindex [leaf_of $from] 1]]} {
     continue
   }
   set pin [$to findITerm SI]
