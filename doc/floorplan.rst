@@ -198,6 +198,8 @@ After the floorplan every ``DFFHQNxN`` is swapped for the ``SDFHxN`` of the same
 
 The SDFH has only QN, so each flop passes the inverse of its SI on. The stitch joins QN to SI, and the shift simulation must count one inversion for each flop and each inverter that repair puts on a chain (``scripts/check_floorplan.py`` prints the count per chain). Where a chain passes from one root gate's branch to another, a ``DLLx1`` lockup latch, clocked by the launching flop's clock and open while that clock is low, holds the bit for half a cycle. The order of each chain is written to ``build/LEVEL/scan_chains.tsv``.
 
+At the top the four ``core_clk`` chains are ordered again once the clock tree stands (stage ``7_scan_order``, run 15), because a scan path has no logic to absorb the skew between two leaves of the tree. Their flops are grouped by leaf, the tree buffer or clock gate that drives their clock pins. The leaves are walked in 12 um bands of alternating direction, 20 um of a band at a time and within that from the latest clock arrival to the earliest, and the order is cut into four equal chains on the same ports. A lockup latch goes only where the scan input after a crossing between leaves has less hold slack than the repair margin, and never on a leaf that a clock gate drives, since those leaves have no clock slew to spare. The ``cfg_clk`` chain and the lane chains keep their stitch. The chain list is written again from the reordered layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -209,8 +211,8 @@ The SDFH has only QN, so each flop passes the inverse of its SI on. The stitch j
    * - core0 to core3
      - ``scan_in[0:3]``, ``scan_out[0:3]``
      - ``core_clk``
-     - 1,855, 1,852, 1,852, 1,850
-     - 4, 1, 1, 0
+     - 1,920, 1,902, 1,915, 1,899 (1,873, 1,873, 1,873 and 1,870 flops)
+     - 47, 29, 42, 29
    * - cfg
      - ``scan_in[4]``, ``scan_out[4]``
      - ``cfg_clk``
@@ -219,7 +221,7 @@ The SDFH has only QN, so each flop passes the inverse of its SI on. The stitch j
    * - lane0, lane1
      - ``scan_in[5:6]``, ``scan_out[5:6]``
      - ``core_clk`` (lane branch)
-     - one lane each, 2,284 flops inside
+     - one lane each, 2,302 flops inside
      - 0
 
 Checks
