@@ -153,6 +153,9 @@ Open points
   gate enables, as before) and hold at FF from +10.6 to +8.5 ps (loader data into a snapshot
   SRAM). Neither is a scan path. The routed layout failed nothing, so the ECO stage repaired
   nothing, where in run 10 it mended -2.8 ps of setup and left 11.1 ps of hold.
+- ``make flat-timing`` passes with +0.3 ps of setup at SS (``u_wapply/xb_im[3]`` to
+  ``u_wapply/re_low[21]``, inside the weight-apply) where the last passing record had +1.0 ps,
+  and +9.7 ps of hold at FF (+9.8 ps before).
 - Sign-off's ``clock_skew_ns`` figure rose from 35.6 to 58.1 ps. Queried on the final layout,
   the registers' latest clock arrivals at SS spread over 30.3 ps, with the latches inside that
   range, and we did not find what the figure measures. No limit applies to it.
@@ -161,7 +164,7 @@ Open points
 
 Not run: the whole sign-off of the new layout (only ``timing`` and ``structure``), so
 equivalence, the gate-level bench, power, IR drop, DRC, LVS and the record check are unchecked.
-Of our own checks only ``scan-shift`` and the top's ``check-clock-slew`` at the slow, typical and
-fast corners in ``func`` and at the slow corner in ``shift`` ran. The lane's repair stage ran
+Of our own checks only ``scan-shift``, ``flat-timing`` and the top's ``check-clock-slew`` at the
+slow, typical and fast corners in ``func`` and at the slow corner in ``shift`` ran. The lane's repair stage ran
 again, since its script changed, and its DEF and views came out identical to those of the last
 passing sign-off.
