@@ -118,6 +118,21 @@ Sign-off of the new layout with ``--only timing,structure`` passed every check t
    figures: period_ns=1.017 setup_slack_ns=0.004586 hold_slack_ns=0.008491 timed_endpoints=38469 exceptions=7 excepted_endpoints=16 max_delays_ns=13.051
    SIGNOFF PARTIAL stap (not signed off): 9 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
+Two more runs, with ``--only equiv,crossings,placement`` and ``--only routing,gatesim``, passed
+too. Sign-off's cell area agrees with the table, and the routed wire length is within 0.1% of
+run 10's 406,603 um:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  equiv        6 of 6 items passed, 52 s
+           note: compared only with scan_en = 0
+   PASS  crossings    3 of 3 items passed, 68 s
+   figures: die_area_um2=29168 core_area_um2=28420 cell_area_um2=7272.4
+   PASS  routing      6 of 6 items passed, 316 s
+   PASS  gatesim      24 of 24 items passed, 1232 s
+   figures: wire_length_um=4.0672e+05
+
 ``make scan-shift`` passed on the final netlist, every chain shifting with 0 mismatches:
 
 .. code-block:: text
@@ -162,8 +177,9 @@ Open points
 - Counts from one run each. Repair is not monotonic: the final layout's buffers on other logic
   rose from 300 to 509 while the total fell.
 
-Not run: the whole sign-off of the new layout (only ``timing`` and ``structure``), so
-equivalence, the gate-level bench, power, IR drop, DRC, LVS and the record check are unchecked.
+Not run: the whole sign-off of the new layout. Only ``timing``, ``structure``, ``equiv``,
+``crossings``, ``placement``, ``routing`` and ``gatesim`` ran, so power, IR drop, DRC, LVS, the
+grid, the RTL proof and the record check are unchecked on it.
 Of our own checks only ``scan-shift``, ``flat-timing`` and the top's ``check-clock-slew`` at the
 slow, typical and fast corners in ``func`` and at the slow corner in ``shift`` ran. The lane's repair stage ran
 again, since its script changed, and its DEF and views came out identical to those of the last
