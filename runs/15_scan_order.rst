@@ -118,9 +118,9 @@ Sign-off of the new layout with ``--only timing,structure`` passed every check t
    figures: period_ns=1.017 setup_slack_ns=0.004586 hold_slack_ns=0.008491 timed_endpoints=38469 exceptions=7 excepted_endpoints=16 max_delays_ns=13.051
    SIGNOFF PARTIAL stap (not signed off): 9 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
-Two more runs, with ``--only equiv,crossings,placement`` and ``--only routing,gatesim``, passed
-too. Sign-off's cell area agrees with the table, and the routed wire length is within 0.1% of
-run 10's 406,603 um:
+Three more runs, with ``--only equiv,crossings,placement``, ``--only routing,gatesim`` and
+``--only lvs,grid,power,ir``, passed too. Sign-off's cell area agrees with the table, and the
+routed wire length is within 0.1% of run 10's 406,603 um:
 
 .. code-block:: text
 
@@ -132,6 +132,16 @@ run 10's 406,603 um:
    PASS  routing      6 of 6 items passed, 316 s
    PASS  gatesim      24 of 24 items passed, 1232 s
    figures: wire_length_um=4.0672e+05
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  lvs          7 of 7 items passed, 167 s
+   PASS  power        4 of 4 items passed, 292 s
+   PASS  ir           2 of 2 items passed, 362 s
+   figures: power_mw=57.9
+
+The workload's power fell from 62.3 to 57.9 mW. The standard cells' part is within 0.1 mW of
+run 10 (clock 3.53 mW, sequential 1.60 mW, combinational 2.05 mW), and the difference lies in
+the memories (55.1 to 50.7 mW), whose power rests on the abstract views and is an estimate.
+The IR drop is 1.83%, as in run 10.
 
 ``make scan-shift`` passed on the final netlist, every chain shifting with 0 mismatches:
 
@@ -178,8 +188,9 @@ Open points
   rose from 300 to 509 while the total fell.
 
 Not run: the whole sign-off of the new layout. Only ``timing``, ``structure``, ``equiv``,
-``crossings``, ``placement``, ``routing`` and ``gatesim`` ran, so power, IR drop, DRC, LVS, the
-grid, the RTL proof and the record check are unchecked on it.
+``crossings``, ``placement``, ``routing``, ``gatesim``, ``lvs``, ``grid``, ``power`` and ``ir``
+ran, so DRC, the RTL proof, the macros check and the record check are unchecked on it, as are
+our power-ratio, x-after-reset and floorplan checks.
 Of our own checks only ``scan-shift``, ``flat-timing`` and the top's ``check-clock-slew`` at the
 slow, typical and fast corners in ``func`` and at the slow corner in ``shift`` ran. The lane's repair stage ran
 again, since its script changed, and its DEF and views came out identical to those of the last
