@@ -143,6 +143,10 @@ run 10 (clock 3.53 mW, sequential 1.60 mW, combinational 2.05 mW), and the diffe
 the memories (55.1 to 50.7 mW), whose power rests on the abstract views and is an estimate.
 The IR drop is 1.83%, as in run 10.
 
+Our power check (``make power-ratio``) passed with the idle ratio at 11.03% (limit 12%, 10.97%
+in the last passing record) and the quarter-load ratio at 34.83% (limit 40%), with 12.682 mW of
+standard-cell power at full load.
+
 ``make scan-shift`` passed on the final netlist, every chain shifting with 0 mismatches:
 
 .. code-block:: text
@@ -190,8 +194,9 @@ Open points
 Not run: the whole sign-off of the new layout. Only ``timing``, ``structure``, ``equiv``,
 ``crossings``, ``placement``, ``routing``, ``gatesim``, ``lvs``, ``grid``, ``power`` and ``ir``
 ran, so DRC, the RTL proof, the macros check and the record check are unchecked on it, as are
-our power-ratio, x-after-reset and floorplan checks.
-Of our own checks only ``scan-shift``, ``flat-timing`` and the top's ``check-clock-slew`` at the
-slow, typical and fast corners in ``func`` and at the slow corner in ``shift`` ran. The lane's repair stage ran
+our x-after-reset and floorplan checks.
+Of our own checks only ``scan-shift``, ``flat-timing``, ``power-ratio`` and the top's
+``check-clock-slew`` at the slow, typical and fast corners in ``func`` and at the slow corner in
+``shift`` ran. The lane's repair stage ran
 again, since its script changed, and its DEF and views came out identical to those of the last
 passing sign-off.
