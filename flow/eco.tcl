@@ -11,8 +11,10 @@ source $flow_dir/report_timing.tcl
 
 # REPAIR ON EXTRACTED WIRES
 # Only what still fails is mended: cells are sized or added, their nets routed again and extracted.
+# Hold counts as failing below the ECO's margin, because routing can take an end that repair left
+# at its margin down to a few ps, and the routed layout would then keep it there.
 set rules $platform_dir/rcx_patterns.rules
-set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 if {$failing} {
   lassign [split $signal_layers -] bottom_layer top_layer
