@@ -216,7 +216,60 @@ with the record.
      - 0
      - 7,330.5 um2 (top)
      - ``11_clean_signoff.rst``
+   * - 12
+     - both
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``12_release_bench.rst``
+   * - 13
+     - both
+     - sign-off timing of the layouts of runs 07 and 09, flat check on sign-off's parasitics
+     - signoff +8.1 ps, flat +7.6 ps
+     - 0
+     - signoff +10.6 ps, flat +9.5 ps
+     - not run
+     - not run
+     - not run
+     - ``13_lane_views.rst``
+   * - 14
+     - top
+     - 12_final, GDS, sign-off timing, placement, routing, DRC and LVS
+     - +0.8 ps routed (no ECO round), signoff +8.2 ps
+     - 0
+     - +5.1 ps routed, signoff +3.6 ps (FF)
+     - 0
+     - 0
+     - 7,429.1 um2
+     - ``14_clock_tree.rst``
+   * - 15
+     - top
+     - 12_final, GDS, sign-off of every group but DRC, RTL, macros and record
+     - signoff +4.6 ps
+     - 0
+     - signoff +8.5 ps (FF)
+     - 0
+     - not run
+     - 7,272.4 um2
+     - ``15_scan_order.rst``
+   * - 16
+     - top
+     - hand-off views of run 09's layout, sign-off DRC and LVS of the new GDS
+     - hand-off check +8.122 ps, equal to sign-off
+     - 0
+     - hand-off check +10.569 ps (FF)
+     - not run
+     - 0
+     - 7,330.5 um2
+     - ``16_handoff_views.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
-synthesis areas are before the scan swap. The own checks time the two levels
-flat, at the slow corner for setup and the fast corner for hold.
+synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
+flat on the router's parasitics, at the slow corner for setup and the fast
+corner for hold. From run 13 on they time sign-off's own netlists and
+parasitics, in both modes, setup at the slow corner and hold at the slow and
+fast corners.
