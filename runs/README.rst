@@ -248,12 +248,12 @@ with the record.
      - ``14_clock_tree.rst``
    * - 15
      - top
-     - 12_final, GDS, sign-off of every group but DRC, RTL, macros and record
+     - 12_final, GDS, sign-off of every group but RTL, macros and record
      - signoff +4.6 ps
      - 0
      - signoff +8.5 ps (FF)
      - 0
-     - not run
+     - 0
      - 7,272.4 um2
      - ``15_scan_order.rst``
    * - 16
