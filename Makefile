@@ -316,6 +316,8 @@ HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
   $(eval $(call handoff_timing,$(mode),$(corner),$(lane))))))
 
+SIGNOFF_SCRIPTS += handoff-check
+
 handoff-check: $(HANDOFF_TIMING)
 	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_TIMING) --signoff $(SIGNOFF_TOP_DIR) \
 	  --tolerance $(HANDOFF_TOLERANCE_PS) --modes $(HANDOFF_MODES) --corners $(TOP_CORNERS)
@@ -412,13 +414,16 @@ ci-settings:
 # The lane first, since the top reads its views and its verdict. Both run
 # even if the lane fails, and the target fails if either does. The release
 # bars apply from release 1.0 on, and SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# runs/signoff.csv after a change that moves the figures. SIGNOFF_JOBS sets
+# the sign-off command's cores apart from the layout's threads, which fix the
+# layouts.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: all $(TOP_DIR)/stap_bumps.toml
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$script || status=1; \
