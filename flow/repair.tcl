@@ -26,6 +26,20 @@ foreach {port direction} [concat {*}[lmap port [all_inputs -no_clocks] {list $po
   insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_buffer
 }
 
+# A constant port's buffer is kept at the size buffer_ports gave it, and the timer sees no slew on a
+# constant net. Where that buffer drives a net across the block (the scan enable at the top), it is
+# given the port cell, or the routed net breaks the slew limit in both modes. Later repairs see no
+# slew there and would size it down again, so it is left untouched from here on.
+foreach port $wide_constant_ports {
+  set net [get_nets -of_objects [get_ports $port]]
+  foreach cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]] {
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      replace_cell $cell $port_buffer
+      set_dont_touch $cell
+    }
+  }
+}
+
 # REPAIR
 # Setup is repaired at the slow corner, hold at both, each corner on its own libraries.
 estimate_parasitics -placement

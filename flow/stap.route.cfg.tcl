@@ -23,6 +23,7 @@ set balance_tolerance 6
 # REPAIR
 # Hold keeps 10 ps in hand at both corners, and 5 ps once the wires are extracted.
 set port_buffer BUFx4_ASAP7_75t_R
+set wide_constant_ports {scan_en}
 set repair_setup_margin 5
 set repair_hold_margin 10
 

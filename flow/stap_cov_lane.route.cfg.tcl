@@ -16,6 +16,7 @@ set balanced_clocks {}
 # REPAIR
 # Hold keeps 10 ps in hand, since hold inside the block reads a few ps worse when the top is timed flat.
 set port_buffer BUFx4_ASAP7_75t_R
+set wide_constant_ports {}
 set repair_setup_margin 5
 set repair_hold_margin 10
 
