@@ -9,19 +9,19 @@ stap,bench_cycles_per_problem_frame7_back_to_back,1024
 stap,bench_cycles_per_problem_frame7_with_gap,1024
 stap,bench_power_from_ns,7185.1
 stap,bench_power_to_ns,19682
-stap,cell_area_um2,7330.55
+stap,cell_area_um2,7280.86
 stap,core_area_um2,28419.6
 stap,die_area_um2,29167.5
 stap,excepted_endpoints,16
 stap,exceptions,7
-stap,hold_slack_ns,0.010569
+stap,hold_slack_ns,0.011566
 stap,max_delays_ns,13.051
 stap,period_ns,1.017
-stap,power_mw,62.2969
-stap,setup_slack_ns,0.008122
+stap,power_mw,62.2395
+stap,setup_slack_ns,0.006526
 stap,synth_cells,37469
-stap,timed_endpoints,38187
-stap,wire_length_um,406603
+stap,timed_endpoints,38469
+stap,wire_length_um,406792
 stap_cov_lane,bench_capacity_cycles_per_problem,637.5
 stap_cov_lane,bench_cycles_per_problem,1024
 stap_cov_lane,bench_power_from_ns,7185.1
