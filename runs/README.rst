@@ -266,6 +266,16 @@ with the record.
      - 0
      - 7,330.5 um2
      - ``16_handoff_views.rst``
+   * - 17
+     - both
+     - 12_final, GDS, whole sign-off with --record, SIGNOFF PASS at both levels after one fix, own checks pass
+     - +0.6 ps after the ECO, signoff +6.5 ps, flat +6.4 ps
+     - 0
+     - +11.7 ps, signoff +11.6 ps (FF), flat +9.5 ps (in a lane)
+     - 0
+     - 0
+     - 7,280.9 um2
+     - ``17_closure.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
