@@ -8,7 +8,7 @@ The specification limits standard-cell power at idle and at quarter load to shar
 Figures
 -------
 
-All figures in the first table come from ``make power-ratio`` in run 11, which rebuilt both levels from a clean checkout of commit 853f3b9 (runs/11_clean_signoff.rst). The same figures were measured on the layouts of runs 07 and 09 (runs/own_checks_final.rst).
+All figures in the first table come from ``make power-ratio`` in run 17, on the layouts that run 17 built at commit fdb29de and signed off at both levels (runs/17_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -21,23 +21,23 @@ All figures in the first table come from ``make power-ratio`` in run 11, which r
      - Share of full load
      - Limit
    * - Full load, one problem per 1,024 cycles
-     - 12.755 mW
-     - 5.964 mW
+     - 12.692 mW
+     - 5.959 mW
      - 0.056 mW
      - 20.5 mW
      - 100%
      -
    * - Quarter load, one problem per 4,096 cycles
-     - 4.438 mW
-     - 2.386 mW
+     - 4.418 mW
+     - 2.382 mW
      - 0.059 mW
      - 7.8 mW
      - 34.8%
      - 40%
    * - Idle
-     - 1.399 mW
-     - 1.214 mW
-     - 0.077 mW
+     - 1.396 mW
+     - 1.211 mW
+     - 0.076 mW
      - 1.3 mW
      - 11.0%
      - 12%
@@ -52,11 +52,15 @@ All figures in the first table come from ``make power-ratio`` in run 11, which r
    * - Flops behind a clock gate, both levels
      - 99.1% (12,697 of 12,813)
      - at least 92%
-     - 11, ``make figures-final``
+     - 17, ``make figures-final``
+   * - SLVT cells, both levels
+     - 1.8% (1,268 of 69,739)
+     - at most 25%
+     - 17, ``make figures-final``
    * - Whole block on the workload, as sign-off computes it for the IR-drop check
-     - 62.3 mW, of which 55.1 mW on the macros
+     - 62.24 mW, of which 55.05 mW on the macros
      -
-     - 10, sign-off power check
+     - 17, sign-off power check
 
 How they were measured
 ----------------------
