@@ -3,12 +3,12 @@ Integration notes
 
 Onomichi-STAP is delivered as one hard macro, ``stap``, with its two covariance lanes hardened inside it. The SoC carries two instances, one per sensing sector, and each has its own ports, clocks, resets and supply connections. The ports, registers and behaviour are specified in doc/interface.rst, and this note adds what the SoC needs to place, clock, power and test the block.
 
-The figures below come from the signed-off layouts. Run 09 built the top and run 10 signed it off, the lane was signed off in run 07, and run 11 rebuilt both levels from a clean checkout of commit 853f3b9 with the same results (runs/README.rst). Each table names its source.
+The figures below come from the signed-off layouts of run 17, which built both levels at commit fdb29de and passed sign-off at each (runs/17_closure.rst). The lane's layout in that run is the one signed off in run 07, unchanged. Each table names its source.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layouts into ``build/handoff``, and ``make handoff-check`` times the hand-off files alone against the sign-off report of the same layout (runs/16_handoff_views.rst).
+``make handoff`` builds every view from the final layouts into ``build/handoff``, and ``make handoff-check`` times the hand-off files alone against the sign-off report of the same layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ Both clocks enter at the south edge. ``core_clk`` runs at 983.04 MHz (1.017 ns) 
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 
-The insertion delay is the network latency of the rising edge from the clock pin to the register clock pins of both levels. The mean is the sign-off command's figure and is the reference of the port budgets below. The range comes from our flat timing check, with the 5% derates of the constraints, which runs at the slow and fast corners only. The pin load is the input capacitance of the one buffer that each clock pin drives plus its wire, from the top's SPEF, given as the range between rise and fall.
+The insertion delay is the network latency of the rising edge from the clock pin to the register clock pins of both levels. The mean is the sign-off command's figure and is the reference of the port budgets below. The range comes from our flat timing check, with the 5% derates of the constraints, which runs at the slow and fast corners only. The pin load is the input capacitance of the one buffer that each clock pin drives plus its wire, from the SPEF of the top's final layout, given as the range between rise and fall.
 
 .. list-table::
    :header-rows: 1
@@ -59,36 +59,36 @@ The insertion delay is the network latency of the rising edge from the clock pin
      - Load on the clock pin
    * - ``core_clk``
      - SS
-     - 297.7 ps
-     - 252.8 to 343.1 ps
+     - 294.2 ps
+     - 258.9 to 336.9 ps
      - 2.57 to 3.14 fF
    * - ``core_clk``
      - TT
-     - 217.7 ps
+     - 214.9 ps
      - not measured
      - 2.78 to 3.32 fF
    * - ``core_clk``
      - FF
-     - 173.1 ps
-     - 148.3 to 201.4 ps
-     - 3.07 to 3.60 fF
+     - 170.8 ps
+     - 149.5 to 198.5 ps
+     - 3.06 to 3.59 fF
    * - ``cfg_clk``
      - SS
-     - 307.3 ps
-     - 279.9 to 339.7 ps
+     - 304.8 ps
+     - 276.3 to 334.6 ps
      - 0.57 to 0.71 fF
    * - ``cfg_clk``
      - TT
-     - 222.1 ps
+     - 220.4 ps
      - not measured
      - 0.61 to 0.74 fF
    * - ``cfg_clk``
      - FF
-     - 173.2 ps
-     - 158.8 to 189.9 ps
+     - 171.9 ps
+     - 156.6 to 188.3 ps
      - 0.66 to 0.79 fF
 
-The mean arrivals are from the top's sign-off report of run 10, the ranges from the flat timing check on the same layouts (runs/own_checks_final.rst), and the pin loads were measured on the final layout of run 09 with the slow, typical and fast libraries. The lower end of the ``core_clk`` range lies on flops inside the lanes.
+The mean arrivals are from the top's sign-off report of run 17, the ranges from the flat timing check on the same layouts, and the pin loads were measured on the final layout of run 17 with the slow, typical and fast libraries. The upper end of the ``core_clk`` range lies on a lockup latch of chain core3 at both corners. The hand-off SPEF, which is extracted as sign-off extracts, puts both pin loads within 0.03 fF of the table.
 
 Resets
 ------
