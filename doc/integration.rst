@@ -188,7 +188,7 @@ At SS the input stream therefore reads 730.32 ps for ``-max`` (410 + 320.32) and
 Pin map
 -------
 
-The die is 208.548 x 139.860 um. Positions are along the edge from the die's lower left corner, measured on the final layout of run 09. The north edge has no pins.
+The die is 208.548 x 139.860 um. Positions are along the edge from the die's lower left corner, measured on the final layout of run 17, where every pin lies where it did in run 09. The north edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -246,23 +246,26 @@ The block routes signals on M1 to M7 over its whole area and carries its supply 
 Supply and IR drop
 ------------------
 
-The specification allows a static IR drop of 3% per rail, shared out as 2.5% at the top and 0.5% inside each lane, because the drops of the two levels add. The figures below are at the typical corner with the sign-off command's power of the whole block (doc/power.rst).
+The specification allows a static IR drop of 3% per rail, shared out as 2.5% at the top and 0.5% inside each lane, because the drops of the two levels add. The figures below are at the typical corner with the sign-off command's power of the whole block (doc/power.rst), whose SRAM part is an estimate, so the drops are estimates too.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share of the 3%
-     - Measured
+     - VDD
+     - VSS
      - Run
    * - Top
      - 2.5%
+     - 1.78% (12.4 mV)
      - 1.83% (12.8 mV)
-     - 10
+     - 17
    * - Lane
      - 0.5%
-     - 0.03%
-     - 07
+     - 0.032% (0.23 mV)
+     - 0.031% (0.22 mV)
+     - 17
 
 These figures hold only for the supply that the analysis assumed. The SoC must feed each instance through 16 um bump pads on the block's M9 straps, in a 40 um grid tied to the die's lower left corner. VDD pads are centred at (10 + 40i, 10 + 40j) um and VSS pads at (30 + 40i, 30 + 40j) um, and only pads that lie wholly on the die are used, which gives 20 VDD and 15 VSS pads. The feed points under each pad are listed in ``signoff/stap_bumps.toml``, which ``make bumps`` writes from the top's power grid (``flow/stap.pdn.tcl``). The block's share is counted from the pads, so the drop in the SoC up to the pads is the SoC's own. Each of the two instances must be placed so that the SoC's bumps land in this pattern, or the IR-drop analysis must be run again with the bumps that the SoC provides.
 
@@ -271,7 +274,7 @@ The M9 straps run vertically, 1.6 um wide, with one VDD and one VSS strap in eve
 Power of one instance
 ---------------------
 
-At the typical corner and full load one instance draws 12.755 mW in its standard cells (run 11). Its SRAMs add an estimated 20.5 mW, which rests on the abstract memory views. The sign-off power check, which charges each SRAM the specification's IR-drop figure, gives 62.3 mW for the whole block (run 10). The idle and quarter-load figures and their conditions are in doc/power.rst.
+At the typical corner and full load one instance draws 12.692 mW in its standard cells (run 17). Its SRAMs add an estimated 20.5 mW, which rests on the abstract memory views. The sign-off power check, which charges each SRAM the specification's IR-drop figure, gives 62.24 mW for the whole block (run 17). The idle and quarter-load figures and their conditions are in doc/power.rst.
 
 Test
 ----

@@ -58,7 +58,7 @@ All figures in the first table come from ``make power-ratio`` in run 17, on the 
      - at most 25%
      - 17, ``make figures-final``
    * - Whole block on the workload, as sign-off computes it for the IR-drop check
-     - 62.24 mW, of which 55.05 mW on the macros
+     - 62.24 mW, of which 55.05 mW on the macros (estimate)
      -
      - 17, sign-off power check
 
