@@ -279,7 +279,9 @@ At the typical corner and full load one instance draws 12.692 mW in its standard
 Test
 ----
 
-Full scan runs in the ``shift`` mode. ``scan_en`` drives the test enable of every clock gate, so every branch runs during shift, and the scan outputs are gated by ``scan_en`` and read 0 while it is low. Where a chain passes from one clock branch to another, a lockup latch holds the bit for half a cycle. The four flops of the reset synchronizers have an asynchronous reset and are not on any chain. The scan flops have only an inverted output, so a chain inverts the data when it passes an odd number of inversions.
+Full scan runs in the ``shift`` mode. ``scan_en`` drives the test enable of every clock gate, so every branch runs during shift, and the scan outputs are gated by ``scan_en`` and read 0 while it is low. The four flops of the reset synchronizers have an asynchronous reset and are not on any chain. The scan flops have only an inverted output, so a chain inverts the data when it passes an odd number of inversions.
+
+The four core chains are ordered after the clock tree is built, leaf by leaf, where a leaf is the tree buffer or clock gate that drives a flop's clock pin. A lockup latch goes only where a chain crosses from one leaf to another and that crossing would otherwise have too little hold margin. It holds the bit for half a cycle and adds no shift cycle. The ``cfg_clk`` chain and the lanes' chains keep the order that they get at placement.
 
 .. list-table::
    :header-rows: 1
@@ -288,29 +290,46 @@ Full scan runs in the ``shift`` mode. ``scan_en`` drives the test enable of ever
      - Ports
      - Clock
      - Length (shift cycles)
+     - Lockup latches
      - Output
-   * - core0, core1, core2
-     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - core0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 1,873 each
+     - 1,873
+     - 47
+     - inverted
+   * - core1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``core_clk``
+     - 1,873
+     - 29
+     - inverted
+   * - core2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``core_clk``
+     - 1,873
+     - 42
      - inverted
    * - core3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
      - 1,870
+     - 29
      - not inverted
    * - cfg
      - ``scan_in[4]``, ``scan_out[4]``
      - ``cfg_clk``
      - 716
+     - 0
      - not inverted
    * - lane0, lane1
      - ``scan_in[6:5]``, ``scan_out[6:5]``
      - ``core_clk`` (lane branch)
      - 2,302 each
+     - 0
      - not inverted
 
-The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists (runs/own_checks_final.rst, repeated in run 11). The chain order and the stitch are rebuilt with every layout, so these lengths must be taken again from the release run.
+The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of run 17, and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again from the release run.
 
 What the SoC must not do
 ------------------------
