@@ -276,6 +276,16 @@ with the record.
      - 0
      - 7,280.9 um2
      - ``17_closure.rst``
+   * - 18
+     - both
+     - clean clone of 508346c to GDS, SIGNOFF PASS at both levels under --release, own checks and hand-off check pass
+     - signoff +6.5 ps (top), +25.8 ps (lane), flat +6.4 ps
+     - 0
+     - signoff +11.6 ps (top), +9.5 ps (lane), flat +9.5 ps
+     - 0
+     - 0
+     - 7,280.9 um2 (top)
+     - ``18_release.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
