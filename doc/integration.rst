@@ -3,7 +3,7 @@ Integration notes
 
 Onomichi-STAP is delivered as one hard macro, ``stap``, with its two covariance lanes hardened inside it. The SoC carries two instances, one per sensing sector, and each has its own ports, clocks, resets and supply connections. The ports, registers and behaviour are specified in doc/interface.rst, and this note adds what the SoC needs to place, clock, power and test the block.
 
-The figures below come from the signed-off layouts of run 17, which built both levels at commit fdb29de and passed sign-off at each (runs/17_closure.rst). The lane's layout in that run is the one signed off in run 07, unchanged. Each table names its source.
+The figures below come from the signed-off layouts of run 17, which built both levels at commit fdb29de and passed sign-off at each (runs/17_closure.rst). Release 1.0 (run 18, commit 508346c) rebuilt the same layouts byte for byte from a clean clone, so the figures hold for it. The lane's layout in that run is the one signed off in run 07, unchanged. Each table names its source.
 
 Hand-off views
 --------------
@@ -329,7 +329,7 @@ The four core chains are ordered after the clock tree is built, leaf by leaf, wh
      - 0
      - not inverted
 
-The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of run 17, and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again from the release run.
+The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of run 17, and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again after any new layout. Run 18 rebuilt run 17's layout exactly, so they hold for release 1.0.
 
 What the SoC must not do
 ------------------------

@@ -8,7 +8,7 @@ The specification limits standard-cell power at idle and at quarter load to shar
 Figures
 -------
 
-All figures in the first table come from ``make power-ratio`` in run 17, on the layouts that run 17 built at commit fdb29de and signed off at both levels (runs/17_closure.rst).
+All figures in the first table come from ``make power-ratio`` in run 17, on the layouts that run 17 built at commit fdb29de and signed off at both levels (runs/17_closure.rst). Release 1.0 (run 18) rebuilt the same layouts byte for byte and gave the same two ratios.
 
 .. list-table::
    :header-rows: 1
