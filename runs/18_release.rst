@@ -101,4 +101,4 @@ Hand-off files
 Not run
 -------
 
-CI's own steps were not part of this run. They passed on a clean clone of commit fdb29de, whose design files equal the release's, 9 of 9 steps in 9 minutes 15 seconds. The pictures in doc/images were drawn by ``make pictures`` from run 17's layouts, which equal these.
+CI's own steps were not part of this run. They passed on a clean clone of commit fdb29de, whose design files equal the release's, 9 of 9 steps in 9 minutes 15 seconds, and again on a clean clone of commit 9abdab0, which holds this record, in 9 minutes 52 seconds. The pictures in doc/images were drawn by ``make pictures`` from run 17's layouts, which equal these.
