@@ -37,6 +37,9 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
 
+# The release 1.1 ECO: patched sources, synthesis, layout stages and checks
+include eco/eco.mk
+
 .PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff handoff-check handoff-arcs \
   bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
