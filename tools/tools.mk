@@ -46,10 +46,25 @@ EQUIV_RUN = cd $$(realpath $(1)) && $(EQCHECK) --config $(2) > eqcheck.log 2>&1 
   || { tail -n 30 eqcheck.log; exit 1; }
 EQUIV_BUDGET_S ?= 1800
 
+# $(call EQUIV_DIFF_RUN,folder,job)
+# For two designs that differ: exit 1 (a difference) or 2 (points left open) is the answer, and
+# the report lists the points. Any other exit fails.
+EQUIV_DIFF_RUN = cd $$(realpath $(1)) && { $(EQCHECK) --config $(2) > eqcheck.log 2>&1; status=$$?; } \
+  && { test $$status -eq 1 -o $$status -eq 2 || { tail -n 30 eqcheck.log; exit 1; }; }
+
+# $(call equiv_changes_job,folder,top,clocks,clock gates,block models,extra job lines)
+# Equivalence of a netlist with a changed one, which lists the registers whose next state changed.
+define equiv_changes_job
+sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(3)|" -e "s|@CLOCK_GATES@|$(4)|" \
+  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(5),'in/$(notdir $(lib))', )|; s|, \]|]|" \
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" tools/equivalence/changes.yaml $(6) > $(1)/job.yaml
+endef
+
 # PLACE AND ROUTE
 # $(call PNR_RUN,script,log)
 # The layout scripts reach the router's own commands through the procs of the hook file.
 PNR_HOOKS := tools/pnr_hooks.tcl
+ECO_HOOKS := tools/eco_hooks.tcl
 PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -n 30 $(2); exit 1; }
 
