@@ -42,3 +42,60 @@ $(IRQ_DIR)/synth.sum: $(IRQ_SRC)/design.json $(LANE_MODEL) FORCE
 $(IRQ_NETLIST): $(IRQ_DIR)/synth.sum
 	@echo "synthesis: $(IRQ)"
 	@$(call SYNTH_RUN,$(TOP),$(IRQ_RTL),$(IRQ_SDC_FUNC),$(LANE),$(IRQ_DIR)/synth,$@,$(LANE_MODEL))
+
+# LAYOUT STAGES
+# Each stage reads the one before it, from the routed 1.0 database on, and reruns when the content
+# of its inputs changes. The stages run with the 1.0 top's settings and the patched constraints.
+ECO_STAGES := 1_increment 2_scan 3_clocks 4_port 5_place 6_route 7_repair 8_final
+eco_env = LEVEL=$(TOP) BUILD_DIR=$(IRQ_DIR) BASE_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(IRQ_SDC_FUNC) \
+  ECO_CHANGES=$(IRQ_DIR)/changes/registers.txt ECO_HOOKS=$(ECO_HOOKS)
+
+# $(call eco_stage,stage,database before,inputs)
+define eco_stage
+$(IRQ_DIR)/$(1).sum: $(3) FORCE
+	@$$(STAMP) $$@ eco/$(1).tcl eco/eco.tcl $(LAYOUT_COMMON) flow/$(TOP).cfg.tcl flow/$(TOP).route.cfg.tcl $(3)
+
+$(IRQ_DIR)/$(1).odb: $(2) $(IRQ_DIR)/$(1).sum
+	@echo "eco: $(1)"
+	@$(eco_env) $$(call PNR_RUN,eco/$(1).tcl,$(IRQ_DIR)/$(1).log)
+endef
+
+$(eval $(call eco_stage,1_increment,$(TOP_DIR)/12_final.odb $(IRQ_DIR)/changes/registers.txt,$(IRQ_DIR)/changes/registers.txt))
+$(eval $(call eco_stage,2_scan,$(IRQ_DIR)/1_increment.odb $(TOP_DIR)/scan_chains.tsv,))
+$(eval $(call eco_stage,3_clocks,$(IRQ_DIR)/2_scan.odb $(TOP_DIR)/final.spef,$(IRQ_SDC_FUNC)))
+$(eval $(call eco_stage,4_port,$(IRQ_DIR)/3_clocks.odb,))
+$(eval $(call eco_stage,5_place,$(IRQ_DIR)/4_port.odb,))
+$(eval $(call eco_stage,6_route,$(IRQ_DIR)/5_place.odb,$(PNR_HOOKS)))
+$(eval $(call eco_stage,7_repair,$(IRQ_DIR)/6_route.odb,$(IRQ_SDC_FUNC) $(PNR_HOOKS) $(ECO_HOOKS)))
+$(eval $(call eco_stage,8_final,$(IRQ_DIR)/7_repair.odb,$(PNR_HOOKS)))
+
+$(IRQ_DIR)/6_route.odb $(IRQ_DIR)/7_repair.odb: private THREADS = $(PLACE_THREADS)
+
+.PHONY: eco-layout
+eco-layout: $(IRQ_DIR)/8_final.odb
+
+$(IRQ_DIR)/12_final.odb $(IRQ_DIR)/final.def $(IRQ_DIR)/final.v $(IRQ_DIR)/final.spef: $(IRQ_DIR)/8_final.odb ;
+
+# CHANGED REGISTERS
+# Equivalence of the 1.0 netlist with the resynthesised one lists the registers whose next state
+# changed, which the increment must patch. Register by register it finds the points that differ
+# outright. With clock gates taken as enables it also finds those that read a new register.
+IRQ_CHANGES := $(IRQ_DIR)/changes
+
+$(IRQ_CHANGES)/registers.txt: $(TOP_NETLIST) $(IRQ_NETLIST) $(LANE_MODEL) tools/equivalence/changes.yaml \
+  tools/equivalence/changes_points.yaml scripts/changed_registers.py
+	@echo "equivalence: registers changed from $(TOP) to $(IRQ)"
+	@rm -rf $(@D) && mkdir -p $(@D)/points/in $(@D)/cones/in
+	@for job in points cones; do \
+	  cp $(TOP_NETLIST) $(@D)/$$job/in/old.v; \
+	  $(PYTHON) scripts/remove_outputs.py $(TOP) irq < $(IRQ_NETLIST) > $(@D)/$$job/in/new.v; \
+	  cp $(LANE_MODEL) $(@D)/$$job/in/; \
+	done
+	@$(call equiv_changes_job,$(@D)/points,$(TOP),'core_clk'$(comma) 'cfg_clk',as_cells,$(LANE_MODEL),tools/equivalence/changes_points.yaml)
+	@$(call equiv_changes_job,$(@D)/cones,$(TOP),'core_clk'$(comma) 'cfg_clk',as_enables,$(LANE_MODEL))
+	@$(call EQUIV_DIFF_RUN,$(@D)/points,job.yaml)
+	@$(call EQUIV_DIFF_RUN,$(@D)/cones,job.yaml)
+	@$(PYTHON) scripts/changed_registers.py --points $(@D)/points/report.json --cones $(@D)/cones/report.json \
+	  --old $(TOP_DIR)/synth/registers.tsv --new $(IRQ_DIR)/synth/registers.tsv > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
