@@ -44,7 +44,7 @@ include eco/eco.mk
   bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
-all: synth $(LAYOUT_ALL)
+all: synth $(LAYOUT_ALL) eco-layout
 
 # SYNTHESIS
 # Each stage reruns when the content of its inputs changes (scripts/stamp).
@@ -139,35 +139,42 @@ bumps: $(TOP_DIR)/stap_bumps.toml
 # levels: scan shift through every chain, outputs known after reset, flat
 # timing across the hierarchy, the idle and quarter-load power ratios, and
 # the gated-flop and SLVT shares.
-CHECKS_DIR := $(BUILD)/checks
-TOP_FINAL := $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
+# A release after 1.0 runs them on its own top by setting the CHECK_ variables.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_TOP_DIR ?= $(TOP_DIR)
+CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
+CHECK_DESIGN ?= design.json
+CHECK_SDC_DIR ?= constraints
+CHECK_XPROP_BENCH ?= tests/xprop/stap_xprop_tb.sv
+CHECK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+TOP_FINAL := $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef
 LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
 OWN_CHECKS := scan-shift x-after-reset flat-timing power-ratio figures-final
 SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 
 .PHONY: $(OWN_CHECKS)
 
-scan-shift: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(TOP_DIR)/final.v --lane-netlist $(LANE_DIR)/final.v \
-	  --chains $(TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
+scan-shift: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_TOP_DIR)/final.v --lane-netlist $(LANE_DIR)/final.v \
+	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
 	  --simulate $(SIM_NETLIST) --out $(CHECKS_DIR)/scan
 
-x-after-reset: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_DIR)/final.v $(LANE_DIR)/final.v
-	$(PYTHON) scripts/x_after_reset.py --simulate $(SIM_NETLIST) --rtl design.json \
-	  --netlist $(TOP_NETLIST) $(LANE_NETLIST) --netlist $(TOP_DIR)/final.v $(LANE_DIR)/final.v \
+x-after-reset: $(CHECK_TOP_NETLIST) $(LANE_NETLIST) $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
+	$(PYTHON) scripts/x_after_reset.py --simulate $(SIM_NETLIST) --rtl $(CHECK_DESIGN) --bench $(CHECK_XPROP_BENCH) \
+	  --netlist $(CHECK_TOP_NETLIST) $(LANE_NETLIST) --netlist $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v \
 	  --out $(CHECKS_DIR)/xprop
 
 # Flat timing reads the netlists and parasitics that sign-off wrote at each
 # level, so that its slack compares with the top's sign-off. A sign-off folder
 # of another layout than the one in the build stops it. Each lane port is then
 # timed again through the lane's Liberty view, as the top's sign-off times it.
-FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+FLAT_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)
 FLAT_LANE_SIGNOFF ?= $(BUILD)/signoff/$(LANE)
 FLAT_DIR := $(CHECKS_DIR)/flat
 
-flat-timing: $(TOP_DIR)/final.def $(LANE_DIR)/final.def
-	@cmp -s $(TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
-	  { echo "flat_timing: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(TOP_DIR)/final.def"; exit 1; }
+flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
+	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
+	  { echo "flat_timing: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(CHECK_TOP_DIR)/final.def"; exit 1; }
 	@cmp -s $(LANE_DIR)/final.def $(FLAT_LANE_SIGNOFF)/layout/final.def || \
 	  { echo "flat_timing: FAIL $(FLAT_LANE_SIGNOFF) is not the sign-off of $(LANE_DIR)/final.def"; exit 1; }
 	@status=0; for mode in func shift; do for corner in slow fast; do \
@@ -176,7 +183,7 @@ flat-timing: $(TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$tag.spef \
-	  FLAT_SDC=constraints/$(TOP)_$$mode.sdc FLAT_REPORTS=$(FLAT_DIR) \
+	  FLAT_SDC=$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc FLAT_REPORTS=$(FLAT_DIR) \
 	  $(PNR_TCL) scripts/flat_timing.tcl $$log > /dev/null || status=1; \
 	  grep -h '^flat_timing' $$log || status=1; \
 	  for kind in setup hold; do grep -q "^flat_timing: $$mode $$tag $$kind: worst slack" $$log || \
@@ -185,19 +192,20 @@ flat-timing: $(TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
 	  VIEWS_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v VIEWS_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef \
 	  VIEWS_LANE_LEF=$(LANE_DIR)/$(LANE).lef VIEWS_LANE_LIB=$(LANE_DIR)/$(LANE)_$$corner.lib \
-	  VIEWS_FLAT_PORTS=$(FLAT_DIR)/$${mode}_$${tag}_lane_ports.tsv VIEWS_SDC=constraints/$(TOP)_$$mode.sdc \
+	  VIEWS_FLAT_PORTS=$(FLAT_DIR)/$${mode}_$${tag}_lane_ports.tsv VIEWS_SDC=$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc \
 	  VIEWS_REPORTS=$(FLAT_DIR) $(PNR_TCL) scripts/lane_views.tcl $$log > /dev/null || status=1; \
 	  grep -h '^lane_views' $$log || status=1; \
 	done; done; exit $$status
 
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(TOP_DIR)/final.v \
-	  --lane-netlist $(LANE_DIR)/final.v --spef $(TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_TOP_DIR)/final.v \
+	  --lane-netlist $(LANE_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --design $(CHECK_DESIGN) \
 	  --simulate $(SIM_NETLIST) --analyse $(PNR_TCL) --out $(CHECKS_DIR)/power
 
-figures-final: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(NETLIST_JSON) $(LANE) $(LANE_DIR)/final.v $(CHECKS_DIR)/figures/$(LANE).json
-	$(NETLIST_JSON) $(TOP) $(TOP_DIR)/final.v $(CHECKS_DIR)/figures/$(TOP).json
+	$(NETLIST_JSON) $(TOP) $(CHECK_TOP_DIR)/final.v $(CHECKS_DIR)/figures/$(TOP).json
 	$(PYTHON) scripts/netlist_figures.py $(CHECKS_DIR)/figures/$(TOP).json \
 	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92
 
@@ -391,7 +399,7 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check bench mutants coverage synth ci-layout early equiv-placed ci-settings
+CI_STEPS := model-check bench mutants coverage synth ci-layout early equiv-placed ci-settings eco-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -423,9 +431,9 @@ ci-settings:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: all $(TOP_DIR)/stap_bumps.toml
+signoff: all $(TOP_DIR)/stap_bumps.toml eco-layout
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(IRQ); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -434,4 +442,4 @@ signoff: all $(TOP_DIR)/stap_bumps.toml
 	exit $$status
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/signoff
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(IRQ_DIR) $(BUILD)/signoff

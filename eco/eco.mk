@@ -5,8 +5,9 @@
 IRQ := stap_irq
 IRQ_DIR := $(BUILD)/$(IRQ)
 IRQ_SRC := $(IRQ_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/bench.patch eco/bench_numeric.patch)
-ECO_SOURCES := $(TOP_RTL) $(shell jq -r '.bench.files[]' design.json) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) design.json
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/xprop.patch $(wildcard eco/bench.patch eco/bench_numeric.patch)
+ECO_SOURCES := $(TOP_RTL) $(shell jq -r '.bench.files[]' design.json) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+  tests/xprop/stap_xprop_tb.sv design.json
 
 # PATCHED SOURCES
 IRQ_DESIGN_EDIT := .files |= map(if startswith("rtl/") then "$(IRQ_SRC)/" + . else . end) \
@@ -20,7 +21,7 @@ $(IRQ_SRC)/sources.sum: FORCE
 
 $(IRQ_SRC)/design.json: $(IRQ_SRC)/sources.sum
 	@echo "eco: patching a copy of the sources"
-	@rm -rf $(IRQ_SRC)/rtl $(IRQ_SRC)/tb $(IRQ_SRC)/constraints
+	@rm -rf $(IRQ_SRC)/rtl $(IRQ_SRC)/tb $(IRQ_SRC)/constraints $(IRQ_SRC)/tests
 	@mkdir -p $(IRQ_SRC)
 	@tar cf - $(filter-out design.json,$(ECO_SOURCES)) | tar xf - -C $(IRQ_SRC)
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(IRQ_SRC) < $$patch || exit 1; done
@@ -99,3 +100,53 @@ $(IRQ_CHANGES)/registers.txt: $(TOP_NETLIST) $(IRQ_NETLIST) $(LANE_MODEL) tools/
 	  --old $(TOP_DIR)/synth/registers.tsv --new $(IRQ_DIR)/synth/registers.tsv > $@.tmp
 	@mv $@.tmp $@
 	@cat $@
+
+# GDS
+# Streamed as the 1.0 top is, with the macros' LEF views and the lane's GDS.
+IRQ_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef
+
+$(IRQ_DIR)/gds.sum: FORCE
+	@$(STAMP) $@ scripts/def_to_gds.py $(IRQ_MACRO_LEFS) $(LANE_DIR)/final.gds
+
+$(IRQ_DIR)/final.gds: $(IRQ_DIR)/8_final.odb $(IRQ_DIR)/gds.sum
+	@echo "eco: GDS"
+	@$(GDS_RUN) $(IRQ_DIR)/final.def $@ --top $(TOP) $(addprefix --lef ,$(IRQ_MACRO_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS) $(LANE_DIR)/final.gds) > $(IRQ_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(IRQ_DIR)/gds.log; exit 1; }
+
+eco-layout: $(IRQ_DIR)/final.gds
+
+# OWN CHECKS
+# The checks of the 1.0 top run again on the ECO's layout, with its patched bench, constraints and
+# chain list, and the clock slew and floorplan checks with them.
+IRQ_CHECKS_DIR := $(BUILD)/checks_irq
+IRQ_CHECK_VARS = CHECK_TOP_DIR=$(IRQ_DIR) CHECK_TOP_NETLIST=$(IRQ_NETLIST) CHECK_DESIGN=$(IRQ_SRC)/design.json \
+  CHECK_SDC_DIR=$(IRQ_SRC)/constraints CHECK_XPROP_BENCH=$(IRQ_SRC)/tests/xprop/stap_xprop_tb.sv \
+  CHECK_SIGNOFF=$(BUILD)/signoff/$(IRQ) CHECKS_DIR=$(IRQ_CHECKS_DIR)
+IRQ_CLOCK_SLEW_LOGS := $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(IRQ_DIR)/clock_slew_$(mode)_$(corner).log))
+
+define eco_clock_slew
+$(IRQ_DIR)/clock_slew_$(1)_%.log: $(IRQ_DIR)/8_final.odb $(IRQ_SRC)/design.json scripts/clock_slew.tcl
+	@CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CORNER=$$* LEVEL=$(TOP) BUILD_DIR=$(IRQ_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC=$(IRQ_SRC)/constraints/$(TOP)_$(1).sdc $$(call PNR_RUN,scripts/clock_slew.tcl,$$@)
+	@grep "^CLOCK SLEW: $(TOP)_$(1)" $$@
+endef
+$(foreach mode,func shift,$(eval $(call eco_clock_slew,$(mode))))
+
+.PHONY: eco-checks eco-check-floorplan eco-check-clock-slew
+eco-check-clock-slew: $(IRQ_CLOCK_SLEW_LOGS)
+
+eco-check-floorplan: $(IRQ_DIR)/8_final.odb
+	$(FLOORPLAN_CHECK) --level $(TOP) --build $(IRQ_DIR) --def $(IRQ_DIR)/final.def --start-def $(TOP_DIR)/3_scan.def
+
+eco-checks: $(IRQ_SRC)/design.json
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(IRQ_CHECK_VARS) || status=1; done; \
+	for check in eco-check-floorplan eco-check-clock-slew; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# SIGN-OFF
+.PHONY: eco-bench
+eco-bench: $(IRQ_SRC)/design.json
+	$(SIGNOFF) run signoff/$(IRQ).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(IRQ).bench
+
+SIGNOFF_SCRIPTS += eco-checks

@@ -29,6 +29,7 @@ UTILIZATION_TOLERANCE = 0.02
 PLACED_UTILIZATION_LIMIT = 0.70
 ASPECT_TOLERANCE = 0.02
 TAP_MASTERS = ("TAPCELL_",)
+FILL_MASTERS = ("FILLER",)
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -168,7 +169,7 @@ def check_outline(level, target, scan, placed, sizes, build):
         area = {"cells": 0.0, "macros": 0.0, "blocks": 0.0}
         for name, component in design["components"].items():
             master = component["master"]
-            if master.startswith(TAP_MASTERS):
+            if master.startswith(TAP_MASTERS) or master.startswith(FILL_MASTERS):
                 continue
             if master not in sizes:
                 fail(f"outline: no LEF size for {master}")
@@ -444,12 +445,13 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--settings", help="default flow/LEVEL.cfg.tcl")
     parser.add_argument("--def", dest="placed", help="default BUILD/6_placed.def")
+    parser.add_argument("--start-def", help="the netlist that sized the outline, default BUILD/3_scan.def")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
     settings_path = args.settings or os.path.join("flow", f"{args.level}.cfg.tcl")
     placed_path = args.placed or os.path.join(args.build, "6_placed.def")
-    scan_path = os.path.join(args.build, "3_scan.def")
+    scan_path = args.start_def or os.path.join(args.build, "3_scan.def")
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeregfile_64x64")]
     if args.level == "stap":

@@ -17,7 +17,7 @@ def run(label, files, args):
     out = os.path.join(args.out, label)
     os.makedirs(out, exist_ok=True)
     log_path = os.path.join(out, "x_after_reset.log")
-    command = shlex.split(args.simulate) + ["--out", out, "--top", "stap_xprop_tb", BENCH] + files
+    command = shlex.split(args.simulate) + ["--out", out, "--top", "stap_xprop_tb", args.bench] + files
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
@@ -41,6 +41,7 @@ def run(label, files, args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", metavar="DESIGN_JSON", help="run the RTL that the design description lists")
+    parser.add_argument("--bench", default=BENCH, help="the bench that holds the design in reset and watches its outputs")
     parser.add_argument("--netlist", nargs=2, action="append", default=[], metavar=("TOP", "LANE"),
                         help="run a top netlist with the lane netlist")
     parser.add_argument("--simulate", required=True, help="command that runs the simulator")
