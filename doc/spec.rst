@@ -264,3 +264,42 @@ Cell budget
      -
 
 At most 25% of the cells may be SLVT. The measured counts are in runs/synthesis.rst.
+
+Release 1.1: interrupt output
+-----------------------------
+
+In release 1.0 software learns of an error or of the end of the work only by polling ``STATUS``. The SoC's interrupt controller takes one level interrupt from each instance, so release 1.1 adds the output ``irq``. Release 1.1 is a functional ECO on the routed 1.0 top, because the SoC floorplan already holds the 1.0 abstract. The lane is not touched. Everything else in this specification holds for both releases.
+
+Function
+~~~~~~~~
+
+The register map and behaviour of release 1.0 stay, except for the following changes in release 1.1. Word numbers are the byte offset divided by 4.
+
+* ``STATUS[5]`` (``DONE``) is a sixth sticky flag, written 1 to clear like ``STATUS[4:0]``. It is set when ``IDLE`` (``STATUS[8]``, unchanged and read-only) rises. ``IDLE`` is 1 when every accepted problem has been sent and the loader branch is stopped.
+* ``IRQ_ENABLE`` is a new read and write register at byte offset 0x1C (word 7), reset to 0. Bits [5:0] enable ``STATUS[5:0]`` one for one. Release 1.0 answers ``DECERR`` at that offset.
+* The new output ``irq`` is an active-high level. It is the OR over k = 0 to 5 of ``IRQ_ENABLE[k]`` AND ``STATUS[k]``, registered on ``cfg_clk``, so it follows a flag set, an enable write or a write-1-to-clear one ``cfg_clk`` cycle later.
+* ``PARAM[15:8]``, the register map version, reads 2 (1 in release 1.0). ``PARAM[7:0]`` still reads the lane count, 2.
+
+The cycle-level rules, the resets and the ordering cases are given in doc/interface.rst.
+
+Design choices
+~~~~~~~~~~~~~~
+
+``DONE`` is the interrupt source for the end of the work, and ``IDLE`` drives no interrupt. ``IDLE`` is state, so with ``IDLE`` as a source ``irq`` would stay high for as long as the block is idle, and a write of 1 to ``STATUS[8]`` does nothing, so the handler would be entered again at once. ``IDLE`` can also be high for a single ``core_clk`` cycle at quarter load, when the last packet is counted on the edge at which ``s_axis_tvalid`` wakes the loader. ``cfg_clk`` either misses such a pulse or raises an interrupt whose cause has gone from ``STATUS`` by the time it is read. ``DONE`` holds the rise until software clears it.
+
+The rise of ``IDLE`` is detected in the core domain by three flops on the ungated ``core_clk`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0). They sit beside the logic that forms ``IDLE``, because every gated branch may stop in the cycle in which ``IDLE`` rises. The rise is carried to the register file as an event held for two ``core_clk`` cycles, as the other five flags are, so a rise that lasts one ``core_clk`` cycle still sets ``DONE``. A hardware set and a software clear of ``DONE`` in the same ``cfg_clk`` cycle leave it set, as for the other flags.
+
+``irq`` comes from a flop so that the pin carries no glitch from the flag and enable logic, and so that the port is registered at the boundary like every other port. This costs one ``cfg_clk`` cycle of latency. The ``irq`` flop and ``DONE`` are clocked from an ungated ``cfg_clk`` tree buffer, because they must see every edge. Most ``cfg_clk`` tree ends in the register file are clock gates of register groups, and a flop behind one of them would update only when its group is written.
+
+While ``cfg_rst_n`` is low, ``irq`` is forced low at once by the asynchronously asserted reset, as the AXI4-Lite ready and valid outputs are. The logic reset asserts only on a clock edge two flops later, and the interrupt controller must not see an interrupt whose cause the reset is clearing. ``IRQ_ENABLE`` and the flags return to 0 in that reset, so after release ``irq`` stays low until a flag is set again with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE`` and the flags, so an ``irq`` that is high stays high through a core reset. ``IDLE`` rises when the core leaves reset with nothing in flight, so ``DONE`` is set then.
+
+ECO method
+~~~~~~~~~~
+
+Release 1.1 is built as an increment on the routed 1.0 database, and every 1.0 cell is kept. The 1.1 RTL is the 1.0 RTL with a patch applied to a copy in the build folder, synthesised with the 1.0 script. Equivalence of the 1.0 netlist with this resynthesised 1.1 netlist lists the registers whose next state changed: ``rdata`` bits 0 to 5, 8 and 9, ``rresp[1:0]`` and ``bresp[1:0]``. New decodes of word 7 for reads and writes, and of words 1 and 3 for reads, feed a select in front of the D pin of each of these registers. Eleven flops are added:
+
+* the six ``IRQ_ENABLE`` bits, behind a new clock gate whose test enable is on ``scan_en``
+* ``DONE`` and the ``irq`` register, on an ungated ``cfg_clk`` tree buffer whose arrival lies near the mean ``cfg_clk`` arrival
+* the three flops of the ``DONE`` event, on an ungated ``core_clk`` tree buffer beside the logic that forms ``IDLE``
+
+The new flops are scan flops (SDFH with SE on ``scan_en``) on chain 4, the ``cfg_clk`` chain. The OR of the enabled flags and the port buffer complete the change. ``irq`` is a south-edge pin on the layer of the ``s_axil_`` pins, placed after the last pin of that edge, so that no 1.0 pin changes its neighbour. The die, every macro and every 1.0 pin are unchanged. Unchanged cells are locked while the new cells are placed, the new nets are routed incrementally and the touched nets are rerouted. The ECO has its own sign-off configuration with the locked limits of the top and a frozen table against the routed 1.0 database (placement, clock tree, outline and pin order), and equivalence is proved against the patched RTL.
