@@ -340,3 +340,36 @@ What the SoC must not do
 - Raise ``scan_en`` in functional operation.
 - Withdraw or change a beat while ``s_axis_tready`` is low. At idle ``s_axis_tready`` is low until the loader's branch has woken, which takes two ``core_clk`` edges after the first one that sees ``s_axis_tvalid``.
 - Send a packet of any length other than 256 beats. The block then sets ``STATUS.FRAME`` and sends a packet of zeros.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one output, the level interrupt ``irq``, as an ECO on the routed 1.0 top (doc/spec.rst, "Release 1.1: interrupt output"). The die and the macros are unchanged, and every 1.0 pin keeps its place. The figures above are those of release 1.0. The figures that need the routed ECO, such as the position of the new pin, its slack and the new length of chain cfg, are not given yet and will be added from the ECO's run record.
+
+``irq`` is a south-edge pin on M5, the layer of the ``s_axil_`` pins. It is placed after the last pin of the south edge, so every 1.0 pin keeps its neighbours. It is driven through a port buffer from a flop on ``cfg_clk`` and has the AXI4-Lite budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Output delay, ``func``
+     - Minimum delay
+     - Load
+   * - ``irq``
+     - ``cfg_clk``
+     - 915 ps from the mean ``cfg_clk`` arrival
+     - 0
+     - 4 fF
+
+In the ``shift`` mode it has 4,000 ps on ``cfg_clk``, like the other ports of that clock.
+
+``irq`` is low from the moment ``cfg_rst_n`` falls, and the reset also clears ``IRQ_ENABLE`` and the status flags, so after release it stays low until a flag is set with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE``, the flags and ``irq``. The core sets ``STATUS.DONE`` when it leaves reset with nothing in flight, because ``IDLE`` rises then.
+
+Software takes the interrupt as follows:
+
+#. Write ``IRQ_ENABLE`` with the wanted bits of ``STATUS[5:0]``.
+#. When ``irq`` is high, read ``STATUS`` and handle the causes that it shows.
+#. Write the bits that were read back to ``STATUS`` (write 1 to clear).
+
+``irq`` is low one ``cfg_clk`` cycle after the response to that write is given, unless a new enabled flag was set in the meantime, in which case it stays high and the handler runs again. Note that ``DONE`` can already be set when the interrupt is first enabled, because the core sets it on leaving reset. Software that wants only later completions writes 1 to ``STATUS[5]`` before it enables ``DONE``.
