@@ -232,7 +232,7 @@ Resets
      - Drops every problem in flight and the output buffer, frees both snapshot sets, and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept. In release 1.1 ``IRQ_ENABLE`` and ``irq`` are kept too, and ``DONE`` is set once the core leaves reset with nothing in flight, because ``IDLE`` rises then.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank. In release 1.1 ``IRQ_ENABLE`` and ``DONE`` return to 0 with the other flags, and ``irq`` is low from the moment the reset pin falls.
+     - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank. In release 1.1 ``IRQ_ENABLE`` and ``DONE`` return to 0 with the other flags. ``irq`` is low from the moment the reset pin falls, and after release it stays low until a flag is set again with its enable set.
    * - both
      - the longer of the two
      - Both effects. In release 1.1 ``DONE`` is set afterwards if the core domain leaves reset after the register file has left its own. If the core leaves first, the event meets the register file in reset and is lost, so ``DONE`` reads 0.
@@ -282,7 +282,7 @@ Interrupt
 
 This section applies to release 1.1 only. ``irq`` is the OR over k = 0 to 5 of ``IRQ_ENABLE[k]`` AND ``STATUS[k]``, registered on ``cfg_clk``. The register takes the flag and enable values that stand after each ``cfg_clk`` edge, so ``irq`` follows a flag set, an enable write or a write-1-to-clear one ``cfg_clk`` cycle later. For a write this is one ``cfg_clk`` cycle after ``s_axil_bvalid`` rises. ``IDLE`` itself drives no interrupt.
 
-While ``cfg_rst_n`` is low, ``irq`` is forced low at once, without waiting for a clock edge, and ``IRQ_ENABLE`` and the flags return to 0. After ``cfg_rst_n`` is released, ``irq`` stays low until a flag is set with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE`` and the flags, so an ``irq`` that is high stays high through a core reset.
+What each reset does to ``irq``, ``IRQ_ENABLE`` and ``DONE`` is given in "Resets", and the cases in which a flag, a clear, an enable write or a reset meet are in "Shared resources".
 
 Shared resources
 ----------------

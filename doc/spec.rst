@@ -285,7 +285,7 @@ The cycle-level rules, the resets and the ordering cases are given in doc/interf
 Design choices
 ~~~~~~~~~~~~~~
 
-``DONE`` is the interrupt source for the end of the work, and ``IDLE`` drives no interrupt. ``IDLE`` is state, so with ``IDLE`` as a source ``irq`` would stay high for as long as the block is idle, and a write of 1 to ``STATUS[8]`` does nothing, so the handler would be entered again at once. ``IDLE`` can also be high for a single ``core_clk`` cycle at quarter load, when the last packet is counted on the edge at which ``s_axis_tvalid`` wakes the loader. ``cfg_clk`` either misses such a pulse or raises an interrupt whose cause has gone from ``STATUS`` by the time it is read. ``DONE`` holds the rise until software clears it.
+``DONE`` is the interrupt source for the end of the work, and ``IDLE`` drives no interrupt. ``IDLE`` is state. As a source it would hold ``irq`` high for as long as the block is idle, and because a write of 1 to ``STATUS[8]`` does nothing, the handler would be entered again at once. ``IDLE`` can also be high for a single ``core_clk`` cycle at quarter load, when the last packet is counted on the edge at which ``s_axis_tvalid`` wakes the loader. ``cfg_clk`` either misses such a pulse or raises an interrupt whose cause has gone from ``STATUS`` by the time it is read. ``DONE`` holds the rise until software clears it.
 
 The rise of ``IDLE`` is detected in the core domain by three flops on the ungated ``core_clk`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0). They sit beside the logic that forms ``IDLE``, because every gated branch may stop in the cycle in which ``IDLE`` rises. The rise is carried to the register file as an event held for two ``core_clk`` cycles, as the other five flags are, so a rise that lasts one ``core_clk`` cycle still sets ``DONE``. A hardware set and a software clear of ``DONE`` in the same ``cfg_clk`` cycle leave it set, as for the other flags.
 
