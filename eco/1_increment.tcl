@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] eco.tcl]
 read_db $base_dir/12_final.odb
 set eco_cells {}
 set cfg_async_low [register_output u_cfg_reset.sync_second]
-set cfg_reset_low [register_output u_cfg_reset.logic_second]
-set core_reset_low [register_output u_core_reset.logic_second]
+set cfg_reset_low [reset_high eco_cfg_reset_high u_cfg_reset.logic_second u_regs/sticky\[0\]]
+set core_reset_low [reset_high eco_core_reset_high u_core_reset.logic_second u_seq/sent_count\[0\]]
 
 # Flops give QN, so a register's net below holds its complement.
 foreach bit {0 1 2 3 4 5} {

@@ -150,3 +150,17 @@ eco-bench: $(IRQ_SRC)/design.json
 	$(SIGNOFF) run signoff/$(IRQ).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(IRQ).bench
 
 SIGNOFF_SCRIPTS += eco-checks
+
+# PICTURE
+# The ECO's layout with its cells marked
+doc/images/$(IRQ).png: $(IRQ_DIR)/8_final.odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(IRQ_MACRO_LEFS)" DEF=$(IRQ_DIR)/final.def IMAGE=$@ \
+	  WIDTH=$(PICTURE_WIDTH_$(TOP)) DRAW_WIDTH=$(PICTURE_DRAW_WIDTH_$(TOP)) \
+	  MARK_CELLS=$(IRQ_DIR)/8_final.cells MARK_TEXT="release 1.1 ECO" \
+	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(IRQ_DIR)/picture.log) > /dev/null 2>&1 \
+	  || { tail -n 20 $(IRQ_DIR)/picture.log; exit 1; }
+	@$(MAGICK) $@ -resize $(PICTURE_WIDTH_$(TOP))x $@
+	@if command -v pngquant > /dev/null; then pngquant 24 --speed 1 --nofs --force --output $@ -- $@; fi
+
+pictures: doc/images/$(IRQ).png

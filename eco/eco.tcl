@@ -49,6 +49,75 @@ proc register_output {name} {
 
 # New nets take the name of their driver with a suffix, since a netlist reader refuses a net and a
 # cell of one name.
+# RESET BRANCHES
+# A synchronous reset reaches its registers through a tree of buffers and inverters. The ECO taps
+# the branch that feeds a named register of the same reset, not the root, which also feeds paths
+# with little slack. The answer is the net and its polarity: 1 where it is high in reset, as the
+# reset flop's QN is.
+proc reset_branch {reset_register near_register} {
+  set root [register_output $reset_register]
+  set tree [dict create $root 1]
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB)} $master]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [dict exists $tree $output]} {
+          continue
+        }
+        set polarity [dict get $tree $net]
+        dict set tree $output [expr {[string match INV* $master] ? 1 - $polarity : $polarity}]
+        lappend next $output
+      }
+    }
+    set nets $next
+  }
+
+  # Back from the register's D pin through its cone, nearest first
+  set seen {}
+  set nets [list [[[register $near_register] findITerm D] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $tree $net]} {
+        return [list $net [dict get $tree $net]]
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          set input_net [$input getNet]
+          if {[$input getIoType] eq "INPUT" && $input_net ne "NULL" && [$input_net getSigType] eq "SIGNAL"
+              && ![dict exists $seen $input_net]} {
+            dict set seen $input_net 1
+            lappend next $input_net
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  error "ECO: no branch of $reset_register reaches $near_register"
+}
+
+# The net of a reset branch that is high in reset, with an inverter where the branch is low
+proc reset_high {name reset_register near_register} {
+  lassign [reset_branch $reset_register $near_register] net polarity
+  puts "ECO: $name taps [$net getName] for the reset of $near_register"
+  if {$polarity} {
+    return $net
+  }
+  add_cell $name INVx1_ASAP7_75t_R [list A $net Y $name]
+  return [net_named $name]
+}
+
 proc net_named {name} {
   set block [ord::get_db_block]
   set name ${name}_net

@@ -57,12 +57,12 @@ workload = "+test=workload +seed=1"
 committed = "signoff/stap_bumps.toml"
 built = "build/stap/stap_bumps.toml"
 
-# The ECO starts from the routed 1.0 top. Its own cells, the sinks they add to the clock tree
-# and the irq pin are the exceptions.
+# The ECO starts from the routed 1.0 top. The new flops and gate are new sinks of the clock tree,
+# and irq a new pin; the other new cells change nothing that the table keeps.
 [frozen]
 start = "build/stap/final.def"
 keep = ["placement", "clock_tree", "outline", "pin_order"]
-except = ["eco_*", "output_irq", "u_regs.clockgate_irq_enable", "u_regs.irq_enable*", "u_regs.done$_DFF_P_", "u_regs.irq$_DFF_P_", "u_seq.idle_seen$_DFF_P_", "u_seq.done_first$_DFF_P_", "u_seq.done_second$_DFF_P_", "irq"]
+except = ["u_regs.clockgate_irq_enable", "u_regs.irq_enable*", "u_regs.done$_DFF_P_", "u_regs.irq$_DFF_P_", "u_seq.idle_seen$_DFF_P_", "u_seq.done_first$_DFF_P_", "u_seq.done_second$_DFF_P_", "irq"]
 reason = "the interrupt's cells, flops and pin are added by the ECO; the flops are new sinks of two ungated clock tree buffers"
 
 # About 90 cells and a few repair buffers are expected.
