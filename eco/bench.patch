@@ -460,7 +460,7 @@
    endtask
  
    task automatic test_idle();
-@@ -1706,6 +1970,119 @@
+@@ -1706,6 +1970,124 @@
      $display("FIGURE power_to_ns %0.1f", edge_ns(edge_count));
      send(make_packet(3));
      check_idle_registers();
@@ -542,6 +542,7 @@
 +      longint set_edge;
 +      int index;
 +      int offset;
++      int rises;
 +      bit clearing;
 +      request_t request;
 +      logic [31:0] value;
@@ -549,6 +550,7 @@
 +      offset = 2 * (trial % 3) - 2;
 +      write_enable(clearing ? 6'(1 << DONE) : 6'd0);
 +      start_lone_problem(random_below(problem_total));
++      rises = irq_rises;
 +      hold_output_end(0, end_edge, index);
 +      set_edge = end_edge + done_lag - 2;
 +      request = clearing ? make_request(STATUS_ADDR, 32'h1 << DONE, 4'h1) : make_request(IRQ_ENABLE_ADDR, 32'h1 << DONE, 4'hF);
@@ -561,6 +563,9 @@
 +      read_register(STATUS_ADDR, value);
 +      $display("%0s %0d cycles from the DONE set: DONE %b, irq rose at %0d fell at %0d", clearing ? "clear" : "enable",
 +               offset, value[DONE], irq_rise_edge - set_edge, irq_fall_edge - set_edge);
++      if (irq_rises != rises + 1)
++        fail($sformatf("irq rose %0d times for DONE with a%0s %0d cycles from its set", irq_rises - rises,
++                       clearing ? " clear" : "n enable write", offset));
 +      if (clearing) begin
 +        if (irq_rise_edge != set_edge + 2)
 +          fail($sformatf("irq rose %0d cycles after DONE was set, expected 2", irq_rise_edge - set_edge));
@@ -580,7 +585,7 @@
    endtask
  
    // FRAMES
-@@ -1915,6 +2292,63 @@
+@@ -1915,6 +2297,63 @@
      source_queue[0].earliest = probe_start;
    endtask
  
@@ -644,7 +649,7 @@
    task automatic test_config();
      int copied;
      int next;
-@@ -2030,6 +2464,8 @@
+@@ -2030,6 +2469,8 @@
          fail("bench: the COMMIT read meant for the third cfg_clk edge after a copy landed elsewhere");
      end
      check_idle_registers();
@@ -653,7 +658,7 @@
    endtask
  
    // RESETS
-@@ -2068,6 +2504,82 @@
+@@ -2068,6 +2509,82 @@
      end
    endtask
  
@@ -736,7 +741,7 @@
    task automatic test_reset();
      int sweep_cfg;
      int current;
-@@ -2155,6 +2667,8 @@
+@@ -2155,6 +2672,8 @@
                 start - fall, records[probe].config_index, current, target);
      end
      check_idle_registers();
@@ -745,7 +750,7 @@
    endtask
  
    // FRAMING, BACKPRESSURE AND REGISTER COLLISIONS
-@@ -2252,6 +2766,17 @@
+@@ -2252,6 +2771,17 @@
          fail("bench: read and write meant for one cycle were taken apart");
      end
      at = edge_count + 8 + (edge_count % 2);
@@ -763,7 +768,7 @@
      read_request = make_request(SAT_COUNT_ADDR, '0, 4'h0);
      read_request.at_edge = at;
      write_request = make_request(SAT_COUNT_ADDR, '0, 4'h1);
-@@ -2263,11 +2788,19 @@
+@@ -2263,11 +2793,19 @@
      // decode errors change nothing
      for (int i = 0; i < 7; i++) begin
        logic [7:0] address;
@@ -784,7 +789,7 @@
      // read-only registers refuse writes
      write_register(ID_ADDR, random_word());
      write_register(PARAM_ADDR, random_word());
-@@ -2307,6 +2840,8 @@
+@@ -2307,6 +2845,8 @@
      for (int k = 0; k < 4; k++) begin
        write_register(staging_address(random_below(STAGING_WORDS)), random_word(), 4'(random_below(16)));
        check_register(CONTROL_ADDR);
@@ -793,7 +798,7 @@
      end
      check_all_registers();
    endtask
-@@ -2391,6 +2926,8 @@
+@@ -2391,6 +2931,8 @@
        flag_sure_after[b] = 0;
        flag_possible_after[b] = 0;
      end
@@ -802,7 +807,7 @@
      for (int i = 0; i < MAX_PAIRS; i++)
        pair_covered[i] = 0;
      foreach (wake_quiet_seen[q])
-@@ -2452,6 +2989,7 @@
+@@ -2452,6 +2994,7 @@
            line = $sformatf("%s %0d:%0d", line, q, wake_quiet_seen[q]);
        $display("%s", line);
      end
