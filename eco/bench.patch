@@ -66,7 +66,27 @@
      if (word >= 6'h08 && word <= 6'h0B) return REG_STAGING;
      if (word >= 6'h10 && word <= 6'h1F) return REG_STAGING;
      return REG_NONE;
-@@ -569,6 +576,146 @@
+@@ -512,12 +519,15 @@
+     must = 0;
+     may = 0;
+     for (int i = 0; i < record_count; i++) begin
++      longint settled;
++      // Every flag comes after the loader has closed the problem, and FRAME when it does.
++      settled = records[i].bad && records[i].close_edge >= 0 ? records[i].close_edge : records[i].end_edge;
+       for (int b = 0; b <= SATURATION; b++) begin
+-        if (records[i].flags_sure[b] && !records[i].dropped && records[i].end_edge >= 0
+-            && records[i].start_edge > flag_sure_after[b] && records[i].end_edge + SETTLE < e)
++        if (records[i].flags_sure[b] && !records[i].dropped && settled >= 0
++            && records[i].start_edge > flag_sure_after[b] && settled + SETTLE < e)
+           must |= 1 << b;
+-        if (records[i].flags_possible[b] && records[i].start_edge < e
+-            && (records[i].end_edge < 0 || records[i].end_edge + SETTLE >= flag_possible_after[b]))
++        if (records[i].flags_possible[b] && records[i].close_edge >= 0 && records[i].close_edge < e
++            && (settled < 0 || settled + SETTLE >= flag_possible_after[b]))
+           may |= 1 << b;
+       end
+     end
+@@ -569,6 +579,159 @@
             && core_release_edge + QUIET < e;
    endfunction
  
@@ -160,6 +180,17 @@
 +    possible = 6'(may) | (done_may ? 6'(1 << DONE) : 6'd0) | sure;
 +  endfunction
 +
++  // Between cfg_clk edges irq holds the value formed at the last one.
++  bit irq_held = 1'b0;
++  bit irq_held_valid = 1'b0;
++
++  function automatic void check_irq_held();
++    irq_held_valid = cfg_rst_n && cfg_judged;
++    irq_held = irq;
++    if (irq_held_valid && irq_due >= 0 && irq !== irq_due[0])
++      fail($sformatf("irq is %b just after a cfg_clk edge, expected %0d", irq, irq_due));
++  endfunction
++
 +  // irq shows at cfg_clk edge e + 2 what a read taken at edge e returns.
 +  function automatic void check_irq(longint e);
 +    logic [5:0] sure;
@@ -172,6 +203,8 @@
 +    end
 +    if ($isunknown(irq))
 +      fail("irq is unknown");
++    if (irq_held_valid && irq !== irq_held)
++      fail("irq changed between cfg_clk edges");
 +    if (irq_due >= 0 && irq !== irq_due[0])
 +      fail($sformatf("irq is %b, expected %0d from enables %b and flags", irq, irq_due, irq_enable));
 +    irq_judged++;
@@ -213,7 +246,7 @@
    // INPUT STREAM SOURCE
    typedef struct {
      int problem;                       // -1: chosen when beat 0 is offered
-@@ -669,6 +816,8 @@
+@@ -669,6 +832,8 @@
    int sink_ready_percent = 100;
    int sink_stall_permille = 0;         // chance per cycle that the sink stops for 10 to 300 cycles
    int sink_stall = 0;
@@ -222,7 +255,7 @@
  
    // AXI4-LITE MASTER
    typedef struct {
-@@ -717,6 +866,8 @@
+@@ -717,6 +882,8 @@
    int read_may = 0;
    int read_idle = -1;
    int read_awake = -1;
@@ -231,7 +264,7 @@
    longint read_taken_edge = 0;
    logic [31:0] last_rdata = '0;
    logic [1:0] last_rresp = '0;
-@@ -854,6 +1005,8 @@
+@@ -854,6 +1021,8 @@
      end else begin
        m_axis_tready = random_below(100) < sink_ready_percent;
      end
@@ -240,7 +273,7 @@
    endtask
  
    task automatic drive_axil();
-@@ -943,9 +1096,11 @@
+@@ -943,9 +1112,12 @@
      monitor_resets(e);
      monitor_input(e);
      monitor_output(e);
@@ -251,10 +284,11 @@
        monitor_axil(e);
 -    else begin
 +    end else begin
++      check_irq_held();
        aw_fire = 1'b0;
        ar_fire = 1'b0;
        b_fire = 1'b0;
-@@ -996,6 +1151,11 @@
+@@ -996,6 +1168,11 @@
        held_r = 1'b0;
        write_due = -1;
        read_due = -1;
@@ -266,7 +300,7 @@
      end
      if (cfg_rst_n && !cfg_pin_seen) begin
        cfg_release_edge = e - 1;
-@@ -1009,6 +1169,8 @@
+@@ -1009,6 +1186,8 @@
        commit_pending = 1'b0;
        commit_reset_edge = -1;
        cfg_judged = 1'b1;
@@ -275,7 +309,7 @@
      end
      cfg_pin_seen = cfg_rst_n;
  
-@@ -1026,6 +1188,8 @@
+@@ -1026,6 +1205,8 @@
            || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
          fail($sformatf("AXI4-Lite ports not quiet in cfg_rst_n: awready %b wready %b arready %b bvalid %b rvalid %b",
                         s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
@@ -284,7 +318,7 @@
      end
    endfunction
  
-@@ -1074,6 +1238,8 @@
+@@ -1074,6 +1255,8 @@
  
    function automatic void monitor_input(longint e);
      in_fire = 1'b0;
@@ -293,7 +327,7 @@
      if (s_axis_tvalid)
        last_valid_edge = e;
      if (!core_rst_n || !core_judged)
-@@ -1276,10 +1442,19 @@
+@@ -1276,10 +1459,19 @@
        end
        REG_STATUS: begin
          write_allowed = 1 << OKAY;
@@ -314,16 +348,20 @@
        end
        REG_SAT_COUNT: begin
          write_allowed = 1 << OKAY;
-@@ -1336,6 +1511,8 @@
+@@ -1334,8 +1526,10 @@
+       REG_CONTROL: read_commit = commit_reads(e);
+       REG_STATUS: begin
          flag_bounds(e, must, may);
-         read_must = must;
-         read_may = may;
+-        read_must = must;
+-        read_may = may;
++        read_must = must | int'(flag_seen[4:0]);
++        read_may = may | int'(flag_seen[4:0]);
 +        read_done_must = done_must(e) || flag_seen[DONE];
 +        read_done_may = done_may || read_done_must;
          if (all_quiet(e))
            read_idle = 1;
          else if (problem_in_flight_surely(e))
-@@ -1353,6 +1530,7 @@
+@@ -1353,6 +1547,7 @@
          read_high = high;
        end
        REG_STAGING: read_expected = staging[staging_index(address)];
@@ -331,7 +369,7 @@
        default: ;
      endcase
    endfunction
-@@ -1373,8 +1551,15 @@
+@@ -1373,8 +1568,15 @@
            fail($sformatf("CONTROL reads %h, COMMIT expected %0d", value, read_commit));
        end
        REG_STATUS: begin
@@ -348,7 +386,7 @@
          if ((value[4:0] & read_must[4:0]) !== read_must[4:0])
            fail($sformatf("STATUS reads %h, flags %b must be set", value, read_must[4:0]));
          if ((value[4:0] & ~read_may[4:0]) !== '0)
-@@ -1480,6 +1665,7 @@
+@@ -1480,6 +1682,7 @@
      check_register(SAT_COUNT_ADDR);
      check_register(PROBLEMS_IN_ADDR);
      check_register(PROBLEMS_OUT_ADDR);
@@ -356,7 +394,7 @@
    endtask
  
    task automatic write_config(int config_index);
-@@ -1608,6 +1794,53 @@
+@@ -1608,6 +1811,53 @@
      return 1'b0;
    endfunction
  
@@ -410,7 +448,7 @@
    // WORKLOAD
    task automatic test_workload();
      int count;
-@@ -1662,6 +1895,27 @@
+@@ -1662,6 +1912,27 @@
      check_idle_registers();
    endtask
  
@@ -438,7 +476,7 @@
    // QUARTER LOAD AND IDLE
    task automatic test_quarter();
      int count;
-@@ -1679,11 +1933,21 @@
+@@ -1679,11 +1950,21 @@
        packet.earliest = start + 4096 * k;
        send(packet);
      end
@@ -460,7 +498,7 @@
    endtask
  
    task automatic test_idle();
-@@ -1706,6 +1970,124 @@
+@@ -1706,6 +1987,124 @@
      $display("FIGURE power_to_ns %0.1f", edge_ns(edge_count));
      send(make_packet(3));
      check_idle_registers();
@@ -585,7 +623,7 @@
    endtask
  
    // FRAMES
-@@ -1915,6 +2297,63 @@
+@@ -1915,6 +2314,63 @@
      source_queue[0].earliest = probe_start;
    endtask
  
@@ -649,7 +687,7 @@
    task automatic test_config();
      int copied;
      int next;
-@@ -2030,6 +2469,8 @@
+@@ -2030,6 +2486,8 @@
          fail("bench: the COMMIT read meant for the third cfg_clk edge after a copy landed elsewhere");
      end
      check_idle_registers();
@@ -658,7 +696,7 @@
    endtask
  
    // RESETS
-@@ -2068,6 +2509,82 @@
+@@ -2068,6 +2526,82 @@
      end
    endtask
  
@@ -741,7 +779,7 @@
    task automatic test_reset();
      int sweep_cfg;
      int current;
-@@ -2155,6 +2672,8 @@
+@@ -2155,6 +2689,8 @@
                 start - fall, records[probe].config_index, current, target);
      end
      check_idle_registers();
@@ -750,7 +788,7 @@
    endtask
  
    // FRAMING, BACKPRESSURE AND REGISTER COLLISIONS
-@@ -2252,6 +2771,17 @@
+@@ -2252,6 +2788,17 @@
          fail("bench: read and write meant for one cycle were taken apart");
      end
      at = edge_count + 8 + (edge_count % 2);
@@ -768,7 +806,7 @@
      read_request = make_request(SAT_COUNT_ADDR, '0, 4'h0);
      read_request.at_edge = at;
      write_request = make_request(SAT_COUNT_ADDR, '0, 4'h1);
-@@ -2263,11 +2793,19 @@
+@@ -2263,11 +2810,19 @@
      // decode errors change nothing
      for (int i = 0; i < 7; i++) begin
        logic [7:0] address;
@@ -789,7 +827,7 @@
      // read-only registers refuse writes
      write_register(ID_ADDR, random_word());
      write_register(PARAM_ADDR, random_word());
-@@ -2307,6 +2845,8 @@
+@@ -2307,6 +2862,8 @@
      for (int k = 0; k < 4; k++) begin
        write_register(staging_address(random_below(STAGING_WORDS)), random_word(), 4'(random_below(16)));
        check_register(CONTROL_ADDR);
@@ -798,7 +836,7 @@
      end
      check_all_registers();
    endtask
-@@ -2391,6 +2931,8 @@
+@@ -2391,6 +2948,8 @@
        flag_sure_after[b] = 0;
        flag_possible_after[b] = 0;
      end
@@ -807,7 +845,7 @@
      for (int i = 0; i < MAX_PAIRS; i++)
        pair_covered[i] = 0;
      foreach (wake_quiet_seen[q])
-@@ -2452,6 +2994,7 @@
+@@ -2452,6 +3011,7 @@
            line = $sformatf("%s %0d:%0d", line, q, wake_quiet_seen[q]);
        $display("%s", line);
      end
