@@ -498,7 +498,7 @@
    endtask
  
    task automatic test_idle();
-@@ -1706,6 +1987,124 @@
+@@ -1706,6 +1987,125 @@
      $display("FIGURE power_to_ns %0.1f", edge_ns(edge_count));
      send(make_packet(3));
      check_idle_registers();
@@ -599,8 +599,9 @@
 +      if (write_taken_edge != set_edge + offset)
 +        fail("bench: the write meant for the DONE edge landed elsewhere");
 +      read_register(STATUS_ADDR, value);
-+      $display("%0s %0d cycles from the DONE set: DONE %b, irq rose at %0d fell at %0d", clearing ? "clear" : "enable",
-+               offset, value[DONE], irq_rise_edge - set_edge, irq_fall_edge - set_edge);
++      $display("%0s %0d cycles from the DONE set: DONE %b, irq rose %0d cycles after the set%0s", clearing ? "clear" : "enable",
++               offset, value[DONE], irq_rise_edge - set_edge,
++               irq_fall_edge > set_edge ? $sformatf(" and fell %0d cycles after it", irq_fall_edge - set_edge) : "");
 +      if (irq_rises != rises + 1)
 +        fail($sformatf("irq rose %0d times for DONE with a%0s %0d cycles from its set", irq_rises - rises,
 +                       clearing ? " clear" : "n enable write", offset));
@@ -623,7 +624,7 @@
    endtask
  
    // FRAMES
-@@ -1915,6 +2314,63 @@
+@@ -1915,6 +2315,63 @@
      source_queue[0].earliest = probe_start;
    endtask
  
@@ -687,7 +688,7 @@
    task automatic test_config();
      int copied;
      int next;
-@@ -2030,6 +2486,8 @@
+@@ -2030,6 +2487,8 @@
          fail("bench: the COMMIT read meant for the third cfg_clk edge after a copy landed elsewhere");
      end
      check_idle_registers();
@@ -696,7 +697,7 @@
    endtask
  
    // RESETS
-@@ -2068,6 +2526,82 @@
+@@ -2068,6 +2527,82 @@
      end
    endtask
  
@@ -779,7 +780,7 @@
    task automatic test_reset();
      int sweep_cfg;
      int current;
-@@ -2155,6 +2689,8 @@
+@@ -2155,6 +2690,8 @@
                 start - fall, records[probe].config_index, current, target);
      end
      check_idle_registers();
@@ -788,7 +789,7 @@
    endtask
  
    // FRAMING, BACKPRESSURE AND REGISTER COLLISIONS
-@@ -2252,6 +2788,17 @@
+@@ -2252,6 +2789,17 @@
          fail("bench: read and write meant for one cycle were taken apart");
      end
      at = edge_count + 8 + (edge_count % 2);
@@ -806,7 +807,7 @@
      read_request = make_request(SAT_COUNT_ADDR, '0, 4'h0);
      read_request.at_edge = at;
      write_request = make_request(SAT_COUNT_ADDR, '0, 4'h1);
-@@ -2263,11 +2810,19 @@
+@@ -2263,11 +2811,19 @@
      // decode errors change nothing
      for (int i = 0; i < 7; i++) begin
        logic [7:0] address;
@@ -827,7 +828,7 @@
      // read-only registers refuse writes
      write_register(ID_ADDR, random_word());
      write_register(PARAM_ADDR, random_word());
-@@ -2307,6 +2862,8 @@
+@@ -2307,6 +2863,8 @@
      for (int k = 0; k < 4; k++) begin
        write_register(staging_address(random_below(STAGING_WORDS)), random_word(), 4'(random_below(16)));
        check_register(CONTROL_ADDR);
@@ -836,7 +837,7 @@
      end
      check_all_registers();
    endtask
-@@ -2391,6 +2948,8 @@
+@@ -2391,6 +2949,8 @@
        flag_sure_after[b] = 0;
        flag_possible_after[b] = 0;
      end
@@ -845,7 +846,7 @@
      for (int i = 0; i < MAX_PAIRS; i++)
        pair_covered[i] = 0;
      foreach (wake_quiet_seen[q])
-@@ -2452,6 +3011,7 @@
+@@ -2452,6 +3012,7 @@
            line = $sformatf("%s %0d:%0d", line, q, wake_quiet_seen[q]);
        $display("%s", line);
      end
