@@ -511,8 +511,8 @@
 +
 +  // DONE AROUND THE LOADER WAKE
 +  // The next packet is offered from d cycles after the edge that takes the last output beat. While d is
-+  // small the loader wakes before IDLE can rise and DONE stays clear; at the first offset that sets DONE,
-+  // IDLE is high for a single core cycle. That offset must be the same at both cfg_clk phases.
++  // small the loader wakes before IDLE can rise, and DONE stays clear. At the first offset that sets DONE,
++  // IDLE is high for a single core cycle, and that offset must be the same at both cfg_clk phases.
 +  localparam int WAKE_FIRST = -2;
 +  localparam int WAKE_LAST = 3;
 +  longint done_lag = -1;               // cfg_clk edge of the irq rise after a last beat on an even edge

@@ -286,6 +286,16 @@ with the record.
      - 0
      - 7,280.9 um2 (top)
      - ``18_release.rst``
+   * - 19
+     - top, release 1.1 sources
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``19_irq_bench.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
