@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SCAN ENABLE
-# The new flops take the scan enable branch of a 1.0 register of their own group, and the new
-# gate that of the gates of the read data.
+# Each group of new flops takes the scan enable branch that serves 1.0 flops beside its logic: of
+# the branches with a flop within reach, the one whose driver lies nearest and whose pins span the
+# least. A long branch near its slew limit would break it with the new loads.
 proc enable_net_of {inst} {
   set net [[$inst findITerm SE] getNet]
   if {$net eq "NULL"} {
@@ -14,8 +15,67 @@ proc enable_net_of {inst} {
   }
   return $net
 }
-set cfg_enable [enable_net_of [register u_regs/sticky\[0\]]]
-set core_enable [enable_net_of [register u_seq/sent_count\[0\]]]
+
+proc centre {names} {
+  set x 0.0
+  set y 0.0
+  foreach name $names {
+    lassign [[register $name] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / double([llength $names])}]
+    set y [expr {$y + $inst_y / double([llength $names])}]
+  }
+  return [list $x $y]
+}
+
+proc enable_branch {anchors reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [centre $anchors] x y
+  set best ""
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > $reach * $units} {
+      continue
+    }
+    set net [enable_net_of $inst]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      lappend xs $pin_x
+      lappend ys $pin_y
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [list $pin_x $pin_y]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set cost [expr {(abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y) + $span) / $units}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no scan enable branch within $reach um of [lindex $anchors 0]"
+  }
+  puts [format "SCAN: enable branch %s for %s, %.1f um of driver distance and span" [$best getName] [lindex $anchors 0] $best_cost]
+  return $best
+}
+
+set cfg_enable [enable_branch {u_regs/sticky[0] u_regs/sticky[4] u_regs/w_data[0] u_regs/w_data[5]} 15]
+set core_enable [enable_branch {u_bank/started_count[0] u_seq/sent_count[0] loader_enable} 15]
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {

@@ -35,8 +35,8 @@ proc ungated_buffers {clock} {
 }
 
 # The buffer within reach of the registers it serves whose output arrives nearest the mean
-# arrival of the clock's registers.
-proc pick_buffer {clock anchors reach} {
+# arrival of the clock's registers, or with "nearest" the buffer nearest them that drives flops.
+proc pick_buffer {clock anchors reach {rule mean}} {
   set block [ord::get_db_block]
   set x 0.0
   set y 0.0
@@ -57,6 +57,18 @@ proc pick_buffer {clock anchors reach} {
     }
     set arrival [get_property [get_pins $name/Y] arrival_max_rise]
     set miss [expr {abs($arrival - $mean)}]
+    if {$rule eq "nearest"} {
+      set flops 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          incr flops
+        }
+      }
+      if {$flops == 0} {
+        continue
+      }
+      set miss $distance
+    }
     if {$best eq "" || $miss < $best_miss} {
       set best $inst
       set best_miss $miss
@@ -81,9 +93,9 @@ foreach name {u_regs/clockgate_irq_enable u_regs/done$_DFF_P_ u_regs/irq$_DFF_P_
 }
 
 # CORE CLOCK
-# The event flops sit beside the counts that form IDLE.
+# The event flops sit beside the counts that form IDLE, on the nearest leaf of the ungated trunk.
 set core_anchors {u_bank/started_count[0] u_seq/sent_count[0] loader_enable}
-set core_net [pick_buffer core_clk $core_anchors 40]
+set core_net [pick_buffer core_clk $core_anchors 40 nearest]
 foreach name {u_seq/idle_seen$_DFF_P_ u_seq/done_first$_DFF_P_ u_seq/done_second$_DFF_P_} {
   [[find_instance $name] findITerm CLK] connect $core_net
 }

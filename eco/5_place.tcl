@@ -39,6 +39,15 @@ foreach inst $eco_insts {
       lappend others [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  # A new flop or gate is drawn to its clock buffer as well, twice over, so that its clock wire stays short.
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend others [$iterm getInst] [$iterm getInst]
+      }
+    }
+  }
   dict set neighbours $inst $others
 }
 

@@ -17,13 +17,26 @@ set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 puts [format "REPAIR: routed ECO setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slews $loads]
 if {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $loads > 0} {
+  # The 1.0 cells are locked, so that legalising the repair's cells moves none of them.
   set before {}
+  set new_cells {}
+  foreach inst [eco_instances] {
+    dict set new_cells $inst 1
+  }
+  set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
+    if {![dict exists $new_cells $inst] && [$inst isPlaced] && ![$inst isFixed]} {
+      dict set locked $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
   lassign [split $signal_layers -] bottom_layer top_layer
   routed_eco_repair $eco_hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer [expr {$hold < $eco_hold_margin}]
   set markers [route_finish]
+  dict for {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $before [$inst getName]]} {
