@@ -375,6 +375,7 @@ early: $(LANE_EARLY) $(TOP_EARLY)
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_directed.py --check
 	$(PYTHON) model/check_double.py
 	@if $(PYTHON) model/check_double.py --perturb 0 > $(BUILD)/model_perturb.log 2>&1; then \
 	  echo "model-check: the comparison passed a perturbed weight"; exit 1; \
