@@ -286,6 +286,16 @@ with the record.
      - 0
      - 7,280.9 um2 (top)
      - ``18_release.rst``
+   * - 20
+     - top
+     - RTL testbench with the 1.1 numeric cases, mutants 29 of 30 and 18 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``20_top_mutants.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
