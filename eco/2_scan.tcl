@@ -117,38 +117,70 @@ foreach name $eco_cells {
 puts "SCAN: [llength $chain] flops swapped, the new gate's test enable joined"
 
 # CHAIN 4
-# The new flops go at the end of the cfg_clk chain, ahead of its output gate, the cfg_clk flops
-# first. SDFH gives QN, so every flop inverts the chain, as the others do.
+# Each group of new flops joins the cfg_clk chain after the chain flop nearest its logic, so that
+# both hops stay short: the flop's link to its successor, buffers and all, now feeds the group's
+# first flop, and the group's last flop feeds the successor. SDFH gives QN, so every flop inverts
+# the chain, as the others do.
 set file [open $base_dir/scan_chains.tsv]
 set rows [split [string trim [read $file]] \n]
 close $file
-set last_position 0
+set header [lindex $rows 0]
+set chain_rows {}
+set other_rows {}
 foreach row [lrange $rows 1 end] {
   lassign [split $row \t] chain_name position instance kind
-  if {$chain_name eq "cfg" && $position > $last_position} {
-    set last_position $position
-    set last_instance $instance
+  if {$chain_name eq "cfg"} {
+    lappend chain_rows [list $position $instance $kind]
+  } else {
+    lappend other_rows $row
   }
 }
-set order [concat [lsearch -all -inline -not $chain u_seq/*] [lsearch -all -inline $chain u_seq/*]]
-set output_gate [find_instance scan_out_gate_cfg]
-set previous [[[find_instance [plain $last_instance]] findITerm QN] getNet]
-if {[[$output_gate findITerm A] getNet] ne $previous} {
-  error "ECO: the cfg chain does not end at [plain $last_instance]"
-}
-set position $last_position
-foreach name $order {
-  set inst [find_instance $name]
-  [$inst findITerm SI] connect $previous
-  set previous [[$inst findITerm QN] getNet]
-  lappend rows [join [list cfg [incr position] [$inst getName] flop] \t]
-}
-[$output_gate findITerm A] disconnect
-[$output_gate findITerm A] connect $previous
-puts "SCAN: chain cfg runs to position $position"
+set chain_rows [lsort -integer -index 0 $chain_rows]
+set scan_input {flop SI lockup D}
 
+proc join_after {anchors group} {
+  global chain_rows scan_input
+  lassign [centre $anchors] x y
+  set best ""
+  for {set index 0} {$index < [llength $chain_rows] - 1} {incr index} {
+    lassign [lindex $chain_rows $index] position instance kind
+    if {$kind ne "flop"} {
+      continue
+    }
+    lassign [[find_instance [plain $instance]] getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lassign [lindex $chain_rows [expr {$best + 1}]] position next_name next_kind
+  set next_pin [[find_instance [plain $next_name]] findITerm [dict get $scan_input $next_kind]]
+  set link [$next_pin getNet]
+  $next_pin disconnect
+  foreach name $group {
+    set inst [find_instance $name]
+    [$inst findITerm SI] connect $link
+    set link [[$inst findITerm QN] getNet]
+  }
+  $next_pin connect $link
+  set added [lmap name $group {list 0 [[find_instance $name] getName] flop}]
+  set chain_rows [concat [lrange $chain_rows 0 $best] $added [lrange $chain_rows [expr {$best + 1}] end]]
+  puts [format "SCAN: %s joins chain cfg after %s, %.1f um from its logic" [lindex $group 0] \
+    [plain [lindex $chain_rows $best 1]] [expr {$best_distance / 1000.0}]]
+}
+
+join_after {u_regs/sticky[0] u_regs/sticky[4] u_regs/w_data[0] u_regs/w_data[5]} [lsearch -all -inline -not $chain u_seq/*]
+join_after {u_bank/started_count[0] u_seq/sent_count[0] loader_enable} [lsearch -all -inline $chain u_seq/*]
+
+set position 0
+foreach row $chain_rows {
+  lassign $row old_position instance kind
+  lappend other_rows [join [list cfg [incr position] $instance $kind] \t]
+}
+puts "SCAN: chain cfg holds $position cells"
 set file [open $build_dir/scan_chains.tsv w]
-puts $file [join $rows \n]
+puts $file [join [concat [list $header] $other_rows] \n]
 close $file
 
 save_eco_stage 2_scan

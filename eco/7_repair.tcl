@@ -32,7 +32,17 @@ if {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $loads > 0} {
     }
   }
   lassign [split $signal_layers -] bottom_layer top_layer
-  routed_eco_repair $eco_hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer [expr {$hold < $eco_hold_margin}]
+  if {$setup < 0 || $slews > 0 || $loads > 0} {
+    routed_eco_repair $eco_hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer \
+      [expr {$hold < $eco_hold_margin}] [expr {$slews > 0 || $loads > 0}]
+  } else {
+    # Hold alone is mended at the ends that miss it, and the new buffers are routed.
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
   set markers [route_finish]
   dict for {inst status} $locked {
     $inst setPlacementStatus $status
