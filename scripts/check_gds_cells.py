@@ -11,6 +11,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the GDS was streamed from")
 parser.add_argument("--lef", action="append", default=[], help="LEF view of a macro, for its size")
 parser.add_argument("--block", action="append", default=[], help="NAME=GDS: a hardened block and its own layout")
+parser.add_argument("--cells", action="append", default=[], help="GDS library of the standard cells")
 parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
 arguments = parser.parse_args()
 
@@ -93,7 +94,7 @@ print(f"check_gds_cells: {placed} of {len(placements)} macros placed as in the D
 
 # BLOCK LAYOUTS
 # Each block's cell must cover exactly the area of its own layout on every layer. Shapes are compared
-# merged, because a cell library read twice into the merge leaves its shapes doubled.
+# merged, and the cells below the block are held to their libraries further down.
 def layer_regions(cell_layout, cell):
     regions = {}
     for index in cell_layout.layer_indexes():
@@ -127,6 +128,35 @@ for block in arguments.block:
     own_shapes = sum(region.count() for region in reference.values())
     print(f"check_gds_cells: {name} covers the area of {path} on {len(reference)} layers, "
           f"with {shapes} shapes against {own_shapes}, placed {block_instances.get(name, 0)} times")
+
+# CELL DEFINITIONS
+# Every cell that a library or a block's own GDS defines holds exactly the shapes of that definition,
+# so no cell read twice into the merge keeps its shapes twice.
+def shape_counts(cell_layout, cell):
+    counts = {}
+    for index in cell_layout.layer_indexes():
+        size = cell.shapes(index).size()
+        if size:
+            info = cell_layout.get_info(index)
+            counts[(info.layer, info.datatype)] = size
+    return counts
+
+compared = set()
+for path in arguments.cells + [block.split("=", 1)[1] for block in arguments.block]:
+    source = db.Layout()
+    source.read(path)
+    for reference in source.each_cell():
+        cell = layout.cell(reference.name)
+        if cell is None:
+            continue
+        compared.add(reference.name)
+        merged = shape_counts(layout, cell)
+        own = shape_counts(source, reference)
+        if merged != own:
+            layers = sum(1 for key in set(merged) | set(own) if merged.get(key, 0) != own.get(key, 0))
+            faults.append(f"{reference.name} holds {sum(merged.values())} shapes where {path} has {sum(own.values())}, "
+                          f"differing on {layers} layers")
+print(f"check_gds_cells: {len(compared)} of {layout.cells()} cell definitions compared shape for shape with their sources")
 
 allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
 for cell in layout.each_cell():

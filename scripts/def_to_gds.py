@@ -36,12 +36,54 @@ if top is None:
 
 # CELLS
 # The DEF reader leaves the cells as LEF outlines. Their contents are replaced by the cells' own layouts,
-# and vias drawn by the reader stay.
+# and vias drawn by the reader stay. The outlines are cleared to ghost cells, which a read fills.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+
+# A block's GDS holds the standard cells and vias again. A cell that is already drawn keeps its one
+# definition, and the block's copy must match it shape for shape, or the merge stops.
+def drawn(source, cell):
+    shapes = {}
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        region = db.Region(cell.shapes(index))
+        texts = sorted(str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts))
+        if not region.is_empty() or texts:
+            shapes[(info.layer, info.datatype)] = (region, texts)
+    return shapes
+
+def differs(first, second):
+    if set(first) != set(second):
+        return True
+    for key, (region, texts) in first.items():
+        other_region, other_texts = second[key]
+        if texts != other_texts or not (region ^ other_region).is_empty():
+            return True
+    return False
+
+reuse = db.LoadLayoutOptions()
+reuse.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+conflicts = 0
+reused = 0
 for path in arguments.cells:
-    layout.read(path)
+    source = db.Layout()
+    source.read(path)
+    for cell in source.each_cell():
+        present = layout.cell(cell.name)
+        if present is None or present.is_ghost_cell():
+            continue
+        reused += 1
+        if differs(drawn(layout, present), drawn(source, cell)):
+            print(f"GDS: {cell.name} in {path} differs from the cell of that name already read")
+            conflicts += 1
+    layout.read(path, reuse)
+if conflicts:
+    sys.exit(f"GDS: {conflicts} cells drawn differently in two inputs")
+print(f"GDS: {reused} cells of the inputs were already drawn and kept once")
+for cell in layout.each_cell():
+    cell.ghost_cell = False
 
 # Only what the top instantiates is kept.
 result = db.Layout()
