@@ -199,22 +199,35 @@ figures-final: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
 	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92
 
 # HAND-OFF
-# The top's abstract and one timing view per corner, each corner in a session
-# of its own. The netlists and parasitics are written from the final layouts
-# by the open tools, as sign-off reads and extracts them, and the constraints
-# are evaluated on them at each corner into plain SDC.
+# Each release is handed off into a folder of its own, from its final top
+# layout, its constraints and its sign-off folder. The lane is the same in
+# every release. The top's abstract and one timing view per corner come from
+# the abstract scripts, each corner in a session of its own. The netlists and
+# parasitics are written from the final layouts by the open tools, as sign-off
+# reads and extracts them, and the constraints are evaluated on them at each
+# corner into plain SDC.
+RELEASES := 1.0 1.1
+RELEASE_LAYOUT_1.0 := $(TOP_DIR)
+RELEASE_CONSTRAINTS_1.0 := constraints
+RELEASE_SIGNOFF_1.0 := $(BUILD)/signoff/$(TOP)
+RELEASE_LAYOUT_1.1 := $(BUILD)/stap_irq
+RELEASE_CONSTRAINTS_1.1 := $(BUILD)/stap_irq/src/constraints
+RELEASE_SIGNOFF_1.1 := $(BUILD)/signoff/stap_irq
+
 TOP_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_LANES := u_lane0 u_lane1
 HANDOFF_TOLERANCE_PS ?= 0.5
-SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/$(TOP)
 STA ?= sta
 MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MEMORY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(MEMORY_LEFS) $(LANE_DIR)/$(LANE).lef
 OPEN_RUN = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+HANDOFF_NAMES := $(TOP).gds $(TOP).lef $(TOP).v $(LANE).v $(TOP).spef $(LANE).spef \
+  $(foreach corner,$(TOP_CORNERS),$(TOP)_$(corner).lib $(LANE)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
 
 # The kit's clock gates put a condition on their clock arcs that the timer
 # takes as false once scan_en is held high, so that every gated branch stops
@@ -223,104 +236,53 @@ OPEN_RUN = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 HANDOFF_LIB_DIR := $(BUILD)/handoff_lib
 GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
 SEQ_LIBS := $(notdir $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_*_nldm_*.lib)))
+HANDOFF_SEQ_LIBS := $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
 
 $(HANDOFF_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	@grep -q '$(GATE_CONDITION)' $< || { echo "hand-off: no clock gate condition in $<"; exit 1; }
 	sed '/timing_type : combinational_/{n;/$(GATE_CONDITION)/d;}' $< > $@
 
-$(TOP_DIR)/abstract.sum: FORCE
-	@$(STAMP) $@ flow/abstract.tcl flow/stap_abstract.tcl $(TOP_SDC_FUNC)
-
-$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/12_final.odb $(TOP_DIR)/abstract.sum
-	@echo "layout: $(TOP) $* view"
-	@CORNER=$* $(call layout_env,$(TOP),$(TOP_SDC_FUNC)) \
-	  $(call PNR_RUN,flow/stap_abstract.tcl,$(TOP_DIR)/abstract_$*.log)
-
-$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib ;
-
 # Netlists without the physical cells, and parasitics. The layout flow's own
 # extraction leaves 6.6 ps less setup slack than sign-off's on the same layout,
 # so the hand-off parasitics are extracted from the final DEF as sign-off does.
-# $(call handoff_layout,level,macro LEF views)
-define handoff_layout
-$(HANDOFF_DIR)/$(1).spef: $(BUILD)/$(1)/12_final.odb scripts/handoff_layout.tcl $(2)
-	@echo "hand-off: $(1) netlist and parasitics"
-	@mkdir -p $(HANDOFF_DIR)
-	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR) DEF=$(BUILD)/$(1)/final.def MACRO_LEFS='$(2)' \
-	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(BUILD)/$(1)/handoff_layout.log)
+# The lane's are written once and copied into every release.
+LANE_HANDOFF_DIR := $(LANE_DIR)/handoff
 
-$(HANDOFF_DIR)/$(1).v: $(HANDOFF_DIR)/$(1).spef ;
-endef
-$(eval $(call handoff_layout,$(LANE),))
-$(eval $(call handoff_layout,$(TOP),$(TOP_MACRO_LEFS)))
+$(LANE_HANDOFF_DIR)/$(LANE).spef: $(LANE_DIR)/final.def scripts/handoff_layout.tcl
+	@echo "hand-off: $(LANE) netlist and parasitics"
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LANE) HANDOFF_DIR=$(@D) DEF=$< MACRO_LEFS='' \
+	  $(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(LANE_DIR)/handoff_layout.log)
+
+$(LANE_HANDOFF_DIR)/$(LANE).v: $(LANE_HANDOFF_DIR)/$(LANE).spef ;
 
 # Constraints of each mode at each corner, with plain port delays
-# $(call handoff_sdc,mode,corner)
+# $(call handoff_sdc,release,layout folder,constraints folder,mode,corner)
 define handoff_sdc
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_DIR)/$(TOP).spef constraints/$(TOP)_$(1).sdc scripts/handoff_sdc.tcl \
-  $(LANE_DIR)/$(LANE)_$(2).lib $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
-	@echo "hand-off: $(TOP) $(1) constraints at the $(2) corner"
-	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) CORNER=$(2) SOURCE_SDC=constraints/$(TOP)_$(1).sdc \
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(4)_$(5).sdc: $(HANDOFF_DIR)/$(1)/$(TOP).spef $(3)/$(TOP)_$(4).sdc scripts/handoff_sdc.tcl \
+  $(LANE_DIR)/$(LANE)_$(5).lib $(HANDOFF_SEQ_LIBS)
+	@echo "hand-off $(1): $(TOP) $(4) constraints at the $(5) corner"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) CORNER=$(5) SOURCE_SDC=$(3)/$(TOP)_$(4).sdc \
 	  TARGET_SDC=$$@ TOP=$(TOP) \
-	  NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP).spef MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	  MACRO_LIBS='$(MEMORY_LIBS) $(LANE_DIR)/$(LANE)_$(2).lib' \
-	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_sdc_$(1)_$(2).log)
+	  NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(1)/$(TOP).spef MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  MACRO_LIBS='$(MEMORY_LIBS) $(LANE_DIR)/$(LANE)_$(5).lib' \
+	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl,$(2)/handoff_sdc_$(4)_$(5).log)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
-
-# Timing views of both levels, the abstract and the layout. The GDS must place
-# both lanes and every memory where the final layout does.
-define handoff_copy
-$(HANDOFF_DIR)/$(notdir $(1)): $(1)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $$< $$@
-endef
-$(foreach view,$(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib $(LANE_DIR)/$(LANE)_$(corner).lib), \
-  $(eval $(call handoff_copy,$(view))))
-
-$(HANDOFF_DIR)/$(TOP).gds: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(LANE_DIR)/final.gds scripts/check_gds_cells.py \
-  $(TOP_MACRO_LEFS)
-	@echo "hand-off: $(TOP) GDS"
-	@mkdir -p $(HANDOFF_DIR)
-	@$(KLAYOUT_PYTHON) scripts/check_gds_cells.py $< --top $(TOP) --def $(TOP_DIR)/final.def \
-	  $(addprefix --lef ,$(TOP_MACRO_LEFS)) --block $(LANE)=$(LANE_DIR)/final.gds --allow-empty 'fake(ram|regfile)_.*' \
-	  > $(TOP_DIR)/gds_check.log 2>&1 || { cat $(TOP_DIR)/gds_check.log; exit 1; }
-	@grep '^check_gds_cells' $(TOP_DIR)/gds_check.log
-	cp $< $@
-
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/, $(TOP).gds $(TOP).lef $(TOP).v $(LANE).v $(TOP).spef $(LANE).spef \
-  $(foreach corner,$(TOP_CORNERS),$(TOP)_$(corner).lib $(LANE)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP)_$(mode)_$(corner).sdc)))
-
-# Files of an earlier hand-off that this one no longer writes are removed.
-handoff: $(HANDOFF_FILES)
-	@cd $(HANDOFF_DIR) && for file in *; do \
-	  case " $(notdir $(HANDOFF_FILES)) " in *" $$file "*) ;; *) echo "hand-off: removing $$file"; rm -rf $$file ;; esac; \
-	done
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES))
 
 # A fresh timer reads the hand-off files alone, with the kit's and the
 # memories' Liberty, and must give sign-off's slacks. The lane is read as its
 # timing view, as sign-off reads it, and also flat.
-# $(call handoff_timing,mode,corner,lane)
+# $(call handoff_timing,release,mode,corner,lane)
 define handoff_timing
-$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).log: $(HANDOFF_FILES) scripts/handoff_check.tcl $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
+$(HANDOFF_CHECK_DIR)/$(1)/$(2)_$(3)_$(4).log: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_NAMES)) scripts/handoff_check.tcl \
+  $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $$(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) TOP=$(TOP) LANE=$(LANE) LANES='$(HANDOFF_LANES)' \
-	  MODE=$(1) CORNER=$(2) VARIANT=$(3) $$(call OPEN_RUN,$(STA) -no_splash -exit scripts/handoff_check.tcl,$$@)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) TOP=$(TOP) LANE=$(LANE) \
+	  LANES='$(HANDOFF_LANES)' MODE=$(2) CORNER=$(3) VARIANT=$(4) \
+	  $$(call OPEN_RUN,$(STA) -no_splash -exit scripts/handoff_check.tcl,$$@)
 	@grep '^handoff_check:' $$@
 endef
-HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
-  $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_$(lane).log)))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
-  $(eval $(call handoff_timing,$(mode),$(corner),$(lane))))))
-
-SIGNOFF_SCRIPTS += handoff-check
-
-handoff-check: $(HANDOFF_TIMING)
-	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_TIMING) --signoff $(SIGNOFF_TOP_DIR) \
-	  --tolerance $(HANDOFF_TOLERANCE_PS) --modes $(HANDOFF_MODES) --corners $(TOP_CORNERS)
 
 # The top's Liberty arcs at a few ports, against the same paths timed flat
 ARC_CORNERS := slow fast
@@ -328,15 +290,108 @@ ARC_PORTS := s_axis_tdata[0] core_clk s_axis_tvalid core_clk m_axis_tready core_
   s_axil_wdata[7] cfg_clk m_axis_tdata[0] core_clk m_axis_tvalid core_clk s_axis_tready core_clk \
   s_axil_rdata[0] cfg_clk s_axil_bvalid cfg_clk
 
-$(HANDOFF_CHECK_DIR)/arcs_%.log: $(HANDOFF_FILES) scripts/handoff_arcs.tcl $(addprefix $(HANDOFF_LIB_DIR)/,$(SEQ_LIBS))
-	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) TOP=$(TOP) LANE=$(LANE) LANES='$(HANDOFF_LANES)' \
-	  CORNER=$* ARCS_DIR=$(@D) ARC_PORTS='$(ARC_PORTS)' $(call OPEN_RUN,$(STA) -no_splash -exit scripts/handoff_arcs.tcl,$@)
+# $(call handoff_release,release,layout folder,constraints folder,sign-off folder)
+define handoff_release
+# abstract and timing views
+# The corners run one after another, because each session rewrites the
+# folder's abstract.sdc before reading it.
+$(2)/abstract.sum: FORCE
+	@$$(STAMP) $$@ flow/abstract.tcl flow/stap_abstract.tcl $(3)/$(TOP)_func.sdc
 
-handoff-arcs: $(foreach corner,$(ARC_CORNERS),$(HANDOFF_CHECK_DIR)/arcs_$(corner).log) scripts/liberty_arcs.py
-	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(ARC_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
-	  --flat $(HANDOFF_CHECK_DIR)/arcs_$(corner).log) --load 'm_axis_*=8' --load '*=4' > $(HANDOFF_CHECK_DIR)/arcs.txt; \
-	  status=$$?; cat $(HANDOFF_CHECK_DIR)/arcs.txt; exit $$status
+$(2)/$(TOP)_%.lib: $(2)/12_final.odb $(2)/abstract.sum
+	@echo "layout: $(TOP) $$* view of release $(1)"
+	@CORNER=$$* LEVEL=$(TOP) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(3)/$(TOP)_func.sdc \
+	  $$(call PNR_RUN,flow/stap_abstract.tcl,$(2)/abstract_$$*.log)
+
+$(2)/$(TOP)_typical.lib: | $(2)/$(TOP)_slow.lib
+$(2)/$(TOP)_fast.lib: | $(2)/$(TOP)_typical.lib
+$(2)/$(TOP).lef: $(2)/$(TOP)_slow.lib ;
+
+# netlist, parasitics and constraints
+$(HANDOFF_DIR)/$(1)/$(TOP).spef: $(2)/final.def scripts/handoff_layout.tcl $(TOP_MACRO_LEFS)
+	@echo "hand-off $(1): $(TOP) netlist and parasitics"
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(TOP) HANDOFF_DIR=$$(@D) DEF=$$< MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(2)/handoff_layout.log)
+
+$(HANDOFF_DIR)/$(1)/$(TOP).v: $(HANDOFF_DIR)/$(1)/$(TOP).spef ;
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$$(eval $$(call handoff_sdc,$(1),$(2),$(3),$(mode),$(corner)))))
+
+# copied views
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP)_$(corner).lib)): $(HANDOFF_DIR)/$(1)/%: $(2)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(foreach corner,$(TOP_CORNERS),$(LANE)_$(corner).lib)): $(HANDOFF_DIR)/$(1)/%: $(LANE_DIR)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(LANE).v $(LANE).spef): $(HANDOFF_DIR)/$(1)/%: $(LANE_HANDOFF_DIR)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The GDS must place both lanes and every memory where the final layout does,
+# and hold every cell once, as its library or the lane's own GDS draws it.
+$(HANDOFF_DIR)/$(1)/$(TOP).gds: $(2)/final.gds $(2)/final.def $(LANE_DIR)/final.gds scripts/check_gds_cells.py $(TOP_MACRO_LEFS)
+	@echo "hand-off $(1): $(TOP) GDS"
+	@mkdir -p $$(@D)
+	@$(KLAYOUT_PYTHON) scripts/check_gds_cells.py $$< --top $(TOP) --def $(2)/final.def \
+	  $(addprefix --lef ,$(TOP_MACRO_LEFS)) --block $(LANE)=$(LANE_DIR)/final.gds $(addprefix --cells ,$(GDS_CELLS)) \
+	  --allow-empty 'fake(ram|regfile)_.*' > $(2)/gds_check.log 2>&1 || { cat $(2)/gds_check.log; exit 1; }
+	@grep '^check_gds_cells' $(2)/gds_check.log
+	cp $$< $$@
+
+# Files of an earlier hand-off that this one no longer writes are removed.
+handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_NAMES))
+	@cd $(HANDOFF_DIR)/$(1) && for file in *; do \
+	  case " $(HANDOFF_NAMES) " in *" $$$$file "*) ;; *) echo "hand-off $(1): removing $$$$file"; rm -rf $$$$file ;; esac; \
+	done
+	@cd $(HANDOFF_DIR)/$(1) && ls -l $(HANDOFF_NAMES)
+
+# timing against sign-off
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
+  $$(eval $$(call handoff_timing,$(1),$(mode),$(corner),$(lane))))))
+
+handoff-check-$(1): $(4)/report.json $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(foreach lane,lib flat, \
+  $(HANDOFF_CHECK_DIR)/$(1)/$(mode)_$(corner)_$(lane).log)))
+	$(PYTHON) scripts/handoff_compare.py $$(filter %.log,$$^) --signoff $(4) \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) --modes $(HANDOFF_MODES) --corners $(TOP_CORNERS)
+
+# Liberty arcs against flat timing
+$(HANDOFF_CHECK_DIR)/$(1)/arcs_%.log: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_NAMES)) scripts/handoff_arcs.tcl $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(HANDOFF_LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) TOP=$(TOP) LANE=$(LANE) \
+	  LANES='$(HANDOFF_LANES)' CORNER=$$* ARCS_DIR=$$(@D) ARC_PORTS='$(ARC_PORTS)' \
+	  $$(call OPEN_RUN,$(STA) -no_splash -exit scripts/handoff_arcs.tcl,$$@)
+
+handoff-arcs-$(1): $(foreach corner,$(ARC_CORNERS),$(HANDOFF_CHECK_DIR)/$(1)/arcs_$(corner).log) scripts/liberty_arcs.py
+	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(ARC_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib \
+	  --flat $(HANDOFF_CHECK_DIR)/$(1)/arcs_$(corner).log) --load 'm_axis_*=8' --load '*=4' > $(HANDOFF_CHECK_DIR)/$(1)/arcs.txt; \
+	  status=$$$$?; cat $(HANDOFF_CHECK_DIR)/$(1)/arcs.txt; exit $$$$status
+endef
+
+$(foreach release,$(RELEASES),$(eval $(call handoff_release,$(release),$(RELEASE_LAYOUT_$(release)),$(RELEASE_CONSTRAINTS_$(release)),$(RELEASE_SIGNOFF_$(release)))))
+
+.PHONY: $(foreach release,$(RELEASES),handoff-$(release) handoff-check-$(release) handoff-arcs-$(release))
+
+# Anything else beside the release folders is left from an earlier hand-off.
+handoff: $(addprefix handoff-,$(RELEASES))
+	@cd $(HANDOFF_DIR) && for file in *; do \
+	  case " $(RELEASES) " in *" $$file "*) ;; *) echo "hand-off: removing $$file"; rm -rf $$file ;; esac; \
+	done
+
+# Every release is checked, and the target fails if any one fails.
+SIGNOFF_SCRIPTS += handoff-check
+
+handoff-check:
+	@status=0; \
+	for release in $(RELEASES); do \
+	  $(MAKE) --no-print-directory handoff-check-$$release || status=1; \
+	done; \
+	exit $$status
+
+handoff-arcs: $(addprefix handoff-arcs-,$(RELEASES))
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own.
