@@ -8,7 +8,7 @@ The figures below come from the signed-off layouts of run 17, which built both l
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layouts into ``build/handoff``, and ``make handoff-check`` times the hand-off files alone against the sign-off report of the same layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
+``make handoff`` builds every view from the final layouts into one folder per release, ``build/handoff/1.0`` and ``build/handoff/1.1``, and ``make handoff-check`` times each release's files alone against the sign-off report of its own layout (runs/16_handoff_views.rst). The lane's views are the same in both releases. On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Hand-off views
      - Notes
    * - Layout
      - ``stap.gds``
-     - Merged with the lanes' layouts. The SRAM macros have no layout of their own and stay as empty cells, placed and oriented as in the final layout.
+     - Merged with the lanes' layouts, each standard cell defined once for the top and both lanes. The SRAM macros have no layout of their own and stay as empty cells, placed and oriented as in the final layout.
    * - Abstract
      - ``stap.lef``
      - Signal pins on M4 (the edges with horizontal tracks) and M5. The supply pins are the 26 M9 straps of each of VDD and VSS, where the SoC's grid meets the block. M1 to M8 are obstructed over the whole block and M9 is left open.

@@ -286,6 +286,16 @@ with the record.
      - 0
      - 7,280.9 um2 (top)
      - ``18_release.rst``
+   * - 21
+     - top
+     - GDS of run 18's layouts streamed again with one definition of each cell, DRC and LVS of sign-off pass with the same markers, hand-off per release
+     - hand-off check +6.5 ps, as sign-off
+     - not run
+     - hand-off check +11.6 ps (FF), as sign-off
+     - not run
+     - 0
+     - not run
+     - ``21_handoff_gds.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
