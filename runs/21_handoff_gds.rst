@@ -110,6 +110,6 @@ Not run
 -------
 
 - The 1.1 path was not run, because the ECO's layout, constraints and sign-off folder do not exist yet. ``make -n handoff-check-1.1``, with the three release settings pointed at stand-in files, expanded every rule: the abstract sessions with the 1.1 constraints, the netlist, parasitics and six SDC files, the copies, the GDS check and the twelve timing runs. Without them, ``make handoff-1.1`` stops at ``No rule to make target 'build/stap_irq/final.gds'`` and ``make handoff-check-1.1`` at ``No rule to make target 'build/signoff/stap_irq/report.json'``.
-- Only the decks group of sign-off ran on the new GDS. The lane's sign-off was not run again on its restreamed GDS, which draws the same as before but differs in its dates. The top's levels check wants the lane's report on the same GDS, so the lane must be signed off again before the top, as ``make signoff`` does.
+- Only the decks group of the top's sign-off ran on the new GDS. The lane's GDS draws the same as before but differs in its dates, and the top's levels check wants the lane's report on the same GDS. A ``make -n signoff`` meant as a dry run executed the sign-off recipe, because it calls make recursively: the lane's whole sign-off under the release bars ran on the restreamed lane GDS (``cb8df308...``) and gave ``SIGNOFF PASS stap_cov_lane`` in this build folder, and the top's whole run that followed was stopped unfinished. The top's 1.0 report in ``build/signoff/stap`` was then restored from the signed-off copy, and ``handoff-check-1.0`` passed on it again. The top has no whole sign-off on the new GDS.
 - The ECO's GDS must be streamed by the fixed script. A 1.1 GDS streamed before this change holds the shared cells twice, and ``handoff-1.1`` stops at its GDS check.
 - ``make handoff-arcs`` was not run.
