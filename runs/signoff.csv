@@ -38,3 +38,26 @@ stap_cov_lane,setup_slack_ns,0.02575
 stap_cov_lane,synth_cells,7258
 stap_cov_lane,timed_endpoints,10148
 stap_cov_lane,wire_length_um,45582.4
+stap_irq,bench_capacity_cycles_per_problem,643.4
+stap_irq,bench_cycles_per_problem,1024
+stap_irq,bench_cycles_per_problem_frame5_back_to_back,1024
+stap_irq,bench_cycles_per_problem_frame5_with_gap,1024
+stap_irq,bench_cycles_per_problem_frame6_back_to_back,1024
+stap_irq,bench_cycles_per_problem_frame6_with_gap,1024
+stap_irq,bench_cycles_per_problem_frame7_back_to_back,1024
+stap_irq,bench_cycles_per_problem_frame7_with_gap,1024
+stap_irq,bench_power_from_ns,7185.1
+stap_irq,bench_power_to_ns,19682
+stap_irq,cell_area_um2,7292.38
+stap_irq,core_area_um2,28419.6
+stap_irq,die_area_um2,29167.5
+stap_irq,excepted_endpoints,16
+stap_irq,exceptions,7
+stap_irq,hold_slack_ns,0.011566
+stap_irq,max_delays_ns,13.051
+stap_irq,period_ns,1.017
+stap_irq,power_mw,62.2489
+stap_irq,setup_slack_ns,0.006526
+stap_irq,synth_cells,38159
+stap_irq,timed_endpoints,38517
+stap_irq,wire_length_um,407930
