@@ -44,10 +44,12 @@ add_cell eco_write_other NAND2x1_ASAP7_75t_R {A eco_write_take B eco_write_word7
 
 # IRQ_ENABLE
 # The gate opens for a write and during the reset, as the inferred gates of the other groups do.
+# It drives its six flops without a tree below it, so it is the x3 cell, which holds their clock
+# slew at SS under the 60 ps that the tree keeps to.
 # Its clock and test enable are joined by the clock and scan stages.
 add_cell eco_enable_write AND3x1_ASAP7_75t_R {A eco_write_take B eco_write_word7 C eco_byte0 Y eco_enable_write}
 add_cell eco_enable_open OR2x2_ASAP7_75t_R [list A eco_enable_write B $cfg_reset_low Y eco_enable_open]
-add_cell u_regs/clockgate_irq_enable ICGx1_ASAP7_75t_R {ENA eco_enable_open GCLK eco_enable_clk}
+add_cell u_regs/clockgate_irq_enable ICGx3_ASAP7_75t_R {ENA eco_enable_open GCLK eco_enable_clk}
 foreach bit {0 1 2 3 4 5} {
   add_cell eco_enable_next$bit NOR2x1_ASAP7_75t_R [list A $cfg_reset_low B $write_data_low($bit) Y eco_enable_next$bit]
   add_cell u_regs/irq_enable\[$bit\]\$_DFFE_PP_ DFFHQNx1_ASAP7_75t_R [list D eco_enable_next$bit CLK eco_enable_clk QN eco_enable_low$bit]
