@@ -157,7 +157,7 @@ doc/images/$(IRQ).png: $(IRQ_DIR)/8_final.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(IRQ_MACRO_LEFS)" DEF=$(IRQ_DIR)/final.def IMAGE=$@ \
 	  WIDTH=$(PICTURE_WIDTH_$(TOP)) DRAW_WIDTH=$(PICTURE_DRAW_WIDTH_$(TOP)) \
-	  MARK_CELLS=$(IRQ_DIR)/8_final.cells MARK_TEXT="release 1.1 ECO" \
+	  MARK_CELLS=$(IRQ_DIR)/8_final.cells MARK_TEXT="1.1 ECO" \
 	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(IRQ_DIR)/picture.log) > /dev/null 2>&1 \
 	  || { tail -n 20 $(IRQ_DIR)/picture.log; exit 1; }
 	@$(MAGICK) $@ -resize $(PICTURE_WIDTH_$(TOP))x $@

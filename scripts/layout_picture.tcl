@@ -210,16 +210,8 @@ if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
   foreach inst $marked {
     label_instances [list $inst] "\u25a0" center orange [expr {$text_size / 2}]
   }
-  # The caption goes above the cell that lies nearest the middle of the marked ones.
-  set xs [lsort -integer [lmap inst $marked {lindex [$inst getLocation] 0}]]
-  set ys [lsort -integer [lmap inst $marked {lindex [$inst getLocation] 1}]]
-  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
-  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
-  set nearest [lindex [lsort -integer -index 1 [lmap inst $marked {
-    lassign [$inst getLocation] x y
-    list $inst [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-  }]] 0 0]
-  label_instances [list $nearest] "$::env(MARK_TEXT) ([llength $marked] cells)" "bottom center" orange
+  # The caption stands to the west of the marked cells, clear of the labels above them.
+  label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "right center" orange
 }
 
 save_image -width $::env(DRAW_WIDTH) -area $area $::env(IMAGE)
