@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the patched testbench and checks of the ECO's sign-off, none of which had been run when the rows were written.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the patched testbench (``eco/bench.patch``, which keeps the twelve runs of design.json) and checks of the ECO's sign-off, all of which passed in the release run of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +86,12 @@ The plan was reviewed against the requirements before any design work, by workin
      - Offset 0x1C is outside the 1.0 map, so ``bresp`` and ``rresp`` answer ``DECERR`` there. An ECO that patches only the new flops and the read data lets a write of 0x1C take effect while it still answers ``DECERR``, against the rule that a write answered with an error changes nothing, and equivalence fails on ``bresp`` and ``rresp``.
      - serious
      - Equivalence of the 1.0 netlist with the resynthesised 1.1 netlist lists every register whose next state changed, and each one is patched: the read data bits of ``PARAM``, ``STATUS`` and ``IRQ_ENABLE``, ``bresp``, ``rresp`` and the new flops.
-     - sign-off ``equiv`` and ``rtl`` of the ECO netlist against the patched RTL, bench ``+test=irq`` (``bresp`` and ``rresp`` checked on every access to 0x1C)
+     - sign-off ``equiv`` and ``rtl`` of the ECO netlist against the patched RTL, bench ``+test=stream`` and ``+test=config`` (``bresp`` and ``rresp`` checked on every access to 0x1C)
    * - E2
      - With ``IDLE`` as an interrupt source, ``irq`` stays high while the block is idle and a write of 1 to ``STATUS[8]`` does nothing, so the handler is entered again. At quarter load ``IDLE`` can be high for one ``core_clk`` cycle (the last packet counted on the edge at which ``s_axis_tvalid`` wakes the loader), which ``cfg_clk`` either misses or sees as an interrupt with no cause left in ``STATUS``.
      - serious
      - A sticky ``DONE`` flag (``STATUS[5]``, write 1 to clear) is set when ``IDLE`` rises, carried as a core event held for two ``core_clk`` cycles from flops on the ungated trunk. ``IRQ_ENABLE[5:0]`` enable the six sticky flags, and ``IDLE`` drives no interrupt.
-     - bench ``+test=irq`` (a wake in the cycle in which the last packet completes sets ``DONE`` and raises ``irq`` once, and a write of 1 clears it), bench ``+test=quarter`` (interrupts counted against problems)
+     - bench ``+test=idle`` (a wake swept across the cycle in which the last packet completes sets ``DONE`` and raises ``irq`` once, and a write of 1 clears it), bench ``+test=quarter`` (interrupts counted against problems)
    * - E3
      - Copying the read data cones from a fresh synthesis replaces the whole 32-bit read multiplexer, so hundreds of 1.0 cells are removed and the frozen placement check fails, and leaving them unloaded adds dead cells. An ``irq`` pin between two ``s_axil_`` pins changes the neighbour of the next pin, which fails pin order.
      - serious
@@ -106,4 +106,4 @@ The plan was reviewed against the requirements before any design work, by workin
      - Of about 186 ``cfg_clk`` tree ends in the 1.0 register file only about 16 are ungated, so the nearest leaf is usually a clock gate. An ``irq`` flop on a staging byte's gate updates only when that byte is written, so a ``PIVOT`` event with its enable set never raises ``irq``.
      - minor
      - The ``irq`` and ``DONE`` flops and the new gate are clocked from an ungated ``cfg_clk`` tree buffer found by query, near the mean ``cfg_clk`` arrival.
-     - sign-off ``equiv`` (clock gates proved as enables), bench ``+test=irq`` on the ECO netlist (sign-off ``gatesim``), port register skew in sign-off ``clocks``
+     - sign-off ``equiv`` (clock gates proved as enables), the interrupt cases of ``+test=config``, ``+test=idle`` and ``+test=resets`` on the ECO netlist (sign-off ``gatesim``), port register skew in sign-off ``clocks``

@@ -344,9 +344,9 @@ What the SoC must not do
 Release 1.1
 -----------
 
-Release 1.1 adds one output, the level interrupt ``irq``, as an ECO on the routed 1.0 top (doc/spec.rst, "Release 1.1: interrupt output"). The die and the macros are unchanged, and every 1.0 pin keeps its place. The figures above are those of release 1.0. The figures that need the routed ECO, such as the position of the new pin, its slack and the new length of chain cfg, are not given yet and will be added from the ECO's run record.
+Release 1.1 adds one output, the level interrupt ``irq``, as an ECO on the routed 1.0 top (doc/spec.rst, "Release 1.1: interrupt output"). The die and the macros are unchanged, and every 1.0 pin keeps its place. The figures above are those of release 1.0. The views of 1.1 are in ``build/handoff/1.1``, written by ``make handoff`` from the ECO's layout, and ``make handoff-check`` times them against the ECO's sign-off (run 23). The top then has 260 signal pins, and chain 4 (``cfg``) holds 727 cells, the 11 new flops among them.
 
-``irq`` is a south-edge pin on M5, the layer of the ``s_axil_`` pins. It is placed after the last pin of the south edge, so every 1.0 pin keeps its neighbours. It is driven through a port buffer from a flop on ``cfg_clk`` and has the AXI4-Lite budget:
+``irq`` is a south-edge pin on M5, the layer of the ``s_axil_`` pins, 0.024 um wide at x = 145.440 um, one pin pitch (0.096 um) after ``s_axil_araddr[7]``, the last pin of that edge, so every 1.0 pin keeps its neighbours. It is driven through a port buffer from a flop on ``cfg_clk`` and has the AXI4-Lite budget:
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,41 @@ All figures in the first table come from ``make power-ratio`` in run 17, on the 
      -
      - 17, sign-off power check
 
+Release 1.1
+-----------
+
+The ECO adds 93 cells to the top, 11 of them flops. Three flops (the DONE event) and the ``irq`` and ``DONE`` registers run on ungated clock buffers, because they must see every edge, and the six ``IRQ_ENABLE`` bits sit behind a gate of their own. The figures come from ``make eco-checks`` in run 23, on the ECO's layout and the 1.1 testbench's runs, measured as for 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - of which clock
+     - Share of full load
+     - Limit
+     - 1.0 (run 17)
+   * - Full load
+     - 12.701 mW
+     - 5.963 mW
+     - 100%
+     -
+     - 12.692 mW
+   * - Quarter load
+     - 4.427 mW
+     - 2.387 mW
+     - 34.9%
+     - 40%
+     - 34.8%
+   * - Idle
+     - 1.405 mW
+     - 1.215 mW
+     - 11.1%
+     - 12%
+     - 11.0%
+
+Flops behind a clock gate stay at 99.1% (12,703 of 12,824) and SLVT cells at 1.8% (1,268 of 69,832). Sign-off's whole-block figure on the workload is 62.25 mW, against 62.24 mW in 1.0, and the static IR drop of the top is 1.83%, as in 1.0. The idle figure rises by 0.009 mW, of which 0.004 mW is clock power, and the idle ratio keeps about one point of margin.
+
 How they were measured
 ----------------------
 

@@ -300,6 +300,6 @@ Release 1.1 is built as an increment on the routed 1.0 database, and every 1.0 c
 
 * the six ``IRQ_ENABLE`` bits, behind a new clock gate whose test enable is on ``scan_en``
 * ``DONE`` and the ``irq`` register, on an ungated ``cfg_clk`` tree buffer whose arrival lies near the mean ``cfg_clk`` arrival
-* the three flops of the ``DONE`` event, on an ungated ``core_clk`` tree buffer beside the logic that forms ``IDLE``
+* the three flops of the ``DONE`` event, on an ungated ``core_clk`` tree buffer beside the logic that forms ``IDLE``. That logic is formed again for them from the two problem counts and the loader enable, because synthesis keeps no net of its own for ``IDLE`` in the 1.0 netlist
 
 The new flops are scan flops (SDFH with SE on ``scan_en``) on chain 4, the ``cfg_clk`` chain. The OR of the enabled flags and the port buffer complete the change. ``irq`` is a south-edge pin on the layer of the ``s_axil_`` pins, placed after the last pin of that edge, so that no 1.0 pin changes its neighbour. The die, every macro and every 1.0 pin are unchanged. Unchanged cells are locked while the new cells are placed, the new nets are routed incrementally and the touched nets are rerouted. The ECO has its own sign-off configuration with the locked limits of the top and a frozen table against the routed 1.0 database (placement, clock tree, outline and pin order), and equivalence is proved against the patched RTL.

@@ -316,6 +316,26 @@ with the record.
      - 0
      - not run
      - ``21_handoff_gds.rst``
+   * - 22
+     - top, release 1.1 ECO
+     - the ECO's eight stages on run 18's routed top, whole sign-off of the ECO with --record, SIGNOFF PASS, own checks pass
+     - +0.6 ps after repair, signoff +6.5 ps, flat +6.4 ps
+     - 0
+     - +11.7 ps, signoff +11.6 ps (FF), flat +9.5 ps (in a lane)
+     - 0
+     - 0
+     - 7,292.4 um2 (93 cells added)
+     - ``22_eco_irq.rst``
+   * - 23
+     - both and the ECO
+     - clean clone of 56744b5 to GDS, SIGNOFF PASS for the lane, the 1.0 top and the ECO under --release, own checks on both tops and hand-off check of both releases pass
+     - signoff +6.5 ps (both tops), +25.8 ps (lane), flat +6.4 ps
+     - 0
+     - signoff +11.6 ps (both tops), +9.5 ps (lane), flat +9.5 ps
+     - 0
+     - 0
+     - 7,292.4 um2 (ECO top)
+     - ``23_release_1_1.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
