@@ -11,3 +11,8 @@ proc routed_eco_repair {hold_margin rules bottom_layer top_layer repair_hold rep
   repair_routed_timing {*}$options -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# Hold alone: buffers only on the ends that miss the margin (laypnr's -hold_missed_only)
+proc missed_hold_repair {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
