@@ -38,7 +38,7 @@ if {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $loads > 0} {
   } else {
     # Hold alone is mended at the ends that miss it, and the new buffers are routed.
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    missed_hold_repair $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
