@@ -111,7 +111,7 @@ What failed on the way
 
 - The first trial appended the new flops to the end of chain 4 and let the legaliser place the new cells. The chain ends at its output gate in the north-east, so the new flops got two hops of about 140 um (358 ps of slew at SS), and the legaliser put the core event flops 100 um from their logic, because the rows beside the problem counts are broken into gaps narrower than a flop. Each group of flops now joins the chain after the chain flop nearest its logic, start points come from rounds of averaging over the functional nets, and each cell takes the nearest row gap that holds it.
 - Tapping the core reset at its synchronizer rerouted a net that also feeds the lanes, and setup fell to -12.4 ps on the lanes' reset path. The ECO now taps the branch of each reset's buffer tree that feeds a register of the same reset beside the new logic.
-- The router's combined routed repair padded about 90 ends of the 1.0 logic that met hold narrowly (50 buffers, 7 1.0 cells resized) and, once hold was off, still split five tie nets at the matrix memories (RSZ-9912), which sign-off counted as 5 cells removed against the goal of 0. Hold alone is now mended with ``repair_timing -hold_missed_only`` and an incremental route, and the combined repair runs only for setup, slew or load failures, with the 1.0 cells locked. One repair cell's legalisation had moved a 1.0 cell by one site before that lock.
+- The router's combined routed repair padded about 90 ends of the 1.0 logic that met hold narrowly (50 buffers, 7 1.0 cells resized) and, once hold was off, still split five tie nets at the matrix memories, a tie repair that it makes on every call, which sign-off counted as 5 cells removed against the goal of 0. Hold alone is now mended by a hold repair limited to the ends that miss (a hook in tools/) and an incremental route, and the combined repair runs only for setup, slew or load failures, with the 1.0 cells locked. One repair cell's legalisation had moved a 1.0 cell by one site before that lock.
 - Sign-off found the scan enable branch of the core flops at 0.34 ns of slew (limit 0.32) and their clock at 72.7 ps at TT (limit 60), both from long wires the flow's extraction had not flagged. The enable branch is now the nearest with the shortest span, the core clock the nearest ungated leaf, and placement draws each new flop to its clock buffer.
 - After this run the own clock slew check, which holds every tree pin at SS to 60 ps, found the ``IRQ_ENABLE`` flops at 88.8 ps: the new gate, an ``ICGx1``, drives its six flops with no tree below it. It is now an ``ICGx3``, and the worst tree pin is the 1.0 tree's again, 51.4 ps. The flat ``cfg_clk`` spread then falls to 86.8 ps (run 23). Sign-off's equiv, frozen, electrical, slack and clocks checks passed on the changed layout (93 cells added, 170 nets rerouted), and run 23 signed it off whole.
 - The frozen table first listed the new combinational cells under ``except``. Sign-off reports only the new clock sinks and the new pin as changes and fails a name that matches nothing, so only those are listed.
