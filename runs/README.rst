@@ -336,6 +336,16 @@ with the record.
      - 0
      - 7,292.4 um2 (ECO top)
      - ``23_release_1_1.rst``
+   * - 24
+     - both and the ECO
+     - clean clone of 6b3e0a8, the hold repair in the hooks, final DEFs as run 23, SIGNOFF PASS for all three under --release, own checks and hand-off checks pass
+     - as run 23
+     - 0
+     - as run 23
+     - 0
+     - 0
+     - as run 23
+     - ``24_release_1_1.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
