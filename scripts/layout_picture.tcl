@@ -58,6 +58,7 @@ proc label_instances {insts text anchor color {size 0}} {
   switch $anchor {
     "right center" {set x [expr {$x_min - 1}]}
     "bottom center" {set y [expr {$y_max + 2}]}
+    "left center" {set x [expr {$x_max + 6}]}
   }
   add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
 }
@@ -89,9 +90,6 @@ foreach inst $insts {
     lappend gates $inst
   }
 }
-label_instances $gates "root gates" "bottom center" red
-# The gates are too small to see at this scale, so a square is drawn around them.
-label_instances $gates "\u25a1" center red [expr {2 * $text_size}]
 
 # PORTS
 # Pins are far smaller than a pixel, so each is marked by a square. A pin
@@ -213,5 +211,15 @@ if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
   # The caption stands to the west of the marked cells, clear of the labels above them.
   label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "right center" orange
 }
+
+# The gates are too small to see at this scale, so a square is drawn around them, after the
+# marked cells so that it stays on top. Where cells are marked, which gather about the gates'
+# clock entry, the name stands to the east of the square (about 5 um across) rather than above it.
+set gate_anchor "bottom center"
+if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
+  set gate_anchor "left center"
+}
+label_instances $gates "\u25a1" center red [expr {2 * $text_size}]
+label_instances $gates "root gates" $gate_anchor red
 
 save_image -width $::env(DRAW_WIDTH) -area $area $::env(IMAGE)
