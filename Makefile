@@ -1,4 +1,11 @@
+# THREADS sets how many jobs the sign-off command runs at once. Every tool that builds a result
+# (synthesis, layout, equivalence, hand-off views, pictures and the own checks' timing runs) runs
+# at TOOL_THREADS whatever THREADS says, because placement, routing and the equivalence search
+# can give other results at another thread count. TOOL_THREADS is among the summed inputs of
+# each synthesis, layout and equivalence stage, so that a stage built at another count is redone.
 THREADS ?= 4
+TOOL_THREADS := 8
+export TOOL_THREADS
 BUILD := build
 TOP := stap
 LANE := stap_cov_lane
@@ -53,7 +60,7 @@ synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 $(LANE_DIR)/synth.sum: FORCE
-	@$(STAMP) $@ $(LANE_RTL) $(LANE_SDC_FUNC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS)
+	@$(STAMP) $@ $(LANE_RTL) $(LANE_SDC_FUNC) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS) $(TOOL_THREADS)
 
 $(LANE_NETLIST): $(LANE_DIR)/synth.sum
 	@echo "synthesis: $(LANE)"
@@ -69,7 +76,7 @@ $(LANE_MODEL): $(LANE_NETLIST) $(LANE_SDC_FUNC) scripts/block_model.tcl
 	  MODEL_SDC=$(LANE_SDC_FUNC) MODEL_OUT=$@ $(call PNR_RUN,scripts/block_model.tcl,$(LANE_DIR)/synth/model.log)
 
 $(TOP_DIR)/synth.sum: $(LANE_MODEL) FORCE
-	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC_FUNC) $(LANE_MODEL) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS)
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC_FUNC) $(LANE_MODEL) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS) $(TOOL_THREADS)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.sum
 	@echo "synthesis: $(TOP)"
@@ -108,6 +115,11 @@ $(TOP_DIR)/equiv_synth/pass: $(TOP_NETLIST) $(LANE_MODEL) tools/equivalence/synt
 	@$(call equiv_job,tools/equivalence/synth.yaml,$(@D),$(TOP),'core_clk'$(comma) 'cfg_clk',off,$(LANE_MODEL))
 	@$(call EQUIV_RUN,$(@D),job.yaml)
 	@touch $@
+
+# The reader of the equivalence reports, on good and bad reports written by its test
+.PHONY: equiv-report-check
+equiv-report-check:
+	@$(PYTHON) tools/equivalence/test_report.py
 
 # The placed top holds scan, so scan_en is held low and the scan outputs,
 # which the RTL ties low, are taken off both sides.
@@ -180,7 +192,7 @@ flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  tag=SS; test $$corner = fast && tag=FF; \
 	  log=$(FLAT_DIR)/$${mode}_$$tag.log; rm -f $$log; \
-	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$tag.spef \
 	  FLAT_SDC=$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc FLAT_REPORTS=$(FLAT_DIR) \
@@ -189,7 +201,7 @@ flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  for kind in setup hold; do grep -q "^flat_timing: $$mode $$tag $$kind: worst slack" $$log || \
 	    { echo "flat_timing: FAIL no $$kind slack for $$mode $$tag"; status=1; }; done; \
 	  log=$(FLAT_DIR)/$${mode}_$${tag}_views.log; rm -f $$log; \
-	  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
 	  VIEWS_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v VIEWS_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$tag.spef \
 	  VIEWS_LANE_LEF=$(LANE_DIR)/$(LANE).lef VIEWS_LANE_LIB=$(LANE_DIR)/$(LANE)_$$corner.lib \
 	  VIEWS_FLAT_PORTS=$(FLAT_DIR)/$${mode}_$${tag}_lane_ports.tsv VIEWS_SDC=$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc \
@@ -264,7 +276,7 @@ $(LANE_HANDOFF_DIR)/$(LANE).spef: $(LANE_DIR)/final.def scripts/handoff_layout.t
 	@echo "hand-off: $(LANE) netlist and parasitics"
 	@mkdir -p $(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LANE) HANDOFF_DIR=$(@D) DEF=$< MACRO_LEFS='' \
-	  $(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(LANE_DIR)/handoff_layout.log)
+	  $(call OPEN_RUN,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(LANE_DIR)/handoff_layout.log)
 
 $(LANE_HANDOFF_DIR)/$(LANE).v: $(LANE_HANDOFF_DIR)/$(LANE).spef ;
 
@@ -278,7 +290,7 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_$(4)_$(5).sdc: $(HANDOFF_DIR)/$(1)/$(TOP).spef $(3)/$
 	  TARGET_SDC=$$@ TOP=$(TOP) \
 	  NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(1)/$(TOP).spef MACRO_LEFS='$(TOP_MACRO_LEFS)' \
 	  MACRO_LIBS='$(MEMORY_LIBS) $(LANE_DIR)/$(LANE)_$(5).lib' \
-	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl,$(2)/handoff_sdc_$(4)_$(5).log)
+	  $$(call OPEN_RUN,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_sdc.tcl,$(2)/handoff_sdc_$(4)_$(5).log)
 endef
 
 # A fresh timer reads the hand-off files alone, with the kit's and the
@@ -307,7 +319,7 @@ define handoff_release
 # The corners run one after another, because each session rewrites the
 # folder's abstract.sdc before reading it.
 $(2)/abstract.sum: FORCE
-	@$$(STAMP) $$@ flow/abstract.tcl flow/stap_abstract.tcl $(3)/$(TOP)_func.sdc
+	@$$(STAMP) $$@ flow/abstract.tcl flow/stap_abstract.tcl $(3)/$(TOP)_func.sdc -- $(TOOL_THREADS)
 
 $(2)/$(TOP)_%.lib: $(2)/12_final.odb $(2)/abstract.sum
 	@echo "layout: $(TOP) $$* view of release $(1)"
@@ -323,7 +335,7 @@ $(HANDOFF_DIR)/$(1)/$(TOP).spef: $(2)/final.def scripts/handoff_layout.tcl $(TOP
 	@echo "hand-off $(1): $(TOP) netlist and parasitics"
 	@mkdir -p $$(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(TOP) HANDOFF_DIR=$$(@D) DEF=$$< MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	  $$(call OPEN_RUN,$(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(2)/handoff_layout.log)
+	  $$(call OPEN_RUN,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(2)/handoff_layout.log)
 
 $(HANDOFF_DIR)/$(1)/$(TOP).v: $(HANDOFF_DIR)/$(1)/$(TOP).spef ;
 
@@ -455,7 +467,7 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check bench mutants coverage synth ci-layout early equiv-placed ci-settings eco-bench
+CI_STEPS := model-check equiv-report-check bench mutants coverage synth ci-layout early equiv-placed ci-settings eco-bench
 
 ci:
 	@passed=0; failed=0; \

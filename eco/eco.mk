@@ -38,7 +38,7 @@ eco-synth: $(IRQ_NETLIST)
 
 # SYNTHESIS
 $(IRQ_DIR)/synth.sum: $(IRQ_SRC)/design.json $(LANE_MODEL) FORCE
-	@$(STAMP) $@ $(IRQ_SRC)/design.json $(IRQ_RTL) $(IRQ_SDC_FUNC) $(LANE_MODEL) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS)
+	@$(STAMP) $@ $(IRQ_SRC)/design.json $(IRQ_RTL) $(IRQ_SDC_FUNC) $(LANE_MODEL) tools/synth.tcl tools/tools.mk -- $(SYNTH_VTS) $(TOOL_THREADS)
 
 $(IRQ_NETLIST): $(IRQ_DIR)/synth.sum
 	@echo "synthesis: $(IRQ)"
@@ -54,14 +54,14 @@ eco_env = LEVEL=$(TOP) BUILD_DIR=$(IRQ_DIR) BASE_DIR=$(TOP_DIR) PLATFORM_DIR=$(P
 # $(call eco_stage,stage,database before,inputs)
 define eco_stage
 $(IRQ_DIR)/$(1).sum: $(3) FORCE
-	@$$(STAMP) $$@ eco/$(1).tcl eco/eco.tcl $(LAYOUT_COMMON) flow/$(TOP).cfg.tcl flow/$(TOP).route.cfg.tcl $(3)
+	@$$(STAMP) $$@ eco/$(1).tcl eco/eco.tcl $(LAYOUT_COMMON) flow/$(TOP).cfg.tcl flow/$(TOP).route.cfg.tcl $(3) -- $(TOOL_THREADS)
 
 $(IRQ_DIR)/$(1).odb: $(2) $(IRQ_DIR)/$(1).sum
 	@echo "eco: $(1)"
 	@$(eco_env) $$(call PNR_RUN,eco/$(1).tcl,$(IRQ_DIR)/$(1).log)
 endef
 
-$(eval $(call eco_stage,1_increment,$(TOP_DIR)/12_final.odb $(IRQ_DIR)/changes/registers.txt,$(IRQ_DIR)/changes/registers.txt))
+$(eval $(call eco_stage,1_increment,$(TOP_DIR)/12_final.odb,$(IRQ_DIR)/changes/registers.txt))
 $(eval $(call eco_stage,2_scan,$(IRQ_DIR)/1_increment.odb $(TOP_DIR)/scan_chains.tsv,))
 $(eval $(call eco_stage,3_clocks,$(IRQ_DIR)/2_scan.odb $(TOP_DIR)/final.spef,$(IRQ_SDC_FUNC)))
 $(eval $(call eco_stage,4_port,$(IRQ_DIR)/3_clocks.odb,))
@@ -70,8 +70,6 @@ $(eval $(call eco_stage,6_route,$(IRQ_DIR)/5_place.odb,$(PNR_HOOKS)))
 $(eval $(call eco_stage,7_repair,$(IRQ_DIR)/6_route.odb,$(IRQ_SDC_FUNC) $(PNR_HOOKS) $(ECO_HOOKS)))
 $(eval $(call eco_stage,8_final,$(IRQ_DIR)/7_repair.odb,$(PNR_HOOKS)))
 
-$(IRQ_DIR)/6_route.odb $(IRQ_DIR)/7_repair.odb: private THREADS = $(PLACE_THREADS)
-
 .PHONY: eco-layout
 eco-layout: $(IRQ_DIR)/8_final.odb
 
@@ -79,25 +77,44 @@ $(IRQ_DIR)/12_final.odb $(IRQ_DIR)/final.def $(IRQ_DIR)/final.v $(IRQ_DIR)/final
 
 # CHANGED REGISTERS
 # Equivalence of the 1.0 netlist with the resynthesised one lists the registers whose next state
-# changed, which the increment must patch. Register by register it finds the points that differ
-# outright. With clock gates taken as enables it also finds those that read a new register.
+# changed, which the increment must patch. Both comparisons go register by register, with clock
+# gates as cells. The registers that only 1.1 holds are cut out of its netlist, each one's output
+# driven by a new input that the 1.0 netlist also gets, unread, so that every other register
+# pairs by name; the clock gates are named after what they clock (scripts/cut_registers.py).
+# - differ: the points that differ, each shown by a trace. Points that the sweep leaves
+#   undecided are left to the proof.
+# - proof: with the listed registers cut out of both netlists as well, the rest must be proved
+#   equal. The list is then complete, whatever the sweep left undecided.
+# Either comparison that gives no such answer stops the step, with the reason. The stamp holds
+# the inputs' content, the thread count and the budget.
 IRQ_CHANGES := $(IRQ_DIR)/changes
+IRQ_CHANGES_INPUTS := $(TOP_NETLIST) $(IRQ_NETLIST) $(LANE_MODEL) $(TOP_DIR)/synth/registers.tsv \
+  $(IRQ_DIR)/synth/registers.tsv tools/equivalence/changes.yaml tools/equivalence/report.py tools/tools.mk \
+  scripts/changed_registers.py scripts/cut_registers.py scripts/remove_outputs.py eco/eco.mk
 
-$(IRQ_CHANGES)/registers.txt: $(TOP_NETLIST) $(IRQ_NETLIST) $(LANE_MODEL) tools/equivalence/changes.yaml \
-  tools/equivalence/changes_points.yaml scripts/changed_registers.py
+$(IRQ_DIR)/changes.sum: $(IRQ_CHANGES_INPUTS) FORCE
+	@$(STAMP) $@ $(IRQ_CHANGES_INPUTS) -- $(TOOL_THREADS) $(EQUIV_BUDGET_S)
+
+$(IRQ_CHANGES)/registers.txt: $(IRQ_DIR)/changes.sum
 	@echo "equivalence: registers changed from $(TOP) to $(IRQ)"
-	@rm -rf $(@D) && mkdir -p $(@D)/points/in $(@D)/cones/in
-	@for job in points cones; do \
-	  cp $(TOP_NETLIST) $(@D)/$$job/in/old.v; \
-	  $(PYTHON) scripts/remove_outputs.py $(TOP) irq < $(IRQ_NETLIST) > $(@D)/$$job/in/new.v; \
-	  cp $(LANE_MODEL) $(@D)/$$job/in/; \
-	done
-	@$(call equiv_changes_job,$(@D)/points,$(TOP),'core_clk'$(comma) 'cfg_clk',as_cells,$(LANE_MODEL),tools/equivalence/changes_points.yaml)
-	@$(call equiv_changes_job,$(@D)/cones,$(TOP),'core_clk'$(comma) 'cfg_clk',as_enables,$(LANE_MODEL))
-	@$(call EQUIV_DIFF_RUN,$(@D)/points,job.yaml)
-	@$(call EQUIV_DIFF_RUN,$(@D)/cones,job.yaml)
-	@$(PYTHON) scripts/changed_registers.py --points $(@D)/points/report.json --cones $(@D)/cones/report.json \
-	  --old $(TOP_DIR)/synth/registers.tsv --new $(IRQ_DIR)/synth/registers.tsv > $@.tmp
+	@rm -rf $(@D) && mkdir -p $(@D)/differ/in $(@D)/proof/in
+	@$(PYTHON) scripts/changed_registers.py added --old $(TOP_DIR)/synth/registers.tsv \
+	  --new $(IRQ_DIR)/synth/registers.tsv > $(@D)/added.txt
+	@$(PYTHON) scripts/remove_outputs.py $(TOP) irq < $(IRQ_NETLIST) > $(@D)/new.v
+	@$(PYTHON) scripts/cut_registers.py --top $(TOP) --cut $(@D)/added.txt < $(@D)/new.v > $(@D)/differ/in/new.v
+	@$(PYTHON) scripts/cut_registers.py --top $(TOP) --ports $(@D)/added.txt < $(TOP_NETLIST) > $(@D)/differ/in/old.v
+	@cp $(LANE_MODEL) $(@D)/differ/in/ && cp $(LANE_MODEL) $(@D)/proof/in/
+	@$(call equiv_changes_job,$(@D)/differ,$(TOP),'core_clk'$(comma) 'cfg_clk',$(LANE_MODEL))
+	@$(call EQUIV_DIFF_RUN,$(@D)/differ,job.yaml,cells.txt)
+	@$(PYTHON) scripts/changed_registers.py map --cells $(@D)/differ/cells.txt \
+	  --registers $(TOP_DIR)/synth/registers.tsv > $(@D)/changed.txt
+	@$(PYTHON) scripts/cut_registers.py --top $(TOP) --cut $(@D)/added.txt --cut $(@D)/changed.txt \
+	  < $(@D)/new.v > $(@D)/proof/in/new.v
+	@$(PYTHON) scripts/cut_registers.py --top $(TOP) --cut $(@D)/changed.txt --ports $(@D)/added.txt \
+	  < $(TOP_NETLIST) > $(@D)/proof/in/old.v
+	@$(call equiv_changes_job,$(@D)/proof,$(TOP),'core_clk'$(comma) 'cfg_clk',$(LANE_MODEL))
+	@$(call EQUIV_RUN,$(@D)/proof,job.yaml)
+	@$(PYTHON) scripts/changed_registers.py names $(@D)/changed.txt > $@.tmp
 	@mv $@.tmp $@
 	@cat $@
 

@@ -3,7 +3,6 @@
 # one before it, so make reruns a level from the first stage whose inputs changed.
 PLATFORM_DIR ?= $(ASAP7_DIR)
 PYTHON ?= python3
-PLACE_THREADS ?= 8
 
 # Pictures are drawn by OpenROAD itself, since the layout tool draws none. Its
 # viewer runs offscreen, because labels and highlights need it. Each picture is
@@ -14,7 +13,7 @@ PICTURE_WIDTH_$(TOP) := 900
 PICTURE_WIDTH_$(LANE) := 640
 PICTURE_DRAW_WIDTH_$(TOP) := 2700
 PICTURE_DRAW_WIDTH_$(LANE) := 1920
-PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1)
 
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
 LAYOUT_COMMON := flow/load.tcl
@@ -40,7 +39,7 @@ endef
 # $(call layout_stage,level,constraints,stage,script,database before,inputs)
 define layout_stage
 $(BUILD)/$(1)/$(3).sum: $(6) FORCE
-	@$$(STAMP) $$@ $(6)
+	@$$(STAMP) $$@ $(6) -- $(TOOL_THREADS)
 
 $(BUILD)/$(1)/$(3).odb: $(5) $(BUILD)/$(1)/$(3).sum
 	$$(call layout_step,$(1),$(2),$(4),$(BUILD)/$(1)/$(3).log)
@@ -103,15 +102,13 @@ $(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) 
 
 $(eval $(call layout_stage,$(TOP),$(TOP_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(TOP_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(TOP).route.cfg.tcl))
 
-$(TOP_DIR)/4_gplace.odb $(TOP_DIR)/6_placed.odb: private THREADS = $(PLACE_THREADS)
-$(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/9_groute.odb $(BUILD)/$(level)/10_route.odb $(BUILD)/$(level)/11_eco.odb): private THREADS = $(PLACE_THREADS)
 $(LANE_DIR)/outline.rpt: $(LANE_DIR)/1_floorplan.odb
 $(TOP_DIR)/6_placed.v: $(TOP_DIR)/6_placed.odb
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own from the final layout, the LEF with the slow one.
 $(LANE_DIR)/abstract.sum: FORCE
-	@$(STAMP) $@ flow/abstract.tcl
+	@$(STAMP) $@ flow/abstract.tcl -- $(TOOL_THREADS)
 
 $(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb $(LANE_DIR)/abstract.sum
 	@echo "layout: $(LANE) $* view"
