@@ -27,7 +27,7 @@ SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # sources the sign-off helper, hence the extra SDC folder.
 SYNTH_RUN = mkdir -p $(5) && \
   SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXES='$(4)' \
-  SYNTH_OUT='$(5)' SYNTH_NETLIST='$(6)' SYNTH_THREADS='$(THREADS)' SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_OUT='$(5)' SYNTH_NETLIST='$(6)' SYNTH_THREADS='$(TOOL_THREADS)' SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_LIBS='$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(7)' SYNTH_LEFS='$(SYNTH_LEFS)' \
   $(GATESYN) --run-record $(5)/synth.run.json tools/synth.tcl > $(5)/synth.log 2>&1 \
   || { tail -n 40 $(5)/synth.log; exit 1; }
@@ -41,23 +41,27 @@ REFERENCE_RUN = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS) 
 # $(call EQUIV_RUN,folder,job)
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the resolved folder with every input one level below. Only exit 0
-# passes; 2 means no answer.
-EQUIV_RUN = cd $$(realpath $(1)) && $(EQCHECK) --config $(2) > eqcheck.log 2>&1 \
-  || { tail -n 30 eqcheck.log; exit 1; }
+# passes (2 means no answer), and then only with a report of a decided proof
+# (tools/equivalence/report.py).
+EQUIV_REPORT := $(CURDIR)/tools/equivalence/report.py
+EQUIV_RUN = cd $$(realpath $(1)) && { $(EQCHECK) --config $(2) > eqcheck.log 2>&1 \
+  || { tail -n 30 eqcheck.log; exit 1; }; } && $(PYTHON) $(EQUIV_REPORT) proof report.json
 EQUIV_BUDGET_S ?= 1800
 
-# $(call EQUIV_DIFF_RUN,folder,job)
-# For two designs that differ: exit 1 (a difference) or 2 (points left open) is the answer, and
-# the report lists the points. Any other exit fails.
+# $(call EQUIV_DIFF_RUN,folder,job,cells)
+# For two designs that differ, register by register: only exit 1 (a difference shown) is the
+# answer, and only with every register paired and every failing point found listed. The cells
+# of the failing points go to the file cells, relative to the folder.
 EQUIV_DIFF_RUN = cd $$(realpath $(1)) && { $(EQCHECK) --config $(2) > eqcheck.log 2>&1; status=$$?; } \
-  && { test $$status -eq 1 -o $$status -eq 2 || { tail -n 30 eqcheck.log; exit 1; }; }
+  && { test $$status -eq 1 || { tail -n 30 eqcheck.log; echo "equivalence: exit $$status, not 1"; exit 1; }; } \
+  && $(PYTHON) $(EQUIV_REPORT) differ report.json > $(3)
 
-# $(call equiv_changes_job,folder,top,clocks,clock gates,block models,extra job lines)
-# Equivalence of a netlist with a changed one, which lists the registers whose next state changed.
+# $(call equiv_changes_job,folder,top,clocks,block models)
+# Equivalence of a netlist with a changed one, register by register, with clock gates as cells.
 define equiv_changes_job
-sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(3)|" -e "s|@CLOCK_GATES@|$(4)|" \
-  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(5),'in/$(notdir $(lib))', )|; s|, \]|]|" \
-  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" tools/equivalence/changes.yaml $(6) > $(1)/job.yaml
+sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(3)|" \
+  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(4),'in/$(notdir $(lib))', )|; s|, \]|]|" \
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(TOOL_THREADS)|" tools/equivalence/changes.yaml > $(1)/job.yaml
 endef
 
 # PLACE AND ROUTE
@@ -65,7 +69,7 @@ endef
 # The layout scripts reach the router's own commands through the procs of the hook file.
 PNR_HOOKS := tools/pnr_hooks.tcl
 ECO_HOOKS := tools/eco_hooks.tcl
-PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -n 30 $(2); exit 1; }
 
 # SIMULATION
@@ -88,5 +92,5 @@ golden_x=free; \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.v.findings; then golden_x=dont_care; fi; \
 sed -e "s|@TOP@|$(3)|" -e "s|@CLOCKS@|$(4)|" -e "s|@CONTROL_RULE@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
   -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(6),'in/$(notdir $(lib))', )|; s|, \]|]|" \
-  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" $(1) > $(2)/job.yaml
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(TOOL_THREADS)|" $(1) > $(2)/job.yaml
 endef
