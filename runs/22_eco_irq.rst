@@ -6,7 +6,7 @@ Release 1.1 adds ``irq``, ``STATUS.DONE`` and ``IRQ_ENABLE`` to the top as a fun
 Changed registers
 -----------------
 
-``make build/stap_irq/changes/registers.txt`` compares the 1.0 netlist with the resynthesised 1.1 netlist. Register by register, with clock gates as cells, six points differ (``rresp[1:0]``, ``bresp[1:0]``, ``rdata[8]``, ``rdata[9]``) and six more rest on registers that only 1.1 has. With clock gates as enables, those six are ``rdata[5:0]``, whose cones read ``IRQ_ENABLE`` and ``DONE``. The same comparison also names ``g_staging[8]`` byte 3 bit 4, whose cone reads no new register and which the register-by-register comparison does not list, so the script leaves it out. The list holds the 12 registers of finding E1, and stage 1 stops unless its selects cover exactly that list. Both failure paths were tried: a list without ``rdata[9]`` stopped stage 1, and a report marked equivalent stopped the list script.
+``make build/stap_irq/changes/registers.txt`` compares the 1.0 netlist with the resynthesised 1.1 netlist. Register by register, with clock gates as cells, six points differ (``rresp[1:0]``, ``bresp[1:0]``, ``rdata[8]``, ``rdata[9]``) and six more rest on registers that only 1.1 has. With clock gates as enables, those six are ``rdata[5:0]``, whose cones read ``IRQ_ENABLE`` and ``DONE``. The same comparison also names ``g_staging[8]`` byte 3 bit 4, whose cone reads no new register and which the register-by-register comparison does not list, so the script leaves it out. The list holds the 12 registers of finding E1, and stage 1 stops unless its selects cover exactly that list. Both failure paths were tried: a list without ``rdata[9]`` stopped stage 1, and a report marked equivalent stopped the list script. Release 1.1.1 replaced these two comparisons, whose pairing depended on the thread count, with a comparison on netlists where every register pairs by name and a proof of the rest (run 25).
 
 What the ECO adds
 -----------------

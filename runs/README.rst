@@ -346,6 +346,16 @@ with the record.
      - 0
      - as run 23
      - ``24_release_1_1.rst``
+   * - 25
+     - both and the ECO
+     - clean clone of ad1ff8d, ``make signoff`` as typed (4 sign-off jobs, tools at 8 threads), SIGNOFF PASS for all three under --release, own checks and hand-off checks pass; a second clean clone at 4 tool threads built the same list of changed registers and the same final DEFs, which are run 24's
+     - as run 23
+     - 0
+     - as run 23
+     - 0
+     - 0
+     - as run 23
+     - ``25_release_1_1_1.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
