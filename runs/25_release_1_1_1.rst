@@ -1,5 +1,5 @@
 Run 25: release 1.1.1, the ECO rebuilt at any thread count
-=========================================================
+==========================================================
 
 Release 1.1 (commit 6b3e0a8) rebuilt only with ``THREADS=8``. From a clean clone, ``make signoff`` at the Makefile's default of four threads built the lane and the 1.0 top, and then the comparison of the 1.0 and 1.1 netlists listed six changed registers (``bresp[1:0]``, ``rresp[1:0]``, ``rdata[8]``, ``rdata[9]``) where the increment patches twelve, so that the ECO's first stage stopped. In a build folder first built at four threads, a second call at eight stopped again, because the list's file was not remade when the thread count changed. Release 1.1.1 changes the flow and not the design: the final DEFs of all three layouts are those of release 1.1, byte for byte.
 
