@@ -63,4 +63,4 @@ Every own check passed on both tops with the figures of runs 23 and 24: scan shi
 
 The second clean clone of the same commit, with an empty build folder, ran ``make TOOL_THREADS=4 build/stap_cov_lane/12_final.odb`` (28 s) and then ``make all TOOL_THREADS=4 THREADS=12`` (3 min 0 s), side by side with the first clone. It built the same list of changed registers and the same final DEFs, as above.
 
-CI (``bash .ci/run``) passed on a clean clone of ad1ff8d: 11 of 11 steps, the new equivalence report test among them, in 8 min 33 s beside the first clone's sign-off.
+CI (``bash .ci/run``) passed on a clean clone of ad1ff8d: 11 of 11 steps, the new equivalence report test among them, in 8 min 33 s beside the first clone's sign-off. On a clean clone of 0f02859, which changes only the README and the run records after ad1ff8d, it passed 11 of 11 in 7 min 47 s.
