@@ -48,27 +48,10 @@ EQUIV_RUN = cd $$(realpath $(1)) && { $(EQCHECK) --config $(2) > eqcheck.log 2>&
   || { tail -n 30 eqcheck.log; exit 1; }; } && $(PYTHON) $(EQUIV_REPORT) proof report.json
 EQUIV_BUDGET_S ?= 1800
 
-# $(call EQUIV_DIFF_RUN,folder,job,cells)
-# For two designs that differ, register by register: only exit 1 (a difference shown) is the
-# answer, and only with every register paired and every failing point found listed. The cells
-# of the failing points go to the file cells, relative to the folder.
-EQUIV_DIFF_RUN = cd $$(realpath $(1)) && { $(EQCHECK) --config $(2) > eqcheck.log 2>&1; status=$$?; } \
-  && { test $$status -eq 1 || { tail -n 30 eqcheck.log; echo "equivalence: exit $$status, not 1"; exit 1; }; } \
-  && $(PYTHON) $(EQUIV_REPORT) differ report.json > $(3)
-
-# $(call equiv_changes_job,folder,top,clocks,block models)
-# Equivalence of a netlist with a changed one, register by register, with clock gates as cells.
-define equiv_changes_job
-sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(3)|" \
-  -e "s|@LIBS@|$(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)', )$(foreach lib,$(4),'in/$(notdir $(lib))', )|; s|, \]|]|" \
-  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(TOOL_THREADS)|" tools/equivalence/changes.yaml > $(1)/job.yaml
-endef
-
 # PLACE AND ROUTE
 # $(call PNR_RUN,script,log)
 # The layout scripts reach the router's own commands through the procs of the hook file.
 PNR_HOOKS := tools/pnr_hooks.tcl
-ECO_HOOKS := tools/eco_hooks.tcl
 PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -n 30 $(2); exit 1; }
 

@@ -4,12 +4,6 @@
   report.py proof REPORT
       Passes only on a decided proof: verdict EQUIVALENT with exit 0 and a checked certificate,
       every comparable point compared, no difference, no truncated list and no reason given.
-  report.py differ REPORT
-      For two netlists that differ, register by register: passes only on verdict NOT-EQUIVALENT
-      with exit 1, every register paired (no reason, no unmatched register, no note) and every
-      failing point that was found listed. Prints the cell of each failing point, one a line.
-      Points that the sweep left undecided are counted on stderr: the list is complete only
-      once a proof with the listed registers cut decides the rest, which the caller runs.
 
 Anything missing, unknown or out of place in the report fails.
 """
@@ -52,45 +46,8 @@ def proof(report, path):
     print(f"equivalence report {path}: proved, {compared} points compared")
 
 
-def differ(report, path):
-    verdict = field(report, path, "verdict")
-    if verdict != "NOT-EQUIVALENT" or field(report, path, "exit_code") != 1:
-        fail(path, f"verdict {verdict}, exit {report.get('exit_code')}: {report.get('why', '')}")
-    reasons = field(report, path, "reasons")
-    if reasons:
-        fail(path, "reasons given: " + "; ".join(f"{item.get('code')}: {item.get('detail')}" for item in reasons))
-    diagnosis = field(report, path, "diagnosis")
-    unmatched = field(report, path, "diagnosis", "unmatched")
-    if unmatched:
-        fail(path, f"{len(unmatched)} registers without partner, such as {unmatched[0]}")
-    notes = field(report, path, "diagnosis", "notes")
-    if notes:
-        fail(path, "notes: " + "; ".join(notes))
-    if field(report, path, "diagnosis", "open"):
-        fail(path, f"points left open: {diagnosis['open'][:5]}")
-    failing = field(report, path, "diagnosis", "failing")
-    found = field(report, path, "diagnosis", "failing_found")
-    if found != len(failing):
-        fail(path, f"{found} failing points found and {len(failing)} listed: the list is truncated")
-    if not failing:
-        fail(path, "NOT-EQUIVALENT with no failing point listed")
-    cells = set()
-    for point in failing:
-        golden = point.get("golden")
-        if not golden or ":" not in golden or point.get("candidate") != golden:
-            fail(path, f"a failing point names no pin of one paired register: {point}")
-        cells.add(golden.rsplit(":", 1)[0])
-    undecided = field(report, path, "diagnosis", "undecided")
-    if not isinstance(undecided, int) or undecided < 0:
-        fail(path, f"undecided count {undecided!r}")
-    for cell in sorted(cells):
-        print(cell)
-    print(f"equivalence report {path}: {len(failing)} failing points on {len(cells)} registers, "
-          f"{undecided} points undecided by the sweep", file=sys.stderr)
-
-
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("proof", "differ"):
+    if len(sys.argv) != 3 or sys.argv[1] != "proof":
         sys.exit(__doc__.strip())
     path = sys.argv[2]
     try:
@@ -99,7 +56,7 @@ def main():
         fail(path, f"unreadable: {error}")
     if not isinstance(report, dict):
         fail(path, "not an object")
-    {"proof": proof, "differ": differ}[sys.argv[1]](report, path)
+    proof(report, path)
 
 
 if __name__ == "__main__":
