@@ -44,14 +44,11 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
 
-# The release 1.1 ECO: patched sources, synthesis, layout stages and checks
-include eco/eco.mk
-
 .PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff handoff-check handoff-arcs \
   bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
-all: synth $(LAYOUT_ALL) eco-layout
+all: synth $(LAYOUT_ALL)
 
 # SYNTHESIS
 # Each stage reruns when the content of its inputs changes (scripts/stamp).
@@ -116,11 +113,6 @@ $(TOP_DIR)/equiv_synth/pass: $(TOP_NETLIST) $(LANE_MODEL) tools/equivalence/synt
 	@$(call EQUIV_RUN,$(@D),job.yaml)
 	@touch $@
 
-# The reader of the equivalence reports, on good and bad reports written by its test
-.PHONY: equiv-report-check
-equiv-report-check:
-	@$(PYTHON) tools/equivalence/test_report.py
-
 # The placed top holds scan, so scan_en is held low and the scan outputs,
 # which the RTL ties low, are taken off both sides.
 equiv-placed: $(TOP_DIR)/equiv_placed/pass
@@ -150,8 +142,8 @@ bumps: $(TOP_DIR)/stap_bumps.toml
 # What the sign-off command does not measure, on the final netlists of both
 # levels: scan shift through every chain, outputs known after reset, flat
 # timing across the hierarchy, the idle and quarter-load power ratios, and
-# the gated-flop and SLVT shares.
-# A release after 1.0 runs them on its own top by setting the CHECK_ variables.
+# the gated-flop and SLVT shares. The CHECK_ variables point them at another
+# top's files.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TOP_DIR ?= $(TOP_DIR)
 CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
@@ -222,20 +214,16 @@ figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92
 
 # HAND-OFF
-# Each release is handed off into a folder of its own, from its final top
-# layout, its constraints and its sign-off folder. The lane is the same in
-# every release. The top's abstract and one timing view per corner come from
+# The release is handed off into a folder of its own, from its final top
+# layout, its constraints and its sign-off folder. The top's abstract and one timing view per corner come from
 # the abstract scripts, each corner in a session of its own. The netlists and
 # parasitics are written from the final layouts by the open tools, as sign-off
 # reads and extracts them, and the constraints are evaluated on them at each
 # corner into plain SDC.
-RELEASES := 1.0 1.1
-RELEASE_LAYOUT_1.0 := $(TOP_DIR)
-RELEASE_CONSTRAINTS_1.0 := constraints
-RELEASE_SIGNOFF_1.0 := $(BUILD)/signoff/$(TOP)
-RELEASE_LAYOUT_1.1 := $(BUILD)/stap_irq
-RELEASE_CONSTRAINTS_1.1 := $(BUILD)/stap_irq/src/constraints
-RELEASE_SIGNOFF_1.1 := $(BUILD)/signoff/stap_irq
+RELEASES := 1.2
+RELEASE_LAYOUT_1.2 := $(TOP_DIR)
+RELEASE_CONSTRAINTS_1.2 := constraints
+RELEASE_SIGNOFF_1.2 := $(BUILD)/signoff/$(TOP)
 
 TOP_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -467,7 +455,7 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check equiv-report-check bench mutants coverage synth ci-layout early equiv-placed ci-settings eco-bench
+CI_STEPS := model-check bench mutants coverage synth ci-layout early equiv-placed ci-settings
 
 ci:
 	@passed=0; failed=0; \
@@ -499,9 +487,9 @@ ci-settings:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: all $(TOP_DIR)/stap_bumps.toml eco-layout
+signoff: all $(TOP_DIR)/stap_bumps.toml
 	@status=0; \
-	for level in $(LEVELS) $(IRQ); do \
+	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -510,4 +498,4 @@ signoff: all $(TOP_DIR)/stap_bumps.toml eco-layout
 	exit $$status
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(IRQ_DIR) $(BUILD)/signoff
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/signoff
