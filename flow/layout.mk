@@ -98,7 +98,7 @@ GDS_RUN = $(KLAYOUT_PYTHON) scripts/def_to_gds.py --tech $(PLATFORM_DIR)/KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call layout_stages,$(LANE),$(LANE_SDC_FUNC),$(LANE_NETLIST),,,,))
-$(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) $(LANE_DIR)/outline.rpt flow/$(TOP).macros.tcl,$(TOP_DIR)/bumps.toml,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef,$(LANE_DIR)/final.gds))
+$(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) $(LANE_DIR)/outline.rpt flow/$(TOP).macros.tcl flow/$(TOP).pins,$(TOP_DIR)/bumps.toml,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef,$(LANE_DIR)/final.gds))
 
 $(eval $(call layout_stage,$(TOP),$(TOP_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(TOP_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(TOP).route.cfg.tcl))
 

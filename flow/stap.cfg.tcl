@@ -36,14 +36,6 @@ set lane_spacing 8.64                   ;# memory rows to lanes
 set lane_gap 4.32                       ;# between the two lanes
 set lane_halo 1.08
 
-# PINS
-set pin_sides {
-  left   {s_axis_*}
-  right  {m_axis_*}
-  bottom {*}
-}
-set pin_layers {M4 M5}
-set clock_ports {core_clk cfg_clk}
 
 # LAYERS
 set signal_layers M2-M7

@@ -1,9 +1,26 @@
 # PINS
-# The clocks enter at the south edge under the lanes, next to the root gate cluster.
+# Every pin keeps the place that it has in the integrator's floorplan, from the table. The clocks
+# enter at the south edge under the lanes, next to the root gate cluster.
 set clock_x [expr {($lane_x + $lanes_east) / 2}]
-set clock_entry [format "bottom:%.2f-%.2f" [expr {$clock_x - 1.5}] [expr {$clock_x + 1.5}]]
-constrain_pin_sides [list $clock_entry $clock_ports {*}$pin_sides]
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+set pin_file [open $flow_dir/$level.pins]
+set placed_pins {}
+foreach line [split [read $pin_file] "\n"] {
+  if {[string match #* $line] || [string trim $line] eq {}} {
+    continue
+  }
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "PINS: $name in the pin table is no port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_pins $name
+}
+close $pin_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed_pins} {
+    error "PINS: [$bterm getName] has no place in the pin table"
+  }
+}
 
 # ROOT GATES
 # The root gates are the clock gates fed from a clock port through buffers alone. They are put
