@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 8 [get_ports m_axis_*]
-set_load 4 [get_ports -filter "direction == output" {s_axis_* s_axil_* scan_*}]
+set_load 4 [get_ports -filter "direction == output" {s_axis_* s_axil_* scan_* irq}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -52,6 +52,10 @@ set_input_delay {*}$cfg_reference -max 915 $control_in
 set_input_delay {*}$cfg_reference -min 0 $control_in
 set_output_delay {*}$cfg_reference -max 915 $control_out
 set_output_delay {*}$cfg_reference -min 0 $control_out
+
+# Interrupt, on the AXI4-Lite budget
+set_output_delay {*}$cfg_reference -max 915 [get_ports irq]
+set_output_delay {*}$cfg_reference -min 0 [get_ports irq]
 
 # Scan, 40% of the chain's clock. Chain 4 holds the cfg_clk flops.
 set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6]}]

@@ -39,6 +39,9 @@ module stap
   output logic        s_axil_rvalid,
   input  logic        s_axil_rready,
 
+  // Interrupt
+  output logic        irq,
+
   // Scan
   input  logic        scan_en,
   input  logic [6:0]  scan_in,
@@ -185,6 +188,7 @@ module stap
   logic         commit_level;
   logic         commit_ack;
   logic [4:0]   status_event;
+  logic         done_event;
   logic         idle;
   logic [31:0]  sat_count;
   logic [31:0]  problems_in;
@@ -195,6 +199,7 @@ module stap
   logic         arready;
   logic         bvalid;
   logic         rvalid;
+  logic         irq_level;
 
   stap_axil_regs u_regs (
     .clk           (cfg_clk),
@@ -223,14 +228,17 @@ module stap
     .commit        (commit_level),
     .commit_ack    (commit_ack),
     .status_event  (status_event),
+    .done_event    (done_event),
     .idle          (idle),
     .loader_awake  (loader_enable),
     .sat_count     (sat_count),
     .problems_in   (problems_in),
     .problems_out  (problems_out),
-    .sat_clear     (sat_clear)
+    .sat_clear     (sat_clear),
+    .irq           (irq_level)
   );
 
+  assign irq = irq_level && cfg_async_n;
   assign s_axil_awready = awready && cfg_async_n;
   assign s_axil_wready = wready && cfg_async_n;
   assign s_axil_arready = arready && cfg_async_n;
@@ -378,6 +386,7 @@ module stap
     .loader_awake (loader_enable),
     .sent_count   (sent_count),
     .status_event (status_event),
+    .done_event   (done_event),
     .idle         (idle),
     .sat_count    (sat_count),
     .problems_in  (problems_in),

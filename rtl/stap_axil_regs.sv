@@ -34,12 +34,14 @@ module stap_axil_regs
 
   // Core-domain state
   input  logic [4:0]   status_event,     // held two core cycles
+  input  logic         done_event,       // held two core cycles
   input  logic         idle,
   input  logic         loader_awake,
   input  logic [31:0]  sat_count,
   input  logic [31:0]  problems_in,
   input  logic [31:0]  problems_out,
-  output logic         sat_clear         // one cfg_clk cycle
+  output logic         sat_clear,        // one cfg_clk cycle
+  output logic         irq
 );
 
   localparam int STAGING_WORDS = 20;
@@ -55,6 +57,7 @@ module stap_axil_regs
   localparam logic [5:0] WORD_SAT_COUNT = 6'h04;
   localparam logic [5:0] WORD_PROBLEMS_IN = 6'h05;
   localparam logic [5:0] WORD_PROBLEMS_OUT = 6'h06;
+  localparam logic [5:0] WORD_IRQ_ENABLE = 6'h07;
 
   // Staging word of a register word, or -1 outside the staging block
   function automatic int staging_index(input logic [5:0] word);
@@ -171,7 +174,8 @@ module stap_axil_regs
   assign write_read_only = aw_word == WORD_ID || aw_word == WORD_PARAM
                         || aw_word == WORD_PROBLEMS_IN || aw_word == WORD_PROBLEMS_OUT;
   assign write_known = write_staging || write_read_only || aw_word == WORD_CONTROL
-                    || aw_word == WORD_STATUS || aw_word == WORD_SAT_COUNT;
+                    || aw_word == WORD_STATUS || aw_word == WORD_SAT_COUNT
+                    || aw_word == WORD_IRQ_ENABLE;
   assign write_refused = write_read_only || (write_staging && commit_pending);
   assign write_apply = write_take && write_known && !write_refused;
   assign byte0 = w_strb[0];
@@ -242,14 +246,48 @@ module stap_axil_regs
   // STATUS
   logic [4:0] sticky;
   logic [4:0] status_clear;
+  logic       done;
+  logic       done_clear;
 
   assign status_clear = (write_apply && aw_word == WORD_STATUS && byte0) ? w_data[4:0] : 5'd0;
+  assign done_clear = write_apply && aw_word == WORD_STATUS && byte0 && w_data[5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sticky <= 5'd0;
     end else if (|status_clear || |status_event) begin
       sticky <= (sticky & ~status_clear) | status_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= (done && !done_clear) || done_event;
+    end
+  end
+
+  // INTERRUPT
+  // IRQ_ENABLE is no staging register, so a write takes effect while COMMIT is set.
+  logic [5:0] irq_enable;
+  logic       enable_write;
+
+  assign enable_write = write_apply && aw_word == WORD_IRQ_ENABLE && byte0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_enable <= 6'd0;
+    end else if (enable_write) begin
+      irq_enable <= w_data[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(irq_enable & {done, sticky});
     end
   end
 
@@ -280,10 +318,11 @@ module stap_axil_regs
       WORD_ID:           read_value = BLOCK_ID;
       WORD_PARAM:        read_value = {16'd0, MAP_VERSION, 8'(LANES)};
       WORD_CONTROL:      read_value = {31'd0, commit_pending};
-      WORD_STATUS:       read_value = {22'd0, loader_awake, idle, 3'd0, sticky};
+      WORD_STATUS:       read_value = {22'd0, loader_awake, idle, 2'd0, done, sticky};
       WORD_SAT_COUNT:    read_value = sat_count;
       WORD_PROBLEMS_IN:  read_value = problems_in;
       WORD_PROBLEMS_OUT: read_value = problems_out;
+      WORD_IRQ_ENABLE:   read_value = {26'd0, irq_enable};
       default: begin
         read_known = read_index >= 0;
         for (int word = 0; word < STAGING_WORDS; word++) begin

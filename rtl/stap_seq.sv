@@ -58,6 +58,7 @@ module stap_seq
   input  logic        loader_awake,
   output logic [4:0]  sent_count,
   output logic [4:0]  status_event,     // held two cycles
+  output logic        done_event,       // held two cycles
   output logic        idle,
   output logic [31:0] sat_count,
   output logic [31:0] problems_in,
@@ -485,6 +486,26 @@ module stap_seq
 
   assign status_event = event_first | event_second;
   assign idle = started_count == sent_count && !loader_awake;
+
+  // DONE EVENT
+  // These flops run on the ungated clock, because every gated branch may stop as IDLE rises.
+  logic idle_seen;
+  logic done_first;
+  logic done_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+      done_first <= 1'b0;
+      done_second <= 1'b0;
+    end else begin
+      idle_seen <= idle;
+      done_first <= idle && !idle_seen;
+      done_second <= done_first;
+    end
+  end
+
+  assign done_event = done_first || done_second;
 
   // BRANCH RUN REQUESTS
   // The engine branch also clocks the matrix memories, so it runs while the lanes write their results.
