@@ -78,6 +78,8 @@ module stap
   // open while the core reset is asserted, so that the reset reaches stopped branches.
   logic             gate_force;
   logic             loader_stay;
+  logic             idle;
+  logic             sat_clear;
   logic [1:0]       set_run;
   logic             lane_run;
   logic             engine_run;
@@ -90,6 +92,8 @@ module stap
   logic             engine_enable;
   logic             wapply_enable;
   logic             output_enable;
+  logic             control_enable;
+  logic             control_open;
 
   logic             loader_clk;
   logic [1:0]       set_clk;
@@ -97,9 +101,30 @@ module stap
   logic             engine_clk;
   logic             wapply_clk;
   logic             output_clk;
+  logic             control_clk;
 
   assign gate_force = !core_async_n || !core_reset_n;
 
+  // CONTROL HOLD
+  // Counts the edges that the control branch keeps after IDLE rises.
+  localparam int HOLD_BITS = $clog2(CONTROL_HOLD_CYCLES + 1);
+
+  logic [HOLD_BITS-1:0] control_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (!idle || gate_force) begin
+      control_hold <= HOLD_BITS'(CONTROL_HOLD_CYCLES);
+    end else if (control_hold != '0) begin
+      control_hold <= control_hold - 1'b1;
+    end
+  end
+
+  // ENABLE FLOPS
+  // The control branch takes the loader's wake terms unregistered, as the loader does,
+  // so a wake costs no extra cycle. A SAT_COUNT clear is taken on the first core edge
+  // after sat_clear rises, so sat_clear also opens the control gate directly, in time
+  // for that edge, and its registered copy keeps one more edge on which the sequencer
+  // drops its record of the request.
   always_ff @(posedge core_clk) begin
     loader_enable <= loader_stay || gate_force;
     set_enable[0] <= set_run[0] || loader_stay || gate_force;
@@ -108,7 +133,10 @@ module stap
     engine_enable <= engine_run || gate_force;
     wapply_enable <= wapply_run || gate_force;
     output_enable <= output_run || gate_force;
+    control_enable <= !idle || loader_stay || gate_force || control_hold != '0 || sat_clear;
   end
+
+  assign control_open = control_enable || sat_clear;
 
   stap_clock_gate u_gate_loader (
     .clk        (core_clk),
@@ -161,6 +189,34 @@ module stap
     .gated_clk  (output_clk)
   );
 
+  stap_clock_gate u_gate_control (
+    .clk        (core_clk),
+    .enable     (control_open),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  // DONE EVENT
+  // These flops stay on the trunk, so that the event does not rest on the control hold.
+  logic idle_seen;
+  logic done_first;
+  logic done_second;
+  logic done_event;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      idle_seen <= 1'b0;
+      done_first <= 1'b0;
+      done_second <= 1'b0;
+    end else begin
+      idle_seen <= idle;
+      done_first <= idle && !idle_seen;
+      done_second <= done_first;
+    end
+  end
+
+  assign done_event = done_first || done_second;
+
   // INPUT WAKE
   logic tready;
   logic accept;
@@ -188,12 +244,9 @@ module stap
   logic         commit_level;
   logic         commit_ack;
   logic [4:0]   status_event;
-  logic         done_event;
-  logic         idle;
   logic [31:0]  sat_count;
   logic [31:0]  problems_in;
   logic [31:0]  problems_out;
-  logic         sat_clear;
   logic         awready;
   logic         wready;
   logic         arready;
@@ -344,7 +397,7 @@ module stap
   logic       mask_empty;
 
   stap_seq u_seq (
-    .clk          (core_clk),
+    .clk          (control_clk),
     .rst_n        (core_reset_n),
     .check_en     (checks_on),
     .loader_busy  (loader_busy),
@@ -386,7 +439,6 @@ module stap
     .loader_awake (loader_enable),
     .sent_count   (sent_count),
     .status_event (status_event),
-    .done_event   (done_event),
     .idle         (idle),
     .sat_count    (sat_count),
     .problems_in  (problems_in),
@@ -408,7 +460,7 @@ module stap
   logic [LANES-1:0] result_last;
 
   stap_train u_train (
-    .clk        (core_clk),
+    .clk        (control_clk),
     .rst_n      (core_reset_n),
     .start      (cov_start),
     .mask       (cov_mask),
@@ -437,7 +489,7 @@ module stap
   logic [255:0] wapply_snap_data;
 
   stap_snap_mem u_snap (
-    .core_clk       (core_clk),
+    .core_clk       (control_clk),
     .set_clk        (set_clk),
     .rst_n          (core_reset_n),
     .check_en       (checks_on),
@@ -472,7 +524,7 @@ module stap
   logic         lane_finish;
   logic [255:0] lane_snap_data;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!core_reset_n) begin
       lane_snap_valid <= 1'b0;
       lane_clear <= 1'b0;
@@ -485,7 +537,7 @@ module stap
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge control_clk) begin
     if (source_valid) begin
       lane_snap_data <= source_data;
     end
@@ -682,6 +734,14 @@ module stap
       assert (!(lane_clear && |lane_busy));
       assert (!(problem_start || close) || loader_enable);
       assert (!wr_valid || set_enable[wr_set]);
+    end
+  end
+
+  // A closed control branch must find every other branch stopped and no event on its way in.
+  always_ff @(posedge core_clk) begin
+    if (checks_on && !control_open) begin
+      assert (!(loader_enable || |set_enable || |lane_enable || engine_enable || wapply_enable || output_enable));
+      assert (!(loader_busy || close || solve_done || |result_last || wapply_beat || packet_sent));
     end
   end
 

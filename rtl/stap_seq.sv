@@ -58,7 +58,6 @@ module stap_seq
   input  logic        loader_awake,
   output logic [4:0]  sent_count,
   output logic [4:0]  status_event,     // held two cycles
-  output logic        done_event,       // held two cycles
   output logic        idle,
   output logic [31:0] sat_count,
   output logic [31:0] problems_in,
@@ -96,12 +95,14 @@ module stap_seq
 
   // A set closes when its fourth problem closes, or when the input has been quiet
   // long enough and the other set is free, so the next problem always has a set to fill.
+  // The quiet count only runs while the fill set holds a problem, the only time it can
+  // seal a set, so that it stands still by the time the control branch stops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_count <= '0;
     end else if (loader_busy) begin
       quiet_count <= '0;
-    end else if (quiet_count != IDLE_END) begin
+    end else if (quiet_count != IDLE_END && count_q[fill_set_q] != 3'd0) begin
       quiet_count <= quiet_count + 1'b1;
     end
   end
@@ -486,26 +487,6 @@ module stap_seq
 
   assign status_event = event_first | event_second;
   assign idle = started_count == sent_count && !loader_awake;
-
-  // DONE EVENT
-  // These flops run on the ungated clock, because every gated branch may stop as IDLE rises.
-  logic idle_seen;
-  logic done_first;
-  logic done_second;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      idle_seen <= 1'b0;
-      done_first <= 1'b0;
-      done_second <= 1'b0;
-    end else begin
-      idle_seen <= idle;
-      done_first <= idle && !idle_seen;
-      done_second <= done_first;
-    end
-  end
-
-  assign done_event = done_first || done_second;
 
   // BRANCH RUN REQUESTS
   // The engine branch also clocks the matrix memories, so it runs while the lanes write their results.
