@@ -95,12 +95,14 @@ module stap_seq
 
   // A set closes when its fourth problem closes, or when the input has been quiet
   // long enough and the other set is free, so the next problem always has a set to fill.
+  // The quiet count only runs while the fill set holds a problem, the only time it can
+  // seal a set, so that it stands still by the time the control branch stops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_count <= '0;
     end else if (loader_busy) begin
       quiet_count <= '0;
-    end else if (quiet_count != IDLE_END) begin
+    end else if (quiet_count != IDLE_END && count_q[fill_set_q] != 3'd0) begin
       quiet_count <= quiet_count + 1'b1;
     end
   end
