@@ -50,7 +50,7 @@ define layout_stages
 $(call layout_stage,$(1),$(2),1_floorplan,flow/floorplan.tcl,,$(3) flow/floorplan.tcl flow/$(1).cfg.tcl flow/$(1).floorplan.tcl $(LAYOUT_COMMON) $(2) $(4))
 $(call layout_stage,$(1),$(2),2_pdn,flow/pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,flow/pdn.tcl flow/$(1).pdn.tcl)
 $(call layout_stage,$(1),$(2),3_scan,flow/scan_swap.tcl,$(BUILD)/$(1)/2_pdn.odb,flow/scan_swap.tcl)
-$(call layout_stage,$(1),$(2),4_gplace,flow/global_place.tcl,$(BUILD)/$(1)/3_scan.odb,flow/global_place.tcl)
+$(call layout_stage,$(1),$(2),4_gplace,flow/global_place.tcl,$(BUILD)/$(1)/3_scan.odb,flow/global_place.tcl $(wildcard flow/$(1).place.tcl) flow/$(1).cfg.tcl)
 $(call layout_stage,$(1),$(2),5_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_gplace.odb,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),$(2),6_placed,flow/detail_place.tcl,$(BUILD)/$(1)/5_stitch.odb,flow/detail_place.tcl flow/report_timing.tcl)
 $(call layout_stage,$(1),$(2),7_cts,flow/clock_tree.tcl,$(BUILD)/$(1)/6_placed.odb,flow/clock_tree.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))

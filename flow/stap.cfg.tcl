@@ -74,3 +74,12 @@ set root_gate_pattern *u_gate_*
 
 # PLACEMENT
 set place_density 0.65
+
+# ALWAYS-ON CLUSTER
+# Beside the root gates, two cell rows clear of the lanes' halo, and the input handshake at the west edge
+set clock_entry_ports {core_clk cfg_clk}
+set always_on_height 8.1
+set always_on_density 0.4
+set west_edge_flops {u_wake?valid_seen* u_wake?tready*}
+set west_edge_pins {s_axis_tvalid s_axis_tready}
+set west_edge_width 3.0
