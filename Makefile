@@ -149,8 +149,8 @@ bumps: $(TOP_DIR)/stap_bumps.toml
 # OWN CHECKS
 # What the sign-off command does not measure, on the final netlists of both
 # levels: scan shift through every chain, outputs known after reset, flat
-# timing across the hierarchy, the idle and quarter-load power ratios, and
-# the gated-flop and SLVT shares.
+# timing across the hierarchy, the idle and quarter-load power ratios, the
+# ungated clock power at idle, and the gated-flop and SLVT shares.
 # A release after 1.0 runs them on its own top by setting the CHECK_ variables.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TOP_DIR ?= $(TOP_DIR)
@@ -161,7 +161,7 @@ CHECK_XPROP_BENCH ?= tests/xprop/stap_xprop_tb.sv
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 TOP_FINAL := $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef
 LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
-OWN_CHECKS := scan-shift x-after-reset flat-timing power-ratio figures-final
+OWN_CHECKS := scan-shift x-after-reset flat-timing power-ratio ungated-power figures-final
 SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 
 .PHONY: $(OWN_CHECKS)
@@ -214,6 +214,22 @@ power-ratio: $(TOP_FINAL) $(LANE_FINAL)
 	  --lane-netlist $(LANE_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
 	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --design $(CHECK_DESIGN) \
 	  --simulate $(SIM_NETLIST) --analyse $(PNR_TCL) --out $(CHECKS_DIR)/power
+
+# The ungated clock power reads the idle activity that the power ratio check
+# leaves. That check can fail on its own ratios after writing the activity,
+# so only an activity older than the netlist stops this one.
+IDLE_ACTIVITY = $(CHECKS_DIR)/power/idle/activity.tcl
+UNGATED_POWER_MAX_MW ?= 0.5
+
+$(IDLE_ACTIVITY): $(TOP_FINAL) $(LANE_FINAL)
+	-$(MAKE) --no-print-directory power-ratio
+	@test $@ -nt $(CHECK_TOP_DIR)/final.v || { echo "ungated_power: FAIL no idle activity for $(CHECK_TOP_DIR)/final.v"; exit 1; }
+
+ungated-power: $(IDLE_ACTIVITY)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ungated_power.py --netlist $(CHECK_TOP_DIR)/final.v \
+	  --lane-netlist $(LANE_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --activity $(IDLE_ACTIVITY) --analyse $(PNR_TCL) \
+	  --max-mw $(UNGATED_POWER_MAX_MW) --out $(CHECKS_DIR)/ungated_power
 
 figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(NETLIST_JSON) $(LANE) $(LANE_DIR)/final.v $(CHECKS_DIR)/figures/$(LANE).json
