@@ -149,8 +149,9 @@ bumps: $(TOP_DIR)/stap_bumps.toml
 # OWN CHECKS
 # What the sign-off command does not measure, on the final netlists of both
 # levels: scan shift through every chain, outputs known after reset, flat
-# timing across the hierarchy, the idle and quarter-load power ratios, the
-# ungated clock power at idle, and the gated-flop and SLVT shares.
+# timing across the hierarchy, register skew and arrival, the idle and
+# quarter-load power ratios, the ungated clock power at idle, and the
+# gated-flop and SLVT shares.
 # A release after 1.0 runs them on its own top by setting the CHECK_ variables.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TOP_DIR ?= $(TOP_DIR)
@@ -161,7 +162,7 @@ CHECK_XPROP_BENCH ?= tests/xprop/stap_xprop_tb.sv
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 TOP_FINAL := $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef
 LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
-OWN_CHECKS := scan-shift x-after-reset flat-timing power-ratio ungated-power figures-final
+OWN_CHECKS := scan-shift x-after-reset flat-timing register-skew power-ratio ungated-power figures-final
 SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 
 .PHONY: $(OWN_CHECKS)
@@ -208,6 +209,27 @@ flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  VIEWS_REPORTS=$(FLAT_DIR) $(PNR_TCL) scripts/lane_views.tcl $$log > /dev/null || status=1; \
 	  grep -h '^lane_views' $$log || status=1; \
 	done; done; exit $$status
+
+# Register skew and arrival read the same sign-off files as flat timing, with
+# the derates taken off. The skew and mean limits are the specification's at
+# SS, the scan neighbour limit its own at FF.
+REGISTER_SKEW_MAX_PS ?= 10
+REGISTER_MEAN_MAX_PS ?= 325
+SCAN_NEIGHBOUR_MAX_PS ?= 8
+
+register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
+	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
+	  { echo "register_skew: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(CHECK_TOP_DIR)/final.def"; exit 1; }
+	@cmp -s $(LANE_DIR)/final.def $(FLAT_LANE_SIGNOFF)/layout/final.def || \
+	  { echo "register_skew: FAIL $(FLAT_LANE_SIGNOFF) is not the sign-off of $(LANE_DIR)/final.def"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/register_skew.py \
+	  --netlist $(FLAT_TOP_SIGNOFF)/layout/final.v --lane-netlist $(FLAT_LANE_SIGNOFF)/layout/final.v \
+	  --spef-ss $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef --lane-spef-ss $(FLAT_LANE_SIGNOFF)/parasitics/SS.spef \
+	  --spef-ff $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef --lane-spef-ff $(FLAT_LANE_SIGNOFF)/parasitics/FF.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --analyse $(PNR_TCL) \
+	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
+	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
+	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) --out $(CHECKS_DIR)/skew
 
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_TOP_DIR)/final.v \
