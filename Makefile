@@ -149,7 +149,8 @@ bumps: $(TOP_DIR)/stap_bumps.toml
 # OWN CHECKS
 # What the sign-off command does not measure, on the final netlists of both
 # levels: scan shift through every chain, outputs known after reset, flat
-# timing across the hierarchy, register skew and arrival, the idle and
+# timing across the hierarchy, register skew and arrival, hold buffers by the
+# end that they serve, the idle and
 # quarter-load power ratios, the ungated clock power at idle, and the
 # gated-flop and SLVT shares.
 # A release after 1.0 runs them on its own top by setting the CHECK_ variables.
@@ -162,7 +163,7 @@ CHECK_XPROP_BENCH ?= tests/xprop/stap_xprop_tb.sv
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 TOP_FINAL := $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef
 LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
-OWN_CHECKS := scan-shift x-after-reset flat-timing register-skew power-ratio ungated-power figures-final
+OWN_CHECKS := scan-shift x-after-reset flat-timing register-skew hold-buffers power-ratio ungated-power figures-final
 SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 
 .PHONY: $(OWN_CHECKS)
@@ -230,6 +231,19 @@ register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
 	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
 	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) --out $(CHECKS_DIR)/skew
+
+# Hold buffers of the final top layout, each sorted by the worst hold path
+# through it at FF, timed on sign-off's netlist and parasitics with the lanes
+# as their timing views. The limit is the release's.
+HOLD_BUFFERS_MAX ?= 1319
+
+hold-buffers: $(CHECK_TOP_DIR)/final.def
+	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
+	  { echo "hold_buffers: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(CHECK_TOP_DIR)/final.def"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py --def $(CHECK_TOP_DIR)/final.def \
+	  --netlist $(FLAT_TOP_SIGNOFF)/layout/final.v --spef $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --lane-lib $(LANE_DIR)/$(LANE)_fast.lib --analyse $(PNR_TCL) \
+	  --max-total $(HOLD_BUFFERS_MAX) --out $(CHECKS_DIR)/hold_buffers
 
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_TOP_DIR)/final.v \

@@ -1,121 +1,169 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
+import os
 import re
+import shlex
+import subprocess
 import sys
 from collections import Counter
 
-HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
-REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
-OUTPUTS = ("Y", "QN", "Q", "GCLK")
+HOLD_BUFFERS = r"(^|/)hold\d+$"
+ROOT_GATES = r"(^|[./])u_gate_\w+[./]u_icg$"
+CLASSES = ("flop data within a branch", "flop data between branches", "memory inputs", "scan inputs", "ports",
+           "lane pins", "no timed hold path")
 
 
-# DEF READING
-def read_def(path):
+def fail(message):
+    print(f"hold_buffers: FAIL {message}")
+    return 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_buffers(path, pattern):
     text = open(path).read()
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-    if not components or not nets:
-        raise SystemExit(f"hold_buffers: {path} has no COMPONENTS or NETS section")
-    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M))
-    pins = {}
-    for net, body in re.findall(r"^\s*- (\S+)((?:\s*\( [^)]*\))*)", nets.group(1), re.M):
-        pins[net] = re.findall(r"\( (\S+) (\S+) \)", body)
-    return masters, pins
+    if not components:
+        raise ValueError(f"{path} has no COMPONENTS section")
+    names = [plain(name) for name in re.findall(r"^\s*- (\S+) \S+", components.group(1), re.M)]
+    return {name for name in names if re.search(pattern, name)}
 
 
-# Where a hold buffer's delay ends up: the pins that it reaches through other repeaters.
-def endpoint_kind(instance, pin, masters):
-    master = masters.get(instance, "")
-    if instance == "PIN":
-        return "port"
-    if instance.startswith("scan_lockup_"):
-        return "lockup latch"
-    if pin == "SI":
-        return "scan input"
-    if pin == "D" and master.startswith("SDFH"):
-        return "flop data"
-    if "_ASAP7_" not in master:
-        return "memory" if master.startswith("fake") else "hardened block"
-    return "other logic"
+# TABLE
+# One row a buffer: instance, cell, worst hold slack through it (or none), then start and end of
+# that path, each as pin, cell (PORT for a port) and clock branch. The last row counts the buffers.
+def read_table(path):
+    rows = []
+    lines = open(path).read().splitlines()
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "end" and len(fields) == 2 and number == len(lines):
+            if not fields[1].isdigit() or int(fields[1]) != len(rows):
+                raise ValueError(f"{path}: the table ends at {fields[1]} buffers against {len(rows)} rows")
+            return rows
+        try:
+            buffer, cell, slack, start, start_cell, start_branch, end, end_cell, end_branch = fields
+            rows.append({"buffer": plain(buffer), "cell": cell, "slack": None if slack == "none" else float(slack),
+                         "start": plain(start), "start_cell": start_cell, "start_branch": start_branch,
+                         "end": plain(end), "end_cell": end_cell, "end_branch": end_branch})
+        except ValueError:
+            raise ValueError(f"{path} line {number}: cannot read '{line}'") from None
+    raise ValueError(f"{path} has no end line")
 
 
-def classify(path):
-    masters, pins = read_def(path)
-    output_net = {}
-    for net, connections in pins.items():
-        for instance, pin in connections:
-            if pin in OUTPUTS:
-                output_net[instance] = net
-    kinds = Counter()
-    for instance in masters:
-        if not HOLD_BUFFER.search(instance):
-            continue
-        reached = set()
-        stack = [instance]
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for load, pin in pins.get(output_net.get(current, ""), []):
-                if load == current:
-                    continue
-                if REPEATER.match(masters.get(load, "")):
-                    stack.append(load)
-                else:
-                    reached.add(endpoint_kind(load, pin, masters))
-        kinds[" and ".join(sorted(reached)) or "nothing"] += 1
-    lockups = sum(instance.startswith("scan_lockup_") for instance in masters)
-    return kinds, lockups, scan_inputs(masters, pins, output_net)
+# CLASSES
+# The end decides first. A flop's data pin (or a clock gate's enable) is then sorted by the start:
+# a port or a lane pin there names the class, and otherwise the two clock branches are compared.
+def classify(row, lane_module, memories):
+    if row["slack"] is None:
+        return "no timed hold path"
+    is_memory = lambda cell: any(fnmatch.fnmatch(cell, pattern) for pattern in memories)
+    is_lane = lambda cell: cell == lane_module or cell.startswith(lane_module + "_")
+    if row["end_cell"] == "PORT":
+        return "ports"
+    if is_lane(row["end_cell"]):
+        return "lane pins"
+    if is_memory(row["end_cell"]):
+        return "memory inputs"
+    if row["end"].rsplit("/", 1)[-1] == "SI" or row["end_cell"].startswith("DLL"):
+        return "scan inputs"
+    if row["start_cell"] == "PORT":
+        return "ports"
+    if is_lane(row["start_cell"]):
+        return "lane pins"
+    if "unknown" in (row["start_branch"], row["end_branch"]) or "-" in (row["start_branch"], row["end_branch"]):
+        raise ValueError(f"{row['buffer']}: no clock branch for {row['start']} or {row['end']}")
+    if row["start_branch"] == row["end_branch"]:
+        return "flop data within a branch"
+    return "flop data between branches"
 
 
-# SCAN INPUTS BY LEAF
-# Each scan input is traced back through repeaters to the element before it, and counted by
-# whether that element's clock pin hangs on the same leaf of the tree, with the hold buffers on
-# the way.
-def scan_inputs(masters, pins, output_net):
-    net_of = {}
-    for net, connections in pins.items():
-        for instance, pin in connections:
-            net_of[(instance, pin)] = net
-    driver = {net: instance for instance, net in output_net.items()}
-    counts = Counter()
-    for instance, master in masters.items():
-        if not master.startswith("SDFH"):
-            continue
-        net = net_of.get((instance, "SI"))
-        buffers = 0
-        while net in driver and REPEATER.match(masters.get(driver[net], "")):
-            buffers += bool(HOLD_BUFFER.search(driver[net]))
-            net = net_of.get((driver[net], "A"))
-        source = driver.get(net)
-        if source is None or source.startswith("scan_lockup_"):
-            side = "port or lockup latch"
-        elif driver.get(net_of.get((source, "CLK"))) == driver.get(net_of.get((instance, "CLK"))):
-            side = "same leaf"
-        else:
-            side = "other leaf"
-        counts[side, "inputs"] += 1
-        counts[side, "inputs with hold buffers"] += buffers > 0
-        counts[side, "hold buffers"] += buffers
-    return counts
-
-
+# MAIN
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("defs", nargs="+", help="layouts as DEF")
+    parser.add_argument("--def", dest="layout", required=True, help="the final layout")
+    parser.add_argument("--netlist", required=True, help="the same layout's netlist as sign-off wrote it")
+    parser.add_argument("--spef", required=True, help="its parasitics at the corner")
+    parser.add_argument("--sdc", required=True, help="functional mode constraints")
+    parser.add_argument("--lane-lib", required=True, help="the lane's timing view at the corner")
+    parser.add_argument("--corner", default="fast", choices=("slow", "fast"))
+    parser.add_argument("--analyse", help="command that runs a Tcl script in the router")
+    parser.add_argument("--table", help="read this table instead of running the router")
+    parser.add_argument("--buffers", default=HOLD_BUFFERS, help="pattern of the hold repair's instance names")
+    parser.add_argument("--root-gates", default=ROOT_GATES, help="pattern of the root clock gates' instances")
+    parser.add_argument("--lane-module", default="stap_cov_lane")
+    parser.add_argument("--memories", default="fakeram* fakeregfile*")
+    parser.add_argument("--max-total", type=int, required=True)
+    parser.add_argument("--out", default="build/checks/hold_buffers")
+    parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    for path in args.defs:
-        kinds, lockups, inputs = classify(path)
-        print(f"{path}: {sum(kinds.values())} hold buffers, {lockups} lockup latches")
-        for kind, count in kinds.most_common():
-            print(f"    {count:6d}  {kind}")
-        print("  scan inputs fed from")
-        for side in ("same leaf", "other leaf", "port or lockup latch"):
-            print(f"    {side}: {inputs[side, 'inputs']} inputs, {inputs[side, 'inputs with hold buffers']} with"
-                  f" {inputs[side, 'hold buffers']} hold buffers")
-    return 0
+
+    inputs = [args.layout] + ([args.table] if args.table else [args.netlist, args.spef, args.sdc, args.lane_lib])
+    missing = [path for path in inputs if not os.path.exists(path)]
+    if missing:
+        return fail(f"missing input {missing[0]}")
+    try:
+        placed = def_buffers(args.layout, args.buffers)
+    except ValueError as error:
+        return fail(str(error))
+
+    table = args.table
+    if table is None:
+        if not args.analyse:
+            return fail("neither --analyse nor --table is given")
+        os.makedirs(args.out, exist_ok=True)
+        table = os.path.join(args.out, "paths.tsv")
+        log = os.path.join(args.out, "paths.log")
+        if os.path.exists(table):
+            os.remove(table)
+        env = dict(os.environ, HOLD_NETLIST=args.netlist, HOLD_SPEF=args.spef, HOLD_SDC=args.sdc,
+                   HOLD_LANE_LIB=args.lane_lib, HOLD_TABLE=table, HOLD_BUFFERS=args.buffers,
+                   HOLD_ROOT_GATES=args.root_gates, HOLD_CORNER=args.corner)
+        try:
+            with open(log, "w") as handle:
+                status = subprocess.run(shlex.split(args.analyse) + ["scripts/hold_paths.tcl"], stdout=handle,
+                                        stderr=subprocess.STDOUT, env=env, timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return fail(f"the router ran past {args.timeout} s ({log})")
+        if status != 0 or not os.path.exists(table):
+            return fail(f"the router run failed ({log})")
+    try:
+        rows = read_table(table)
+    except ValueError as error:
+        return fail(str(error))
+
+    # The netlist must be the layout's, buffer for buffer.
+    timed = {row["buffer"] for row in rows}
+    if timed != placed:
+        only = sorted(placed - timed) or sorted(timed - placed)
+        return fail(f"{len(placed)} hold buffers in {args.layout} against {len(timed)} in the netlist, {only[0]} differs")
+
+    classes = Counter()
+    pairs = Counter()
+    try:
+        for row in rows:
+            kind = classify(row, args.lane_module, args.memories.split())
+            classes[kind] += 1
+            if kind == "flop data between branches":
+                pairs[row["start_branch"], row["end_branch"]] += 1
+    except ValueError as error:
+        return fail(str(error))
+    cells = Counter(row["cell"] for row in rows)
+    print(f"hold_buffers: {len(rows)} hold buffers in {args.layout}, "
+          + ", ".join(f"{count} {cell}" for cell, count in cells.most_common()))
+    for kind in CLASSES:
+        print(f"hold_buffers: {kind}: {classes[kind]}")
+        print(f"FIGURE hold_buffers_{kind.replace(' ', '_')} {classes[kind]}")
+    for (start, end), count in pairs.most_common(8):
+        print(f"hold_buffers:     between {start} and {end}: {count}")
+    total = len(rows)
+    verdict = "PASS" if total <= args.max_total else "FAIL"
+    print(f"hold_buffers: {verdict} {total} hold buffers, limit {args.max_total}")
+    print(f"FIGURE hold_buffers {total}")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
