@@ -108,6 +108,12 @@ def main():
     for row in strays:
         print(f"ungated_power: FAIL {row['group']} {row['instance']} ({row['cell']}, pin {row['pin']}, {row['clock']})")
         status = 1
+    # A table read from a file was sorted by the pattern of its own run, so the pattern is checked again.
+    for row in rows:
+        named = re.search(args.root_gates, row["instance"]) is not None
+        if row["group"] in ("root gate", "trunk gate") and named != (row["group"] == "root gate"):
+            print(f"ungated_power: FAIL {row['instance']} is a {row['group']} against '{args.root_gates}'")
+            status = 1
     roots = [row for row in rows if row["group"] == "root gate"]
     if not roots:
         return fail(f"no root gate matches '{args.root_gates}'")
