@@ -141,9 +141,10 @@ bumps: $(TOP_DIR)/stap_bumps.toml
 # OWN CHECKS
 # What the sign-off command does not measure, on the final netlists of both
 # levels: scan shift through every chain, outputs known after reset, flat
-# timing across the hierarchy, the idle and quarter-load power ratios, and
-# the gated-flop and SLVT shares. The CHECK_ variables point them at another
-# top's files.
+# timing across the hierarchy, register skew and arrival, hold buffers by the
+# end that they serve, the idle and quarter-load power ratios, the ungated
+# clock power at idle, and the gated-flop and SLVT shares. The CHECK_
+# variables point them at another top's files.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TOP_DIR ?= $(TOP_DIR)
 CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
@@ -153,7 +154,7 @@ CHECK_XPROP_BENCH ?= tests/xprop/stap_xprop_tb.sv
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 TOP_FINAL := $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef
 LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
-OWN_CHECKS := scan-shift x-after-reset flat-timing power-ratio figures-final
+OWN_CHECKS := scan-shift x-after-reset flat-timing register-skew hold-buffers power-ratio ungated-power figures-final
 SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 
 .PHONY: $(OWN_CHECKS)
@@ -201,11 +202,61 @@ flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  grep -h '^lane_views' $$log || status=1; \
 	done; done; exit $$status
 
+# Register skew and arrival read the same sign-off files as flat timing, with
+# the derates taken off. The skew and mean limits are the specification's at
+# SS, the scan neighbour limit its own at FF.
+REGISTER_SKEW_MAX_PS ?= 10
+REGISTER_MEAN_MAX_PS ?= 325
+SCAN_NEIGHBOUR_MAX_PS ?= 8
+
+register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
+	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
+	  { echo "register_skew: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(CHECK_TOP_DIR)/final.def"; exit 1; }
+	@cmp -s $(LANE_DIR)/final.def $(FLAT_LANE_SIGNOFF)/layout/final.def || \
+	  { echo "register_skew: FAIL $(FLAT_LANE_SIGNOFF) is not the sign-off of $(LANE_DIR)/final.def"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/register_skew.py \
+	  --netlist $(FLAT_TOP_SIGNOFF)/layout/final.v --lane-netlist $(FLAT_LANE_SIGNOFF)/layout/final.v \
+	  --spef-ss $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef --lane-spef-ss $(FLAT_LANE_SIGNOFF)/parasitics/SS.spef \
+	  --spef-ff $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef --lane-spef-ff $(FLAT_LANE_SIGNOFF)/parasitics/FF.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --analyse $(PNR_TCL) \
+	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
+	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
+	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) --out $(CHECKS_DIR)/skew
+
+# Hold buffers of the final top layout, each sorted by the worst hold path
+# through it at FF, timed on sign-off's netlist and parasitics with the lanes
+# as their timing views. The limit is the release's.
+HOLD_BUFFERS_MAX ?= 1319
+
+hold-buffers: $(CHECK_TOP_DIR)/final.def
+	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
+	  { echo "hold_buffers: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(CHECK_TOP_DIR)/final.def"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py --def $(CHECK_TOP_DIR)/final.def \
+	  --netlist $(FLAT_TOP_SIGNOFF)/layout/final.v --spef $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --lane-lib $(LANE_DIR)/$(LANE)_fast.lib --analyse $(PNR_TCL) \
+	  --max-total $(HOLD_BUFFERS_MAX) --out $(CHECKS_DIR)/hold_buffers
+
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_TOP_DIR)/final.v \
 	  --lane-netlist $(LANE_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
 	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --design $(CHECK_DESIGN) \
 	  --simulate $(SIM_NETLIST) --analyse $(PNR_TCL) --out $(CHECKS_DIR)/power
+
+# The ungated clock power reads the idle activity that the power ratio check
+# leaves. That check can fail on its own ratios after writing the activity,
+# so only an activity older than the netlist stops this one.
+IDLE_ACTIVITY = $(CHECKS_DIR)/power/idle/activity.tcl
+UNGATED_POWER_MAX_MW ?= 0.5
+
+$(IDLE_ACTIVITY): $(TOP_FINAL) $(LANE_FINAL)
+	-$(MAKE) --no-print-directory power-ratio
+	@test $@ -nt $(CHECK_TOP_DIR)/final.v || { echo "ungated_power: FAIL no idle activity for $(CHECK_TOP_DIR)/final.v"; exit 1; }
+
+ungated-power: $(IDLE_ACTIVITY)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/ungated_power.py --netlist $(CHECK_TOP_DIR)/final.v \
+	  --lane-netlist $(LANE_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
+	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --activity $(IDLE_ACTIVITY) --analyse $(PNR_TCL) \
+	  --max-mw $(UNGATED_POWER_MAX_MW) --out $(CHECKS_DIR)/ungated_power
 
 figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(NETLIST_JSON) $(LANE) $(LANE_DIR)/final.v $(CHECKS_DIR)/figures/$(LANE).json
