@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $build_dir/6_placed.odb
+
+# The placement regions have done their work, and cells added from here on join none.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -69,37 +77,41 @@ proc crossing_gap {first second} {
 }
 
 set delay_count 0
-foreach {first second} $balanced_clocks {
-  set gap [crossing_gap $first $second]
-  puts [format "CLOCK: %s reaches the crossing registers %.1f ps after %s" $first $gap $second]
-  set early [expr {$gap > 0 ? $second : $first}]
-  set port [lindex [get_property [get_clocks $early] sources] 0]
-  while {abs($gap) > $balance_tolerance} {
-    set best {}
-    foreach cell $balance_buffers {
-      set root [get_full_name [get_nets -of_objects $port]]
-      set buffer [insert_buffer -net $root -buffer_cell $cell \
-        -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count]
-      estimate_parasitics -placement
-      set trial [crossing_gap $first $second]
-      remove_buffers [get_full_name $buffer]
-      estimate_parasitics -placement
-      if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
-        set best [list $cell $trial]
-      }
-    }
-    if {abs([lindex $best 1]) >= abs($gap)} {
-      break
-    }
-    set root [get_full_name [get_nets -of_objects $port]]
-    insert_buffer -net $root -buffer_cell [lindex $best 0] \
-      -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
-    incr delay_count
-    estimate_parasitics -placement
+proc balance_clocks {} {
+  global balanced_clocks balance_tolerance balance_buffers delay_count
+  foreach {first second} $balanced_clocks {
     set gap [crossing_gap $first $second]
-    puts [format "CLOCK: %s on %s, %s now %.1f ps after %s" [lindex $best 0] $early $first $gap $second]
+    puts [format "CLOCK: %s reaches the crossing registers %.1f ps after %s" $first $gap $second]
+    set early [expr {$gap > 0 ? $second : $first}]
+    set port [lindex [get_property [get_clocks $early] sources] 0]
+    while {abs($gap) > $balance_tolerance} {
+      set best {}
+      foreach cell $balance_buffers {
+        set root [get_full_name [get_nets -of_objects $port]]
+        set buffer [insert_buffer -net $root -buffer_cell $cell \
+          -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count]
+        estimate_parasitics -placement
+        set trial [crossing_gap $first $second]
+        remove_buffers [get_full_name $buffer]
+        estimate_parasitics -placement
+        if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
+          set best [list $cell $trial]
+        }
+      }
+      if {abs([lindex $best 1]) >= abs($gap)} {
+        break
+      }
+      set root [get_full_name [get_nets -of_objects $port]]
+      insert_buffer -net $root -buffer_cell [lindex $best 0] \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
+      incr delay_count
+      estimate_parasitics -placement
+      set gap [crossing_gap $first $second]
+      puts [format "CLOCK: %s on %s, %s now %.1f ps after %s" [lindex $best 0] $early $first $gap $second]
+    }
   }
 }
+balance_clocks
 
 # HARD BLOCKS
 # A hard block's registers sit at its clock pin plus the insertion delay that its Liberty view gives
@@ -169,6 +181,12 @@ foreach clock [all_clocks] {
     estimate_parasitics -placement
     puts [format "CLOCK: %s drives %s, its registers now %.1f ps off" [lindex $best 0] [get_full_name $block] [lindex $best 1]]
   }
+}
+
+# The trunk is built again by script, and the clocks balanced once more.
+if {[info exists trunk_root_buffer]} {
+  source $flow_dir/clock_trunk.tcl
+  balance_clocks
 }
 
 # MEMORY CLOCKS

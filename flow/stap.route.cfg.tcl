@@ -14,6 +14,25 @@ set cts_cluster_diameter 20
 # coupling, which brings the routed branches closer together.
 set cts_ndr half
 
+# TRUNK
+# Small cells above the always-on ends, since they switch at every edge. A link of the chain
+# adds about trunk_link_ps at SS, and a leaf drives at most trunk_leaf_fanout ends.
+set trunk_root_buffer BUFx4_ASAP7_75t_L
+set trunk_gate_buffer {BUFx16f_ASAP7_75t_L}
+set trunk_report_ps 10
+set trunk_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+# The output branch is planned 5 ps late: its clock gates' enables come from m_axis_tready, and a
+# gate's check falls well before the branches' mean arrival, from which the port delay counts.
+set trunk_branch_skew {*u_gate_output* 5}
+set trunk_leaf_buffer BUFx4_ASAP7_75t_L
+set trunk_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set trunk_leaf_fanout 16
+set trunk_bin_ps 10
+set trunk_link_buffers {2 BUFx2_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 1000 BUFx8_ASAP7_75t_L}
+set trunk_link_ps 15
+set trunk_run_buffer BUFx4_ASAP7_75t_L
+set trunk_run_pitch 35
+
 # CLOCK BALANCE
 # cfg_clk has the smaller tree, so it is the one that gets delay at its root.
 set balanced_clocks {core_clk cfg_clk}
