@@ -105,5 +105,11 @@ for cell in result.each_cell():
 
 if errors:
     sys.exit(f"GDS: {errors} cells without a layout")
-result.write(arguments.gds_file)
+
+# The writer stamps the time into the library and every cell. The stamps are left at zero, so that a
+# rebuild from the same DEF repeats the file byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(arguments.gds_file, save)
 print(f"GDS: wrote {arguments.gds_file}, {sum(1 for _ in result.each_cell())} cells")
