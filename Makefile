@@ -257,16 +257,8 @@ $(HANDOFF_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # Netlists without the physical cells, and parasitics. The layout flow's own
 # extraction leaves 6.6 ps less setup slack than sign-off's on the same layout,
 # so the hand-off parasitics are extracted from the final DEF as sign-off does.
-# The lane's are written once and copied into every release.
-LANE_HANDOFF_DIR := $(LANE_DIR)/handoff
-
-$(LANE_HANDOFF_DIR)/$(LANE).spef: $(LANE_DIR)/final.def scripts/handoff_layout.tcl
-	@echo "hand-off: $(LANE) netlist and parasitics"
-	@mkdir -p $(@D)
-	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LANE) HANDOFF_DIR=$(@D) DEF=$< MACRO_LEFS='' \
-	  $(call OPEN_RUN,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(LANE_DIR)/handoff_layout.log)
-
-$(LANE_HANDOFF_DIR)/$(LANE).v: $(LANE_HANDOFF_DIR)/$(LANE).spef ;
+# The lane's are written with its views (LANE_HANDOFF_DIR, in the layout
+# include) and copied into every release.
 
 # Constraints of each mode at each corner, with plain port delays
 # $(call handoff_sdc,release,layout folder,constraints folder,mode,corner)
@@ -304,18 +296,15 @@ ARC_PORTS := s_axis_tdata[0] core_clk s_axis_tvalid core_clk m_axis_tready core_
 # $(call handoff_release,release,layout folder,constraints folder,sign-off folder)
 define handoff_release
 # abstract and timing views
-# The corners run one after another, because each session rewrites the
-# folder's abstract.sdc before reading it.
+# Each corner is written in a session of its own, on the hand-off parasitics.
 $(2)/abstract.sum: FORCE
 	@$$(STAMP) $$@ flow/abstract.tcl flow/stap_abstract.tcl $(3)/$(TOP)_func.sdc -- $(TOOL_THREADS)
 
-$(2)/$(TOP)_%.lib: $(2)/12_final.odb $(2)/abstract.sum
+$(2)/$(TOP)_%.lib: $(2)/12_final.odb $(HANDOFF_DIR)/$(1)/$(TOP).spef $(2)/abstract.sum
 	@echo "layout: $(TOP) $$* view of release $(1)"
-	@CORNER=$$* LEVEL=$(TOP) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(3)/$(TOP)_func.sdc \
-	  $$(call PNR_RUN,flow/stap_abstract.tcl,$(2)/abstract_$$*.log)
+	@CORNER=$$* PARASITICS=$(HANDOFF_DIR)/$(1)/$(TOP).spef LEVEL=$(TOP) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC=$(3)/$(TOP)_func.sdc $$(call PNR_RUN,flow/stap_abstract.tcl,$(2)/abstract_$$*.log)
 
-$(2)/$(TOP)_typical.lib: | $(2)/$(TOP)_slow.lib
-$(2)/$(TOP)_fast.lib: | $(2)/$(TOP)_typical.lib
 $(2)/$(TOP).lef: $(2)/$(TOP)_slow.lib ;
 
 # netlist, parasitics and constraints

@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build_dir/12_final.odb
 
 # The views are timed without set_driving_cell, which would add the clock port's driver to every arc.
+set sdc $build_dir/abstract_$corner.sdc
 set source [open $::env(SDC)]
-set target [open $build_dir/abstract.sdc w]
+set target [open $sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $target $line
@@ -14,9 +15,12 @@ close $source
 close $target
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_sdc $build_dir/abstract.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-extract_routed $build_dir/abstract_$corner.spef
+
+# The wires are read from the extraction of the final DEF that sign-off also makes. The router's own
+# extraction gives the nets about 10% more capacitance, which made the views' outputs late.
+read_spef $::env(PARASITICS)
 
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 # The supply pin layer is closed over the whole block by the writer. The pins alone are left

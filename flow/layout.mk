@@ -107,12 +107,25 @@ $(TOP_DIR)/6_placed.v: $(TOP_DIR)/6_placed.odb
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own from the final layout, the LEF with the slow one.
+# The wires are extracted from the final DEF as sign-off extracts them, by the open tools, and the same
+# netlist and parasitics go into the hand-off. This needs no sign-off run, which reads the views.
+LANE_HANDOFF_DIR := $(LANE_DIR)/handoff
+LANE_PARASITICS := $(LANE_HANDOFF_DIR)/$(LANE).spef
+
+$(LANE_PARASITICS): $(LANE_DIR)/final.def scripts/handoff_layout.tcl
+	@echo "layout: $(LANE) netlist and parasitics as sign-off extracts them"
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LANE) HANDOFF_DIR=$(@D) DEF=$< MACRO_LEFS='' \
+	  $(call OPEN_RUN,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(LANE_DIR)/handoff_layout.log)
+
+$(LANE_HANDOFF_DIR)/$(LANE).v: $(LANE_PARASITICS) ;
+
 $(LANE_DIR)/abstract.sum: FORCE
 	@$(STAMP) $@ flow/abstract.tcl -- $(TOOL_THREADS)
 
-$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb $(LANE_DIR)/abstract.sum
+$(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb $(LANE_PARASITICS) $(LANE_DIR)/abstract.sum
 	@echo "layout: $(LANE) $* view"
-	@CORNER=$* $(call layout_env,$(LANE),$(LANE_SDC_FUNC)) \
+	@CORNER=$* PARASITICS=$(LANE_PARASITICS) $(call layout_env,$(LANE),$(LANE_SDC_FUNC)) \
 	  $(call PNR_RUN,flow/abstract.tcl,$(LANE_DIR)/abstract_$*.log)
 
 $(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/$(LANE)_slow.lib
