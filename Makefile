@@ -287,8 +287,11 @@ $(HANDOFF_CHECK_DIR)/$(1)/$(2)_$(3)_$(4).log: $(addprefix $(HANDOFF_DIR)/$(1)/,$
 	@grep '^handoff_check:' $$@
 endef
 
-# The top's Liberty arcs at a few ports, against the same paths timed flat
+# The top's Liberty arcs at a few ports, against the same paths timed flat.
+# The arcs are read at zero slew and the SDC's load, where the two timers and
+# the tables' interpolation leave up to 1.5 ps (run 26).
 ARC_CORNERS := slow fast
+ARC_TOLERANCE_PS ?= 2
 ARC_PORTS := s_axis_tdata[0] core_clk s_axis_tvalid core_clk m_axis_tready core_clk s_axil_awaddr[2] cfg_clk \
   s_axil_wdata[7] cfg_clk m_axis_tdata[0] core_clk m_axis_tvalid core_clk s_axis_tready core_clk \
   s_axil_rdata[0] cfg_clk s_axil_bvalid cfg_clk
@@ -304,6 +307,7 @@ $(2)/$(TOP)_%.lib: $(2)/12_final.odb $(HANDOFF_DIR)/$(1)/$(TOP).spef $(2)/abstra
 	@echo "layout: $(TOP) $$* view of release $(1)"
 	@CORNER=$$* PARASITICS=$(HANDOFF_DIR)/$(1)/$(TOP).spef LEVEL=$(TOP) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC=$(3)/$(TOP)_func.sdc $$(call PNR_RUN,flow/stap_abstract.tcl,$(2)/abstract_$$*.log)
+	@grep '^ABSTRACT: .* clock-to-output arcs derated' $(2)/abstract_$$*.log
 
 $(2)/$(TOP).lef: $(2)/$(TOP)_slow.lib ;
 
@@ -367,7 +371,8 @@ $(HANDOFF_CHECK_DIR)/$(1)/arcs_%.log: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF
 
 handoff-arcs-$(1): $(foreach corner,$(ARC_CORNERS),$(HANDOFF_CHECK_DIR)/$(1)/arcs_$(corner).log) scripts/liberty_arcs.py
 	$(PYTHON) scripts/liberty_arcs.py $(foreach corner,$(ARC_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib \
-	  --flat $(HANDOFF_CHECK_DIR)/$(1)/arcs_$(corner).log) --load 'm_axis_*=8' --load '*=4' > $(HANDOFF_CHECK_DIR)/$(1)/arcs.txt; \
+	  --flat $(HANDOFF_CHECK_DIR)/$(1)/arcs_$(corner).log) --load 'm_axis_*=8' --load '*=4' \
+	  --tolerance $(ARC_TOLERANCE_PS) > $(HANDOFF_CHECK_DIR)/$(1)/arcs.txt; \
 	  status=$$$$?; cat $(HANDOFF_CHECK_DIR)/$(1)/arcs.txt; exit $$$$status
 endef
 
@@ -382,7 +387,7 @@ handoff: $(addprefix handoff-,$(RELEASES))
 	done
 
 # Every release is checked, and the target fails if any one fails.
-SIGNOFF_SCRIPTS += handoff-check
+SIGNOFF_SCRIPTS += handoff-check handoff-arcs
 
 handoff-check:
 	@status=0; \

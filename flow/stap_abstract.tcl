@@ -3,6 +3,101 @@ set abstract_open_layers {M9}
 set supply_pin_layers {M9}
 source [file join [file dirname [info script]] abstract.tcl]
 
+# DERATED OUTPUT ARCS
+# The writer applies the constraints' derates to the port checks and leaves the clock-to-output arcs
+# nominal. Each output's arcs are scaled by the ratio of its derated arrival to its nominal one, the
+# late ratio on the max arcs and the early one on the min arcs (those that the writer marks with an
+# sdf_cond), so that the view gives the derated paths and the SoC must not derate the block again.
+proc output_arrivals {} {
+  set arrivals {}
+  foreach port [get_ports -filter "direction == output" *] {
+    foreach side {max min} {
+      set ends [find_timing_paths -to $port -path_delay $side]
+      if {[llength $ends]} {
+        set points [get_property [lindex $ends 0] points]
+        dict set arrivals [get_full_name $port] $side [get_property [lindex $points end] arrival]
+      }
+    }
+  }
+  return $arrivals
+}
+set derated [output_arrivals]
+unset_timing_derate
+set nominal [output_arrivals]
+
+set lib $build_dir/${level}_$corner.lib
+set handle [open $lib]
+set lines [split [read $handle] \n]
+close $handle
+set kept {}
+set pin ""
+set group {}
+set depth 0
+set ratios {max {} min {}}
+foreach line $lines {
+  if {$depth == 0} {
+    regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+    if {![regexp {^\s*timing\(\)\s*\{} $line]} {
+      lappend kept $line
+      continue
+    }
+  }
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth > 0} {
+    continue
+  }
+
+  # One timing group is complete.
+  set text [join $group \n]
+  regexp {timing_type\s*:\s*(\w+)} $text -> kind
+  if {[string match combinational* $kind]} {
+    error "ABSTRACT: $pin has a $kind arc, which is not derated here"
+  }
+  if {$kind ni {rising_edge falling_edge}} {
+    lappend kept {*}$group
+    set group {}
+    continue
+  }
+  set side [expr {[regexp {sdf_cond} $text] ? "min" : "max"}]
+  if {![dict exists $derated $pin $side] || ![dict exists $nominal $pin $side]} {
+    error "ABSTRACT: no $side path to the output $pin, which has a clock-to-output arc"
+  }
+  set ratio [expr {[dict get $derated $pin $side] / [dict get $nominal $pin $side]}]
+  dict set ratios $side $pin $ratio
+  set delay 0
+  foreach row $group {
+    if {[regexp {^\s*(cell_rise|cell_fall)\(} $row]} {
+      set delay 1
+    } elseif {[regexp {\}} $row]} {
+      set delay 0
+    } elseif {$delay} {
+      set changes {}
+      foreach {quoted numbers} [regexp -all -inline {"([^"]*)"} $row] {
+        set values [lmap value [split $numbers ,] { format %.2f [expr {$value * $ratio}] }]
+        lappend changes $quoted "\"[join $values ,]\""
+      }
+      set row [string map $changes $row]
+    }
+    lappend kept $row
+  }
+  set group {}
+}
+if {$depth != 0} {
+  error "ABSTRACT: $lib ends inside a group"
+}
+dict for {side table} $ratios {
+  if {![dict size $table]} {
+    error "ABSTRACT: $lib has no $side clock-to-output arc"
+  }
+  set values [lsort -real [dict values $table]]
+  puts [format "ABSTRACT: %d %s clock-to-output arcs derated by %.4f to %.4f" \
+    [dict size $table] $side [lindex $values 0] [lindex $values end]]
+}
+set handle [open $lib w]
+puts -nonewline $handle [join $kept \n]
+close $handle
+
 # SUPPLY PINS
 # The writer gives each supply pin the whole grid, vias included. The pins keep their M9 straps only,
 # and the layers below are left to the obstruction that covers the block.

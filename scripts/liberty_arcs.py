@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser(description="Set a block's Liberty port arcs be
 parser.add_argument("--lib", action="append", required=True, help="CORNER=LIBERTY")
 parser.add_argument("--flat", action="append", required=True, help="log of scripts/handoff_arcs.tcl")
 parser.add_argument("--load", action="append", default=[], help="PORT_PATTERN=fF, the output loads of the SDC")
+parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ps, either way")
 arguments = parser.parse_args()
 
 faults = []
@@ -125,8 +126,11 @@ for log in arguments.flat:
         flat = float(value)
         count += 1
         print(f"{corner:8} {port:20} {arc:20} {view:9.2f} {flat:9.2f} {view - flat:7.2f}")
+        if abs(view - flat) > arguments.tolerance:
+            faults.append(f"{corner} {port} {arc} is {view - flat:.2f} ps off the flat path")
 
 for fault in faults:
     print(f"liberty_arcs: {fault}")
-print(f"liberty_arcs: {'FAIL' if faults else 'done'}, {count} arcs compared, ps, Liberty less flat")
+print(f"liberty_arcs: {'FAIL' if faults else 'pass'}, {count} arcs compared within {arguments.tolerance} ps, "
+      f"{len(faults)} faults, Liberty less flat")
 sys.exit(1 if faults else 0)
