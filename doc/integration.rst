@@ -18,16 +18,16 @@ Hand-off views
      - Notes
    * - Layout
      - ``stap.gds``
-     - Merged with the lanes' layouts, each standard cell defined once for the top and both lanes. The SRAM macros have no layout of their own and stay as empty cells, placed and oriented as in the final layout.
+     - Merged with the lanes' layouts, each standard cell defined once for the top and both lanes. The SRAM macros have no layout of their own and stay as empty cells, placed and oriented as in the final layout. The file carries no date stamps, so the same layout always gives the same bytes.
    * - Abstract
      - ``stap.lef``
      - Signal pins on M4 (the edges with horizontal tracks) and M5. The supply pins are the 26 M9 straps of each of VDD and VSS, where the SoC's grid meets the block. M1 to M8 are obstructed over the whole block and M9 is left open.
    * - Timing
      - ``stap_slow.lib``, ``stap_typical.lib``, ``stap_fast.lib``
-     - One view per corner, each written in a session of its own from the constraints without driving cells. The setup and hold arcs include the constraints' 5% derates, and the clock-to-output delays are nominal, so the SoC must derate the block as it derates any cell.
+     - One view per corner, each written in a session of its own from the constraints without driving cells, on the parasitics below. The setup, hold and clock-to-output arcs include the constraints' 5% derates, so the SoC must not derate the block again: its cell derate is set to 1.0 (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_lib_cells */stap]``). The clock tree path arcs are nominal.
    * - Lane timing
      - ``stap_cov_lane_slow.lib``, ``stap_cov_lane_typical.lib``, ``stap_cov_lane_fast.lib``
-     - The lane's views, for timing the top netlist as sign-off does.
+     - The lane's views, for timing the top netlist as sign-off does. They are written on the lane's parasitics below, and their clock-to-output arcs are nominal, because the top's constraints derate the lane as any cell.
    * - Netlist
      - ``stap.v``, ``stap_cov_lane.v``
      - The final netlists without tap cells, which have no timing view. The top instantiates the lane twice (``u_lane0``, ``u_lane1``).

@@ -356,6 +356,16 @@ with the record.
      - 0
      - as run 23
      - ``25_release_1_1_1.rst``
+   * - 26
+     - both, on run 25's layouts
+     - lane views on sign-off's extraction, derated clock-to-output arcs in the top's Liberty, GDS without date stamps; flat timing and lane ports on the 1.1.1 top, hand-off and arc comparison of the 1.0 top; hand-off check fails on shift output setup against run 25's sign-off, which used the old views
+     - flat +6.4 ps, as run 25
+     - 0
+     - flat +9.5 ps (FF), as run 25
+     - not run
+     - not run
+     - as run 23
+     - ``26_views_and_gds.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
