@@ -499,3 +499,50 @@ signoff: all $(TOP_DIR)/stap_bumps.toml
 
 clean:
 	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/signoff
+
+# CONTROL GATE CHECKS
+# The control branch stops at idle. Both benches run the design beside a shadow whose
+# control gate is held open, and compare every output and every register behind the gate
+# in every core cycle. The register and port lists come from the synthesized top.
+CONTROL_DIR := $(BUILD)/control
+CONTROL_CELLS := $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CONTROL_LISTS := $(CONTROL_DIR)/control_flops.svh $(CONTROL_DIR)/control_ports.svh
+CONTROL_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
+
+# The hold counter forms the control gate's enable, so it counts with the enable flops.
+CONTROL_ALWAYS_ON := 'u_core_reset.*' 'u_wake.*' '*_enable' control_hold idle_seen done_first done_second
+
+.PHONY: control-check control-directed control-trunk control-faults
+
+$(CONTROL_LISTS) &: $(TOP_NETLIST) tests/control/gated_flops.py
+	@mkdir -p $(CONTROL_DIR)
+	$(PYTHON) tests/control/gated_flops.py --netlist $(TOP_DIR)/synth/netlist.json \
+	  --registers $(TOP_DIR)/synth/registers.tsv --gate u_gate_control \
+	  --include $(CONTROL_DIR)/control_flops.svh --ports $(CONTROL_DIR)/control_ports.svh \
+	  --list $(CONTROL_DIR)/control_flops.tsv
+
+# $(call control_sources,bench files)
+control_sources = { echo '+incdir+tests/control'; echo '+incdir+$(CONTROL_DIR)'; \
+  jq -r '.files as $$rtl | $$rtl[], (.macros[].model | select(IN($$rtl[]) | not))' design.json; \
+  for file in $(1); do echo $$file; done; echo '-v $(CONTROL_CELLS)'; }
+
+$(CONTROL_DIR)/bench.f: design.json FORCE
+	@mkdir -p $(@D)
+	@$(call control_sources,$$(jq -r '.bench.files[]' design.json) tests/control/stap_control_tb.sv) > $@
+
+$(CONTROL_DIR)/directed.f: design.json FORCE
+	@mkdir -p $(@D)
+	@$(call control_sources,tests/control/stap_control_directed_tb.sv) > $@
+
+control-check: $(CONTROL_LISTS) $(CONTROL_DIR)/bench.f
+	$(PYTHON) tests/control/run_bench.py --simulate '$(call SIM_RUN,$(CONTROL_DIR)/bench.f,stap_control_tb,1)' \
+	  --design design.json --require-stopped --out $(CONTROL_DIR)/bench
+
+control-directed: $(CONTROL_LISTS) $(CONTROL_DIR)/directed.f
+	$(PYTHON) tests/control/run_bench.py --simulate '$(call SIM_RUN,$(CONTROL_DIR)/directed.f,stap_control_directed_tb,1)' \
+	  --plusargs '' --period $(CONTROL_PERIOD) --require-stopped --out $(CONTROL_DIR)/directed
+
+control-trunk: $(TOP_NETLIST) tests/control/gated_flops.py
+	$(PYTHON) tests/control/gated_flops.py --netlist $(TOP_DIR)/synth/netlist.json \
+	  --registers $(TOP_DIR)/synth/registers.tsv --gate u_gate_control \
+	  $(addprefix --always-on ,$(CONTROL_ALWAYS_ON))
