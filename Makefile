@@ -509,8 +509,10 @@ CONTROL_CELLS := $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CONTROL_LISTS := $(CONTROL_DIR)/control_flops.svh $(CONTROL_DIR)/control_ports.svh
 CONTROL_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
 
+# Only the always-on set may stay on the ungated core_clk, and each of its groups must.
 # The hold counter forms the control gate's enable, so it counts with the enable flops.
-CONTROL_ALWAYS_ON := 'u_core_reset.*' 'u_wake.*' '*_enable' control_hold idle_seen done_first done_second
+CONTROL_REQUIRED := 'u_core_reset.*' 'u_wake.*' '*_enable' idle_seen done_first done_second
+CONTROL_ALWAYS_ON := $(CONTROL_REQUIRED) control_hold
 
 .PHONY: control-check control-directed control-trunk control-faults
 
@@ -545,4 +547,9 @@ control-directed: $(CONTROL_LISTS) $(CONTROL_DIR)/directed.f
 control-trunk: $(TOP_NETLIST) tests/control/gated_flops.py
 	$(PYTHON) tests/control/gated_flops.py --netlist $(TOP_DIR)/synth/netlist.json \
 	  --registers $(TOP_DIR)/synth/registers.tsv --gate u_gate_control \
-	  $(addprefix --always-on ,$(CONTROL_ALWAYS_ON))
+	  $(addprefix --always-on ,$(CONTROL_ALWAYS_ON)) $(addprefix --required ,$(CONTROL_REQUIRED))
+
+# Each fault is planted in a copy of the sources under the build folder, and at least one
+# of the three checks must fail on it while all three pass on an unchanged copy.
+control-faults: $(LANE_MODEL)
+	$(PYTHON) tests/control/faults.py --out $(CONTROL_DIR)/faults --lane-build $(LANE_DIR) --make '$(MAKE)'

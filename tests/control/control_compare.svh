@@ -14,6 +14,12 @@
                what, compared_cycles, $realtime, design_value, shadow_value);
   endfunction
 
+  function automatic void report_rule(string rule);
+    mismatches++;
+    if (mismatches <= 8)
+      $display("CONTROL FAIL %s in core cycle %0d (%0t)", rule, compared_cycles, $realtime);
+  endfunction
+
 `define CONTROL_OUTPUT(name) \
     output_checks++; \
     if (`CONTROL_DUT.name !== shadow.name) \
@@ -40,13 +46,32 @@
   always @(posedge shadow.u_gate_control.gated_clk)
     shadow_rose = 1'b1;
 
+  // ENABLE TERMS
+  // The control gate must be open at the edge after one that finds core_rst_n low, and
+  // whenever the loader gate is open, because it wakes on the same terms in the same cycle.
+  // An unknown enable before the first reset has acted is not judged.
+  bit reset_at_edge = 1'b0;
+
+  always @(posedge `CONTROL_DUT.core_clk)
+    reset_at_edge = `CONTROL_DUT.core_rst_n === 1'b0;
+
+  function automatic void check_enable_terms();
+    if (`CONTROL_DUT.u_gate_control.test_enable === 1'b1)
+      return;
+    if (reset_at_edge && `CONTROL_DUT.u_gate_control.enable === 1'b0)
+      report_rule("control gate closed at the edge after one in core reset");
+    if (`CONTROL_DUT.u_gate_loader.enable === 1'b1 && `CONTROL_DUT.u_gate_control.enable === 1'b0)
+      report_rule("control gate closed while the loader gate is open");
+  endfunction
+
   // The sample point lies between the core edges, after the bench has driven its inputs.
   always @(posedge `CONTROL_SAMPLE) begin
     compared_cycles++;
+    check_enable_terms();
     if (!control_rose)
       closed_cycles++;
     if (!shadow_rose && compared_cycles > 1)
-      report_mismatch("shadow control clock", "open", "stopped");
+      report_rule("shadow control clock stopped");
     control_rose = 1'b0;
     shadow_rose = 1'b0;
     output_checks = 0;
@@ -59,7 +84,7 @@
       report_mismatch("number of comparisons", $sformatf("%0d outputs and %0d registers", output_checks, flop_checks),
                       $sformatf("%0d and %0d listed", CONTROL_OUTPUTS, CONTROL_FLOP_VARIABLES));
     if (mismatches > 0) begin
-      $error("CONTROL FAIL %0d mismatches between the design and the open-gate shadow", mismatches);
+      $error("CONTROL FAIL %0d mismatches", mismatches);
       $finish;
     end
   end

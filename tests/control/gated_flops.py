@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="port of the ungated clock")
     parser.add_argument("--always-on", action="append", default=[],
                         help="pattern of the RTL registers allowed on the ungated clock")
+    parser.add_argument("--required", action="append", default=[],
+                        help="pattern that must match a register on the ungated clock")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -151,10 +153,15 @@ def main():
                          if not any(fnmatch.fnmatchcase(variable, pattern) for pattern in args.always_on))
         print(f"gated_flops: {len(trunk)} flop bits in {len(trunk_variables)} variables on the ungated {args.clock}, "
               f"beside {roots} root gates")
-        if outside:
-            for variable in outside:
-                print(f"gated_flops: {variable} ({trunk_variables[variable]} bits) is on the ungated {args.clock}")
-            fail(f"{len(outside)} variables on the ungated {args.clock} outside the always-on set")
+        absent = [pattern for pattern in args.required
+                  if not any(fnmatch.fnmatchcase(variable, pattern) for variable in trunk_variables)]
+        for variable in outside:
+            print(f"gated_flops: {variable} ({trunk_variables[variable]} bits) is on the ungated {args.clock}")
+        for pattern in absent:
+            print(f"gated_flops: no register matching {pattern} is on the ungated {args.clock}")
+        if outside or absent:
+            fail(f"{len(outside)} variables on the ungated {args.clock} outside the always-on set, "
+                 f"{len(absent)} required ones missing")
 
     # RTL NAMES
     missing = sorted(name for name in flops if name not in records)
