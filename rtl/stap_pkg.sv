@@ -16,10 +16,9 @@ package stap_pkg;
   parameter int IDLE_CLOSE_CYCLES = 1024;           // quiet input before a partly filled set serves
   parameter int LOADER_QUIET_CYCLES = 16;           // quiet input before the loader stops
   parameter int WAKE_CYCLES = 3;                    // run request to start pulse
-  // The last root enable falls one edge after IDLE rises and the last status event
-  // clears three edges after it, so the control branch needs four edges. We keep it for
-  // eight to leave margin for a later change in the sequencer's pipeline.
-  parameter int CONTROL_HOLD_CYCLES = 8;            // edges kept after IDLE rises
+  // A status event raised on the edge at which IDLE rises needs two more control edges
+  // to pass its two-cycle hold and clear. The hold gives twice that, and the enable flop one more.
+  parameter int CONTROL_HOLD_CYCLES = 4;            // hold count after IDLE rises
 
   // REGISTERS AND TEST
   parameter logic [31:0] BLOCK_ID = 32'h5354_4150;
