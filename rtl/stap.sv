@@ -106,7 +106,7 @@ module stap
   assign gate_force = !core_async_n || !core_reset_n;
 
   // CONTROL HOLD
-  // Counts the edges that the control branch keeps after IDLE rises.
+  // Cycles that the control branch keeps running after IDLE rises
   localparam int HOLD_BITS = $clog2(CONTROL_HOLD_CYCLES + 1);
 
   logic [HOLD_BITS-1:0] control_hold;
@@ -120,11 +120,10 @@ module stap
   end
 
   // ENABLE FLOPS
-  // The control branch takes the loader's wake terms unregistered, as the loader does,
-  // so a wake costs no extra cycle. A SAT_COUNT clear is taken on the first core edge
-  // after sat_clear rises, so sat_clear also opens the control gate directly, in time
-  // for that edge, and its registered copy keeps one more edge on which the sequencer
-  // drops its record of the request.
+  // The control gate takes loader_stay as the loader gate does, so a wake costs no cycle.
+  // The sequencer takes a SAT_COUNT clear on the first core edge after sat_clear rises,
+  // so sat_clear also opens the control gate directly, in time for that edge. Its
+  // registered copy passes one more edge, on which the sequencer drops clear_seen.
   always_ff @(posedge core_clk) begin
     loader_enable <= loader_stay || gate_force;
     set_enable[0] <= set_run[0] || loader_stay || gate_force;
