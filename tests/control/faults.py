@@ -15,7 +15,7 @@ FAULTS = {
         ("rtl/stap.sv", r"(control_enable <= [^;]*?) \|\| control_hold != '0", r"\1"),
     ]),
     "hold_1": ("one edge kept after IDLE rises", [
-        ("rtl/stap_pkg.sv", r"CONTROL_HOLD_CYCLES = 8;", "CONTROL_HOLD_CYCLES = 1;"),
+        ("rtl/stap_pkg.sv", r"CONTROL_HOLD_CYCLES = \d+;", "CONTROL_HOLD_CYCLES = 1;"),
     ]),
     "no_clear": ("SAT_COUNT clear term taken out of the enable flop and of the direct open", [
         ("rtl/stap.sv", r"(control_enable <= [^;]*?) \|\| sat_clear;", r"\1;"),
