@@ -10,6 +10,11 @@ import time
 from pathlib import Path
 
 # Each fault is a list of (file, pattern, replacement), and every pattern must match exactly once.
+# The hold after IDLE rises is margin: every branch register has settled by the edge on which the
+# enable flop first sees IDLE high, so no check can tell a shorter hold apart. Those two faults must
+# pass every check, and a check that catches one shows that the hold has become necessary.
+MARGIN = {"no_hold", "hold_1"}
+
 FAULTS = {
     "no_hold": ("hold term taken out of the enable, so no edge is kept after IDLE rises", [
         ("rtl/stap.sv", r"(control_enable <= [^;]*?) \|\| control_hold != '0", r"\1"),
@@ -128,16 +133,18 @@ def main():
         caught = [check for check in CHECKS if verdicts[check] != "pass"]
         if name == "none":
             verdict = "clean" if not caught else "FAIL, the checks fail without a fault"
+        elif name in MARGIN:
+            verdict = "passes, as margin must" if not caught else "FAIL, the hold is no longer margin: " + ", ".join(caught)
         else:
             verdict = "caught by " + ", ".join(caught) if caught else "NOT CAUGHT"
-        if (name == "none") == bool(caught):
+        if (name == "none" or name in MARGIN) == bool(caught):
             status = 1
         rows.append((name, description, verdict, seconds))
         print(f"{name:14s} {verdict}  ({seconds:.0f} s)")
         for check in caught:
             print(f"    {check}: {verdicts[check]}")
 
-    print(f"control faults: {len(rows) - 1} faults, {'each caught' if status == 0 else 'FAILED'}")
+    print(f"control faults: {len(rows) - 1} faults, {'each as expected' if status == 0 else 'FAILED'}")
     return status
 
 
