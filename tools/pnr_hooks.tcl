@@ -16,6 +16,12 @@ proc design_repair_case_ports {} {
   repair_design -case_ports
 }
 
+# Hold buffers go only where an end misses the margin. By default the repair also pads ends that
+# meet it narrowly, which at global route put 1,169 buffers on 31 failing ends.
+proc hold_repair {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # ROUTING
 # Both return a count, markers left after repair and wiring faults.
 proc route_finish {} {
