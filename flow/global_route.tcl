@@ -16,7 +16,7 @@ read_tree_constraints {estimate_parasitics -global_routing}
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+hold_repair $repair_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
 global_connect
