@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the patched testbench (``eco/bench.patch``, which keeps the twelve runs of design.json) and checks of the ECO's sign-off, all of which passed in the release run of 1.1.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the 1.1 testbench (the twelve runs of design.json, now tb/stap_tb.sv) and checks of the ECO's sign-off, all of which passed in the release run of 1.1. The release 1.2 plan, which rebuilds both levels with a control root gate and a short idle trunk, got the same review, and its findings are F1 and F2.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The ``irq`` and ``DONE`` flops and the new gate are clocked from an ungated ``cfg_clk`` tree buffer found by query, near the mean ``cfg_clk`` arrival.
      - sign-off ``equiv`` (clock gates proved as enables), the interrupt cases of ``+test=config``, ``+test=idle`` and ``+test=resets`` on the ECO netlist (sign-off ``gatesim``), port register skew in sign-off ``clocks``
+   * - F1
+     - The plan put the whole always-on set in one cluster at the clock entry in the south centre, so the flop that samples ``s_axis_tvalid`` and the ``s_axis_tready`` flop would sit 100 to 240 um from their west-edge pins. ``s_axis_tvalid`` would then have two registers more than 100 um apart, and the port budget and port register skew checks would judge a register far from its pin.
+     - minor
+     - The two flops stay at the west edge within 3 um of their pins, held by a placement region, and are fed by one buffered always-on run from the ``core_clk`` trunk, which counts in the 0.5 mW ungated clock figure.
+     - own ``check-floorplan`` (the two flops within 3 um of the west edge), sign-off ``ports`` (port budgets) and ``clocks`` (port register skew), own ``ungated-power`` on the idle run
+   * - F2
+     - The plan said that 1.1 meets every target while the same section gave its nominal register skew as about 29 ps against the specification's own 10 ps, so a before-and-after record would start from a baseline that hides a miss.
+     - minor
+     - The plan says that 1.1 meets every target of the requirements and misses the specification's own skew target, which is listed as open; the 1.2 comparison marks 1.1's skew as a listed miss.
+     - the 1.2 release record's before-and-after table, with both skews measured by own ``register-skew``

@@ -1,7 +1,7 @@
 Interface
 =========
 
-Onomichi-STAP is seen from outside through two AXI4-Stream ports, one AXI4-Lite slave, two clocks, two resets and the scan ports, and in release 1.1 an interrupt output. This note gives everything that a testbench or a driver needs. Numeric rules are in the specification (doc/spec.rst, "Number formats").
+Onomichi-STAP is seen from outside through two AXI4-Stream ports, one AXI4-Lite slave, two clocks, two resets and the scan ports, and from release 1.1 on an interrupt output. Release 1.2 behaves exactly as release 1.1 at every port in every cycle; it changes only the clocking inside. This note gives everything that a testbench or a driver needs. Numeric rules are in the specification (doc/spec.rst, "Number formats").
 
 Clocks and resets
 -----------------
@@ -77,7 +77,7 @@ Output stream (east edge, ``core_clk``):
 
 AXI4-Lite slave (south edge, ``cfg_clk``): ``s_axil_awaddr[7:0]``, ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr[7:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``. There are no protection signals.
 
-Interrupt (south edge, ``cfg_clk``, release 1.1 only):
+Interrupt (south edge, ``cfg_clk``, releases 1.1 and 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +124,8 @@ AXI4-Lite transfers
 * ``s_axil_arready`` is registered and rises for one cycle, one cycle after ``s_axil_arvalid`` is seen high with no read response waiting. The read is taken in that cycle, and the data is valid from the next cycle until ``s_axil_rready``.
 * A read returns the register's value at the edge that takes it. A read and a write taken on the same edge are independent, and if they address the same register the read returns the value from before the write. A hardware event on that edge shows on the next read.
 * Bits that the register map does not name read 0.
-* ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS``, ``SAT_COUNT`` and, in release 1.1, ``IRQ_ENABLE`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there and is still answered ``OKAY``.
-* Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing. Offset 0x1C is outside the map in release 1.0 and answers ``DECERR`` there. In release 1.1 it holds ``IRQ_ENABLE``, and reads and writes of it answer ``OKAY``.
+* ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS``, ``SAT_COUNT`` and, from release 1.1 on, ``IRQ_ENABLE`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there and is still answered ``OKAY``.
+* Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing. Offset 0x1C is outside the map in release 1.0 and answers ``DECERR`` there. From release 1.1 on it holds ``IRQ_ENABLE``, and reads and writes of it answer ``OKAY``.
 * The low two address bits are ignored.
 
 Registers
@@ -147,8 +147,8 @@ Registers
    * - 0x04
      - ``PARAM``
      - RO
-     - 0x00000102 (1.0), 0x00000202 (1.1)
-     - [7:0] number of covariance lanes (2), [15:8] register map version (1 in release 1.0, 2 in release 1.1).
+     - 0x00000102 (1.0), 0x00000202 (1.1 and 1.2)
+     - [7:0] number of covariance lanes (2), [15:8] register map version (1 in release 1.0, 2 from release 1.1 on).
    * - 0x08
      - ``CONTROL``
      - RW
@@ -158,7 +158,7 @@ Registers
      - ``STATUS``
      - RW1C
      - 0
-     - Sticky flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``, and in release 1.1 [5] ``DONE`` (``IDLE`` has risen). Read-only state: [8] ``IDLE`` (every accepted problem has been sent and the loader branch is stopped), [9] ``LOADER_AWAKE`` (the loader branch runs). Bit 5 reads 0 in release 1.0.
+     - Sticky flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``, and from release 1.1 on [5] ``DONE`` (``IDLE`` has risen). Read-only state: [8] ``IDLE`` (every accepted problem has been sent and the loader branch is stopped), [9] ``LOADER_AWAKE`` (the loader branch runs). Bit 5 reads 0 in release 1.0.
    * - 0x10
      - ``SAT_COUNT``
      - RW
@@ -176,9 +176,9 @@ Registers
      - Output packets completed, modulo 2^32.
    * - 0x1C
      - ``IRQ_ENABLE``
-     - RW (1.1)
+     - RW (1.1 on)
      - 0
-     - Release 1.1 only. [5:0] enable ``STATUS[5:0]`` one for one onto ``irq``. Bits [31:6] read 0 and are ignored on write. Not a staging register, so a write takes effect at once and is accepted while ``CONTROL.COMMIT`` reads 1. Outside the map in release 1.0 (``DECERR``).
+     - From release 1.1 on. [5:0] enable ``STATUS[5:0]`` one for one onto ``irq``. Bits [31:6] read 0 and are ignored on write. Not a staging register, so a write takes effect at once and is accepted while ``CONTROL.COMMIT`` reads 1. Outside the map in release 1.0 (``DECERR``).
    * - 0x20
      - ``MASK_LO``
      - RW, staging
@@ -205,7 +205,7 @@ Registers
      - 0
      - Steering vector, n = 0 to 15, FP32. ``STEER[2d]`` is the real part and ``STEER[2d+1]`` the imaginary part of element ``d``.
 
-The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the core domain and cleared by ``core_rst_n``. ``STATUS``, the staging registers and, in release 1.1, ``IRQ_ENABLE`` are kept in the configuration domain and cleared by ``cfg_rst_n``.
+The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the core domain and cleared by ``core_rst_n``. ``STATUS``, the staging registers and, from release 1.1 on, ``IRQ_ENABLE`` are kept in the configuration domain and cleared by ``cfg_rst_n``.
 
 Configuration commit
 --------------------
@@ -235,7 +235,7 @@ Resets
      - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank. In release 1.1 ``IRQ_ENABLE`` and ``DONE`` return to 0 with the other flags. ``irq`` is low from the moment the reset pin falls, and after release it stays low until a flag is set again with its enable set.
    * - both
      - the longer of the two
-     - Both effects. In release 1.1 ``DONE`` is set afterwards if the core domain leaves reset after the register file has left its own. If the core leaves first, the event meets the register file in reset and is lost, so ``DONE`` reads 0.
+     - Both effects. From release 1.1 on ``DONE`` is set afterwards if the core domain leaves reset after the register file has left its own. If the core leaves first, the event meets the register file in reset and is lost, so ``DONE`` reads 0.
 
 While a reset is asserted, and until its synchronizer has released it, the ports behind it accept and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are low during ``core_rst_n``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` (and ``irq`` in release 1.1) are low during ``cfg_rst_n``. The masking acts as soon as the reset pin falls, without waiting for a clock edge. A transfer that a source holds through the reset is taken after release, as if it had just been offered.
 
@@ -267,7 +267,7 @@ Status events
    * - ``SATURATION``
      - an output sample saturates
      - saturated samples, counted in ``SAT_COUNT``
-   * - ``DONE`` (release 1.1)
+   * - ``DONE`` (from release 1.1)
      - ``IDLE`` rises
      - not tied to a problem
 
@@ -275,12 +275,12 @@ Status events
 
 A hardware event and a software clear of the same ``STATUS`` bit in one cycle leave the bit set. A write to ``SAT_COUNT`` in a cycle that also counts saturations leaves the count at that cycle's saturations.
 
-In release 1.1 the rise of ``IDLE`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0) is found in the core domain by flops on the ungated ``core_clk``. The rise is carried to the register file as an event held for two ``core_clk`` cycles, like the other five, so an ``IDLE`` that is high for a single ``core_clk`` cycle still sets ``DONE``. ``IDLE`` also rises when the core leaves a core reset with nothing in flight.
+From release 1.1 on the rise of ``IDLE`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0) is found in the core domain by flops on the ungated ``core_clk``. The rise is carried to the register file as an event held for two ``core_clk`` cycles, like the other five, so an ``IDLE`` that is high for a single ``core_clk`` cycle still sets ``DONE``. ``IDLE`` also rises when the core leaves a core reset with nothing in flight.
 
 Interrupt
 ---------
 
-This section applies to release 1.1 only. ``irq`` is the OR over k = 0 to 5 of ``IRQ_ENABLE[k]`` AND ``STATUS[k]``, registered on ``cfg_clk``. The register takes the flag and enable values that stand after each ``cfg_clk`` edge, so ``irq`` follows a flag set, an enable write or a write-1-to-clear one ``cfg_clk`` cycle later. For a write this is one ``cfg_clk`` cycle after ``s_axil_bvalid`` rises. ``IDLE`` itself drives no interrupt.
+This section applies from release 1.1 on. ``irq`` is the OR over k = 0 to 5 of ``IRQ_ENABLE[k]`` AND ``STATUS[k]``, registered on ``cfg_clk``. The register takes the flag and enable values that stand after each ``cfg_clk`` edge, so ``irq`` follows a flag set, an enable write or a write-1-to-clear one ``cfg_clk`` cycle later. For a write this is one ``cfg_clk`` cycle after ``s_axil_bvalid`` rises. ``IDLE`` itself drives no interrupt.
 
 What each reset does to ``irq``, ``IRQ_ENABLE`` and ``DONE`` is given in "Resets", and the cases in which a flag, a clear, an enable write or a reset meet are in "Shared resources".
 
@@ -306,13 +306,13 @@ The order of requests that can meet on one resource is fixed as follows.
      - Never issued: the engine orders its own accesses and the lanes write only the matrix that the engine does not use. The memory would return the old word.
    * - A reset in any cycle of a transfer between the clocks
      - ``cfg_rst_n`` during a commit: the copy happens whole or not at all. It is never made when ``cfg_rst_n`` falls 8 or more ``core_clk`` cycles before the problem start, and either outcome can occur inside that window. ``core_rst_n`` during a commit: the commit stays pending and is taken by the first problem start after the reset. A status event lost to ``core_rst_n`` is not reported.
-   * - Hardware set of ``DONE`` and a write of 1 to clear it in one cycle (release 1.1)
+   * - Hardware set of ``DONE`` and a write of 1 to clear it in one cycle (from release 1.1)
      - ``DONE`` stays set, and ``irq`` stays high if ``IRQ_ENABLE[5]`` is set.
-   * - ``IRQ_ENABLE`` write and a hardware set of the same flag in one cycle (release 1.1)
+   * - ``IRQ_ENABLE`` write and a hardware set of the same flag in one cycle (from release 1.1)
      - Both take effect at that edge, and ``irq`` rises one ``cfg_clk`` cycle later.
-   * - A reset while ``irq`` is high (release 1.1)
+   * - A reset while ``irq`` is high (from release 1.1)
      - ``cfg_rst_n``: ``irq`` falls at once. ``core_rst_n`` alone: ``irq`` stays high, and ``DONE`` is set when the core leaves reset.
-   * - An access to 0x1C in the first cycle after either reset (release 1.1)
+   * - An access to 0x1C in the first cycle after either reset (from release 1.1)
      - Handled like any other access.
 
 Covariance lane

@@ -198,13 +198,80 @@ Clocks, gating and resets
 
 ``core_clk`` and ``cfg_clk`` enter at the south edge from one source and are timed together. Their trees are balanced to each other at the registers that exchange data (the register file's staging outputs, the commit handshake, the status events and the counters).
 
-Every flip-flop sits behind a clock gate except the AXI4-Lite handshake, the input wake logic, the reset synchronizers and the gate enable flops, a few dozen flops in all. The gated-flop share must be at least 92%.
+Every flip-flop sits behind a clock gate except a small always-on set (below). The gated-flop share must be at least 92%.
 
-* Root gates. One integrated clock gate per branch (loader, set A, set B, each lane, engine, weight apply, output) sits in a cluster beside the clock entry. Its enable comes from a flop beside it on the ungated trunk, so the enable path is short. The sequencer decides one cycle earlier over a normal path across the block.
+* Root gates. Nine integrated clock gates on ``core_clk`` (loader, set A, set B, each lane, engine, weight apply, output, control) sit in a column beside the clock entry. Each enable comes from a flop beside its gate, so the enable path is short. The sequencer decides one cycle earlier over a normal path across the block.
 * Fine gates are inferred by synthesis for each register group with a common enable inside the units. Multiplier operands are held in gated input registers, which isolates the multipliers without adding logic to their paths.
 * The snapshot SRAM clocks hang on their set's branch, and the matrix SRAM clocks on the engine's branch.
 * While a domain's reset is asserted every gate enable of that domain is on, so the synchronous reset reaches every branch.
 * ``scan_en`` drives the test enable of every gate, so every branch runs during shift.
+
+Control branch
+~~~~~~~~~~~~~~
+
+The ``control`` gate clocks the sequencer (``u_seq``), the training-cell unit (``u_train``), the ``core_clk`` side of the snapshot memory (its read arbiters and read registers), the problem counters and the top's lane bus registers. At idle the whole branch stops, so only the always-on set and the trunk run. Its enable flop ``control_enable`` takes these terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Reason
+   * - ``IDLE`` low
+     - an accepted problem is not yet sent
+   * - ``loader_stay``, the loader gate's own wake term, in the same cycle
+     - a wake on ``s_axis_tvalid`` costs no cycle beyond what the loader costs
+   * - core reset (``gate_force``)
+     - the synchronous reset reaches the branch
+   * - ``control_hold`` not zero, a count of ``CONTROL_HOLD_CYCLES`` (4) edges loaded while ``IDLE`` is low
+     - margin after ``IDLE`` rises. The run requests fall and the last status event clears by the edge on which the enable flop first sees ``IDLE`` high, so the hold is not needed for function. The control gate checks hold it to that (tests/control/README.rst).
+   * - ``sat_clear`` from the register file
+     - a ``SAT_COUNT`` clear must reach the sequencer on the first ``core_clk`` edge after ``sat_clear`` rises, as it did when the sequencer ran on the trunk. ``sat_clear`` is therefore also ORed into the gate's enable pin after the enable flop. It is a ``cfg_clk`` flop output and is timed at the gate's clock-gating check.
+   * - ``scan_en``
+     - through the gate's test enable
+
+Every port behaves in every cycle as in release 1.1. The sequencer's quiet count runs only while the fill set holds a problem, which is the only time it can seal a set, so that it stands still when the branch stops.
+
+Always-on set
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ungated ends
+   * - ``core_clk``
+     - the reset synchronizer (4 flops), the input wake logic ``u_wake`` (7 flops, behind two inferred gates of its own where it counts), the nine root enable flops, the control hold count (3 flops), the three ``DONE`` event flops, and the nine root gates
+   * - ``cfg_clk``
+     - the reset synchronizer (4 flops), and the register file: its 20 ungated flops (AXI4-Lite handshake, ``DONE``, ``irq``, the sticky flags) and the 169 clock gates of its register groups, because AXI4-Lite must answer at any time
+
+These flops and gates of both clocks are placed in one cluster beside the root gate column at the clock entry. Two exceptions stay at the west edge, within 3 um of their pins: the flop that samples ``s_axis_tvalid`` and the ``s_axis_tready`` flop, because every port is registered at the boundary. They are fed by one buffered always-on run from the ``core_clk`` trunk.
+
+Trunk
+~~~~~
+
+The trunk is everything ungated between a clock port and the first gate or register: one root buffer at the clock entry, a driver for the nine root gates, one short sub-tree for each clock's always-on cluster, and the run to the two west-edge flops. The tree builder builds the branches below the root gates and below the register file's gates. A script (flow/clock_trunk.tcl) then takes out the trunk that the tree builder made, finding the root gates and always-on ends by tracing the clock ports, and builds it again:
+
+* The root gates hang on their own driver, so every branch starts at the same arrival.
+* The always-on ends are grouped by the arrival that they need and driven by leaf buffers. A chain of small buffers gives the leaves their delay, and each leaf is sized last to land on its target.
+* Where the tree builder had put delay above a root gate, delay buffers go below it, inside the gated branch.
+
+Target arrivals at SS:
+
+* The registers of every ``core_clk`` branch are brought to one mean arrival, the latest that any branch reaches with no delay below its gate. The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts. A lane's branch keeps its place against that mean, as the tree step sets it from the lane's insertion delay.
+* The always-on ``core_clk`` flops take the same mean, so that the paths to and from the branches they serve see no skew.
+* The ``cfg_clk`` ends keep the arrivals that the tree builder gave them, and the two clocks are balanced again at their crossing registers.
+
+Ungated clock power
+~~~~~~~~~~~~~~~~~~~
+
+The ungated clock power at idle (trunk buffers and their wires, the west-edge run, root gates, always-on flops and gates, both clocks) must be at most 0.5 mW at the typical corner. With release 1.1's trunk it was 1.32 mW, of which 1.10 mW was 182 trunk buffers, 84 of them ``BUFx12f``, padding the ungated units' own gates 40 to 80 um away to the gated branches' insertion delay.
+
+The estimate for the 1.2 structure follows from ``P = a C V^2 f`` at 0.7 V, with ``a = 1`` on the clock nets:
+
+* ``core_clk`` at 983 MHz, about 0.48 uW for each fF switched. About 20 small trunk buffers and 150 um of run wire, with the pins they drive, switch some 150 fF (about 0.07 mW). The 26 always-on flops and 9 root gates add their internal clock power, about 0.9 uW a flop (0.03 mW).
+* ``cfg_clk`` at 492 MHz, half that rate. About 30 small trunk buffers and the clock pins of 169 gates and 24 flops switch some 500 fF (about 0.12 mW), and the gates and flops add about 0.05 mW.
+
+That is about 0.3 mW, with the run to the west edge the largest single net. The measured figure is in the README's targets table.
 
 Resets are synchronous inside the logic, because no scan flop has an asynchronous reset. ``stap_reset_sync`` asserts asynchronously and releases through two flops, and the logic reset is its output through two more flops. The port masking and the minimum reset lengths are in doc/interface.rst.
 
@@ -265,15 +332,15 @@ Cell budget
 
 At most 25% of the cells may be SLVT. The measured counts are in runs/synthesis.rst.
 
-Release 1.1: interrupt output
------------------------------
+Interrupt output
+----------------
 
-In release 1.0 software learns of an error or of the end of the work only by polling ``STATUS``. The SoC's interrupt controller takes one level interrupt from each instance, so release 1.1 adds the output ``irq``. Release 1.1 is a functional ECO on the routed 1.0 top, because the SoC floorplan already holds the 1.0 abstract. The lane is not touched. Everything else in this specification holds for both releases.
+In release 1.0 software learns of an error or of the end of the work only by polling ``STATUS``. The SoC's interrupt controller takes one level interrupt from each instance, so release 1.1 added the output ``irq``, and release 1.2 keeps it unchanged.
 
 Function
 ~~~~~~~~
 
-The register map and behaviour of release 1.0 stay, except for the following changes in release 1.1. Word numbers are the byte offset divided by 4.
+The register map and behaviour of release 1.0 stay, except for the following changes, made in release 1.1. Word numbers are the byte offset divided by 4.
 
 * ``STATUS[5]`` (``DONE``) is a sixth sticky flag, written 1 to clear like ``STATUS[4:0]``. It is set when ``IDLE`` (``STATUS[8]``, unchanged and read-only) rises. ``IDLE`` is 1 when every accepted problem has been sent and the loader branch is stopped.
 * ``IRQ_ENABLE`` is a new read and write register at byte offset 0x1C (word 7), reset to 0. Bits [5:0] enable ``STATUS[5:0]`` one for one. Release 1.0 answers ``DECERR`` at that offset.
@@ -287,19 +354,13 @@ Design choices
 
 ``DONE`` is the interrupt source for the end of the work, and ``IDLE`` drives no interrupt. ``IDLE`` is state. As a source it would hold ``irq`` high for as long as the block is idle, and because a write of 1 to ``STATUS[8]`` does nothing, the handler would be entered again at once. ``IDLE`` can also be high for a single ``core_clk`` cycle at quarter load, when the last packet is counted on the edge at which ``s_axis_tvalid`` wakes the loader. ``cfg_clk`` either misses such a pulse or raises an interrupt whose cause has gone from ``STATUS`` by the time it is read. ``DONE`` holds the rise until software clears it.
 
-The rise of ``IDLE`` is detected in the core domain by three flops on the ungated ``core_clk`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0). They sit beside the logic that forms ``IDLE``, because every gated branch may stop in the cycle in which ``IDLE`` rises. The rise is carried to the register file as an event held for two ``core_clk`` cycles, as the other five flags are, so a rise that lasts one ``core_clk`` cycle still sets ``DONE``. A hardware set and a software clear of ``DONE`` in the same ``cfg_clk`` cycle leave it set, as for the other flags.
+The rise of ``IDLE`` is detected in the core domain by three flops on the ungated ``core_clk`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0), in the always-on cluster, because every gated branch may stop once ``IDLE`` has risen. The rise is carried to the register file as an event held for two ``core_clk`` cycles, as the other five flags are, so a rise that lasts one ``core_clk`` cycle still sets ``DONE``. A hardware set and a software clear of ``DONE`` in the same ``cfg_clk`` cycle leave it set, as for the other flags.
 
-``irq`` comes from a flop so that the pin carries no glitch from the flag and enable logic, and so that the port is registered at the boundary like every other port. This costs one ``cfg_clk`` cycle of latency. The ``irq`` flop and ``DONE`` are clocked from an ungated ``cfg_clk`` tree buffer, because they must see every edge. Most ``cfg_clk`` tree ends in the register file are clock gates of register groups, and a flop behind one of them would update only when its group is written.
+``irq`` comes from a flop so that the pin carries no glitch from the flag and enable logic, and so that the port is registered at the boundary like every other port. This costs one ``cfg_clk`` cycle of latency. The ``irq`` flop and ``DONE`` are on the ungated ``cfg_clk`` trunk, because they must see every edge. Most ``cfg_clk`` tree ends in the register file are clock gates of register groups, and a flop behind one of them would update only when its group is written.
 
 While ``cfg_rst_n`` is low, ``irq`` is forced low at once by the asynchronously asserted reset, as the AXI4-Lite ready and valid outputs are. The logic reset asserts only on a clock edge two flops later, and the interrupt controller must not see an interrupt whose cause the reset is clearing. ``IRQ_ENABLE`` and the flags return to 0 in that reset, so after release ``irq`` stays low until a flag is set again with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE`` and the flags, so an ``irq`` that is high stays high through a core reset. ``IDLE`` rises when the core leaves reset with nothing in flight, so ``DONE`` is set then.
 
-ECO method
-~~~~~~~~~~
+Releases
+~~~~~~~~
 
-Release 1.1 is built as an increment on the routed 1.0 database, and every 1.0 cell is kept. The 1.1 RTL is the 1.0 RTL with a patch applied to a copy in the build folder, synthesised with the 1.0 script. Equivalence of the 1.0 netlist with this resynthesised 1.1 netlist lists the registers whose next state changed: ``rdata`` bits 0 to 5, 8 and 9, ``rresp[1:0]`` and ``bresp[1:0]``. New decodes of word 7 for reads and writes, and of words 1 and 3 for reads, feed a select in front of the D pin of each of these registers. Eleven flops are added:
-
-* the six ``IRQ_ENABLE`` bits, behind a new clock gate whose test enable is on ``scan_en``
-* ``DONE`` and the ``irq`` register, on an ungated ``cfg_clk`` tree buffer whose arrival lies near the mean ``cfg_clk`` arrival
-* the three flops of the ``DONE`` event, on an ungated ``core_clk`` tree buffer beside the logic that forms ``IDLE``. That logic is formed again for them from the two problem counts and the loader enable, because synthesis keeps no net of its own for ``IDLE`` in the 1.0 netlist
-
-The new flops are scan flops (SDFH with SE on ``scan_en``) on chain 4, the ``cfg_clk`` chain. The OR of the enabled flags and the port buffer complete the change. ``irq`` is a south-edge pin on the layer of the ``s_axil_`` pins, placed after the last pin of that edge, so that no 1.0 pin changes its neighbour. The die, every macro and every 1.0 pin are unchanged. Unchanged cells are locked while the new cells are placed, the new nets are routed incrementally and the touched nets are rerouted. The ECO has its own sign-off configuration with the locked limits of the top and a frozen table against the routed 1.0 database (placement, clock tree, outline and pin order), and equivalence is proved against the patched RTL.
+Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. The README's table of releases says how each one is rebuilt.
