@@ -17,6 +17,7 @@ TARGETS = {
         "power_layers": ["M8", "M9"],
         "macro_halo": {"fakeram_256x64": 2.0, "fakeregfile_64x64": 2.0, "stap_cov_lane": 1.0},
         "chains": 7,
+        "boundary_flops": [("u_wake?valid_seen*", "s_axis_tvalid"), ("u_wake?tready*", "s_axis_tready")],
     },
     "stap_cov_lane": {
         "pin_sides": [("snap_*", "W"), ("res_*", "E"), ("busy", "E"), ("*", "S")],
@@ -27,6 +28,7 @@ TARGETS = {
 }
 UTILIZATION_TOLERANCE = 0.02
 PLACED_UTILIZATION_LIMIT = 0.70
+BOUNDARY_REACH_UM = 3.0                 # port flop to its pin's edge, and along the edge
 ASPECT_TOLERANCE = 0.02
 TAP_MASTERS = ("TAPCELL_",)
 FILL_MASTERS = ("FILLER",)
@@ -262,6 +264,30 @@ def check_pins(target, design):
     note(f"pins: {count} signal pins, {wrong} on a wrong side")
 
 
+# Flops that register a port at the boundary must stand beside its pin.
+def check_boundary_flops(target, design):
+    units = design["units"]
+    for pattern, port in target.get("boundary_flops", []):
+        found = [(name, c) for name, c in design["components"].items() if fnmatch.fnmatchcase(unescape(name), pattern)]
+        if len(found) != 1:
+            fail(f"boundary: {len(found)} cells match {pattern}")
+            continue
+        name, cell = found[0]
+        shapes = design["pins"].get(port, [])
+        if len(shapes) != 1 or shapes[0]["x"] is None:
+            fail(f"boundary: no placed pin {port}")
+            continue
+        pin = shapes[0]
+        side = side_of(design, pin)
+        lx, ly, ux, uy = design["die"]
+        across = {"W": cell["x"] - lx, "E": ux - cell["x"], "S": cell["y"] - ly, "N": uy - cell["y"]}[side] / units
+        along = abs((cell["y"] - pin["y"]) if side in "WE" else (cell["x"] - pin["x"])) / units
+        if not cell["placed"] or across > BOUNDARY_REACH_UM or along > BOUNDARY_REACH_UM:
+            fail(f"boundary: {unescape(name)} stands {across:.2f} um from the {side} edge and {along:.2f} um along it from {port}")
+        else:
+            note(f"boundary: {unescape(name)} {across:.2f} um from the edge, {along:.2f} um along it from {port}")
+
+
 # Pins of fakeram_256x64 and fakeregfile_64x64 are on the left edge of the master, so
 # R0 and MX keep them west and R180 and MY turn them east.
 PINS_WEST = {"N", "FS"}
@@ -470,6 +496,7 @@ def main():
     check_placement(placed)
     check_keep_outs(target, placed, sizes)
     check_pins(target, placed)
+    check_boundary_flops(target, placed)
     check_macros(args.level, placed, sizes)
     check_layers(args.level, target, settings, placed)
     check_scan(args.level, target, settings, placed)
