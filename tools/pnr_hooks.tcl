@@ -17,7 +17,8 @@ proc design_repair_case_ports {} {
 }
 
 # Hold buffers go only where an end misses the margin. By default the repair also pads ends that
-# meet it narrowly, which at global route put 1,169 buffers on 31 failing ends.
+# meet it narrowly, which at global route put 1,169 buffers on 31 failing ends, and on the routed
+# top 1,349 on 17.
 proc hold_repair {hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
@@ -34,6 +35,7 @@ proc wiring_check {} {
 
 # Failing cells are sized or buffered on extracted wires, and their nets routed and extracted again.
 proc routed_timing_repair {hold_margin rules bottom_layer top_layer} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
