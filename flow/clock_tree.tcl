@@ -79,9 +79,10 @@ proc crossing_gap {first second} {
 set delay_count 0
 proc balance_clocks {} {
   global balanced_clocks balance_tolerance balance_buffers delay_count
-  foreach {first second} $balanced_clocks {
-    set gap [crossing_gap $first $second]
-    puts [format "CLOCK: %s reaches the crossing registers %.1f ps after %s" $first $gap $second]
+  foreach {first second planned} $balanced_clocks {
+    set gap [expr {[crossing_gap $first $second] - $planned}]
+    puts [format "CLOCK: %s reaches the crossing registers %.1f ps after %s, %.1f ps from the plan" $first \
+      [expr {$gap + $planned}] $second $gap]
     set early [expr {$gap > 0 ? $second : $first}]
     set port [lindex [get_property [get_clocks $early] sources] 0]
     while {abs($gap) > $balance_tolerance} {
@@ -91,7 +92,7 @@ proc balance_clocks {} {
         set buffer [insert_buffer -net $root -buffer_cell $cell \
           -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count]
         estimate_parasitics -placement
-        set trial [crossing_gap $first $second]
+        set trial [expr {[crossing_gap $first $second] - $planned}]
         remove_buffers [get_full_name $buffer]
         estimate_parasitics -placement
         if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
@@ -106,8 +107,8 @@ proc balance_clocks {} {
         -buffer_name clock_delay_$delay_count -net_name clock_delay_$delay_count
       incr delay_count
       estimate_parasitics -placement
-      set gap [crossing_gap $first $second]
-      puts [format "CLOCK: %s on %s, %s now %.1f ps after %s" [lindex $best 0] $early $first $gap $second]
+      set gap [expr {[crossing_gap $first $second] - $planned}]
+      puts [format "CLOCK: %s on %s, %s now %.1f ps after %s" [lindex $best 0] $early $first [expr {$gap + $planned}] $second]
     }
   }
 }

@@ -164,9 +164,28 @@ proc driver_pin {pin} {
   get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
 }
 
+# The cell among candidates that brings need_command closest to zero
+proc resize_best {cell_name candidates need_command} {
+  set best [list [get_property [get_cells $cell_name] ref_name] [{*}$need_command]]
+  foreach cell $candidates {
+    replace_cell [get_cells $cell_name] $cell
+    estimate_parasitics -placement
+    set need [{*}$need_command]
+    if {abs($need) < abs([lindex $best 1])} {
+      set best [list $cell $need]
+    }
+  }
+  replace_cell [get_cells $cell_name] [lindex $best 0]
+  estimate_parasitics -placement
+}
+
 proc branch_need {pins target} {
   expr {$target - [mean_arrival $pins]}
 }
+
+# The tree builder's buffers are legalized first, since that moves whole branches by several ps.
+detailed_placement
+estimate_parasitics -placement
 
 set trunk_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set trunk_count 0
@@ -269,6 +288,7 @@ foreach clock [all_clocks] {
       lassign $gate cell_name below
       if {![is_block_branch $below]} {
         set common [expr {max($common, [mean_arrival $below] - [branch_skew $cell_name])}]
+        puts [format "TRUNK: %s registers at %.1f ps with no delay below the gate" $cell_name [mean_arrival $below]]
       }
     }
     set root_gates [lmap gate $root_gates {
@@ -398,7 +418,26 @@ foreach clock [all_clocks] {
       $cell_name [arrival $cell_name/CLK] [expr {[mean_arrival $below] - $target}] $added]
   }
 
+  # SETTLE
+  # Legalizing moves the new buffers a little, so the pads and leaves are sized again once placed.
+  detailed_placement
+  estimate_parasitics -placement
+  foreach gate $root_gates {
+    lassign $gate cell_name below - target
+    set first [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $cell_name/GCLK]] -filter "direction == input"]]]
+    if {[string match *_branch_delay_* $first]} {
+      resize_best $first $trunk_pad_buffers [list branch_need $below $target]
+    }
+  }
+  foreach leaf $leaves {
+    resize_best $leaf $trunk_leaf_sizes [list leaf_need $leaf]
+  }
+
   # REPORT
+  foreach gate $root_gates {
+    lassign $gate cell_name below - target
+    puts [format "TRUNK: %s registers %.1f ps from their target once placed" $cell_name [expr {[mean_arrival $below] - $target}]]
+  }
   foreach leaf $leaves {
     puts [format "TRUNK: leaf %s drives %d ends, %.1f ps short of their targets" $leaf \
       [llength [dict get $leaf_sinks $leaf]] [leaf_need $leaf]]

@@ -20,7 +20,7 @@ set cts_ndr half
 set trunk_root_buffer BUFx4_ASAP7_75t_L
 set trunk_gate_buffer {BUFx16f_ASAP7_75t_L}
 set trunk_report_ps 10
-set trunk_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set trunk_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The output branch is planned 5 ps late: its clock gates' enables come from m_axis_tready, and a
 # gate's check falls well before the branches' mean arrival, from which the port delay counts.
 set trunk_branch_skew {*u_gate_output* 5}
@@ -34,8 +34,9 @@ set trunk_run_buffer BUFx4_ASAP7_75t_L
 set trunk_run_pitch 35
 
 # CLOCK BALANCE
-# cfg_clk has the smaller tree, so it is the one that gets delay at its root.
-set balanced_clocks {core_clk cfg_clk}
+# cfg_clk has the smaller tree, so it is the one that gets delay at its root. The third figure is
+# the planned gap of core_clk after cfg_clk at their crossing registers.
+set balanced_clocks {core_clk cfg_clk 0}
 set balance_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set balance_tolerance 6
 
