@@ -191,23 +191,84 @@ if {[info exists trunk_root_buffer]} {
 }
 
 # MEMORY CLOCKS
-# Each memory clock pin must lie within the spread of the registers of its clock.
-foreach clock [all_clocks] {
-  set latencies [register_latencies [get_name $clock]]
-  if {[llength $latencies] == 0} {
-    continue
+# The memories need far more hold on their inputs than a flop, and give their read data late. Each
+# memory clock pin is therefore taken up its own branch, through buffers alone, to the net whose
+# arrival at the pin lies closest to memory_clock_advance before the mean of its clock's registers.
+# It must then lie within memory_clock_tolerance of that target. Where the nets on the way are too coarse,
+# each is tried, and a pin that lands early takes delay buffers of its own. A pin behind a clock
+# gate of its own can go no higher than the gate, and where that is still late it must lie within
+# its registers' spread.
+proc memory_need {pin target} {
+  expr {$target - [get_property [get_pins $pin] arrival_max_rise]}
+}
+
+proc move_pin {pin net} {
+  set old [get_full_name [get_nets -of_objects $pin]]
+  if {$old ne $net} {
+    disconnect_pin $old [get_full_name $pin]
+    connect_pin $net [get_full_name $pin]
+    estimate_parasitics -placement
   }
-  set low [tcl::mathfunc::min {*}$latencies]
-  set high [tcl::mathfunc::max {*}$latencies]
-  puts [format "CLOCK: %s registers at %.1f to %.1f ps, mean %.1f ps" [get_name $clock] $low $high [mean $latencies]]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $memory_masters} {
+}
+
+proc upstream_nets {pin} {
+  set nets {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set net [get_nets -of_objects $input]
+    lappend nets [list [get_full_name $net] [get_property $input arrival_max_rise]]
+  }
+  return $nets
+}
+
+if {[llength $memory_masters] > 0} {
+  foreach clock [all_clocks] {
+    set latencies [register_latencies [get_name $clock]]
+    if {[llength $latencies] == 0} {
       continue
     }
-    set latency [get_property $pin arrival_max_rise]
-    puts [format "CLOCK: %s at %.1f ps" [get_full_name $pin] $latency]
-    if {$latency < $low - $memory_clock_tolerance || $latency > $high + $memory_clock_tolerance} {
-      error [format "CLOCK: %s at %.1f ps lies off the registers' %.1f to %.1f ps" [get_full_name $pin] $latency $low $high]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set target [expr {[mean $latencies] - $memory_clock_advance}]
+    puts [format "CLOCK: %s registers at %.1f to %.1f ps, mean %.1f ps, memories aimed at %.1f ps" [get_name $clock] \
+      $low $high [mean $latencies] $target]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $memory_masters} {
+        continue
+      }
+      set home [get_full_name [get_nets -of_objects $pin]]
+      set best [list $home [get_property $pin arrival_max_rise]]
+      foreach candidate [upstream_nets $pin] {
+        move_pin $pin [lindex $candidate 0]
+        set arrival [get_property $pin arrival_max_rise]
+        if {abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best [list [lindex $candidate 0] $arrival]
+        }
+      }
+      move_pin $pin [lindex $best 0]
+      pad [driver_pin [get_full_name $pin]] [list [get_full_name $pin]] \
+        [list memory_need [get_full_name $pin] $target] memory_clock_delay [centroid [list [get_full_name $pin]]]
+      set latency [get_property $pin arrival_max_rise]
+      if {$latency > $target + $memory_clock_tolerance} {
+        puts [format "CLOCK: %s at %.1f ps, no earlier within its own clock gate" [get_full_name $pin] $latency]
+        if {$latency < $low - $memory_clock_tolerance || $latency > $high + $memory_clock_tolerance} {
+          error [format "CLOCK: %s at %.1f ps lies off the registers' %.1f to %.1f ps" [get_full_name $pin] $latency $low $high]
+        }
+        continue
+      }
+      puts [format "CLOCK: %s at %.1f ps" [get_full_name $pin] $latency]
+      if {abs($latency - $target) > $memory_clock_tolerance} {
+        error [format "CLOCK: %s at %.1f ps lies off its target of %.1f ps" [get_full_name $pin] $latency $target]
+      }
     }
   }
 }

@@ -15,6 +15,7 @@ read_tree_constraints {estimate_parasitics -global_routing}
 # Repairs on the routed estimates, then the touched nets are routed again.
 global_route -start_incremental
 repair_design
+design_repair_case_ports
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 hold_repair $repair_hold_margin
 detailed_placement

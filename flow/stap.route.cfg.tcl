@@ -2,7 +2,8 @@
 # The slew aim binds every pin of the tree, and leaves room under the sign-off limit of 60 ps at
 # the typical corner, since the tree is built for the slow one.
 set memory_masters {fakeram_256x64 fakeregfile_64x64}
-set memory_clock_tolerance 10
+set memory_clock_advance 30
+set memory_clock_tolerance 12
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
@@ -45,7 +46,7 @@ set balance_tolerance 6
 set port_buffer BUFx4_ASAP7_75t_R
 set wide_constant_ports {scan_en}
 set repair_setup_margin 5
-set repair_hold_margin 10
+set repair_hold_margin 6
 
 # ROUTING
 set route_adjustment 0.25
