@@ -500,7 +500,7 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check bench mutants coverage synth ci-layout early equiv-placed ci-settings
+CI_STEPS := model-check bench mutants coverage synth control-trunk control-check control-directed ci-layout early equiv-placed ci-settings
 
 ci:
 	@passed=0; failed=0; \
@@ -560,6 +560,7 @@ CONTROL_REQUIRED := 'u_core_reset.*' 'u_wake.*' '*_enable' idle_seen done_first 
 CONTROL_ALWAYS_ON := $(CONTROL_REQUIRED) control_hold
 
 .PHONY: control-check control-directed control-trunk control-faults
+SIGNOFF_SCRIPTS += control-trunk control-check control-directed
 
 $(CONTROL_LISTS) &: $(TOP_NETLIST) tests/control/gated_flops.py
 	@mkdir -p $(CONTROL_DIR)

@@ -193,7 +193,7 @@ if {[info exists trunk_root_buffer]} {
 # MEMORY CLOCKS
 # The memories need far more hold on their inputs than a flop, and give their read data late. Each
 # memory clock pin is therefore taken up its own branch, through buffers alone, to the net whose
-# arrival at the pin lies closest to memory_clock_advance before the mean of its clock's registers.
+# arrival at the pin, through a buffer of its own, lies closest to memory_clock_advance before the mean of its clock's registers.
 # It must then lie within memory_clock_tolerance of that target. Where the nets on the way are too coarse,
 # each is tried, and a pin that lands early takes delay buffers of its own. A pin behind a clock
 # gate of its own can go no higher than the gate, and where that is still late it must lie within
@@ -245,17 +245,20 @@ if {[llength $memory_masters] > 0} {
       if {[get_property [get_cells -of_objects $pin] ref_name] ni $memory_masters} {
         continue
       }
-      set home [get_full_name [get_nets -of_objects $pin]]
-      set best [list $home [get_property $pin arrival_max_rise]]
-      foreach candidate [upstream_nets $pin] {
-        move_pin $pin [lindex $candidate 0]
+      set tap [get_full_name [insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $memory_clock_buffer \
+        -load_pins [list [get_full_name $pin]] -buffer_name memory_clock_tap -net_name memory_clock_tap]]
+      estimate_parasitics -placement
+      set mover [get_pins -of_objects [get_cells $tap] -filter "direction == input"]
+      set best [list [get_full_name [get_nets -of_objects $mover]] [get_property $pin arrival_max_rise]]
+      foreach candidate [upstream_nets $mover] {
+        move_pin $mover [lindex $candidate 0]
         set arrival [get_property $pin arrival_max_rise]
         if {abs($arrival - $target) < abs([lindex $best 1] - $target)} {
           set best [list [lindex $candidate 0] $arrival]
         }
       }
-      move_pin $pin [lindex $best 0]
-      pad [driver_pin [get_full_name $pin]] [list [get_full_name $pin]] \
+      move_pin $mover [lindex $best 0]
+      pad [driver_pin [get_full_name $mover]] [list [get_full_name $mover]] \
         [list memory_need [get_full_name $pin] $target] memory_clock_delay [centroid [list [get_full_name $pin]]]
       set latency [get_property $pin arrival_max_rise]
       if {$latency > $target + $memory_clock_tolerance} {
@@ -268,6 +271,37 @@ if {[llength $memory_masters] > 0} {
       puts [format "CLOCK: %s at %.1f ps" [get_full_name $pin] $latency]
       if {abs($latency - $target) > $memory_clock_tolerance} {
         error [format "CLOCK: %s at %.1f ps lies off its target of %.1f ps" [get_full_name $pin] $latency $target]
+      }
+    }
+  }
+}
+
+# The memories' loads have left the branches' leaves, so each branch is brought back to its target.
+if {[info exists trunk_root_buffer] && [llength $memory_masters] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach gate $trunk_root_gates {
+    lassign $gate cell_name below - target
+    set net [get_nets -of_objects [get_pins $cell_name/GCLK]]
+    while {1} {
+      set loads [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+      if {[llength $loads] != 1 || ![string match *_branch_delay_* [get_full_name $loads]]} {
+        break
+      }
+      resize_best [get_full_name $loads] $trunk_pad_buffers [list branch_need $below $target]
+      set net [get_nets -of_objects [get_pins -of_objects $loads -filter "direction == output"]]
+    }
+    puts [format "CLOCK: %s registers %.1f ps from their target with the memories moved" $cell_name [expr {[mean_arrival $below] - $target}]]
+  }
+  foreach clock [all_clocks] {
+    set target [expr {[mean [register_latencies [get_name $clock]]] - $memory_clock_advance}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $memory_masters} {
+        set latency [get_property $pin arrival_max_rise]
+        puts [format "CLOCK: %s at %.1f ps once the branches are settled, target %.1f ps" [get_full_name $pin] $latency $target]
+        if {abs($latency - $target) > $memory_clock_tolerance} {
+          error [format "CLOCK: %s at %.1f ps lies off its target of %.1f ps" [get_full_name $pin] $latency $target]
+        }
       }
     }
   }

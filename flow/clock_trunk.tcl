@@ -189,6 +189,7 @@ estimate_parasitics -placement
 
 set trunk_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set trunk_count 0
+set trunk_root_gates {}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_south [expr {[$core yMin] / double($trunk_dbu)}]
@@ -219,6 +220,10 @@ foreach clock [all_clocks] {
     set master [get_property $cell ref_name]
     if {[string match ICG* $master] && [string match $root_gate_pattern $cell_name]} {
       set below [registers_below $cell_name]
+      set flops [lmap end $below {expr {[get_property [get_cells -of_objects [get_pins $end]] is_macro] ? [continue] : $end}}]
+      if {[llength $flops] > 0} {
+        set below $flops
+      }
       lappend root_gates [list $cell_name $below {} [mean_arrival $below] [arrival $pin]]
       continue
     }
@@ -432,6 +437,8 @@ foreach clock [all_clocks] {
   foreach leaf $leaves {
     resize_best $leaf $trunk_leaf_sizes [list leaf_need $leaf]
   }
+
+  lappend trunk_root_gates {*}$root_gates
 
   # REPORT
   foreach gate $root_gates {

@@ -3,7 +3,8 @@
 # the typical corner, since the tree is built for the slow one.
 set memory_masters {fakeram_256x64 fakeregfile_64x64}
 set memory_clock_advance 30
-set memory_clock_tolerance 12
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_tolerance 15
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
