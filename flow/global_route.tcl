@@ -16,6 +16,13 @@ read_tree_constraints {estimate_parasitics -global_routing}
 global_route -start_incremental
 repair_design
 design_repair_case_ports
+
+# The scan enable is held constant in both modes, so the timer gives its tree no slew, and the
+# repair leaves its long nets alone while sign-off judges them. Its tree is repaired once more
+# with the constant lifted.
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
 hold_repair $repair_hold_margin
 detailed_placement
