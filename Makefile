@@ -221,7 +221,8 @@ register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --analyse $(PNR_TCL) \
 	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
 	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
-	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) --out $(CHECKS_DIR)/skew
+	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) $(addprefix --pending ,$(wildcard signoff/pending)) \
+	  --out $(CHECKS_DIR)/skew
 
 # Hold buffers of the final top layout, each sorted by the worst hold path
 # through it at FF, timed on sign-off's netlist and parasitics with the lanes

@@ -65,10 +65,32 @@ def run_router(args, corner, spef, lane_spef):
     return table
 
 
-def verdict(value, limit):
+PENDING = {}
+
+
+# A miss whose key stands in the pending list is reported as pending, with the list's reason, and a
+# key listed for a figure that meets its limit fails, since the row must then go.
+def verdict(value, limit, key=None):
     if limit is None:
         return "REPORT", "no limit"
-    return ("PASS" if value <= limit else "FAIL"), f"limit {limit:.1f} ps"
+    met = value <= limit
+    if key in PENDING:
+        if met:
+            return "FAIL", f"limit {limit:.1f} ps met, so the pending row {key} must go"
+        return "PENDING", f"limit {limit:.1f} ps, pending as {key}: {PENDING[key]}"
+    return ("PASS" if met else "FAIL"), f"limit {limit:.1f} ps"
+
+
+def read_pending(path):
+    rows = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            raise ValueError(f"{path} line {number}: a key and a reason are needed")
+        rows[fields[0]] = fields[1].strip()
+    return rows
 
 
 # SCAN NEIGHBOURS
@@ -122,6 +144,8 @@ def main():
     parser.add_argument("--max-cfg-skew-ps", type=float)
     parser.add_argument("--max-cfg-mean-ps", type=float)
     parser.add_argument("--max-neighbour-ps", type=float)
+    parser.add_argument("--pending", help="the project's pending list; its rows nominal_register_skew and"
+                        " scan_neighbour_skew mark those misses as pending")
     parser.add_argument("--out", default="build/checks/skew")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -142,6 +166,12 @@ def main():
     if (args.table_ss is None or (neighbours and args.table_ff is None)) and not args.analyse:
         return fail("no --analyse command to run the router")
     os.makedirs(args.out, exist_ok=True)
+    if args.pending:
+        try:
+            PENDING.update({key: reason for key, reason in read_pending(args.pending).items()
+                            if key in ("nominal_register_skew", "scan_neighbour_skew")})
+        except (OSError, ValueError) as error:
+            return fail(str(error))
 
     status = 0
     try:
@@ -174,7 +204,7 @@ def main():
         if top:
             print(f"register_skew: {clock} top: {len(top)} registers, mean {statistics.fmean(top):.1f} ps,"
                   f" {min(top):.1f} to {max(top):.1f} ps")
-        word, limit = verdict(skew, skew_limit)
+        word, limit = verdict(skew, skew_limit, "nominal_register_skew" if clock == "core_clk" else None)
         print(f"register_skew: {word} {clock} nominal skew at SS {skew:.1f} ps ({limit}), {len(pins)} registers,"
               f" earliest {earliest['instance']} {earliest['late']:.1f} ps, latest {latest['instance']} {latest['late']:.1f} ps")
         status |= word == "FAIL"
@@ -202,7 +232,7 @@ def main():
         return fail(f"{len(absent)} chain flops have no clock arrival at FF, {absent[0]} first")
     steps = sorted(((abs(arrival[first] - arrival[second]), first, second) for first, second in pairs), reverse=True)
     worst, first, second = steps[0]
-    word, limit = verdict(worst, args.max_neighbour_ps)
+    word, limit = verdict(worst, args.max_neighbour_ps, "scan_neighbour_skew")
     over = sum(step > args.max_neighbour_ps for step, _, _ in steps) if args.max_neighbour_ps is not None else 0
     print(f"register_skew: {word} scan neighbour skew at FF {worst:.1f} ps ({limit}), {len(pairs)} pairs, {over} over,"
           f" worst {first} to {second}; {lockups} steps through lockup latches left out")
