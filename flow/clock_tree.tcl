@@ -9,6 +9,38 @@ foreach group [[ord::get_db_block] getGroups] {
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# The tree builder moves clock gates towards their registers. The ends that the clock ports reach
+# through buffers alone are held where placement put them, so the always-on cluster stays whole.
+proc port_ends {net} {
+  set ends {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT"} {
+          lappend ends {*}[port_ends [$output getNet]]
+        }
+      }
+    } else {
+      lappend ends $inst
+    }
+  }
+  return $ends
+}
+
+if {[info exists clock_entry_ports]} {
+  foreach port $clock_entry_ports {
+    foreach inst [port_ends [[[ord::get_db_block] findBTerm $port] getNet]] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
+}
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -13,6 +13,8 @@ PICTURE_WIDTH_$(TOP) := 900
 PICTURE_WIDTH_$(LANE) := 640
 PICTURE_DRAW_WIDTH_$(TOP) := 2700
 PICTURE_DRAW_WIDTH_$(LANE) := 1920
+PICTURE_MARK_$(TOP) := *_trunk_*
+PICTURE_MARK_TEXT_$(TOP) := always-on trunk
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1)
 
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
@@ -82,6 +84,7 @@ doc/images/$(1).png: $(BUILD)/$(1)/12_final.odb scripts/layout_picture.tcl
 	@mkdir -p $$(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(6)" DEF=$(BUILD)/$(1)/final.def IMAGE=$$@ \
 	  WIDTH=$$(PICTURE_WIDTH_$(1)) DRAW_WIDTH=$$(PICTURE_DRAW_WIDTH_$(1)) \
+	  MARK_PATTERN='$$(PICTURE_MARK_$(1))' MARK_TEXT='$$(PICTURE_MARK_TEXT_$(1))' \
 	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(BUILD)/$(1)/picture.log) > /dev/null 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
 	@$(MAGICK) $$@ -resize $$(PICTURE_WIDTH_$(1))x $$@

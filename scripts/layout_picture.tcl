@@ -189,7 +189,18 @@ dict for {side caption} $captions {
 
 # MARKED CELLS
 # The cells of an ECO, listed one a line, each marked by a small square.
-if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
+set marking [expr {([info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {})
+  || ([info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {})}]
+if {[info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {}} {
+  set marked [lmap inst $insts {expr {[string match $::env(MARK_PATTERN) [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $marked] == 0} {
+    error "picture: no cell matches $::env(MARK_PATTERN)"
+  }
+  foreach inst $marked {
+    label_instances [list $inst] "\u25a0" center orange [expr {$text_size / 2}]
+  }
+  label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "right center" orange
+} elseif {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
   set file [open $::env(MARK_CELLS)]
   set names {}
   foreach name [split [string trim [read $file]] \n] {
@@ -216,7 +227,7 @@ if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
 # marked cells so that it stays on top. Where cells are marked, which gather about the gates'
 # clock entry, the name stands to the east of the square (about 5 um across) rather than above it.
 set gate_anchor "bottom center"
-if {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
+if {$marking} {
   set gate_anchor "left center"
 }
 label_instances $gates "\u25a1" center red [expr {2 * $text_size}]
