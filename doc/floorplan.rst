@@ -109,9 +109,11 @@ Pins
      - ``res_*``, ``busy`` (74)
      - clock, reset, ``lane_id``, ``clear``, ``finish``, ``loading``, scan
 
-Pins are on M4 (west and east) and M5 (south). Each bus is kept together in bit order. The clocks enter the top within 1.5 um of x = 141.7 um, the middle of the lane column, and the lane's clock enters at the middle of its south edge.
+Pins are on M4 (west and east) and M5 (south). Each bus is kept together in bit order. The clocks enter the top within 1.5 um of x = 141.7 um, the middle of the lane column, and the lane's clock enters at the middle of its south edge. From release 1.2 on, every top pin is placed from ``flow/stap.pins``, the pin table of release 1.1.1's layout (written by ``scripts/pin_table.py``), so the pin order does not change with the netlist, and ``irq`` stays after the last south pin.
 
-The eight root gates (the ``ICGx1`` of each ``stap_clock_gate``) are found as the clock gates that a clock port feeds through buffers alone. They are placed in a column just north of the clock pins, one in every other row so that no stretch of rail feeds two of them, and held there (FIRM).
+The nine root gates (the ``ICGx1`` of each ``stap_clock_gate``) are found as the clock gates that a clock port feeds through buffers alone. They are placed in a column just north of the clock pins, one in every other row so that no stretch of rail feeds two of them, and held there (FIRM).
+
+The other ends that the clock ports reach through buffers alone (the always-on flops of both clocks and the register file's clock gates) are placed in a region west of the root gate column, 8.1 um high and as wide as the cells need at 40% density (about 19 um). The flops that sample ``s_axis_tvalid`` and drive ``s_axis_tready`` are placed in a region 3 um wide at the west edge beside their pins. The regions are dropped once the cells are placed, and these ends are held (FIRM) from the clock tree on, because the tree builder moves clock gates towards their registers. The own floorplan check requires the two handshake flops within 3 um of the west edge and of their pins.
 
 Power grid
 ----------
