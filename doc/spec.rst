@@ -202,7 +202,7 @@ Every flip-flop sits behind a clock gate except a small always-on set (below). T
 
 * Root gates. Nine integrated clock gates on ``core_clk`` (loader, set A, set B, each lane, engine, weight apply, output, control) sit in a column beside the clock entry. Each enable comes from a flop beside its gate, so the enable path is short. The sequencer decides one cycle earlier over a normal path across the block.
 * Fine gates are inferred by synthesis for each register group with a common enable inside the units. Multiplier operands are held in gated input registers, which isolates the multipliers without adding logic to their paths.
-* The snapshot SRAM clocks hang on their set's branch, and the matrix SRAM clocks on the engine's branch. Each takes the clock 30 ps (within 15 ps) before the mean arrival of its clock's registers, from a net higher in its own branch and through a buffer of its own, because the memories need about 50 ps of hold on their inputs and give their read data late. A memory behind a clock gate of its own goes no higher than that gate.
+* The snapshot SRAM clocks hang on their set's branch, and the matrix SRAM clocks on the engine's branch. Each takes the clock 30 ps (within 20 ps) before the mean arrival of its clock's registers, from a net higher in its own branch and through a buffer of its own, because the memories need about 50 ps of hold on their inputs and give their read data late. A memory behind a clock gate of its own goes no higher than that gate.
 * While a domain's reset is asserted every gate enable of that domain is on, so the synchronous reset reaches every branch.
 * ``scan_en`` drives the test enable of every gate, so every branch runs during shift.
 

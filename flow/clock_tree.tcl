@@ -228,8 +228,8 @@ if {[info exists trunk_root_buffer]} {
 # arrival at the pin, through a buffer of its own, lies closest to memory_clock_advance before the mean of its clock's registers.
 # It must then lie within memory_clock_tolerance of that target. Where the nets on the way are too coarse,
 # each is tried, and a pin that lands early takes delay buffers of its own. A pin behind a clock
-# gate of its own can go no higher than the gate, and where that is still late it must lie within
-# its registers' spread.
+# gate of its own can go no higher than the gate, and every net on the way must keep the slew aim.
+# A pin left late for either reason must lie within its registers' spread, and hold repair serves it.
 proc memory_need {pin target} {
   expr {$target - [get_property [get_pins $pin] arrival_max_rise]}
 }
@@ -285,11 +285,13 @@ if {[llength $memory_masters] > 0} {
       foreach candidate [upstream_nets $mover] {
         move_pin $mover [lindex $candidate 0]
         set arrival [get_property $pin arrival_max_rise]
-        if {abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set driver [get_full_name [get_cells -of_objects [get_pins [driver_pin [get_full_name $mover]]]]]
+        if {[output_slew $driver] <= $cts_max_slew && abs($arrival - $target) < abs([lindex $best 1] - $target)} {
           set best [list [lindex $candidate 0] $arrival]
         }
       }
       move_pin $mover [lindex $best 0]
+      resize_best $tap $memory_clock_taps [list memory_need [get_full_name $pin] $target]
       pad [driver_pin [get_full_name $mover]] [list [get_full_name $mover]] \
         [list memory_need [get_full_name $pin] $target] memory_clock_delay [centroid [list [get_full_name $pin]]]
       set latency [get_property $pin arrival_max_rise]
@@ -331,8 +333,15 @@ if {[info exists trunk_root_buffer] && [llength $memory_masters] > 0} {
       if {[get_property [get_cells -of_objects $pin] ref_name] in $memory_masters} {
         set latency [get_property $pin arrival_max_rise]
         puts [format "CLOCK: %s at %.1f ps once the branches are settled, target %.1f ps" [get_full_name $pin] $latency $target]
-        if {abs($latency - $target) > $memory_clock_tolerance} {
+        if {$latency < $target - $memory_clock_tolerance} {
           error [format "CLOCK: %s at %.1f ps lies off its target of %.1f ps" [get_full_name $pin] $latency $target]
+        }
+        if {$latency > $target + $memory_clock_tolerance} {
+          puts [format "CLOCK: %s could not reach its target within the slew aim, and hold repair serves its inputs" [get_full_name $pin]]
+          set spread [register_latencies [get_name $clock]]
+          if {$latency > [tcl::mathfunc::max {*}$spread] + $memory_clock_tolerance} {
+            error [format "CLOCK: %s at %.1f ps lies after its registers" [get_full_name $pin] $latency]
+          }
         }
       }
     }

@@ -114,7 +114,7 @@ proc leaf_need {leaf} {
 # Buffers after the driver pin, before loads (all of them if none is named), one at a time and each
 # the cell that brings the shortfall that need_command gives closest to zero, while that gets closer.
 proc pad {driver loads need_command name xy} {
-  global trunk_pad_buffers
+  global trunk_pad_buffers cts_max_slew
   set count 0
   while {1} {
     set need [{*}$need_command]
@@ -124,12 +124,13 @@ proc pad {driver loads need_command name xy} {
       set buffer [trunk_buffer $net $cell $loads ${name}_trial {*}$xy]
       estimate_parasitics -placement
       set trial [{*}$need_command]
+      set slew [output_slew $buffer]
       remove_buffers $buffer
-      if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
+      if {$slew <= $cts_max_slew && ($best eq {} || abs($trial) < abs([lindex $best 1]))} {
         set best [list $cell $trial]
       }
     }
-    if {abs([lindex $best 1]) >= abs($need)} {
+    if {$best eq {} || abs([lindex $best 1]) >= abs($need)} {
       break
     }
     set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
@@ -164,15 +165,25 @@ proc driver_pin {pin} {
   get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
 }
 
-# The cell among candidates that brings need_command closest to zero
+# Worst slew at the pins that a cell drives
+proc output_slew {cell_name} {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]]
+  tcl::mathfunc::max 0 {*}[lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+    expr {[get_property $pin slew_max_rise]}}]
+}
+
+# The cell among candidates that brings need_command closest to zero within the slew aim
 proc resize_best {cell_name candidates need_command} {
-  set best [list [get_property [get_cells $cell_name] ref_name] [{*}$need_command]]
+  global cts_max_slew
+  set best [list [get_property [get_cells $cell_name] ref_name] [{*}$need_command] [output_slew $cell_name]]
   foreach cell $candidates {
     replace_cell [get_cells $cell_name] $cell
     estimate_parasitics -placement
     set need [{*}$need_command]
-    if {abs($need) < abs([lindex $best 1])} {
-      set best [list $cell $need]
+    set slew [output_slew $cell_name]
+    if {($slew <= $cts_max_slew && (abs($need) < abs([lindex $best 1]) || [lindex $best 2] > $cts_max_slew))
+        || ($slew > $cts_max_slew && $slew < [lindex $best 2] && [lindex $best 2] > $cts_max_slew)} {
+      set best [list $cell $need $slew]
     }
   }
   replace_cell [get_cells $cell_name] [lindex $best 0]
@@ -385,6 +396,12 @@ foreach clock [all_clocks] {
     set waiting [lmap leaf $waiting {expr {[leaf_need $leaf] > [mean $steps] / 2.0 ? $leaf : [continue]}}]
   }
 
+  # FINE SIZE
+  # Each leaf takes the size that brings its ends closest to their targets within the slew aim.
+  foreach leaf $leaves {
+    resize_best $leaf $trunk_leaf_sizes [list leaf_need $leaf]
+  }
+
   # PADS
   # Each leaf that still falls short gets delay buffers of its own.
   foreach leaf $leaves {
@@ -395,23 +412,6 @@ foreach clock [all_clocks] {
     }
     pad [driver_pin [input_pin $head]] [list [input_pin $head]] [list leaf_need $leaf] ${name}_trunk_pad [centroid [list [input_pin $head]]]
   }
-
-  # FINE SIZE
-  # Each leaf takes the size that brings its ends closest to their targets within the slew aim.
-  foreach leaf $leaves {
-    set best [list [get_property [get_cells $leaf] ref_name] [leaf_need $leaf]]
-    foreach cell $trunk_leaf_sizes {
-      replace_cell [get_cells $leaf] $cell
-      estimate_parasitics -placement
-      set need [leaf_need $leaf]
-      set slew [tcl::mathfunc::max {*}[lmap pin [dict get $leaf_sinks $leaf] {get_property [get_pins $pin] slew_max_rise}]]
-      if {abs($need) < abs([lindex $best 1]) && $slew <= $cts_max_slew} {
-        set best [list $cell $need]
-      }
-    }
-    replace_cell [get_cells $leaf] [lindex $best 0]
-  }
-  estimate_parasitics -placement
 
   # ROOT GATES
   # Delay buffers below each root gate until its branch's first ends are back at their arrival

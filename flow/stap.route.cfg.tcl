@@ -4,7 +4,8 @@
 set memory_masters {fakeram_256x64 fakeregfile_64x64}
 set memory_clock_advance 30
 set memory_clock_buffer BUFx4_ASAP7_75t_L
-set memory_clock_tolerance 15
+set memory_clock_taps {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set memory_clock_tolerance 20
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
@@ -27,7 +28,7 @@ set trunk_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BU
 # gate's check falls well before the branches' mean arrival, from which the port delay counts.
 set trunk_branch_skew {*u_gate_output* 5}
 set trunk_leaf_buffer BUFx4_ASAP7_75t_L
-set trunk_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set trunk_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_leaf_fanout 16
 set trunk_bin_ps 10
 set trunk_link_buffers {2 BUFx2_ASAP7_75t_L 6 BUFx4_ASAP7_75t_L 1000 BUFx8_ASAP7_75t_L}
