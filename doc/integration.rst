@@ -8,7 +8,7 @@ The figures below come from the signed-off layouts of run 17, which built both l
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layouts into one folder per release, ``build/handoff/1.0`` and ``build/handoff/1.1``, and ``make handoff-check`` times each release's files alone against the sign-off report of its own layout (runs/16_handoff_views.rst). The lane's views are the same in both releases. On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
+``make handoff`` builds every view from the final layouts into ``build/handoff/1.2`` (releases 1.0 to 1.1.1 wrote ``build/handoff/1.0`` and ``build/handoff/1.1`` from their own commits), and ``make handoff-check`` times the files alone against the sign-off report of the layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
 
 .. list-table::
    :header-rows: 1
