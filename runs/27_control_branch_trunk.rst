@@ -131,6 +131,12 @@ Power
 
 Of the 0.320 mW, 0.243 mW is trunk buffers and their wires, 0.033 mW the register file's clock gates, 0.041 mW the always-on flops and 0.003 mW the root gates.
 
+Last changes before sign-off
+----------------------------
+
+- Holding the cluster's ends (FIRM) from the tree on kept all 169 register file gates in the cluster, for 800 hold buffers against 773.
+- The own clock slew check then found 209 tree pins over 60 ps at SS, the worst 133 ps at a register file leaf and 126 ps at a memory tap's input. Leaves, pads, memory taps and the nets that the taps join are now sized within the tree's slew aim (50 ps on placement estimates), and a memory that no net reaches within it stays late, inside its registers' spread (two of set B's four). The worst tree pin is then 57.7 ps at SS, and the layout has 870 hold buffers. Sign-off's timing groups passed on it, and it is the layout of run 28.
+
 Not done
 --------
 

@@ -366,6 +366,16 @@ with the record.
      - not run
      - as run 23
      - ``26_views_and_gds.rst``
+   * - 27
+     - top, 1.2
+     - control root gate in the RTL, always-on cluster and west-edge regions, trunk by script, hold repair only at missed ends, memory clocks 30 ps early on taps of their own; sign-off timing groups on each layout, own hold, skew and power checks
+     - +7.2 ps (routed, flow)
+     - 0
+     - +5.4 ps (routed, flow)
+     - 0
+     - not run
+     - not kept
+     - ``27_control_branch_trunk.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
