@@ -97,6 +97,63 @@ The ECO adds 93 cells to the top, 11 of them flops. Three flops (the DONE event)
 
 Flops behind a clock gate stay at 99.1% (12,703 of 12,824) and SLVT cells at 1.8% (1,268 of 69,832). Sign-off's whole-block figure on the workload is 62.25 mW, against 62.24 mW in 1.0, and the static IR drop of the top is 1.83%, as in 1.0. The idle figure rises by 0.009 mW, of which 0.004 mW is clock power, and the idle ratio keeps about one point of margin.
 
+Release 1.2
+-----------
+
+Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's read side, the problem counters and the lane bus behind the ``control`` root gate, and builds the trunk that is left by script (doc/spec.rst, "Trunk"). At idle the ungated clock is then 22 trunk buffers on ``core_clk`` and 43 on ``cfg_clk`` (one of them the clock balance's delay), the nine root gates, 170 clock gates on the trunk (the register file's 169 and one of the input wake logic) and 46 always-on flops and latches of both clocks. The figures are those of the layout that run 28 signed off, measured as for 1.0 (``make power-ratio`` and ``make ungated-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - of which clock
+     - Share of full load
+     - Limit
+     - 1.1.1 (run 25)
+   * - Full load
+     - 12.470 mW
+     - 5.854 mW
+     - 100%
+     - at most 12.70 mW (1.1.1's)
+     - 12.701 mW
+   * - Quarter load
+     - 3.974 mW
+     - 1.994 mW
+     - 31.9%
+     - 40%, and at most 1.1.1's 34.9%
+     - 34.9%
+   * - Idle
+     - 0.403 mW
+     - 0.305 mW
+     - 3.2%
+     - 7.0%
+     - 11.1%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ungated clock at idle
+     - 1.2
+     - 1.1.1
+   * - Trunk buffers and their wires
+     - 0.254 mW
+     - 1.101 mW
+   * - Root gates
+     - 0.003 mW
+     - 0.003 mW
+   * - Clock gates on the trunk
+     - 0.029 mW
+     - 0.092 mW
+   * - Always-on flops
+     - 0.041 mW
+     - 0.133 mW
+   * - Total (limit 0.5 mW)
+     - 0.327 mW
+     - 1.329 mW
+
+The derivation in doc/spec.rst ("Ungated clock power") estimated about 0.3 mW. Leakage (0.076 mW at idle) is now a fifth of the idle figure.
+
 How they were measured
 ----------------------
 
@@ -106,7 +163,7 @@ The SRAM column rests on the abstract views of the memories, whose Liberty carri
 
 The sign-off figure is not comparable with the others. For the IR-drop check, sign-off charges every ``fakeram_256x64`` 3.5 mW and every ``fakeregfile_64x64`` 2.0 mW, as the specification asks, and each lane its own figure.
 
-At idle nearly all standard-cell power is clock power on the ungated trunk: the tree from the clock pins to the eight root gates, and the few flops that must see every edge (the AXI4-Lite handshake, the input wake logic, the reset synchronizers and the gate enables). A change that lengthens the trunk must be checked against the idle limit, because its margin is small.
+At idle most standard-cell power is clock power on the ungated trunk: the tree from the clock pins to the nine root gates and the always-on cluster, and the few flops that must see every edge (the AXI4-Lite handshake, the input wake logic, the reset synchronizers, the gate enables and the ``DONE`` event). ``make ungated-power`` measures it against 0.5 mW in every sign-off.
 
 Not covered
 -----------
