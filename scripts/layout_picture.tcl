@@ -199,7 +199,8 @@ if {[info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {}} {
   foreach inst $marked {
     label_instances [list $inst] "\u25a0" center orange [expr {$text_size / 2}]
   }
-  label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "right center" orange
+  # The trunk runs across the die, so its caption stands above the cells rather than beside them.
+  label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "bottom center" orange
 } elseif {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
   set file [open $::env(MARK_CELLS)]
   set names {}
