@@ -9,7 +9,7 @@ stap,bench_cycles_per_problem_frame7_back_to_back,1024
 stap,bench_cycles_per_problem_frame7_with_gap,1024
 stap,bench_power_from_ns,7185.1
 stap,bench_power_to_ns,19682
-stap,cell_area_um2,7280.86
+stap,cell_area_um2,7092.65
 stap,core_area_um2,28419.6
 stap,die_area_um2,29167.5
 stap,excepted_endpoints,16
@@ -19,7 +19,7 @@ stap,max_delays_ns,13.051
 stap,period_ns,1.017
 stap,power_mw,62.2395
 stap,setup_slack_ns,0.006526
-stap,synth_cells,37469
+stap,synth_cells,37115
 stap,timed_endpoints,38469
 stap,wire_length_um,406792
 stap_cov_lane,bench_capacity_cycles_per_problem,637.5
@@ -38,26 +38,3 @@ stap_cov_lane,setup_slack_ns,0.02575
 stap_cov_lane,synth_cells,7258
 stap_cov_lane,timed_endpoints,10148
 stap_cov_lane,wire_length_um,45582.4
-stap_irq,bench_capacity_cycles_per_problem,643.4
-stap_irq,bench_cycles_per_problem,1024
-stap_irq,bench_cycles_per_problem_frame5_back_to_back,1024
-stap_irq,bench_cycles_per_problem_frame5_with_gap,1024
-stap_irq,bench_cycles_per_problem_frame6_back_to_back,1024
-stap_irq,bench_cycles_per_problem_frame6_with_gap,1024
-stap_irq,bench_cycles_per_problem_frame7_back_to_back,1024
-stap_irq,bench_cycles_per_problem_frame7_with_gap,1024
-stap_irq,bench_power_from_ns,7185.1
-stap_irq,bench_power_to_ns,19682
-stap_irq,cell_area_um2,7292.38
-stap_irq,core_area_um2,28419.6
-stap_irq,die_area_um2,29167.5
-stap_irq,excepted_endpoints,16
-stap_irq,exceptions,7
-stap_irq,hold_slack_ns,0.011566
-stap_irq,max_delays_ns,13.051
-stap_irq,period_ns,1.017
-stap_irq,power_mw,62.2489
-stap_irq,setup_slack_ns,0.006526
-stap_irq,synth_cells,38159
-stap_irq,timed_endpoints,38517
-stap_irq,wire_length_um,407930
