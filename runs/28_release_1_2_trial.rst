@@ -14,7 +14,7 @@ Two clean clones, each beside the locked limits with an empty build folder, ran 
      - SIGNOFF PASS for the lane (27 passed). The top failed its record check alone (30 passed): the cell area of 7,092.6 um2 lay outside 2% of the 7,280.9 um2 that runs/signoff.csv still held from 1.0. The own checks then passed, except the hand-off check, which refuses a sign-off report that says FAIL, and the Liberty arc comparison (below). 62 minutes in all.
    * - second
      - 1565a90, with the top's cell area and synthesis cell count recorded (``signoff run --only size,placement --record``)
-     - see below
+     - SIGNOFF PASS for the lane (27 passed) and for the top (31 passed) under ``--release``, with the two skew rows in signoff/pending. Every own check passed (floorplan, clock slew, scan shift, outputs after reset, flat timing, register skew with its two pending rows, hold buffers, power ratios, ungated clock power, gated-flop and SLVT shares, the hand-off check with 36 figures within 0.5 ps of sign-off, and the control gate checks) except the Liberty arc comparison. ``make signoff`` therefore ended with exit 2, after 61 minutes. The layouts are the first clone's.
    * - third
      - 3ee250e, ``make all``
      - The synthesis netlist, both final DEFs and both final GDS files are byte for byte the first clone's (SHA-256 prefixes: top DEF ff91ca687fa8ca57, top GDS 36f4bc5a29af6432, lane DEF f82d243f0908c058, lane GDS 2528bb696b720350). The GDS files no longer differ in their date stamps, as they did in run 25.
@@ -22,7 +22,7 @@ Two clean clones, each beside the locked limits with an empty build folder, ran 
 Liberty arcs
 ------------
 
-``make handoff-arcs`` compares the top's Liberty arcs at ten ports with the same paths timed flat, and fails above 2 ps. On the 1.2 layout 38 of 40 arcs agree within 1.0 ps, and the clock-to-output arcs, now taken from the derated paths, within 1.0 ps. ``m_axis_tready``'s hold arc asks 3.72 ps more than the flat path at the slow corner and 2.60 ps more at the fast one (111.23 against 108.63 ps). The arc is pessimistic, so an integrator who times with it loses margin but misses no hold failure. Its cause was not found in this run: the flat path ends at ``u_out/m_axis_tlast``, a flop of the output branch, which is planned 5 ps late. The check stays as it is and fails, so release 1.2 is not declared on these runs.
+``make handoff-arcs`` compares the top's Liberty arcs at ten ports with the same paths timed flat, and fails above 2 ps. On the 1.2 layout 38 of 40 arcs agree within 1.0 ps, and the clock-to-output arcs, now taken from the derated paths, within 1.0 ps. ``m_axis_tready``'s hold arc asks 3.72 ps more than the flat path at the slow corner and 2.60 ps more at the fast one (111.23 against 108.63 ps). The arc is pessimistic, so an integrator who times with it loses margin but misses no hold failure. Timed flat from a rising and from a falling ``m_axis_tready``, the hold requirement is 108.63 and 104.76 ps at FF, and the Liberty's rise and fall constraints at the smallest slews are 111.23 and 104.76 ps: the fall arc is exact, and the rise arc is 2.6 ps above the flat path, which ends at ``u_out/m_axis_tlast`` through a chain of repair buffers and inverters. Its cause was not found in this run. The check stays as it is and fails, so release 1.2 is not declared on these runs.
 
 Figures of the first clone
 --------------------------

@@ -376,6 +376,16 @@ with the record.
      - not run
      - not kept
      - ``27_control_branch_trunk.rst``
+   * - 28
+     - both, 1.2
+     - clean clones of 3ee250e and 1565a90, ``make signoff`` as typed: the first failed the top's record check (cell area); the second gave SIGNOFF PASS at both levels under --release and passed every own check but the Liberty arc comparison (``m_axis_tready`` hold arc 2.6 to 3.7 ps pessimistic); a third build repeated every final DEF and GDS byte for byte
+     - +15.8 ps (top), flat +14.5 ps
+     - 0
+     - +3.9 ps (top, FF), flat +4.0 ps
+     - 0
+     - 0
+     - 7,092.6 um2 (top)
+     - ``28_release_1_2_trial.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
