@@ -22,7 +22,7 @@ Two clean clones, each beside the locked limits with an empty build folder, ran 
 Liberty arcs
 ------------
 
-``make handoff-arcs`` compares the top's Liberty arcs at ten ports with the same paths timed flat, and fails above 2 ps. On the 1.2 layout 38 of 40 arcs agree within 1.0 ps, and the clock-to-output arcs, now taken from the derated paths, within 1.0 ps. ``m_axis_tready``'s hold arc asks 3.72 ps more than the flat path at the slow corner and 2.60 ps more at the fast one (111.23 against 108.63 ps). The arc is pessimistic, so an integrator who times with it loses margin but misses no hold failure. Timed flat from a rising and from a falling ``m_axis_tready``, the hold requirement is 108.63 and 104.76 ps at FF, and the Liberty's rise and fall constraints at the smallest slews are 111.23 and 104.76 ps: the fall arc is exact, and the rise arc is 2.6 ps above the flat path, which ends at ``u_out/m_axis_tlast`` through a chain of repair buffers and inverters. Its cause was not found in this run. The check stays as it is and fails, so release 1.2 is not declared on these runs.
+``make handoff-arcs`` compares the top's Liberty arcs at ten ports with the same paths timed flat, and fails above 2 ps. On the 1.2 layout 38 of 40 arcs agree within 1.0 ps, and the clock-to-output arcs, now taken from the derated paths, within 1.0 ps. ``m_axis_tready``'s hold arc asks 3.72 ps more than the flat path at the slow corner and 2.60 ps more at the fast one (111.23 against 108.63 ps). The arc is pessimistic, so an integrator who times with it loses margin but misses no hold failure. Timed flat from a rising and from a falling ``m_axis_tready``, the hold requirement is 108.63 and 104.76 ps at FF, and the Liberty's rise and fall constraints at the smallest slews are 111.23 and 104.76 ps: the fall arc is exact, and the rise arc is 2.6 ps above the flat path, which ends at ``u_out/m_axis_tlast`` through a chain of repair buffers and inverters. The router, which writes the view, times that rising path on the same netlist, parasitics and constraints at 111.23 ps itself (data arrival 84.81 ps against OpenSTA's 87.37 ps), so the view is true to the timer that wrote it, and the 2.6 ps lie between the two timers on this path. Writing the view with OpenROAD instead was tried on the development build and dropped: its writer gives no minimum clock-to-output arcs, which the derating of the output arcs needs. The fix is left for the next release run. The check stays as it is and fails, so release 1.2 is not declared on these runs.
 
 Figures of the first clone
 --------------------------
