@@ -39,3 +39,11 @@ proc routed_timing_repair {hold_margin rules bottom_layer top_layer} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# TIMING VIEWS
+# The router times the inputs of a gate that carry one signal as switching together. Sign-off and
+# OpenSTA time each input alone, which the views must match: at the top, m_axis_tready reaches both
+# B inputs of one AO32x1, and the router's hold arc there stood 2.6 ps above the flat path.
+proc time_inputs_alone {} {
+  set_joint_inputs 0
+}
