@@ -353,7 +353,7 @@ define handoff_release
 # abstract and timing views
 # Each corner is written in a session of its own, on the hand-off parasitics.
 $(2)/abstract.sum: FORCE
-	@$$(STAMP) $$@ flow/abstract.tcl flow/stap_abstract.tcl $(3)/$(TOP)_func.sdc -- $(TOOL_THREADS)
+	@$$(STAMP) $$@ flow/abstract.tcl flow/stap_abstract.tcl $(3)/$(TOP)_func.sdc $(PNR_HOOKS) -- $(TOOL_THREADS)
 
 $(2)/$(TOP)_%.lib: $(2)/12_final.odb $(HANDOFF_DIR)/$(1)/$(TOP).spef $(2)/abstract.sum
 	@echo "layout: $(TOP) $$* view of release $(1)"

@@ -124,7 +124,7 @@ $(LANE_PARASITICS): $(LANE_DIR)/final.def scripts/handoff_layout.tcl
 $(LANE_HANDOFF_DIR)/$(LANE).v: $(LANE_PARASITICS) ;
 
 $(LANE_DIR)/abstract.sum: FORCE
-	@$(STAMP) $@ flow/abstract.tcl -- $(TOOL_THREADS)
+	@$(STAMP) $@ flow/abstract.tcl $(PNR_HOOKS) -- $(TOOL_THREADS)
 
 $(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb $(LANE_PARASITICS) $(LANE_DIR)/abstract.sum
 	@echo "layout: $(LANE) $* view"
