@@ -122,28 +122,35 @@ proc chain_length {elements} {
   return $length
 }
 
-# Only the core_clk chains are ordered again. The cfg_clk chain and the lanes' chains keep their stitch.
-set reordered {}
+# Chains are ordered again by the clock that they shift on: the four core_clk chains as one family,
+# the cfg_clk chain as another. The lanes' chains keep the order that the lanes' own layouts gave them.
+set families {}
 dict for {chain spec} $scan_chains {
-  if {[dict exists $spec clocks] && [dict get $spec clocks] eq {core_clk}} {
-    lappend reordered $chain
+  if {[dict exists $spec clocks]} {
+    dict lappend families [dict get $spec clocks] $chain
   }
 }
+set reordered [concat {*}[dict values $families]]
 
 set flops {}
+set family_flops {}
 set old_lockups {}
 set ends {}
 set old_length 0.0
-foreach chain $reordered {
-  lassign [trace_chain [dict get $scan_chains $chain in]] elements gate
-  dict set ends $chain $gate
-  set old_length [expr {$old_length + [chain_length $elements]}]
-  foreach element $elements {
-    lassign $element kind inst
-    if {$kind eq "flop"} {
-      lappend flops $inst
-    } else {
-      lappend old_lockups $inst
+dict for {family chains} $families {
+  dict set family_flops $family {}
+  foreach chain $chains {
+    lassign [trace_chain [dict get $scan_chains $chain in]] elements gate
+    dict set ends $chain $gate
+    set old_length [expr {$old_length + [chain_length $elements]}]
+    foreach element $elements {
+      lassign $element kind inst
+      if {$kind eq "flop"} {
+        lappend flops $inst
+        dict lappend family_flops $family $inst
+      } else {
+        lappend old_lockups $inst
+      }
     }
   }
 }
@@ -165,61 +172,133 @@ proc leaf_of {inst} {
   list [$leaf getName] [[$leaf getMaster] getName]
 }
 
-set groups {}
-foreach inst $flops {
-  dict lappend groups [lindex [leaf_of $inst] 0] $inst
+proc clock_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_min_rise
+}
+
+# BRANCHES
+# A leaf's branch is the root gate above it, or the clock net at the port for the leaves of the
+# trunk. Branches part at the root gates, so two leaves of different branches share the least clock
+# path, and whole branches moved against each other between these estimates and the routed layout:
+# every leaf of the output branch arrived about 5 ps later against the rest, and the loader's
+# leaves 5 to 9 ps earlier (run 29).
+proc branch_of {leaf_name} {
+  global block root_gate_pattern branch_cache
+  if {[info exists branch_cache($leaf_name)]} {
+    return $branch_cache($leaf_name)
+  }
+  set inst [$block findInst $leaf_name]
+  set branch $leaf_name
+  while {$inst ne "NULL"} {
+    if {[string match $root_gate_pattern [$inst getName]]} {
+      set branch [$inst getName]
+      break
+    }
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      break
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      set branch [[$iterm getNet] getName]
+      break
+    }
+    set inst [$driver getInst]
+  }
+  set branch_cache($leaf_name) $branch
+  return $branch
 }
 
 # ORDER
-# The leaves are walked in horizontal bands that alternate direction, by the centre of their flops.
-# Along a band they are taken a stretch at a time, and within a stretch from the latest clock to
-# the earliest, so that at most crossings the capturing flop is clocked no later than the launching
-# one. Within a leaf, each next flop is the nearest one left.
-set core [$block getCoreArea]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set band 12.0
-set stretch 20.0
-set keyed {}
-dict for {leaf members} $groups {
-  set x 0.0
-  set y 0.0
-  set arrival 0.0
-  foreach inst $members {
-    lassign [center $inst] member_x member_y
-    set x [expr {$x + $member_x}]
-    set y [expr {$y + $member_y}]
-    set arrival [expr {$arrival + [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]}]
+# The leaves of each family are walked one at a time from the scan input of its first chain. The
+# next leaf is the one with the least cost: the distance from the last flop to the centre of the
+# leaf's flops, in microns; for a clock arrival more than neighbour_tolerance from that of the
+# leaf before, neighbour_penalty microns for each picosecond over it; and branch_penalty microns
+# for a change of branch, ten times that where the chain leaves a clock gate, after which no
+# lockup latch can go. The specification lets scan neighbours lie at most 8 ps apart at FF, and a
+# step between two leaves is as wide as their arrivals lie apart. Within a leaf, each next flop is
+# the nearest one left.
+set neighbour_tolerance 2.0
+set neighbour_penalty 30.0
+set branch_penalty 20.0
+set orders {}
+set leaf_count 0
+dict for {family members_of_family} $family_flops {
+  set groups {}
+  foreach inst $members_of_family {
+    dict lappend groups [lindex [leaf_of $inst] 0] $inst
   }
-  set count [llength $members]
-  set row [expr {int(($y / $count - $core_bottom) / $band)}]
-  set along [expr {$row % 2 ? -$x / $count : $x / $count}]
-  set step [expr {int(floor($along / $stretch))}]
-  lappend keyed [list $row $step [expr {$arrival / $count}] $leaf]
-}
-set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -decreasing -index 2 $keyed]]]
-
-set order {}
-set here {}
-foreach item $keyed {
-  set left [dict get $groups [lindex $item end]]
-  if {$here eq {}} {
-    set here [center [lindex $left 0]]
-  }
-  while {[llength $left] > 0} {
-    set nearest 0
-    set best {}
-    for {set index 0} {$index < [llength $left]} {incr index} {
-      set gap [distance $here [center [lindex $left $index]]]
-      if {$best eq {} || $gap < $best} {
-        set best $gap
-        set nearest $index
-      }
+  incr leaf_count [dict size $groups]
+  set leaves {}
+  dict for {leaf members} $groups {
+    set x 0.0
+    set y 0.0
+    set arrival 0.0
+    foreach inst $members {
+      lassign [center $inst] member_x member_y
+      set x [expr {$x + $member_x}]
+      set y [expr {$y + $member_y}]
+      set arrival [expr {$arrival + [clock_arrival $inst]}]
     }
-    set inst [lindex $left $nearest]
-    lappend order $inst
-    set here [center $inst]
-    set left [lreplace $left $nearest $nearest]
+    set count [llength $members]
+    set gate [string match ICG* [lindex [leaf_of [lindex $members 0]] 1]]
+    lappend leaves [list [expr {$x / $count}] [expr {$y / $count}] [expr {$arrival / $count}] $leaf \
+      [branch_of $leaf] $gate]
   }
+
+  set port_box [[$block findBTerm [dict get $scan_chains [lindex [dict get $families $family] 0] in]] getBBox]
+  set here [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+  set last_arrival {}
+  set last_branch {}
+  set last_gate 0
+  set order {}
+  while {[llength $leaves] > 0} {
+    lassign $here here_x here_y
+    set best {}
+    set chosen 0
+    set index 0
+    foreach item $leaves {
+      lassign $item leaf_x leaf_y leaf_arrival leaf leaf_branch
+      set cost [expr {abs($leaf_x - $here_x) + abs($leaf_y - $here_y)}]
+      if {$last_arrival ne {}} {
+        set over [expr {abs($leaf_arrival - $last_arrival) - $neighbour_tolerance}]
+        if {$over > 0} {
+          set cost [expr {$cost + $neighbour_penalty * $over}]
+        }
+        if {$leaf_branch ne $last_branch} {
+          set cost [expr {$cost + ($last_gate ? 10 : 1) * $branch_penalty}]
+        }
+      }
+      if {$best eq {} || $cost < $best} {
+        set best $cost
+        set chosen $index
+      }
+      incr index
+    }
+    set item [lindex $leaves $chosen]
+    set leaves [lreplace $leaves $chosen $chosen]
+    lassign $item - - last_arrival leaf last_branch last_gate
+    set left [dict get $groups $leaf]
+    while {[llength $left] > 0} {
+      set nearest 0
+      set best {}
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set gap [distance $here [center [lindex $left $index]]]
+        if {$best eq {} || $gap < $best} {
+          set best $gap
+          set nearest $index
+        }
+      }
+      set inst [lindex $left $nearest]
+      lappend order $inst
+      set here [center $inst]
+      set left [lreplace $left $nearest $nearest]
+    }
+  }
+  dict set orders $family $order
 }
 
 # UNSTITCH
@@ -282,8 +361,8 @@ foreach name [lsort -unique $loose] {
 }
 
 # STITCH
-# The order is cut into chains of equal length, each from its scan input to its output gate,
-# which moves next to the chain's new last flop.
+# Each family's order is cut into chains of equal length, each from its scan input to its output
+# gate, which moves next to the chain's new last flop.
 proc net_of {iterm} {
   global block
   set net [$iterm getNet]
@@ -294,39 +373,58 @@ proc net_of {iterm} {
   return $net
 }
 
-set size [expr {([llength $order] + [llength $reordered] - 1) / [llength $reordered]}]
 set crossings {}
-set part 0
-foreach chain $reordered {
-  set previous [[$block findBTerm [dict get $scan_chains $chain in]] getNet]
-  set previous_inst {}
-  foreach inst [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
-    [$inst findITerm SI] connect $previous
-    if {$previous_inst ne {} && [lindex [leaf_of $previous_inst] 0] ne [lindex [leaf_of $inst] 0]} {
-      lappend crossings [list $chain $previous_inst $inst]
+dict for {family chains} $families {
+  set order [dict get $orders $family]
+  set size [expr {([llength $order] + [llength $chains] - 1) / [llength $chains]}]
+  set part 0
+  foreach chain $chains {
+    set previous [[$block findBTerm [dict get $scan_chains $chain in]] getNet]
+    set previous_inst {}
+    foreach inst [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      [$inst findITerm SI] connect $previous
+      if {$previous_inst ne {} && [lindex [leaf_of $previous_inst] 0] ne [lindex [leaf_of $inst] 0]} {
+        lappend crossings [list $chain $previous_inst $inst]
+      }
+      set previous [net_of [$inst findITerm QN]]
+      set previous_inst $inst
     }
-    set previous [net_of [$inst findITerm QN]]
-    set previous_inst $inst
+    set gate [dict get $ends $chain]
+    [$gate findITerm A] connect $previous
+    $gate setLocation {*}[$previous_inst getLocation]
+    $gate setPlacementStatus PLACED
+    incr part
   }
-  set gate [dict get $ends $chain]
-  [$gate findITerm A] connect $previous
-  $gate setLocation {*}[$previous_inst getLocation]
-  $gate setPlacementStatus PLACED
-  incr part
 }
 
 # LOCKUP LATCHES
-# Where the scan input after a crossing has less hold slack than repair keeps in hand, a lockup
-# latch clocked by the leaf that the chain leaves passes the bit on only once that clock falls.
+# A crossing takes a lockup latch, clocked by the leaf that the chain leaves, which passes the bit on
+# only once that clock falls:
+# - where the scan input after it has less hold slack than repair keeps in hand;
+# - where the two flops' clocks arrive more than lockup_step apart on these estimates. Against the
+#   routed layout the estimates of the tree's leaves were off by 2 ps (one standard deviation) and
+#   by up to 9 ps at single leaves (run 29), so the step is kept well below the specification's
+#   8 ps;
+# - where either flop hangs on a leaf of the trunk (*_trunk_*), whose wires are estimated apart from
+#   the tree's: its leaves arrived 3 to 14 ps earlier against the tree in the routed layout than
+#   on these estimates (run 29);
+# - where the chain passes from one branch to another.
 # Other crossings are left to hold repair, which mends a few picoseconds with one buffer, a third
 # of the latch's area. So are crossings that leave a clock gate, because a gate drives its flops
 # with the tree's weakest cell and an extra clock pin there took the slow corner's clock slew to
 # 59.8 ps against the limit of 60 ps.
+set lockup_step 2.0
 estimate_parasitics -placement
 set lockups 0
 foreach crossing $crossings {
   lassign $crossing chain from to
-  if {[hold_slack $to] >= $repair_hold_margin || [string match ICG* [lindex [leaf_of $from] 1]]} {
+  set step [expr {abs([clock_arrival $to] - [clock_arrival $from])}]
+  set from_leaf [leaf_of $from]
+  set to_leaf [leaf_of $to]
+  set apart [expr {[branch_of [lindex $from_leaf 0]] ne [branch_of [lindex $to_leaf 0]]}]
+  set trunk [expr {[string match *_trunk_* [lindex $from_leaf 0]] || [string match *_trunk_* [lindex $to_leaf 0]]}]
+  if {[string match ICG* [lindex $from_leaf 1]] \
+      || ([hold_slack $to] >= $repair_hold_margin && $step <= $lockup_step && !$trunk && !$apart)} {
     continue
   }
   set pin [$to findITerm SI]
@@ -379,4 +477,28 @@ if {$stitched != [llength $flops]} {
 
 estimate_parasitics -placement
 puts [format "SCAN: %d leaves, %d crossings between them, %d lockup latches, %.0f um of chain, %d scan inputs under the hold margin, as ordered" \
-  [dict size $groups] [llength $crossings] $lockups $new_length [short_of_margin $flops]]
+  $leaf_count [llength $crossings] $lockups $new_length [short_of_margin $flops]]
+
+# NEIGHBOUR STEPS
+# The clock arrival steps between scan neighbours on the reordered chains, from the placement's
+# wire estimates. The specification's limit is 8 ps at FF, measured on the final layout by the
+# project's register skew check; these figures only show how the order serves it.
+set steps {}
+foreach chain $reordered {
+  set elements [lindex [trace_chain [dict get $scan_chains $chain in]] 0]
+  set previous {}
+  foreach element $elements {
+    lassign $element kind inst
+    if {$kind eq "flop" && $previous ne {}} {
+      lappend steps [list [expr {abs([clock_arrival $inst] - [clock_arrival $previous])}] \
+        [$previous getName] [$inst getName]]
+    }
+    set previous [expr {$kind eq "flop" ? $inst : {}}]
+  }
+}
+set steps [lsort -real -decreasing -index 0 $steps]
+puts [format "SCAN: %d neighbour steps, the largest %.1f ps, %d over 8 ps, on placement estimates" \
+  [llength $steps] [lindex $steps 0 0] [llength [lmap step $steps { expr {[lindex $step 0] > 8.0 ? 1 : [continue]} }]]]
+foreach step [lrange $steps 0 4] {
+  puts [format "SCAN: neighbour step %.1f ps from %s to %s" {*}$step]
+}
