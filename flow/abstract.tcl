@@ -22,8 +22,11 @@ set_propagated_clock [all_clocks]
 # extraction gives the nets about 10% more capacitance, which made the views' outputs late.
 read_spef $::env(PARASITICS)
 
-# Each input of a gate is timed alone, as sign-off times the flat paths that the views stand for.
-time_inputs_alone
+# Where the level asks for it, each input of a gate is timed alone, as sign-off times the flat paths
+# that the views stand for (flow/stap_abstract.tcl).
+if {[info exists abstract_inputs_alone] && $abstract_inputs_alone} {
+  time_inputs_alone
+}
 
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 # The supply pin layer is closed over the whole block by the writer. The pins alone are left

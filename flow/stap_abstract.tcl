@@ -1,6 +1,13 @@
 # The SoC's grid meets the top on M9. That layer is left open, and every other layer stays closed.
 set abstract_open_layers {M9}
 set supply_pin_layers {M9}
+# The top's views time each input of a gate alone, as sign-off does. The router's timer takes the
+# inputs of a gate that carry one signal as switching together, and m_axis_tready reaches one AO32x1
+# in u_out on two inputs, which put that port's rising hold arc 2.6 ps above the flat path (run 28).
+# The lane's views keep the router's default: at every path that the hand-off check compares they
+# agree with the flat lane within 0.5 ps, and timed alone their tables move by up to 0.2 ps, which
+# moved the top's placement and put its deepest clock branch 25 ps later (run 29).
+set abstract_inputs_alone 1
 source [file join [file dirname [info script]] abstract.tcl]
 
 # DERATED OUTPUT ARCS
