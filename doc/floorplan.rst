@@ -200,7 +200,7 @@ After the floorplan every ``DFFHQNxN`` is swapped for the ``SDFHxN`` of the same
 
 The SDFH has only QN, so each flop passes the inverse of its SI on. The stitch joins QN to SI, and the shift simulation must count one inversion for each flop and each inverter that repair puts on a chain (``scripts/check_floorplan.py`` prints the count per chain). Where a chain passes from one root gate's branch to another, a ``DLLx1`` lockup latch, clocked by the launching flop's clock and open while that clock is low, holds the bit for half a cycle. The order of each chain is written to ``build/LEVEL/scan_chains.tsv``.
 
-At the top the four ``core_clk`` chains are ordered again once the clock tree stands (stage ``7_scan_order``, run 15), because a scan path has no logic to absorb the skew between two leaves of the tree. Their flops are grouped by leaf, the tree buffer or clock gate that drives their clock pins. The leaves are walked in 12 um bands of alternating direction, 20 um of a band at a time and within that from the latest clock arrival to the earliest, and the order is cut into four equal chains on the same ports. A lockup latch goes only where the scan input after a crossing between leaves has less hold slack than the repair margin, and never on a leaf that a clock gate drives, since those leaves have no clock slew to spare. The ``cfg_clk`` chain and the lane chains keep their stitch. The chain list is written again from the reordered layout.
+At the top the chains are ordered again once the clock tree stands (stage ``7_scan_order``), because a scan path has no logic to absorb the skew between two leaves of the tree. The four ``core_clk`` chains are ordered as one family and the ``cfg_clk`` chain as another (from release 1.2; before it the ``cfg_clk`` chain kept its stitch). Flops are grouped by leaf, the tree buffer or clock gate that drives their clock pins, and each leaf by its branch, the root gate above it. The leaves are walked from the family's first scan input, each time to the leaf of least cost: its distance from the last flop in microns, 30 um for each picosecond by which its clock arrival lies more than 2 ps from that of the leaf before, and 20 um for a change of branch, 200 um where the chain leaves a clock gate. Within a leaf each next flop is the nearest one left, and each family's order is cut into equal chains on the same ports. A lockup latch goes where the scan input after a crossing has less hold slack than the repair margin, where the two clocks arrive more than 2 ps apart on the placement estimates, where the chain passes between branches, and where either flop hangs on the trunk, but never on a leaf that a clock gate drives, since those leaves have no clock slew to spare. The estimates differ from the routed layout by about 2 ps at single leaves, by whole branches (the output branch about 5 ps later, the loader's 5 to 9 ps earlier) and at the trunk by 3 to 14 ps (run 29), hence the tight step and the latches between branches. Up to the 1.2 trial layout the ``core_clk`` leaves were walked in 12 um bands instead, 20 um of a band at a time from the latest clock arrival to the earliest, which left 125 neighbour pairs more than 8 ps apart at FF, 103 of them on the unordered ``cfg_clk`` chain (run 28). The chain list is written again from the reordered layout. The table gives the chains of release 1.2's layout (run 29).
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +213,13 @@ At the top the four ``core_clk`` chains are ordered again once the clock tree st
    * - core0 to core3
      - ``scan_in[0:3]``, ``scan_out[0:3]``
      - ``core_clk``
-     - 1,920, 1,902, 1,915, 1,899 (1,873, 1,873, 1,873 and 1,870 flops)
-     - 47, 29, 42, 29
+     - 1,889, 1,903, 1,886, 1,901 (1,874 flops each)
+     - 15, 29, 12, 27
    * - cfg
      - ``scan_in[4]``, ``scan_out[4]``
      - ``cfg_clk``
-     - 716
-     - 0
+     - 756 (724 flops)
+     - 32
    * - lane0, lane1
      - ``scan_in[5:6]``, ``scan_out[5:6]``
      - ``core_clk`` (lane branch)

@@ -281,7 +281,7 @@ Test
 
 Full scan runs in the ``shift`` mode. ``scan_en`` drives the test enable of every clock gate, so every branch runs during shift, and the scan outputs are gated by ``scan_en`` and read 0 while it is low. The four flops of the reset synchronizers have an asynchronous reset and are not on any chain. The scan flops have only an inverted output, so a chain inverts the data when it passes an odd number of inversions.
 
-The four core chains are ordered after the clock tree is built, leaf by leaf, where a leaf is the tree buffer or clock gate that drives a flop's clock pin. A lockup latch goes only where a chain crosses from one leaf to another and that crossing would otherwise have too little hold margin. It holds the bit for half a cycle and adds no shift cycle. The ``cfg_clk`` chain and the lanes' chains keep the order that they get at placement.
+The four core chains and the ``cfg_clk`` chain are ordered after the clock tree is built, leaf by leaf, where a leaf is the tree buffer or clock gate that drives a flop's clock pin, so that neighbours' clocks arrive close together (doc/floorplan.rst, "Scan"). A lockup latch goes where a chain crosses from one leaf to another and that crossing would otherwise have too little hold margin or too wide a clock step, and where it passes from one root gate's branch to another. It holds the bit for half a cycle and adds no shift cycle. The lanes' chains keep the order that they get in the lane's layout. Up to release 1.1.1 the ``cfg_clk`` chain also kept its placement order.
 
 .. list-table::
    :header-rows: 1
@@ -295,32 +295,32 @@ The four core chains are ordered after the clock tree is built, leaf by leaf, wh
    * - core0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 1,873
-     - 47
-     - inverted
+     - 1,874
+     - 15
+     - not inverted
    * - core1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
-     - 1,873
+     - 1,874
      - 29
-     - inverted
+     - not inverted
    * - core2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
-     - 1,873
-     - 42
-     - inverted
+     - 1,874
+     - 12
+     - not inverted
    * - core3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
-     - 1,870
-     - 29
+     - 1,874
+     - 27
      - not inverted
    * - cfg
      - ``scan_in[4]``, ``scan_out[4]``
      - ``cfg_clk``
-     - 716
-     - 0
+     - 724
+     - 32
      - not inverted
    * - lane0, lane1
      - ``scan_in[6:5]``, ``scan_out[6:5]``
@@ -329,7 +329,7 @@ The four core chains are ordered after the clock tree is built, leaf by leaf, wh
      - 0
      - not inverted
 
-The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of run 17, and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again after any new layout. Run 18 rebuilt run 17's layout exactly, so they hold for release 1.0.
+The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of release 1.2 (run 29), and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again after any new layout. Release 1.0's chains (run 17) held 1,873, 1,873, 1,873, 1,870 and 716 flops with 47, 29, 42, 29 and 0 latches, and chain core0 to core2 inverted.
 
 What the SoC must not do
 ------------------------

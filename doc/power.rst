@@ -100,7 +100,7 @@ Flops behind a clock gate stay at 99.1% (12,703 of 12,824) and SLVT cells at 1.8
 Release 1.2
 -----------
 
-Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's read side, the problem counters and the lane bus behind the ``control`` root gate, and builds the trunk that is left by script (doc/spec.rst, "Trunk"). At idle the ungated clock is then 22 trunk buffers on ``core_clk`` and 43 on ``cfg_clk`` (one of them the clock balance's delay), the nine root gates, 170 clock gates on the trunk (the register file's 169 and one of the input wake logic) and 46 always-on flops and latches of both clocks. The figures are those of the layout that run 28 signed off, measured as for 1.0 (``make power-ratio`` and ``make ungated-power``).
+Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's read side, the problem counters and the lane bus behind the ``control`` root gate, and builds the trunk that is left by script (doc/spec.rst, "Trunk"). At idle the ungated clock is then 22 trunk buffers on ``core_clk`` and 43 on ``cfg_clk`` (one of them the clock balance's delay), the nine root gates, 170 clock gates on the trunk (the register file's 169 and one of the input wake logic) and 50 always-on flops and latches of both clocks, five of them scan lockup latches on the trunk's leaves. The figures are those of the release 1.2 layout, signed off in run 29, measured as for 1.0 (``make power-ratio`` and ``make ungated-power``).
 
 .. list-table::
    :header-rows: 1
@@ -112,21 +112,21 @@ Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's re
      - Limit
      - 1.1.1 (run 25)
    * - Full load
-     - 12.470 mW
-     - 5.854 mW
+     - 12.510 mW
+     - 5.857 mW
      - 100%
      - at most 12.70 mW (1.1.1's)
      - 12.701 mW
    * - Quarter load
-     - 3.974 mW
-     - 1.994 mW
+     - 3.988 mW
+     - 1.996 mW
      - 31.9%
      - 40%, and at most 1.1.1's 34.9%
      - 34.9%
    * - Idle
-     - 0.403 mW
-     - 0.305 mW
-     - 3.2%
+     - 0.408 mW
+     - 0.306 mW
+     - 3.3%
      - 7.0%
      - 11.1%
 
@@ -137,7 +137,7 @@ Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's re
      - 1.2
      - 1.1.1
    * - Trunk buffers and their wires
-     - 0.254 mW
+     - 0.256 mW
      - 1.101 mW
    * - Root gates
      - 0.003 mW
@@ -145,14 +145,14 @@ Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's re
    * - Clock gates on the trunk
      - 0.029 mW
      - 0.092 mW
-   * - Always-on flops
-     - 0.041 mW
+   * - Always-on flops and latches
+     - 0.044 mW
      - 0.133 mW
    * - Total (limit 0.5 mW)
-     - 0.327 mW
+     - 0.331 mW
      - 1.329 mW
 
-The derivation in doc/spec.rst ("Ungated clock power") estimated about 0.3 mW. Leakage (0.076 mW at idle) is now a fifth of the idle figure.
+The derivation in doc/spec.rst ("Ungated clock power") estimated about 0.3 mW. Leakage (0.077 mW at idle) is now a fifth of the idle figure.
 
 How they were measured
 ----------------------

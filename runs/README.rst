@@ -386,6 +386,16 @@ with the record.
      - 0
      - 7,092.6 um2 (top)
      - ``28_release_1_2_trial.rst``
+   * - 29
+     - both, 1.2
+     - the top's views time each input of a gate alone (Liberty arcs within 0.94 ps of flat); scan chains ordered by clock arrival and branch, the cfg_clk chain too, with lockup latches at wide steps and between branches (scan neighbour pairs over 8 ps from 125 to 1); clean clone of 0d91935, ``make signoff`` as typed: SIGNOFF PASS at both levels under --release and every own check
+     - +23.1 ps (top), flat +20.9 ps
+     - 0
+     - +4.7 ps (top, FF), flat +4.6 ps
+     - 0
+     - 0
+     - 7,137.3 um2 (top)
+     - ``29_release_1_2.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels

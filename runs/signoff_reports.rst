@@ -1,7 +1,89 @@
 Sign-off reports
 ================
 
-These are the check lines of the two whole sign-off runs that passed: the lane in run 07 and the top, reading the lane's views, in run 10. Times are seconds from the start of each run with four jobs.
+These are the check lines of whole sign-off runs that passed. Release 1.2 is run 29: ``make signoff`` on a clean clone of commit 0d91935, under ``--release``, four jobs, the lane first. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+
+Release 1.2 top (run 29)
+------------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 45 s
+   PASS  crossings    3 of 3 items passed, 124 s
+   PASS  lvs          7 of 7 items passed, 176 s
+   PASS  parasitics   3 of 3 items passed, 555 s
+   PASS  electrical   13 of 13 items passed, 555 s
+   PASS  slack        42 of 42 items passed, 556 s
+   PASS  corners      11 of 11 items passed, 556 s
+   PASS  bench        16 of 16 items passed, 603 s
+   PASS  power        4 of 4 items passed, 604 s
+   PASS  equiv        6 of 6 items passed, 604 s
+   PASS  coverage     3 of 3 items passed, 611 s
+   PASS  macros       15 of 15 items passed, 796 s
+   PASS  exceptions   3 of 3 items passed, 848 s
+   PASS  constrained  19 of 19 items passed, 848 s
+   PASS  clocks       16 of 16 items passed, 848 s
+   PASS  sdc          21 of 21 items passed, 848 s
+   PASS  routing      6 of 6 items passed, 853 s
+   PASS  ir           2 of 2 items passed, 917 s
+   PASS  rtl          7 of 7 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 1622 s
+   PASS  gatesim      24 of 24 items passed, 1863 s
+   PASS  mutants      2 of 2 items passed, 1993 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS stap: 31 passed; not applicable: frozen, antenna, faults
+
+Release 1.2 lane (run 29)
+-------------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 6 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 17 s
+   PASS  design       14 of 14 items passed, 20 s
+   PASS  lvs          7 of 7 items passed, 38 s
+   PASS  crossings    2 of 2 items passed, 57 s
+   PASS  equiv        5 of 5 items passed, 74 s
+   PASS  grid         7 of 7 items passed, 106 s
+   PASS  routing      5 of 5 items passed, 185 s
+   PASS  parasitics   3 of 3 items passed, 214 s
+   PASS  slack        30 of 30 items passed, 214 s
+   PASS  electrical   13 of 13 items passed, 214 s
+   PASS  corners      11 of 11 items passed, 214 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  bench        7 of 7 items passed, 222 s
+   PASS  power        3 of 3 items passed, 254 s
+   PASS  exceptions   3 of 3 items passed, 334 s
+   PASS  constrained  19 of 19 items passed, 334 s
+   PASS  clocks       10 of 10 items passed, 334 s
+   PASS  sdc          20 of 20 items passed, 334 s
+   PASS  ir           2 of 2 items passed, 415 s
+   PASS  rtl          6 of 6 items passed, 436 s
+   PASS  gatesim      8 of 8 items passed, 475 s
+   PASS  drc          3 of 3 items passed, 545 s
+   PASS  mutants      2 of 2 items passed, 586 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stap_cov_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Top (run 10)
 ------------
