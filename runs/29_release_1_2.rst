@@ -6,7 +6,7 @@ Run 28 left one own check failing, the Liberty arc comparison, and the scan neig
 Liberty arcs
 ------------
 
-In run 28 the top's Liberty gave ``m_axis_tready``'s hold arc for a rising input 2.6 ps (FF) and 3.7 ps (SS) above the flat path. The path from the port to ``u_out/m_axis_tlast`` was timed stage by stage at FF in both timers on the same hand-off netlist, parasitics and constraints, without driving cells. Every stage agreed within 0.01 ps except one: the falling B2 to Y arc of the AO32x1 ``u_out/_1118_``, which the router timed at 8.79 ps and OpenSTA at 11.35 ps, with the same input slew (8.4 ps) and load (0.61 fF). The router times the inputs of a gate that carry one signal as switching together, and ``m_axis_tready`` reaches that gate on two inputs, so its early edge there was 2.56 ps sooner. OpenSTA and sign-off time each input alone. With each input timed alone (``set_joint_inputs 0``, the hook ``time_inputs_alone``), the router gave the arc 108.630 ps against OpenSTA's 108.632 ps.
+In run 28 the top's Liberty gave ``m_axis_tready``'s hold arc for a rising input 2.6 ps (FF) and 3.7 ps (SS) above the flat path. The path from the port to ``u_out/m_axis_tlast`` was timed stage by stage at FF in both timers on the same hand-off netlist, parasitics and constraints, without driving cells. Every stage agreed within 0.01 ps except one: the falling B2 to Y arc of the AO32x1 ``u_out/_1118_``, which the router timed at 8.79 ps and OpenSTA at 11.35 ps, with the same input slew (8.4 ps) and load (0.61 fF). The router times the inputs of a gate that carry one signal as switching together, and ``m_axis_tready`` reaches that gate on two inputs, so its early edge there was 2.56 ps sooner. OpenSTA and sign-off time each input alone. With each input timed alone (the router hook ``time_inputs_alone``, tools/README.rst), the router gave the arc 108.630 ps against OpenSTA's 108.632 ps.
 
 The views are written in a session for each corner, as before, and without driving cells.
 
