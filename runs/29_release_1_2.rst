@@ -18,7 +18,7 @@ That a change of 0.2 ps in the lane's views can move the mean register arrival b
 Scan neighbours
 ---------------
 
-In run 28, 125 of 12,750 scan neighbour pairs lay more than 8 ps apart at FF, 103 of them on the ``cfg_clk`` chain, which kept its placement stitch, and 22 on the ``core_clk`` chains at crossings between leaves. Three changes to the order were judged on the development build, each by a sign-off timing run (``--only timing``) and the register skew check on its parasitics, with the lane of run 28:
+In run 28, 125 of 12,750 scan neighbour pairs lay more than 8 ps apart at FF, 103 of them on the ``cfg_clk`` chain, which kept its placement stitch, and 22 on the ``core_clk`` chains at crossings between leaves. The order was changed in three steps, the second with two settings, and each was judged on the development build by a sign-off timing run (``--only timing``) and the register skew check on its parasitics, with the lane of run 28:
 
 .. list-table::
    :header-rows: 1
