@@ -18,7 +18,7 @@ That a change of 0.2 ps in the lane's views can move the mean register arrival b
 Scan neighbours
 ---------------
 
-In run 28, 125 of 12,750 scan neighbour pairs lay more than 8 ps apart at FF, 103 of them on the ``cfg_clk`` chain, which kept its placement stitch, and 22 on the ``core_clk`` chains at crossings between leaves. The order was changed in three steps, the second with two settings, and each was judged on the development build by a sign-off timing run (``--only timing``) and the register skew check on its parasitics, with the lane of run 28:
+In run 28, 125 of 12,750 scan neighbour pairs lay more than 8 ps apart at FF, 103 of them on the ``cfg_clk`` chain, which kept its placement stitch, and 22 on the ``core_clk`` chains at crossings between leaves. The order was changed in three steps, the second with four settings, and each was judged on the development build by a sign-off timing run (``--only timing``) and the register skew check on its parasitics, with the lane of run 28:
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,19 @@ In run 28, 125 of 12,750 scan neighbour pairs lay more than 8 ps apart at FF, 10
      - 16.4 mm
      - +23.1 / +3.7 ps
      - 320.2 ps
-   * - as above, 2 ps, and a latch at each crossing over 2 ps on the estimates and at the trunk
+   * - as above, and a latch at each crossing over 5 ps on the estimates
+     - 6, 10.0 ps
+     - 144
+     - 16.4 mm
+     - +19.8 / +2.7 ps
+     - 319.3 ps
+   * - as above, 2 ps for both
+     - 1, 11.7 ps
+     - 165
+     - 17.4 mm
+     - +15.8 / +3.7 ps
+     - 319.7 ps
+   * - as above, and a latch at each crossing to or from the trunk
      - 1, 8.2 ps
      - 172
      - 17.4 mm
@@ -60,7 +72,7 @@ In run 28, 125 of 12,750 scan neighbour pairs lay more than 8 ps apart at FF, 10
      - +23.1 / +4.7 ps
      - 318.7 ps
 
-The order is chosen on the placement's wire estimates, before repair and routing. Against the routed layout's arrivals at FF (sign-off parasitics), the estimates of the tree's leaves were off by 1.9 ps (one standard deviation, after the common shift of 15.5 ps), whole branches moved against each other (every leaf of the output branch about 5 ps later, the loader's 5 to 9 ps earlier), and the trunk's leaves arrived 3 to 14 ps earlier against the tree than estimated, the west-edge run most. A step of 1 ps on the estimates became 9.5 ps in the routed layout. The last order is kept: it has the fewest latches, and its flow repairs inserted the fewest hold buffers (684, against 711 to 824 for the three orders before it). The one pair left over leaves a clock gate (``u_solve/rsqrt/clockgate$_4``), where no latch goes, and its two leaves were estimated 1.0 ps apart. The target stands in signoff/pending with these figures.
+The order is chosen on the placement's wire estimates, before repair and routing. Against the routed layout's arrivals at FF (sign-off parasitics), the estimates of the tree's leaves were off by 1.9 ps (one standard deviation, after the common shift of 15.5 ps), whole branches moved against each other (every leaf of the output branch about 5 ps later, the loader's 5 to 9 ps earlier), and the trunk's leaves arrived 3 to 14 ps earlier against the tree than estimated, the west-edge run most. A step of 1 ps on the estimates became 9.5 ps in the routed layout. The last order is kept: it has the fewest latches, and its flow repairs inserted the fewest hold buffers (684, against 711 to 824 for the four settings of the second step). The one pair left over leaves a clock gate (``u_solve/rsqrt/clockgate$_4``), where no latch goes, and its two leaves were estimated 1.0 ps apart. The target stands in signoff/pending with these figures.
 
 Release run
 -----------
