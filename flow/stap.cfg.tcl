@@ -75,6 +75,16 @@ set root_gate_pattern *u_gate_*
 # PLACEMENT
 set place_density 0.65
 
+# SPARE CELLS
+# One group of RVT spares on each point of a staggered grid over the standard-cell rows. A cell
+# is at most spare_reach from the nearest point, measured as a route runs.
+set spare_row_pitch 15.0
+set spare_point_pitch 30.0
+set spare_reach 15.0
+set spare_suffix _ASAP7_75t_R
+set spare_group {inv_a INVx1 inv_b INVx2 buf_a BUFx2 buf_b BUFx4 nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1 hold_a HB1xp67 hold_b HB2xp67 flop_a SDFHx1 flop_b SDFHx1 gate ICGx1 latch DLLx1 tie_high TIEHIx1 tie_low TIELOx1}
+set spare_tie_high {nand2 and2 oai22}   ;# inputs on the tie-high cell, all others on the tie-low
+
 # ALWAYS-ON CLUSTER
 # Beside the root gates, two cell rows clear of the lanes' halo, and the input handshake at the west edge
 set clock_entry_ports {core_clk cfg_clk}

@@ -36,6 +36,15 @@ set trunk_link_ps 15
 set trunk_run_buffer BUFx4_ASAP7_75t_L
 set trunk_run_pitch 35
 
+# CLOCK ARRIVAL
+# Both clocks' registers are aimed at one designed arrival at SS, counted without derates as
+# sign-off's extraction gives it. The placement estimate reads clock_estimate_excess above that.
+# Inside each gated branch no leaf of registers may arrive more than clock_leaf_window before
+# the branch's latest.
+set clock_designed_arrival 318
+set clock_estimate_excess 5
+set clock_leaf_window 10
+
 # CLOCK BALANCE
 # cfg_clk has the smaller tree, so it is the one that gets delay at its root. The third figure is
 # the planned gap of core_clk after cfg_clk at their crossing registers.

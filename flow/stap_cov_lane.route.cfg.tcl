@@ -10,6 +10,10 @@ set cts_cluster_size 24
 set cts_cluster_diameter 20
 set cts_ndr none
 
+# LEAF BALANCE
+# No leaf of registers may arrive more than clock_leaf_window before the latest.
+set clock_leaf_window 10
+
 # CLOCK BALANCE
 set balanced_clocks {}
 
