@@ -17,7 +17,7 @@ PICTURE_MARK_$(TOP) := *_trunk_*
 PICTURE_MARK_TEXT_$(TOP) := always-on trunk
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1)
 
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 4_spares 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
 LAYOUT_COMMON := flow/load.tcl
 LANE_CORNERS := slow typical fast
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/$(LANE)_$(corner).lib)
@@ -53,7 +53,8 @@ $(call layout_stage,$(1),$(2),1_floorplan,flow/floorplan.tcl,,$(3) flow/floorpla
 $(call layout_stage,$(1),$(2),2_pdn,flow/pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb,flow/pdn.tcl flow/$(1).pdn.tcl)
 $(call layout_stage,$(1),$(2),3_scan,flow/scan_swap.tcl,$(BUILD)/$(1)/2_pdn.odb,flow/scan_swap.tcl)
 $(call layout_stage,$(1),$(2),4_gplace,flow/global_place.tcl,$(BUILD)/$(1)/3_scan.odb,flow/global_place.tcl $(wildcard flow/$(1).place.tcl) flow/$(1).cfg.tcl)
-$(call layout_stage,$(1),$(2),5_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_gplace.odb,flow/scan_stitch.tcl)
+$(call layout_stage,$(1),$(2),4_spares,flow/spares.tcl,$(BUILD)/$(1)/4_gplace.odb,flow/spares.tcl flow/$(1).cfg.tcl)
+$(call layout_stage,$(1),$(2),5_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_spares.odb,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),$(2),6_placed,flow/detail_place.tcl,$(BUILD)/$(1)/5_stitch.odb,flow/detail_place.tcl flow/report_timing.tcl)
 $(call layout_stage,$(1),$(2),7_cts,flow/clock_tree.tcl,$(BUILD)/$(1)/6_placed.odb,flow/clock_tree.tcl flow/clock_trunk.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
 $(call layout_stage,$(1),$(2),8_repair,flow/repair.tcl,$(BUILD)/$(1)/$(REPAIR_FROM_$(1)).odb,flow/repair.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))

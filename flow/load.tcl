@@ -143,12 +143,25 @@ proc check_supplies {} {
   }
 }
 
-# A clock that reaches no register, an endpoint left untimed or a loop stops the flow.
+# A clock that reaches no register, an endpoint left untimed or a loop stops the flow. The spare
+# flops and latches have their clock tied low by design, so a warning that lists only their
+# clock pins does not count.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
   set file [open $report]
-  set warnings [regexp -all -line {^Warning:} [read $file]]
+  set text [read $file]
   close $file
+  set warnings 0
+  foreach warning [regexp -all -inline {(?n)^Warning:.*(?:\n[ \t]+\S.*)*} $text] {
+    set pins [lrange [split $warning "\n"] 1 end]
+    set spare [lmap pin $pins {expr {[regexp {^\s+(\S+/)?spare_r\d+c\d+_\w+/CLK$} $pin] ? $pin : [continue]}}]
+    if {[string match {*unclocked register/latch pins*} $warning] && [llength $pins] > 0
+        && [llength $spare] == [llength $pins]} {
+      puts "CONSTRAINTS: [llength $pins] spare clock pins tied low"
+      continue
+    }
+    incr warnings
+  }
   if {$warnings > 0} {
     error "CONSTRAINTS: $warnings warnings in $report"
   }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/4_gplace.odb
+read_db $build_dir/4_spares.odb
 read_constraints
 
 set block [ord::get_db_block]
@@ -67,9 +67,10 @@ proc clock_root {net} {
   return $root
 }
 
+# Spare flops have their clock tied low and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [clock_root [[$inst findITerm CLK] getNet]] port branch
