@@ -168,9 +168,19 @@ pictures: doc/images/$(LANE).png doc/images/$(TOP).png
 
 check-clock-slew: $(CLOCK_SLEW_LOGS)
 
+# Each level's check writes a copy of its placed layout without the spare group whose loss leaves
+# the widest gap, and the spare reach item must fail on that copy.
 check-floorplan: $(LANE_DIR)/6_placed.odb $(TOP_DIR)/6_placed.odb
-	$(FLOORPLAN_CHECK) --level $(LANE) --build $(LANE_DIR)
-	$(FLOORPLAN_CHECK) --level $(TOP) --build $(TOP_DIR)
+	$(FLOORPLAN_CHECK) --level $(LANE) --build $(LANE_DIR) --gap-def $(LANE_DIR)/6_placed_gap.def
+	$(FLOORPLAN_CHECK) --level $(TOP) --build $(TOP_DIR) --gap-def $(TOP_DIR)/6_placed_gap.def
+	@for level in $(LANE) $(TOP); do \
+	  log=$(BUILD)/$$level/6_placed_gap.log; \
+	  if $(FLOORPLAN_CHECK) --level $$level --build $(BUILD)/$$level --def $(BUILD)/$$level/6_placed_gap.def > $$log 2>&1; then \
+	    echo "check-floorplan: $$level passed with a spare group removed"; exit 1; \
+	  elif ! grep '^FAIL spare: reach' $$log; then \
+	    echo "check-floorplan: $$level with a spare group removed failed on another item ($$log)"; exit 1; \
+	  else echo "check-floorplan: $$level with a spare group removed fails the reach, as it must"; fi; \
+	done
 
 # FOR THE PROJECT MAKEFILE
 LAYOUT_ALL := layout-lane layout-top

@@ -33,6 +33,11 @@ ASPECT_TOLERANCE = 0.02
 TAP_MASTERS = ("TAPCELL_",)
 FILL_MASTERS = ("FILLER",)
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+# A spare group's cells are named spare_rRRcCC_ROLE after its grid row and point, and its tie
+# cells drive the nets spare_rRRcCC_high and spare_rRRcCC_low.
+SPARE_NAME = re.compile(r"(spare_r\d\dc\d\d)_(\w+)")
 
 failures = []
 
@@ -54,7 +59,7 @@ def section(text, name):
 
 def read_def(path):
     text = open(path).read()
-    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    design = {"path": path, "units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
     box = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = box
     rows = re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text)
@@ -115,6 +120,18 @@ def read_lef_sizes(paths):
         for name, width, height in re.findall(r"\nMACRO (\S+).*?\n\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+# Signal pins of each master, by direction.
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"\nMACRO (\S+)\n(.*?)\nEND \1\b", text, re.S):
+            pins[name] = {pin: direction for pin, direction, use in
+                          re.findall(r"PIN (\S+)\s+DIRECTION (\S+) ;\s+USE (\S+) ;", body)
+                          if use not in ("POWER", "GROUND")}
+    return pins
 
 
 def read_settings(path):
@@ -381,6 +398,7 @@ def check_scan(level, target, settings, design):
             if inst == "PIN":
                 port_net[pin] = net
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    spare_flops = {n for n in flops if SPARE_NAME.fullmatch(unescape(n))}
     repeaters = {n for n, c in components.items() if re.match(r"(BUF|INV|HB|CKINV)", c["master"])}
 
     # Repair may put buffers and inverter pairs on the enable and between chain elements,
@@ -405,7 +423,7 @@ def check_scan(level, target, settings, design):
 
     enable = settings.get("scan_enable", "scan_en")
     enable_pins = {(i, p) for i, p, inverted in through_repeaters(port_net.get(enable)) if not inverted % 2}
-    off_enable = [f for f in flops if (f, "SE") not in enable_pins]
+    off_enable = [f for f in flops - spare_flops if (f, "SE") not in enable_pins]
     if off_enable:
         fail(f"scan: {len(off_enable)} flops with SE off the scan enable, such as {unescape(off_enable[0])}")
 
@@ -458,10 +476,240 @@ def check_scan(level, target, settings, design):
         if chain["block"] and elements != [chain["block"]]:
             fail(f"scan: chain {chain['name']} should hold {chain['block']} alone")
         lengths.append(f"{chain['name']} {len(elements)} ({inversions} inversions)")
-    missing = flops - stitched
+    missing = flops - spare_flops - stitched
     if missing:
         fail(f"scan: {len(missing)} flops on no chain, such as {unescape(sorted(missing)[0])}")
-    note(f"scan: {len(flops)} flops, chains {', '.join(lengths)}")
+    if stitched & spare_flops:
+        fail(f"scan: {len(stitched & spare_flops)} spare flops on a chain, such as {unescape(sorted(stitched & spare_flops)[0])}")
+    note(f"scan: {len(flops) - len(spare_flops)} flops, chains {', '.join(lengths)}; {len(spare_flops)} spare flops, on no chain")
+
+
+# SPARE CELLS
+def spare_settings(settings):
+    missing = [key for key in ("spare_reach", "spare_suffix", "spare_group", "spare_tie_high") if key not in settings]
+    if missing:
+        fail(f"spare: no {', '.join(missing)} in the settings")
+        return None
+    words = settings["spare_group"].strip("{}").split()
+    roles = dict(zip(words[::2], (master + settings["spare_suffix"] for master in words[1::2])))
+    tie_high = set(settings["spare_tie_high"].strip("{}").split())
+    reach = number(settings["spare_reach"])
+    if len(words) % 2 or len(roles) != len(words) // 2 or not {"tie_high", "tie_low"} <= set(roles) \
+            or not tie_high <= set(roles) or reach is None:
+        fail(f"spare: cannot read the group {settings['spare_group']}, tie-high roles {settings['spare_tie_high']}"
+             f" and reach {settings['spare_reach']}")
+        return None
+    return {"reach": reach, "roles": roles, "tie_high": tie_high}
+
+
+def spare_groups(design, roles):
+    groups = {}
+    for name in design["components"]:
+        match = SPARE_NAME.fullmatch(unescape(name))
+        if not match:
+            continue
+        group, role = match.groups()
+        if role not in roles:
+            fail(f"spare: {unescape(name)} has no role in the group")
+            continue
+        groups.setdefault(group, {})[role] = name
+    return groups
+
+
+def check_spare_ties(spare, groups, design, lef_pins):
+    components = design["components"]
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+    faults = []
+    for group, members in sorted(groups.items()):
+        high, low = f"{group}_high", f"{group}_low"
+        expected = {}
+        for role, name in members.items():
+            master = components[name]["master"]
+            if master not in lef_pins:
+                faults.append(f"no LEF pins for {master}")
+                continue
+            for pin, direction in lef_pins[master].items():
+                if direction == "INPUT":
+                    expected[(name, pin)] = high if role in spare["tie_high"] else low
+                elif role in ("tie_high", "tie_low"):
+                    expected[(name, pin)] = high if role == "tie_high" else low
+                else:
+                    expected[(name, pin)] = None
+        for (inst, pin), net in sorted(expected.items()):
+            actual = pin_net.get((inst, pin))
+            if actual != net:
+                faults.append(f"{unescape(inst)}/{pin} is on {unescape(actual) if actual else 'no net'},"
+                              f" not {net or 'left open'}")
+        for net in (high, low):
+            if net not in design["nets"]:
+                faults.append(f"{group} has no net {net}")
+                continue
+            others = [f"{unescape(inst)}/{pin}" for inst, pin in design["nets"][net] if expected.get((inst, pin)) != net]
+            if others:
+                faults.append(f"{net} also reaches {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else ""))
+    for fault in faults[:5]:
+        fail(f"spare: {fault}")
+    if len(faults) > 5:
+        fail(f"spare: {len(faults) - 5} more tie faults")
+    return not faults
+
+
+# Nearest two groups of a point, by Manhattan distance to their member cells' boxes. The boxes are
+# binned by the reach, and rings of bins are searched until no farther bin can be nearer.
+def nearest_groups(x, y, bins, size, rings):
+    column, row = int(x // size), int(y // size)
+    best = {}
+    for ring in range(rings + 1):
+        for i in range(column - ring, column + ring + 1):
+            for j in range(row - ring, row + ring + 1):
+                if ring and abs(i - column) != ring and abs(j - row) != ring:
+                    continue
+                for x0, y0, x1, y1, group in bins.get((i, j), ()):
+                    distance = max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1)
+                    if distance < best.get(group, float("inf")):
+                        best[group] = distance
+        ranked = sorted(best.items(), key=lambda item: item[1])[:2]
+        if len(ranked) == 2 and ranked[1][1] <= ring * size:
+            break
+    return ranked
+
+
+def check_spares(level, settings, design, sizes, lef_pins, gap_path):
+    spare = spare_settings(settings)
+    if spare is None:
+        return
+    components = design["components"]
+    units = design["units"]
+    roles = spare["roles"]
+    groups = spare_groups(design, roles)
+    if not groups:
+        fail("spare: no spare groups")
+        return
+
+    # mix
+    incomplete = 0
+    for group, members in sorted(groups.items()):
+        missing = [role for role in roles if role not in members]
+        wrong = [f"{role} {components[name]['master']}" for role, name in members.items()
+                 if components[name]["master"] != roles[role]]
+        if missing or wrong:
+            incomplete += 1
+            faults = ([f"lacks {' '.join(missing)}"] if missing else []) + ([f"holds {', '.join(wrong)}"] if wrong else [])
+            if incomplete <= 5:
+                fail(f"spare: {group} {' and '.join(faults)}")
+    if incomplete > 5:
+        fail(f"spare: {incomplete - 5} more groups with a wrong mix")
+
+    ties = check_spare_ties(spare, groups, design, lef_pins)
+
+    # reach
+    def box(component):
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = component["x"] / units, component["y"] / units
+        return x, y, x + width, y + height
+
+    reach = spare["reach"]
+    spare_names = {name for members in groups.values() for name in members.values()}
+    bins = {}
+    for group, members in groups.items():
+        for name in members.values():
+            if not components[name]["placed"] or components[name]["master"] not in sizes:
+                continue
+            x0, y0, x1, y1 = box(components[name])
+            for i in range(int(x0 // reach), int(x1 // reach) + 1):
+                for j in range(int(y0 // reach), int(y1 // reach) + 1):
+                    bins.setdefault((i, j), []).append((x0, y0, x1, y1, group))
+    lx, ly, ux, uy = (v / units for v in design["die"])
+    rings = int(max(ux - lx, uy - ly) // reach) + 2
+    cells = 0
+    beyond = 0
+    worst = (-1.0, None, None, None)
+    gaps = {}
+    for name, component in components.items():
+        master = component["master"]
+        if name in spare_names or master.startswith(TAP_MASTERS) or master.startswith(FILL_MASTERS) \
+                or not STANDARD_CELL.search(master) or not component["placed"] or master not in sizes:
+            continue
+        cells += 1
+        x0, y0, x1, y1 = box(component)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        ranked = nearest_groups(x, y, bins, reach, rings)
+        if not ranked:
+            fail("spare: no placed group")
+            return
+        nearest, distance = ranked[0]
+        beyond += distance > reach + 1e-6
+        if distance > worst[0]:
+            worst = (distance, name, (x, y), nearest)
+        second = ranked[1][1] if len(ranked) > 1 else float("inf")
+        if second > gaps.get(nearest, (-1.0,))[0]:
+            gaps[nearest] = (second, name)
+    if not cells:
+        fail("spare: no placed standard cells")
+        return
+    distance, name, (x, y), nearest = worst
+    message = (f"reach {distance:.2f} um (limit {reach:.1f}) from {unescape(name)} at ({x:.2f}, {y:.2f}) to {nearest},"
+               f" {beyond} of {cells} cells beyond")
+    if beyond:
+        fail(f"spare: {message}")
+    else:
+        note(f"spare: worst {message}")
+    print(f"FIGURE {level}_spare_worst_reach_um {distance:.2f}")
+
+    # count
+    count = len(spare_names)
+    share = 100.0 * count / (cells + count) if cells + count else 0.0
+    note(f"spare: {len(groups)} groups of {len(roles)} cells, {count} spare cells, {share:.2f}% of {cells + count} placed"
+         f" standard cells, taps left out; mix {'right' if not incomplete else 'wrong'}, ties"
+         f" {'right' if ties else 'wrong'}")
+    print(f"FIGURE {level}_spare_groups {len(groups)}")
+    print(f"FIGURE {level}_spare_cells {count}")
+    print(f"FIGURE {level}_spare_share_pct {share:.2f}")
+
+    # The group whose removal leaves the farthest cell is named, and a copy of the layout without it
+    # is written for the check to fail on.
+    if not gaps:
+        return
+    group, (gap, name) = max(gaps.items(), key=lambda item: item[1][0])
+    note(f"spare: without {group} the worst reach would be {gap:.2f} um, at {unescape(name)}")
+    if gap_path:
+        write_without_group(design["path"], gap_path, group)
+        note(f"spare: {gap_path} holds the layout without {group}")
+
+
+def write_without_group(source, target, group):
+    kept = []
+    part = None
+    dropped = {}
+    skip = False
+    for line in open(source).read().split("\n"):
+        header = re.match(r"(COMPONENTS|NETS) \d+ ;$", line)
+        if header:
+            part = header.group(1)
+            dropped[part] = 0
+            skip = False
+        elif part and line == f"END {part}":
+            part = None
+            skip = False
+        elif part:
+            entry = re.match(r"\s*- (\S+)", line)
+            if entry:
+                skip = unescape(entry.group(1)).startswith(group + "_")
+                dropped[part] += skip
+            if skip:
+                continue
+        kept.append(line)
+    text = "\n".join(kept)
+    for part, count in dropped.items():
+        text = re.sub(rf"^{part} (\d+) ;$", lambda match: f"{part} {int(match.group(1)) - count} ;", text,
+                      count=1, flags=re.M)
+    with open(target, "w") as handle:
+        handle.write(text)
 
 
 def main():
@@ -472,6 +720,8 @@ def main():
     parser.add_argument("--settings", help="default flow/LEVEL.cfg.tcl")
     parser.add_argument("--def", dest="placed", help="default BUILD/6_placed.def")
     parser.add_argument("--start-def", help="the netlist that sized the outline, default BUILD/3_scan.def")
+    parser.add_argument("--gap-def", help="write here a copy of the placed DEF without the spare group whose removal"
+                        " leaves the widest gap")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -487,8 +737,12 @@ def main():
             print(f"FAIL missing input {path}")
             return 1
 
+    if args.gap_def and os.path.exists(args.gap_def):
+        os.remove(args.gap_def)
+
     print(f"check_floorplan: {args.level}, {placed_path}")
     sizes = read_lef_sizes(lefs)
+    lef_pins = read_lef_pins(lefs)
     settings = read_settings(settings_path)
     placed = read_def(placed_path)
     scan = read_def(scan_path)
@@ -500,6 +754,9 @@ def main():
     check_macros(args.level, placed, sizes)
     check_layers(args.level, target, settings, placed)
     check_scan(args.level, target, settings, placed)
+    check_spares(args.level, settings, placed, sizes, lef_pins, args.gap_def)
+    if args.gap_def and not os.path.exists(args.gap_def):
+        fail(f"spare: no layout written without a group to {args.gap_def}")
     print(f"check_floorplan: {args.level} {'FAILED' if failures else 'passed'}, {len(failures)} faults")
     return 1 if failures else 0
 
