@@ -226,8 +226,9 @@ register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 
 # Hold buffers of the final top layout, each sorted by the worst hold path
 # through it at FF, timed on sign-off's netlist and parasitics with the lanes
-# as their timing views. The limit is the release's.
-HOLD_BUFFERS_MAX ?= 1319
+# as their timing views. Spare cells and clock pads are counted apart. The
+# limit is the release's.
+HOLD_BUFFERS_MAX ?= 685
 
 hold-buffers: $(CHECK_TOP_DIR)/final.def
 	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \

@@ -9,6 +9,8 @@ import sys
 from collections import Counter
 
 HOLD_BUFFERS = r"(^|/)hold\d+$"
+SPARE_CELLS = r"(^|/)spare_r\d\dc\d\d_\w+$"
+CLOCK_PADS = {"leaf": r"(^|/)clock_leaf_pad_\d+$", "branch": r"_branch_delay_\d+$", "trunk": r"_trunk_pad_\d+$"}
 ROOT_GATES = r"(^|[./])u_gate_\w+[./]u_icg$"
 CLASSES = ("flop data within a branch", "flop data between branches", "memory inputs", "scan inputs", "ports",
            "lane pins", "no timed hold path")
@@ -23,13 +25,22 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def def_buffers(path, pattern):
+# Hold buffers, spare cells and each kind of clock pad of the layout. A name that two patterns
+# match would be counted twice, so it stops the check.
+def def_instances(path, patterns):
     text = open(path).read()
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not components:
         raise ValueError(f"{path} has no COMPONENTS section")
-    names = [plain(name) for name in re.findall(r"^\s*- (\S+) \S+", components.group(1), re.M)]
-    return {name for name in names if re.search(pattern, name)}
+    found = {kind: set() for kind in patterns}
+    for name in re.findall(r"^\s*- (\S+) \S+", components.group(1), re.M):
+        name = plain(name)
+        kinds = [kind for kind, pattern in patterns.items() if re.search(pattern, name)]
+        if len(kinds) > 1:
+            raise ValueError(f"{name} in {path} is named as {' and as '.join(kinds)}")
+        for kind in kinds:
+            found[kind].add(name)
+    return found
 
 
 # TABLE
@@ -93,6 +104,7 @@ def main():
     parser.add_argument("--analyse", help="command that runs a Tcl script in the router")
     parser.add_argument("--table", help="read this table instead of running the router")
     parser.add_argument("--buffers", default=HOLD_BUFFERS, help="pattern of the hold repair's instance names")
+    parser.add_argument("--spares", default=SPARE_CELLS, help="pattern of the spare cells' instance names")
     parser.add_argument("--root-gates", default=ROOT_GATES, help="pattern of the root clock gates' instances")
     parser.add_argument("--lane-module", default="stap_cov_lane")
     parser.add_argument("--memories", default="fakeram* fakeregfile*")
@@ -105,10 +117,13 @@ def main():
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
         return fail(f"missing input {missing[0]}")
+    patterns = {"hold buffer": args.buffers, "spare cell": args.spares}
+    patterns.update({f"{kind} clock pad": pattern for kind, pattern in CLOCK_PADS.items()})
     try:
-        placed = def_buffers(args.layout, args.buffers)
+        instances = def_instances(args.layout, patterns)
     except ValueError as error:
         return fail(str(error))
+    placed = instances["hold buffer"]
 
     table = args.table
     if table is None:
@@ -137,6 +152,10 @@ def main():
 
     # The netlist must be the layout's, buffer for buffer.
     timed = {row["buffer"] for row in rows}
+    for row in rows:
+        kinds = [kind for kind, pattern in patterns.items() if kind != "hold buffer" and re.search(pattern, row["buffer"])]
+        if kinds:
+            return fail(f"{row['buffer']} of the table is named as a {kinds[0]}, not as a hold buffer")
     if timed != placed:
         only = sorted(placed - timed) or sorted(timed - placed)
         return fail(f"{len(placed)} hold buffers in {args.layout} against {len(timed)} in the netlist, {only[0]} differs")
@@ -159,6 +178,14 @@ def main():
         print(f"FIGURE hold_buffers_{kind.replace(' ', '_')} {classes[kind]}")
     for (start, end), count in pairs.most_common(8):
         print(f"hold_buffers:     between {start} and {end}: {count}")
+    # Spare cells and clock pads are counted apart and under no limit.
+    pads = {kind: len(instances[f"{kind} clock pad"]) for kind in CLOCK_PADS}
+    print(f"hold_buffers: apart from the hold buffers, {len(instances['spare cell'])} spare cells and"
+          f" {sum(pads.values())} clock pads ({', '.join(f'{count} {kind}' for kind, count in pads.items())})")
+    print(f"FIGURE spare_cells {len(instances['spare cell'])}")
+    for kind, count in pads.items():
+        print(f"FIGURE clock_pads_{kind} {count}")
+    print(f"FIGURE clock_pads {sum(pads.values())}")
     total = len(rows)
     verdict = "PASS" if total <= args.max_total else "FAIL"
     print(f"hold_buffers: {verdict} {total} hold buffers, limit {args.max_total}")
