@@ -10,6 +10,8 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 FLOP = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_PASS = re.compile(r"^(BUF|INV|HB)")
+SPARE = re.compile(r"(^|[./])spare_r\d\dc\d\d_\w+$")
+TIE_LOW = re.compile(r"^TIELO")
 
 
 class Netlist:
@@ -33,7 +35,7 @@ class Netlist:
         for name, cell in self.cells.items():
             for pin, direction in cell.get("port_directions", {}).items():
                 if direction == "output":
-                    for bit in cell["connections"][pin]:
+                    for bit in cell["connections"].get(pin, []):
                         self.driver[bit] = (name, pin)
 
     def clock_source(self, bit):
@@ -61,13 +63,24 @@ def unit_of(name):
     return re.split(r"[./]", name, maxsplit=1)[0] if re.search(r"[./]", name) else "(top)"
 
 
-def count(netlist, units, threshold, flops, gated_by_port):
+def count(netlist, units, threshold, flops, gated_by_port, spares, prefix=""):
     """Add the netlist's cells into the counters; return the flops clocked from each port."""
     from_port = collections.Counter()
     for name, cell in netlist.cells.items():
         kind = cell["type"]
         match = STANDARD_CELL.search(kind)
         if not match:
+            continue
+        # Spare cells are counted apart. A spare flop must have its clock tied low, since it is then
+        # neither gated nor free-running.
+        if SPARE.search(name.lstrip("\\")):
+            spares["cells"] += 1
+            if FLOP.match(kind):
+                spares["flops"] += 1
+                clock = cell["connections"].get("CLK", ["x"])[0]
+                source, where = netlist.clock_source(clock)
+                if clock != "0" and not (source == "other" and TIE_LOW.match(netlist.cells.get(where, {}).get("type", ""))):
+                    spares["clocked"].append(f"{prefix}{name} ({source} {where})")
             continue
         threshold[match.group(1)] += 1
         units[unit_of(name)] += 1
@@ -101,7 +114,9 @@ def main():
     units = collections.Counter()
     threshold = collections.Counter()
     flops = collections.Counter()
-    count(top, units, threshold, flops, set())
+    spares = collections.Counter()
+    spares["clocked"] = []
+    count(top, units, threshold, flops, set(), spares)
 
     for name, cell in sorted(top.cells.items()):
         block = blocks.get(cell["type"])
@@ -115,28 +130,36 @@ def main():
                 if top.clock_source(bit)[0] == "gate":
                     gated_ports.add(port if len(bits) == 1 else f"{port}[{index}]")
         block_units = collections.Counter()
-        count(block, block_units, threshold, flops, gated_ports)
+        count(block, block_units, threshold, flops, gated_ports, spares, f"{name}/")
         units[name] += sum(block_units.values())
 
     cells = sum(threshold.values())
     slvt = 100.0 * threshold["SL"] / cells if cells else 0.0
     gated = 100.0 * flops["gated"] / flops["all"] if flops["all"] else 0.0
-    print(f"cells {cells}")
+    print(f"cells {cells} (spares left out)")
+    print(f"cells_with_spares {cells + spares['cells']} (spares included)")
+    print(f"spare_cells {spares['cells']} (spares alone)")
     for tag, label in (("R", "rvt"), ("L", "lvt"), ("SL", "slvt")):
-        print(f"cells_{label} {threshold[tag]}")
-    print(f"slvt_share_pct {slvt:.1f}")
-    print(f"flops {flops['all']}")
-    print(f"flops_gated {flops['gated']}")
-    print(f"gated_share_pct {gated:.1f}")
+        print(f"cells_{label} {threshold[tag]} (spares left out)")
+    print(f"slvt_share_pct {slvt:.1f} (spares left out)")
+    print(f"flops {flops['all']} (spares left out)")
+    print(f"flops_gated {flops['gated']} (spares left out)")
+    print(f"gated_share_pct {gated:.1f} (spares left out)")
+    print(f"spare_flops {spares['flops']} (spares alone, clock tied low)")
     for unit, number in sorted(units.items()):
-        print(f"unit {unit} {number}")
+        print(f"unit {unit} {number} (spares left out)")
 
     failed = False
+    for name in spares["clocked"][:5]:
+        print(f"FAIL: spare flop {name} has a clock that is not tied low")
+    if spares["clocked"]:
+        print(f"FAIL: {len(spares['clocked'])} spare flops have a clock that is not tied low")
+        failed = True
     if args.max_slvt is not None and slvt > args.max_slvt:
-        print(f"FAIL: SLVT share {slvt:.1f}% is above {args.max_slvt}%")
+        print(f"FAIL: SLVT share {slvt:.1f}% is above {args.max_slvt}% (spares left out)")
         failed = True
     if args.min_gated is not None and gated < args.min_gated:
-        print(f"FAIL: gated flip-flops {gated:.1f}% are below {args.min_gated}%")
+        print(f"FAIL: gated flip-flops {gated:.1f}% are below {args.min_gated}% (spares left out)")
         failed = True
     return 1 if failed else 0
 
