@@ -11,6 +11,7 @@ from collections import Counter
 SCAN_INPUTS = {"flop": "SI", "lockup": "D", "block": "scan_in"}
 SCAN_OUTPUTS = {"flop": "QN", "lockup": "Q", "block": "scan_out"}
 REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"spare_r\d\dc\d\d_\w+")
 
 
 # NETLIST READING
@@ -132,16 +133,28 @@ def read_chain_ports(path):
     return ports
 
 
-# Every scan flop of a netlist must stand on its chain list exactly once.
+# Every scan flop of a netlist must stand on its chain list exactly once, and every spare flop on
+# no chain, with its output open. Returns the number of spare flops.
 def unlisted_flops(netlist, chains, level, faults):
+    instances, net_loads, _ = netlist
     listed = Counter(instance for elements in chains.values() for kind, instance in elements if kind == "flop")
-    flops = {instance for instance, (master, _) in netlist[0].items() if master.startswith("SDFH")}
+    flops = {instance for instance, (master, _) in instances.items() if master.startswith("SDFH")}
+    spares = {instance for instance in flops if SPARE.fullmatch(instance)}
+    for instance in sorted(spares & set(listed))[:5]:
+        faults.append(f"{level}: spare flop {instance} is on a chain")
+    for instance in sorted(spares):
+        output = instances[instance][1].get(SCAN_OUTPUTS["flop"])
+        loads = [f"{load}/{pin}" for load, pin in net_loads.get(output, []) if load != instance] if output else []
+        if loads:
+            faults.append(f"{level}: spare flop {instance} drives {loads[0]}")
+    flops -= spares
     for instance in sorted(flops - set(listed))[:5]:
         faults.append(f"{level}: scan flop {instance} is on no chain")
     for instance in sorted(set(listed) - flops)[:5]:
         faults.append(f"{level}: {instance} of the chain list is no scan flop")
     for instance in sorted(instance for instance, count in listed.items() if count > 1)[:5]:
         faults.append(f"{level}: {instance} is listed {listed[instance]} times")
+    return len(spares)
 
 
 def port_index(port):
@@ -180,8 +193,21 @@ def main():
     # shift itself checks only the length and the parity of each chain.
     faults = []
 
-    # The lane on its own, then each top chain with the lane inside.
+    # Spare flops first, since a chain traced into one would stop at its open output.
     lane_chains = read_chain_list(args.lane_chains)
+    top_chains = read_chain_list(args.chains)
+    lane_spares = unlisted_flops(lane, lane_chains, "lane", faults)
+    top_spares = unlisted_flops(top, top_chains, "top", faults)
+    spare_faults = [fault for fault in faults if "spare flop" in fault]
+    print(f"scan_shift: spare flops {top_spares} at the top and {lane_spares} in each lane,"
+          f" {'see the faults below' if spare_faults else 'on no chain'}")
+    if spare_faults:
+        for fault in spare_faults[:20]:
+            print(f"scan_shift: {fault}")
+        print(f"scan_shift: FAIL spare flops are in use ({len(spare_faults)} faults)")
+        return 1
+
+    # The lane on its own, then each top chain with the lane inside.
     lane_ports = read_chain_ports(args.lane_settings)
     if list(lane_chains) != ["lane"] or "lane" not in lane_ports:
         raise SystemExit("scan_shift: the lane should have one chain named lane")
@@ -189,9 +215,7 @@ def main():
     lane_elements = lane_chains["lane"]
     lane_length = sum(kind == "flop" for kind, _ in lane_elements)
     lane_parity = chain_parity(lane, lane_elements, lane_in, lane_out, 0, faults)
-    unlisted_flops(lane, lane_chains, "lane", faults)
 
-    top_chains = read_chain_list(args.chains)
     top_ports = read_chain_ports(args.settings)
     if set(top_chains) != set(top_ports):
         raise SystemExit(f"scan_shift: chains {sorted(top_chains)} in the list, {sorted(top_ports)} in the settings")
@@ -205,7 +229,6 @@ def main():
         parity = chain_parity(top, elements, scan_in, scan_out, lane_parity, faults)
         print(f"scan_shift: chain {chain} on port {index}: {length} flops, {'inverting' if parity else 'not inverting'}")
         plusargs += [f"+length{index}={length}", f"+invert{index}={parity}"]
-    unlisted_flops(top, top_chains, "top", faults)
     if faults:
         for fault in faults[:20]:
             print(f"scan_shift: {fault}")
