@@ -204,12 +204,18 @@ flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 
 # Register skew and arrival read the same sign-off files as flat timing, with
 # the derates taken off. The skew and mean limits are the specification's at
-# SS, the scan neighbour limit its own at FF.
+# SS, the scan neighbour limit its own at FF. The designed arrival is read
+# from the clock settings of the layout, which the clock tree aims at.
 REGISTER_SKEW_MAX_PS ?= 10
 REGISTER_MEAN_MAX_PS ?= 325
 SCAN_NEIGHBOUR_MAX_PS ?= 8
+CLOCK_SETTINGS ?= flow/$(TOP).route.cfg.tcl
+CLOCK_DESIGNED_ARRIVAL_PS = $(shell sed -n 's/^set clock_designed_arrival \([0-9.]*\).*/\1/p' $(CLOCK_SETTINGS))
+REGISTER_DESIGNED_TOLERANCE_PS ?= 5
 
 register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
+	@test -n "$(CLOCK_DESIGNED_ARRIVAL_PS)" || \
+	  { echo "register_skew: FAIL no clock_designed_arrival in $(CLOCK_SETTINGS)"; exit 1; }
 	@cmp -s $(CHECK_TOP_DIR)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || \
 	  { echo "register_skew: FAIL $(FLAT_TOP_SIGNOFF) is not the sign-off of $(CHECK_TOP_DIR)/final.def"; exit 1; }
 	@cmp -s $(LANE_DIR)/final.def $(FLAT_LANE_SIGNOFF)/layout/final.def || \
@@ -221,6 +227,7 @@ register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --analyse $(PNR_TCL) \
 	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
 	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
+	  --designed-arrival-ps $(CLOCK_DESIGNED_ARRIVAL_PS) --designed-tolerance-ps $(REGISTER_DESIGNED_TOLERANCE_PS) \
 	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) $(addprefix --pending ,$(wildcard signoff/pending)) \
 	  --out $(CHECKS_DIR)/skew
 

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "fast": "FF"}
+SPARE_CELLS = r"(^|/)spare_r\d\dc\d\d_\w+$"
 
 
 def fail(message):
@@ -93,6 +94,33 @@ def read_pending(path):
     return rows
 
 
+# Memory clock pins, lockup latches and spare cells are left out of the register sets. A spare
+# cell's clock is tied low, so one in the table is clocked and fails.
+def register_set(rows, memories, lockups, spares):
+    left = {"memory clock pins": [], "spare cells": [], "lockup latches": []}
+    registers = []
+    for row in rows:
+        if any(fnmatch.fnmatch(row["cell"], pattern) for pattern in memories):
+            left["memory clock pins"].append(row)
+        elif re.search(spares, row["instance"]):
+            left["spare cells"].append(row)
+        elif any(fnmatch.fnmatch(row["cell"], pattern) for pattern in lockups):
+            left["lockup latches"].append(row)
+        else:
+            registers.append(row)
+    return registers, left
+
+
+def report_set(corner, registers, left, lanes):
+    clocks = sorted({row["clock"] for row in registers})
+    print(f"register_skew: {corner}, {len(registers)} register clock pins of {' and '.join(clocks)}, lanes"
+          f" {' '.join(lanes)}; left out {', '.join(f'{len(rows)} {kind}' for kind, rows in left.items())}")
+    clocked = left["spare cells"]
+    if clocked:
+        return fail(f"{len(clocked)} spare cells are clocked at {corner}, {clocked[0]['pin']} first")
+    return 0
+
+
 # SCAN NEIGHBOURS
 # Consecutive flops of every chain, the lanes' chains once in each lane. A lockup latch ends a
 # pair, because it gives the step half a cycle of hold.
@@ -139,6 +167,12 @@ def main():
     parser.add_argument("--chains", help="the top's scan chain order")
     parser.add_argument("--lane-chains", help="the lane's scan chain order")
     parser.add_argument("--memories", default="fakeram* fakeregfile*", help="cells whose clock pins are left out")
+    parser.add_argument("--lockups", default="DLL*", help="lockup latch cells, left out")
+    parser.add_argument("--spares", default=SPARE_CELLS, help="pattern of the spare cells' instance names")
+    parser.add_argument("--designed-arrival-ps", type=float, required=True,
+                        help="the designed register arrival at SS, without derates")
+    parser.add_argument("--designed-tolerance-ps", type=float, required=True,
+                        help="how far the core_clk mean at SS may lie from the designed arrival")
     parser.add_argument("--max-skew-ps", type=float, required=True)
     parser.add_argument("--max-mean-ps", type=float, required=True)
     parser.add_argument("--max-cfg-skew-ps", type=float)
@@ -156,14 +190,14 @@ def main():
     inputs = [path for path in (args.chains, args.lane_chains, args.table_ss, args.table_ff) if path]
     if args.table_ss is None:
         inputs += [args.netlist, args.lane_netlist, args.spef_ss, args.lane_spef_ss, args.sdc]
-    if neighbours and args.table_ff is None:
+    if args.table_ff is None:
         if not (args.spef_ff and args.lane_spef_ff):
-            return fail("the scan neighbours need --spef-ff and --lane-spef-ff")
-        inputs += [args.spef_ff, args.lane_spef_ff]
+            return fail("the FF arrivals need --spef-ff and --lane-spef-ff")
+        inputs += [args.netlist, args.lane_netlist, args.spef_ff, args.lane_spef_ff, args.sdc]
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
         return fail(f"missing input {missing[0]}")
-    if (args.table_ss is None or (neighbours and args.table_ff is None)) and not args.analyse:
+    if (args.table_ss is None or args.table_ff is None) and not args.analyse:
         return fail("no --analyse command to run the router")
     os.makedirs(args.out, exist_ok=True)
     if args.pending:
@@ -180,12 +214,13 @@ def main():
     except ValueError as error:
         return fail(str(error))
     memories = args.memories.split()
-    registers = [row for row in rows if not any(fnmatch.fnmatch(row["cell"], pattern) for pattern in memories)]
-    print(f"register_skew: SS, {len(registers)} register clock pins, {len(rows) - len(registers)} memory clock pins"
-          f" left out, lanes {' '.join(lanes)}")
+    lockups = args.lockups.split()
+    registers, left = register_set(rows, memories, lockups, args.spares)
+    status |= report_set("SS", registers, left, lanes)
 
-    # NOMINAL SKEW AND MEAN ARRIVAL AT SS
-    limits = {"core_clk": (args.max_skew_ps, args.max_mean_ps), "cfg_clk": (args.max_cfg_skew_ps, args.max_cfg_mean_ps)}
+    # SPREAD AND MEAN ARRIVAL OF EACH CLOCK AT SS
+    limits = {"core_clk": (None, args.max_mean_ps), "cfg_clk": (args.max_cfg_skew_ps, args.max_cfg_mean_ps)}
+    means = {}
     for clock, (skew_limit, mean_limit) in limits.items():
         pins = [row for row in registers if row["clock"] == clock]
         if not pins:
@@ -204,8 +239,10 @@ def main():
         if top:
             print(f"register_skew: {clock} top: {len(top)} registers, mean {statistics.fmean(top):.1f} ps,"
                   f" {min(top):.1f} to {max(top):.1f} ps")
-        word, limit = verdict(skew, skew_limit, "nominal_register_skew" if clock == "core_clk" else None)
-        print(f"register_skew: {word} {clock} nominal skew at SS {skew:.1f} ps ({limit}), {len(pins)} registers,"
+        word, limit = verdict(skew, skew_limit)
+        if skew_limit is None:
+            limit = "judged over both clocks below"
+        print(f"register_skew: {word} {clock} spread at SS {skew:.1f} ps ({limit}), {len(pins)} registers,"
               f" earliest {earliest['instance']} {earliest['late']:.1f} ps, latest {latest['instance']} {latest['late']:.1f} ps")
         status |= word == "FAIL"
         word, limit = verdict(mean, mean_limit)
@@ -213,6 +250,53 @@ def main():
         status |= word == "FAIL"
         print(f"FIGURE {clock}_nominal_skew_ps {skew:.1f}")
         print(f"FIGURE {clock}_mean_arrival_ps {mean:.1f}")
+        means[clock] = mean
+    if len(means) < len(limits):
+        return 1
+
+    # DESIGNED ARRIVAL AT SS
+    # core_clk sets the designed arrival, and cfg_clk must lie within the skew target of it.
+    designed = args.designed_arrival_ps
+    for clock, tolerance in (("core_clk", args.designed_tolerance_ps), ("cfg_clk", args.max_skew_ps)):
+        offset = means[clock] - designed
+        word, limit = verdict(abs(offset), tolerance)
+        print(f"register_skew: {word} {clock} mean register arrival at SS {means[clock]:.1f} ps, {offset:+.1f} ps from"
+              f" the designed {designed:.1f} ps ({limit})")
+        status |= word == "FAIL"
+        print(f"FIGURE {clock}_designed_offset_ps {offset:.1f}")
+
+    # NOMINAL SKEW AT SS, BOTH CLOCKS
+    earliest = min(registers, key=lambda row: row["late"])
+    latest = max(registers, key=lambda row: row["late"])
+    skew = latest["late"] - earliest["late"]
+    word, limit = verdict(skew, args.max_skew_ps, "nominal_register_skew")
+    print(f"register_skew: {word} nominal register skew at SS {skew:.1f} ps ({limit}), {len(registers)} registers of both"
+          f" clocks, earliest {earliest['clock']} {earliest['instance']} {earliest['late']:.1f} ps, latest"
+          f" {latest['clock']} {latest['instance']} {latest['late']:.1f} ps")
+    status |= word == "FAIL"
+    print(f"FIGURE nominal_register_skew_ps {skew:.1f}")
+
+    # CLOCKS AT FF
+    # The cfg_clk registers must arrive within the skew target of the core_clk mean at FF too.
+    try:
+        table = args.table_ff or run_router(args, "fast", args.spef_ff, args.lane_spef_ff)
+        rows, lanes = read_table(table)
+    except ValueError as error:
+        return fail(str(error))
+    registers, left = register_set(rows, memories, lockups, args.spares)
+    status |= report_set("FF", registers, left, lanes)
+    means = {}
+    for clock in limits:
+        pins = [row["late"] for row in registers if row["clock"] == clock]
+        if not pins:
+            return fail(f"no register of {clock} at FF")
+        means[clock] = statistics.fmean(pins)
+        print(f"FIGURE {clock}_mean_arrival_ff_ps {means[clock]:.1f}")
+    offset = means["cfg_clk"] - means["core_clk"]
+    word, limit = verdict(abs(offset), args.max_skew_ps)
+    print(f"register_skew: {word} cfg_clk mean register arrival at FF {means['cfg_clk']:.1f} ps, {offset:+.1f} ps from"
+          f" the core_clk mean {means['core_clk']:.1f} ps ({limit})")
+    status |= word == "FAIL"
 
     # SCAN NEIGHBOURS AT FF
     if not neighbours:
@@ -221,8 +305,6 @@ def main():
     try:
         chains = read_chains(args.chains)
         lane_chains = read_chains(args.lane_chains)
-        table = args.table_ff or run_router(args, "fast", args.spef_ff, args.lane_spef_ff)
-        rows, lanes = read_table(table)
     except ValueError as error:
         return fail(str(error))
     arrival = {row["instance"]: row["late"] for row in rows}
