@@ -145,7 +145,7 @@ def main():
     print(f"flops {flops['all']} (spares left out)")
     print(f"flops_gated {flops['gated']} (spares left out)")
     print(f"gated_share_pct {gated:.1f} (spares left out)")
-    print(f"spare_flops {spares['flops']} (spares alone, clock tied low)")
+    print(f"spare_flops {spares['flops']} (spares alone, {spares['flops'] - len(spares['clocked'])} with the clock tied low)")
     for unit, number in sorted(units.items()):
         print(f"unit {unit} {number} (spares left out)")
 
