@@ -396,6 +396,16 @@ with the record.
      - 0
      - 7,137.3 um2 (top)
      - ``29_release_1_2.rst``
+   * - own checks, 1.3
+     - both
+     - the 1.3 own checks on the 1.2 build and on development layouts with spares (spare stage of 7208520, no 1.3 clock balance), each also on inputs that must fail; the floorplan check finds the spare clock pins open at both levels and 1,010 top cells beyond the spare reach
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``own_checks_1_3.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
