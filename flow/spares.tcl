@@ -12,15 +12,27 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # GROUP
+# Four rows of about 2.5 um, so that a group fits the channels between the memories
 set members {}
-set group_width 0.0
 foreach {role cell} $spare_group {
   set master [$db findMaster $cell$spare_suffix]
   if {$master eq "NULL"} {
     error "SPARES: no cell $cell$spare_suffix"
   }
-  lappend members $role $master
-  set group_width [expr {$group_width + [$master getWidth] / double($dbu)}]
+  dict set members $role $master
+}
+set lines {{flop_a gate} {flop_b latch} {xor2 aoi22 oai22 nand2 nor2}
+  {and2 or2 inv_a inv_b buf_a buf_b hold_a hold_b tie_high tie_low}}
+if {[lsort [concat {*}$lines]] ne [lsort [dict keys $members]]} {
+  error "SPARES: the rows of a group do not hold the mix of spare_group"
+}
+set group_width 0.0
+foreach line $lines {
+  set width 0.0
+  foreach role $line {
+    set width [expr {$width + [[dict get $members $role] getWidth] / double($dbu)}]
+  }
+  set group_width [expr {max($group_width, $width)}]
 }
 
 # BLOCKED AREAS
@@ -46,8 +58,8 @@ foreach blockage [$block getBlockages] {
 }
 
 # FREE ROW SEGMENTS
-# Each row less the blocked areas that cross it, kept where half a group fits
-set half [expr {$group_width / 2.0 + 0.5}]
+# Each row less the blocked areas that cross it, kept where a group fits
+set half [expr {$group_width / 2.0 + 0.2}]
 set segments {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -83,7 +95,7 @@ foreach row [$block getRows] {
   }
 }
 
-# Nearest place to a point, by Manhattan distance, where a group's two rows fit
+# Nearest place to a point, by Manhattan distance, where a group fits
 proc nearest_free {x y} {
   global segments
   set best {}
@@ -129,20 +141,46 @@ for {set r 0} {$r <= $rows} {incr r} {
   }
 }
 
-# PLACE AND TIE
-# The group takes two rows from its place, logic in the first and the sequential cells in the
-# second, centred on the point. Inputs go to the group's own tie cells, outputs stay open.
-proc row_at {y} {
-  global block dbu
-  foreach row [$block getRows] {
-    if {abs([[$row getBBox] yMin] - round($y * $dbu)) < 2} {
-      return $row
+# GAPS
+# A point moved off a macro can leave the cells along the macro's far edge out of reach. The free
+# rows are walked at every fourth row and every micron, and where a place lies further than the
+# reach, less legalization's allowance, from the box of every group, one more group goes to the
+# nearest place where it fits. It takes the name of its grid row and a column from 50 up.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set group_height [expr {[llength $lines] * $row_height}]
+set allowance 1.5
+set extra 0
+set extra_columns {}
+foreach segment $segments {
+  lassign $segment x0 x1 row_y
+  if {abs(round(($row_y - $core_y0) / $row_height)) % 4 != 0} {
+    continue
+  }
+  for {set x [expr {$x0 - $half}]} {$x <= $x1 + $half} {set x [expr {$x + 1.0}]} {
+    set near 0
+    foreach point $placed {
+      lassign $point - px py
+      set dx [expr {max(0.0, abs($px - $x) - $group_width / 2.0)}]
+      set dy [expr {$row_y < $py ? $py - $row_y : max(0.0, $row_y - $py - $group_height)}]
+      if {$dx + $dy <= $spare_reach - $allowance} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lassign [nearest_free $x $row_y] free_x free_y
+      set row [expr {int(round(($free_y - $core_y0) / $spare_row_pitch))}]
+      set column [expr {[dict exists $extra_columns $row] ? [dict get $extra_columns $row] : 50}]
+      dict set extra_columns $row [expr {$column + 1}]
+      lappend placed [list [format r%02dc%02d $row $column] $free_x $free_y]
+      incr extra
     }
   }
-  return NULL
 }
 
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+# PLACE AND TIE
+# The group's rows go up from its place, centred on it, and the detailed placement legalizes them.
+# Inputs go to the group's own tie cells, clocks included, and outputs stay open.
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set sequential {flop_a flop_b gate latch}
 set cells 0
@@ -151,36 +189,33 @@ foreach point $placed {
   set high [odb::dbNet_create $block spare_${name}_high]
   set low [odb::dbNet_create $block spare_${name}_low]
   set instances {}
-  foreach {role master} $members {
-    set inst [odb::dbInst_create $block $master spare_${name}_$role]
-    dict set instances $role $inst
+  dict for {role master} $members {
+    dict set instances $role [odb::dbInst_create $block $master spare_${name}_$role]
     incr cells
   }
-  foreach line [list [lmap {role master} $members {expr {$role in $sequential ? [continue] : $role}}] $sequential] \
-      line_y [list $y [expr {$y + $row_height}]] {
-    if {[row_at $line_y] eq "NULL"} {
-      set line_y [expr {$y - $row_height}]
-    }
+  set line_y $y
+  if {$y + [llength $lines] * $row_height > $core_y1} {
+    set line_y [expr {$core_y1 - [llength $lines] * $row_height}]
+  }
+  foreach line $lines {
     set width 0.0
     foreach role $line {
-      set width [expr {$width + [[[dict get $instances $role] getMaster] getWidth] / double($dbu)}]
+      set width [expr {$width + [[dict get $members $role] getWidth] / double($dbu)}]
     }
     set along [expr {round(($x - $width / 2.0) / $site_width) * $site_width}]
-    set row [row_at $line_y]
     foreach role $line {
       set inst [dict get $instances $role]
-      $inst setOrient [expr {$row eq "NULL" ? "R0" : [$row getOrient]}]
       $inst setLocation [expr {round($along * $dbu)}] [expr {round($line_y * $dbu)}]
       $inst setPlacementStatus PLACED
       set along [expr {$along + [[$inst getMaster] getWidth] / double($dbu)}]
     }
+    set line_y [expr {$line_y + $row_height}]
   }
   dict for {role inst} $instances {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
-      set pin [[$iterm getMTerm] getName]
       if {$role eq "tie_high" && [$iterm getIoType] eq "OUTPUT"} {
         $iterm connect $high
       } elseif {$role eq "tie_low" && [$iterm getIoType] eq "OUTPUT"} {
@@ -197,8 +232,8 @@ foreach point $placed {
   $high setDoNotTouch 1
   $low setDoNotTouch 1
 }
-puts [format "SPARES: %d groups of %d cells, %d cells in all, %d moved off their grid point, %d points dropped" \
-  [llength $placed] [expr {[llength $members] / 2}] $cells $moved $dropped]
+puts [format "SPARES: %d groups of %d cells, %d cells in all, %d moved off their grid point, %d points dropped, %d added at gaps" \
+  [llength $placed] [dict size $members] $cells $moved $dropped $extra]
 
 global_connect
 check_supplies
