@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the 1.1 testbench (the twelve runs of design.json, now tb/stap_tb.sv) and checks of the ECO's sign-off, all of which passed in the release run of 1.1. The release 1.2 plan, which rebuilds both levels with a control root gate and a short idle trunk, got the same review, and its findings are F1 and F2.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the 1.1 testbench (the twelve runs of design.json, now tb/stap_tb.sv) and checks of the ECO's sign-off, all of which passed in the release run of 1.1. The release 1.2 plan, which rebuilds both levels with a control root gate and a short idle trunk, got the same review, and its findings are F1 and F2. The release 1.3 plan, which adds spare cells at both levels and sets the clock arrival by design, got the same review too, and its findings are G1 to G7.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,38 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The plan says that 1.1 meets every target of the requirements and misses the specification's own skew target, which is listed as open; the 1.2 comparison marks 1.1's skew as a listed miss.
      - the 1.2 release record's before-and-after table, with both skews measured by own ``register-skew``
+   * - G1
+     - With the arrival target allowed up to 325 ps and early leaves padded after the trunk has set each branch's mean, a branch whose leaves spread evenly over 25 ps moves its mean 3 to 4.5 ps later. The engine, weight apply and loader branches hold about two thirds of the registers, so the mean ends near 327 to 328 ps, within 5 ps of the target but over 325 ps. A padded leaf that launches a path also gives back the skew that the path had, against 23.1 ps of setup slack at SS.
+     - serious
+     - The leaves are balanced first, and the trunk then pads each branch from its mean after the balance. The designed arrival is derived after the balance and is at most 320 ps. A leaf is padded up to the branch's latest leaf less 10 ps, the latest leaves are made faster by sizing their drivers, and setup at SS is timed again after the balance.
+     - own ``register-skew`` (mean arrival against the designed arrival and the 325 ps limit) on the release layout, sign-off ``slack`` (setup at SS)
+   * - G2
+     - In 1.2 the memory clock pins take the clock 30 ps early, so that the memory inputs meet hold. A balance that pads every early leaf brings them back to the 1.1 condition, which needed 570 hold buffers on memory inputs, and the count reaches about 1,255 against 685.
+     - serious
+     - Only leaves that end at registers are padded. Memory clock pins, the always-on sub-trees and the lockup latches are left out.
+     - own ``hold-buffers`` (memory inputs class) on the release layout
+   * - G3
+     - The register file beside the clock entry gives ``cfg_clk`` a natural arrival well below that of ``core_clk``. A target derived for each clock on its own keeps that gap, while the staging registers hand 616 bits to the ``core_clk`` configuration banks. At FF a gap of 20 ps with 8 ps of hold uncertainty beats a copy path of about 28 ps, which costs about one hold buffer a bit.
+     - serious
+     - One designed arrival, set by ``core_clk``. The ``cfg_clk`` registers arrive within the skew target of it at SS, and within the skew target of the ``core_clk`` mean at FF.
+     - own ``register-skew`` (the ``cfg_clk`` verdicts at SS and FF), own ``hold-buffers`` (by class)
+   * - G4
+     - On a square grid of 20 um a cell at the centre of a square is 20 um from every group by a route, and a point dropped in a macro halo leaves a cell along the macro's edge 27 um from the nearest group, over the 15 um reach.
+     - serious
+     - A staggered grid: rows 15 um apart, points 30 um apart along a row, every other row shifted by 15 um, which puts every place within 15 um of a point by the Manhattan distance. A blocked point moves to the nearest free place. The check measures the Manhattan distance.
+     - own ``check-floorplan`` (spare reach) at both levels, and the same check on a layout with one group removed, where it must fail
+   * - G5
+     - A pad between a fine clock gate and its flops moves the flops later but not the gate's clock pin, so an enable launched from a padded leaf loses up to 15 ps at the gate.
+     - minor
+     - The pad goes on the gate's clock input, so the gate and its flops move together.
+     - sign-off ``slack`` (clock gating setup at SS)
+   * - G6
+     - About 0.19 mW of full-load headroom remains over 1.2, and a clock pad costs about 2 uW, so about 95 pads use it up. A pad above a root gate would also run at idle.
+     - minor
+     - Every pad of the balance and of the branches stays below a root gate and is counted with its power inside the full-load target.
+     - own ``power-ratio`` (full load and the ratios), own ``ungated-power`` on the idle run
+   * - G7
+     - A flop added in metal must sit behind a clock gate on its enable and may join a chain in another branch, and the group held neither a clock gate nor a lockup latch. The hold-buffer count would also mix the spare delay cells and the clock pads with the repair's buffers.
+     - minor
+     - Each group holds an ``ICGx1`` and a ``DLLx1``. The hold-buffer count leaves out the spare cells and the clock pads.
+     - own ``check-floorplan`` (spare list), own ``hold-buffers`` (by class)
