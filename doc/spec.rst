@@ -196,7 +196,7 @@ The model also solves each problem in double precision from the same integer cov
 Clocks, gating and resets
 -------------------------
 
-``core_clk`` and ``cfg_clk`` enter at the south edge from one source and are timed together. Their trees are balanced to each other at the registers that exchange data (the register file's staging outputs, the commit handshake, the status events and the counters).
+``core_clk`` and ``cfg_clk`` enter at the south edge from one source and are timed together. The registers of both are aimed at one designed arrival (below), so the registers that exchange data between the clocks (the register file's staging outputs, the commit handshake, the status events and the counters) see them together.
 
 Every flip-flop sits behind a clock gate except a small always-on set (below). The gated-flop share must be at least 92%.
 
@@ -255,11 +255,56 @@ The trunk is everything ungated between a clock port and the first gate or regis
 * The always-on ends are grouped by the arrival that they need and driven by leaf buffers. A chain of small buffers gives the leaves their delay, and each leaf is sized last to land on its target.
 * Where the tree builder had put delay above a root gate, delay buffers go below it, inside the gated branch.
 
-Target arrivals at SS:
+Every register is aimed at the designed arrival at SS:
 
-* The registers of every ``core_clk`` branch are brought to one mean arrival, the latest that any branch reaches with no delay below its gate. The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts. A lane's branch keeps its place against that mean, as the tree step sets it from the lane's insertion delay.
-* The always-on ``core_clk`` flops take the same mean, so that the paths to and from the branches they serve see no skew.
-* The ``cfg_clk`` ends keep the arrivals that the tree builder gave them, and the two clocks are balanced again at their crossing registers.
+* Each gated ``core_clk`` branch gets pads below its root gate, enough to bring its registers from their mean after the leaf balance to the designed arrival. A branch whose registers come out later than the designed arrival is built again until it meets it, with the first levels of its tree sized and placed at the centroid of their sinks. The other branches are not padded up to a slow one.
+* The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts.
+* A lane's registers count at its clock pin plus the insertion delay of the lane's timing view, and its branch is padded like the others.
+* The always-on ``core_clk`` flops take the designed arrival, so that the paths to and from the branches they serve see no skew.
+* The ``cfg_clk`` registers take the designed arrival too, the register file's behind its own gates included, because the staging registers hand 616 bits to the ``core_clk`` configuration banks. A target of its own would leave ``cfg_clk`` well before ``core_clk``, since the register file sits beside the clock entry, and those 616 copy paths would need hold buffers at FF.
+
+Designed clock arrival
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block has one designed register arrival at SS, set by ``core_clk``. Its value is ``clock_designed_arrival`` in flow/stap.route.cfg.tcl, and it must not exceed 320 ps, so that the leaf balance and a small change of placement both stay under the 325 ps limit. It is counted without derates, as sign-off's extraction gives it. Up to release 1.2 the trunk brought every branch up to the slowest one that the tree builder made, so the mean arrival followed that branch. In run 29 a change of 0.2 ps in the lane's views put the top's deepest branch 25 ps later and the mean at 339.4 ps.
+
+A register in a gated branch takes its clock through four parts:
+
+* the trunk, from the clock port through the root buffer and the root gates' driver to the root gate's clock pin, which every branch shares
+* the root gate
+* the branch's pads, delay buffers between the root gate and the branch's tree
+* the branch's tree after the leaf balance, from its first level to the mean of its registers
+
+The trunk and the root gate are common to every branch, so the branches differ only in their trees and pads. The designed arrival is derived from the trunk, the root gate and the branches' trees as they come out after the leaf balance. It lies at or above the trunk, the root gate and the slowest tree together, and every other branch makes up the difference with pads. A tree that comes out slower in a later layout is built again, and the designed arrival stays where it is.
+
+The flow aims on placement estimates of the wires, which read about ``clock_estimate_excess`` (5 ps) later than sign-off's extraction, so it aims at the designed arrival plus that excess. The constraints' 5% derates are taken off while it aims.
+
+Once the tree builder has built the gated branches, and before the trunk pads them, the leaves of each branch are balanced, at both levels. A leaf is the tree buffer or clock gate whose output drives register clock pins.
+
+* A leaf that arrives earlier than the branch's latest leaf less ``clock_leaf_window`` (10 ps) is padded up to that point.
+* Where the registers sit below a fine clock gate, the pad goes on the gate's clock input, so the gate and its flops move together and the gate's enable keeps its margin.
+* The latest leaves are made faster by sizing their drivers.
+* Memory clock pins, the always-on sub-trees and the lockup latches are not padded. The memories take the clock 30 ps early by design (above), and the always-on ends are set by the trunk.
+
+Setup at SS is timed again after the balance, because a padded leaf that launches a path gives back the skew that the path had. The scan chains are then ordered on the arrivals of this tree, as in release 1.2 (doc/floorplan.rst, "Scan").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Cell names
+     - Where
+   * - Leaf pad
+     - ``clock_leaf_pad_N``
+     - on the input of an early leaf, or on the clock input of a fine clock gate
+   * - Branch pad
+     - ``CLOCK_branch_delay_N``
+     - below a root gate, ahead of the branch's tree
+   * - Always-on pad
+     - ``CLOCK_trunk_pad_N``
+     - on the trunk, ahead of an always-on leaf
+
+Leaf and branch pads stay below the root gates, so none of them runs at idle. They are counted with their power at full load, which must stay within the full-load target. The always-on pads run at every edge and count in the ungated clock power below. The hold-buffer count leaves every pad out.
 
 Ungated clock power
 ~~~~~~~~~~~~~~~~~~~
@@ -288,12 +333,18 @@ The tree costs a register-to-register path the skew between the two clock pins a
 
    * - Figure
      - Target
-   * - Nominal skew: spread of the late arrivals of ``core_clk`` at the registers of both levels, at SS
+   * - Nominal skew: spread of the late arrivals at the registers of both levels, over the registers of ``core_clk`` and ``cfg_clk`` together, at SS
      - at most 10 ps
    * - Skew between scan chain neighbours, at FF
      - at most 8 ps, so neighbours share a leaf driver
-   * - Insertion delay: mean register arrival at SS
-     - at most 325 ps
+   * - Insertion delay: mean ``core_clk`` register arrival at SS
+     - within 5 ps of the designed arrival, and at most 325 ps
+   * - Mean ``cfg_clk`` register arrival at SS
+     - within 10 ps of the designed arrival
+   * - Mean ``cfg_clk`` register arrival at FF
+     - within 10 ps of the mean ``core_clk`` register arrival at FF
+
+The arrivals are counted without derates, on sign-off's extraction.
 
 Every 10 ps of insertion delay adds 1 ps of derates to each path between root branches, so the insertion delay must not grow to buy skew. The spread that flat timing prints (the latest late arrival less the earliest early arrival) also holds the early-to-late difference of the whole insertion delay, so it is not the target itself.
 
@@ -330,7 +381,23 @@ Cell budget
      - 52,000
      -
 
-At most 25% of the cells may be SLVT. The measured counts are in runs/synthesis.rst.
+At most 25% of the cells may be SLVT. The measured counts are in runs/synthesis.rst. The spare cells are added in the layout, so the synthesized counts hold none of them.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made by changing metal alone. Release 1.1 needed new placement for 93 cells and 170 rerouted nets, and with spares such a change keeps every cell where it is. The spares stand in groups of 19 RVT cells (2.52 um2 a group), chosen for the changes that a metal-only ECO usually makes:
+
+* Logic: two inverters (``INVx1``, ``INVx2``), two buffers (``BUFx2``, ``BUFx4``), ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1`` and ``XOR2x1``. They cover a changed decode, a term added to an enable, a select in front of a D pin (as the 1.1 ECO added) and a driver that is too weak.
+* Hold: the delay cells ``HB1xp67`` and ``HB2xp67``, for a hold miss found late.
+* Registers: two scan flops (``SDFHx1``), a clock gate (``ICGx1``) and a lockup latch (``DLLx1``). The flops are scan flops, so a flop taken into use can join a chain by metal. The gate lets it sit behind an enable of its own, as every flop of the design does, and the latch lets its chain cross to another branch.
+* Ties: a ``TIEHIx1`` and a ``TIELOx1`` of the group's own.
+
+The groups stand on a staggered grid over the standard-cell rows of each level, the channels between macros included, and every placed standard cell must lie within 15 um of a group, measured as a route runs (the Manhattan distance). That takes one group for each 450 um2 of core. The grid and the rules for points on macros are in doc/floorplan.rst. The lane's groups are inside the lane, so each lane instance carries its own.
+
+Every input of the ``NAND2x1``, ``AND2x2`` and ``OAI22x1`` is tied to the group's high net and every other input to its low net. Each logic input then sits at the value that does not decide the cell's output, so an ECO that takes some inputs of a cell can leave the others on their ties. The flops' CLK, D, SI and SE, the gate's CLK, ENA and SE and the latch's CLK and D are on the low net, so the flops are on no scan chain and add no clock load, and neither the clock tree nor the scan chains see anything of them. Every output is left open.
+
+Spares are counted apart from the function's cells. Every cell count, the gated-flop and SLVT shares and the scan figures say whether they include the spares, and the hold-buffer count leaves them out. Their leakage is in the power figures.
 
 Interrupt output
 ----------------
@@ -363,4 +430,4 @@ While ``cfg_rst_n`` is low, ``irq`` is forced low at once by the asynchronously 
 Releases
 ~~~~~~~~
 
-Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. The README's table of releases says how each one is rebuilt.
+Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. Release 1.3 rebuilds both levels from the 1.2 RTL with the spare cells and the designed clock arrival, on the same die, macro places and pin order. The README's table of releases says how each one is rebuilt.
