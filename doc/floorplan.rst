@@ -115,6 +115,40 @@ The nine root gates (the ``ICGx1`` of each ``stap_clock_gate``) are found as the
 
 The other ends that the clock ports reach through buffers alone (the always-on flops of both clocks and the register file's clock gates) are placed in a region west of the root gate column, 8.1 um high and as wide as the cells need at 40% density (about 19 um). The flops that sample ``s_axis_tvalid`` and drive ``s_axis_tready`` are placed in a region 3 um wide at the west edge beside their pins. The regions are dropped once the cells are placed, and these ends are held (FIRM) from the clock tree on, because the tree builder moves clock gates towards their registers. The own floorplan check requires the two handshake flops within 3 um of the west edge and of their pins.
 
+Spare cells
+-----------
+
+The spare groups (doc/spec.rst, "Spare cells") stand on a staggered grid over the core of each level. Its rows lie at y = core yMin + 15r and its points at x = core xMin + 30c along each row, with every odd row shifted by 15 um. The pitches and the reach are ``spare_row_pitch``, ``spare_point_pitch`` and ``spare_reach`` in ``flow/LEVEL.cfg.tcl``. In the drawing below an ``o`` is a point, the slanted lines bound the places that each point serves, and x and y are in um from the core's lower left corner::
+
+     45 +     o     +     o     +     o     +   row 3
+          /       \   /       \   /       \
+            /   \       /   \       /   \
+     30 o     +     o     +     o     +     o   row 2
+            \   /       \   /       \   /
+          \       /   \       /   \       /
+     15 +     o     +     o     +     o     +   row 1
+          /       \   /       \   /       \
+            /   \       /   \       /   \
+      0 o     +     o     +     o     +     o   row 0
+        0           30          60          90
+
+The places within 15 um of a point by a route (the Manhattan distance) form a diamond whose corners lie 15 um from the point along the axes. Its area is 2 x 15 x 15 = 450 um2, the same as the grid's 30 x 15 um per point, and neighbouring diamonds share their edges, so the diamonds tile the plane with no gap, and every place lies within 15 um of a point. The core's edges are served by the points just outside the core, which are off the rows and move in like any blocked point. A square grid reaches only as far as its pitch, because the centre of a square is half a pitch from its corners in each direction, so it would need a pitch of 15 um and twice as many groups.
+
+Points that fall where no group can stand are moved or dropped:
+
+* A point on a macro or its halo, in the always-on cluster's region at the top, or off the rows moves to the nearest free place in the rows.
+* A point with no free place within 15 um is dropped.
+
+A moved group can lie up to 15 um further than its point from the places of its diamond, so near macros the grid alone does not give the reach, and the floorplan check measures it for every placed standard cell.
+
+The groups are placed by ``flow/spares.tcl`` after global placement, in a stage of their own (``4_spares``), and legalized with the other cells. They are held against repair, resizing and removal by a don't-touch on the combinational spares, the ties and the tie nets. The spare flops carry no don't-touch, because the tree builder stops on a don't-touch flop, and no other step edits them. The lane's groups are placed inside the lane, so they show in the lane's picture, and the top's picture shows only the top's own groups.
+
+.. image:: images/stap_spares.png
+   :width: 100%
+
+.. image:: images/stap_cov_lane_spares.png
+   :width: 60%
+
 Power grid
 ----------
 
@@ -229,4 +263,4 @@ At the top the chains are ordered again once the clock tree stands (stage ``7_sc
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed levels. It holds the starting utilization to 54% (within 2 points) and the placed one to at most 70%, the aspect to 1.5:1, the cells out of the macro halos, every port to its side, the SRAM orientations and pairs, the matrix memories and lanes to their places, the routing and supply layers to the settings, and every scan flop to exactly one chain from its ``scan_in`` to its ``scan_out`` port with SE on ``scan_en``. A missing input fails the check. The flow itself stops on a macro outside the core or on another, an unconnected supply pin, an untimed endpoint or an unclocked register.
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed levels. It holds the starting utilization to 54% (within 2 points) and the placed one to at most 70%, the aspect to 1.5:1, the cells out of the macro halos, every port to its side, the SRAM orientations and pairs, the matrix memories and lanes to their places, the routing and supply layers to the settings, and every scan flop to exactly one chain from its ``scan_in`` to its ``scan_out`` port with SE on ``scan_en``. At both levels it also holds every spare group to the mix and ties of the settings and every placed standard cell to within 15 um of a group by a route. A missing input fails the check. The flow itself stops on a macro outside the core or on another, an unconnected supply pin, an untimed endpoint or an unclocked register.
