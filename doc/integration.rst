@@ -331,6 +331,95 @@ The four core chains and the ``cfg_clk`` chain are ordered after the clock tree 
 
 The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of release 1.2 (run 29), and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again after any new layout. Release 1.0's chains (run 17) held 1,873, 1,873, 1,873, 1,870 and 716 flops with 47, 29, 42, 29 and 0 latches, and chain core0 to core2 inverted.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix can be made in metal alone (doc/spec.rst, "Spare cells"). Every group holds the 19 RVT cells below. Every input is tied to the group's own high or low net, driven by its tie cells, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Role in the name
+     - Inputs tied
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - ``inv_a``
+     - low
+   * - ``INVx2_ASAP7_75t_R``
+     - 1
+     - ``inv_b``
+     - low
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``buf_a``
+     - low
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - ``buf_b``
+     - low
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - ``nand2``
+     - high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - ``nor2``
+     - low
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - ``and2``
+     - high
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - ``or2``
+     - low
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - ``aoi22``
+     - low
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - ``oai22``
+     - high
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - ``xor2``
+     - low
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - ``hold_a``
+     - low
+   * - ``HB2xp67_ASAP7_75t_R``
+     - 1
+     - ``hold_b``
+     - low
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``flop_a``, ``flop_b``
+     - low (CLK, D, SI, SE)
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - ``gate``
+     - low (CLK, ENA, SE)
+   * - ``DLLx1_ASAP7_75t_R``
+     - 1
+     - ``latch``
+     - low (CLK, D)
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - ``tie_high``
+     - none, drives the high net
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ``tie_low``
+     - none, drives the low net
+
+A spare cell is named ``spare_rRRcCC_ROLE``, where ``RR`` is its group's row of the grid and ``CC`` the group's point along that row, and the group's tie nets are ``spare_rRRcCC_high`` and ``spare_rRRcCC_low``. The grid has a row every 15 um up from the core's lower edge and a point every 30 um along each row, with every other row shifted by 15 um (doc/floorplan.rst, "Spare cells"). A point that falls on a macro, in a halo or off the rows is moved to the nearest free place, so a group's position is not always its grid point. The lane's groups are inside the lane, so both lane instances carry them at the same places within the lane, under ``u_lane0`` and ``u_lane1``. ``make handoff`` writes the groups of both levels with their positions into the hand-off folder as a generated table.
+
+The spare flops, gates and latches have their clock tied low. They are on no scan chain, so the chain lengths above do not count them, and they add no load to the clock tree. Their leakage is in the power figures.
+
 What the SoC must not do
 ------------------------
 
