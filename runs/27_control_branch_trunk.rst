@@ -94,13 +94,13 @@ Skew and arrival
      - 319.7 ps
      - 15.8 ps, 37 pairs over 8 ps
 
-The skew target of 10 ps is missed, as in every release. The lanes spread their own registers over 13.7 ps, and the builder leaves 20 to 25 ps inside the engine, loader and weight-apply branches. Three changes to the builder were judged at the tree (the spread and mean of ``core_clk`` registers on placement estimates, against 27.2 and 337.8 ps):
+The skew target of 10 ps is missed, as in every release. The lanes spread their own registers over 13.7 ps, and the builder leaves 20 to 25 ps inside the engine, loader and weight-apply branches. Three changes to the builder were tried at the tree (the spread and mean of ``core_clk`` registers on placement estimates, against 27.2 and 337.8 ps):
 
-- a skew bound of 10 ps in place of 30 gave exactly the same tree
 - sink clusters of 16 ends and 12 um in place of 24 and 20 gave 30.7 and 362.7 ps
 - ``BUFx16f`` added to the tree's buffers gave 28.8 and 360.3 ps
+- a skew bound of 10 ps in place of 30 gave the same tree as before, so it tested nothing
 
-Each was dropped, and the skew stands in signoff/pending with its figure and cause. The mean register arrival is 14 ps later than 1.1.1's, because the root gates are reached at 41 ps rather than 30 and every branch is brought up to the slowest one. It still meets 325 ps.
+The first two widened the spread and were dropped, and the skew stands in signoff/pending with its figure and cause. The mean register arrival is 14 ps later than 1.1.1's, because the root gates are reached at 41 ps rather than 30 and every branch is brought up to the slowest one. It still meets 325 ps.
 
 Power
 -----
@@ -140,5 +140,6 @@ Last changes before sign-off
 Not done
 --------
 
+- The skew bound of 10 ps left the tree as it was, so no bound that changes the tree was judged.
 - No change to the scan chain order was tried. The scan neighbour skew target (8 ps) is missed by the 37 pairs above and stands in signoff/pending.
 - The layouts above were judged by sign-off's timing groups alone. The whole sign-off of the layout that followed is run 28.
