@@ -15,6 +15,8 @@ PICTURE_DRAW_WIDTH_$(TOP) := 2700
 PICTURE_DRAW_WIDTH_$(LANE) := 1920
 PICTURE_MARK_$(TOP) := *_trunk_*
 PICTURE_MARK_TEXT_$(TOP) := always-on trunk
+PICTURE_SPARES := spare_*
+PICTURE_SPARES_TEXT := spare groups
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1)
 
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
@@ -78,15 +80,17 @@ $(BUILD)/$(1)/ir_%.log: $(BUILD)/$(1)/%.odb flow/ir.tcl $(5)
 	@CORNER=typical STAGE=$$* $(call layout_env,$(1),$(2)) $(call PNR_RUN,flow/ir.tcl,$$@)
 	@grep -E "^(Net|Percentage drop)" $$@
 
-# The picture is of the final layout. Where pngquant is installed it is cut to 24 colours
-# without dithering, which keeps the committed file well under 100 kB and the text black.
-doc/images/$(1).png: $(BUILD)/$(1)/12_final.odb scripts/layout_picture.tcl
+# The pictures are of the final layout. Where pngquant is installed they are cut to 24 colours
+# without dithering, which keeps each committed file well under 100 kB and the text black.
+# The second picture marks the spare cells alone, because they lie all over the die.
+doc/images/$(1).png: PICTURE_MARKS = MARK_PATTERN='$$(PICTURE_MARK_$(1))' MARK_TEXT='$$(PICTURE_MARK_TEXT_$(1))'
+doc/images/$(1)_spares.png: PICTURE_MARKS = SECOND_MARK_PATTERN='$$(PICTURE_SPARES)' SECOND_MARK_TEXT='$$(PICTURE_SPARES_TEXT)'
+doc/images/$(1).png doc/images/$(1)_spares.png: $(BUILD)/$(1)/12_final.odb scripts/layout_picture.tcl
 	@mkdir -p $$(@D)
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(6)" DEF=$(BUILD)/$(1)/final.def IMAGE=$$@ \
-	  WIDTH=$$(PICTURE_WIDTH_$(1)) DRAW_WIDTH=$$(PICTURE_DRAW_WIDTH_$(1)) \
-	  MARK_PATTERN='$$(PICTURE_MARK_$(1))' MARK_TEXT='$$(PICTURE_MARK_TEXT_$(1))' \
-	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(BUILD)/$(1)/picture.log) > /dev/null 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
+	  WIDTH=$$(PICTURE_WIDTH_$(1)) DRAW_WIDTH=$$(PICTURE_DRAW_WIDTH_$(1)) $$(PICTURE_MARKS) \
+	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(BUILD)/$(1)/picture_$$(@F:.png=).log) > /dev/null 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/picture_$$(@F:.png=).log; exit 1; }
 	@$(MAGICK) $$@ -resize $$(PICTURE_WIDTH_$(1))x $$@
 	@if command -v pngquant > /dev/null; then pngquant 24 --speed 1 --nofs --force --output $$@ -- $$@; fi
 endef
@@ -163,7 +167,7 @@ layout-lane: $(LANE_DIR)/final.gds lane-views
 layout-top: $(TOP_DIR)/final.gds
 lane-views: $(LANE_VIEWS)
 ir: $(LANE_DIR)/ir_6_placed.log $(TOP_DIR)/ir_2_pdn.log $(TOP_DIR)/ir_6_placed.log
-pictures: doc/images/$(LANE).png doc/images/$(TOP).png
+pictures: $(foreach level,$(LANE) $(TOP),doc/images/$(level).png doc/images/$(level)_spares.png)
 
 check-clock-slew: $(CLOCK_SLEW_LOGS)
 

@@ -37,64 +37,16 @@ gui::clear_selections
 
 # LABELS
 # The picture is drawn at DRAW_WIDTH and scaled down to WIDTH by make, because
-# the viewer leaves out cells that would be only a pixel or so high.
+# the viewer leaves out cells that would be only a pixel or so high. Label sizes
+# are in pixels of the drawn picture.
 set text_size [expr {10 * $::env(DRAW_WIDTH) / $::env(WIDTH)}]
-
-proc label_instances {insts text anchor color {size 0}} {
-  global dbu text_size
-  if {$size == 0} {
-    set size $text_size
-  }
-  if {$insts eq {}} {
-    return
-  }
-  set boxes [lmap inst $insts {$inst getBBox}]
-  set x_min [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}]
-  set x_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}]
-  set y_min [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu)}]
-  set y_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu)}]
-  set x [expr {($x_min + $x_max) / 2}]
-  set y [expr {($y_min + $y_max) / 2}]
-  switch $anchor {
-    "right center" {set x [expr {$x_min - 1}]}
-    "bottom center" {set y [expr {$y_max + 2}]}
-    "left center" {set x [expr {$x_max + 6}]}
-  }
-  add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
-}
-
+set char_width [expr {0.8 * $text_size}]
 set insts [$block getInsts]
-foreach inst $insts {
-  set name [$inst getName]
-  switch [[$inst getMaster] getName] {
-    stap_cov_lane {label_instances [list $inst] $name center black}
-    fakeregfile_64x64 {label_instances [list $inst] matrix "right center" black}
-  }
-}
-
-# The snapshot sets are told apart by the set index in the memory's name.
-foreach {index text} {0 "snapshot set A" 1 "snapshot set B"} {
-  set members {}
-  foreach inst $insts {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"
-        && [regexp "g_set\\\\?\\\[$index\\\\?\\\]" [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  label_instances $members $text center black
-}
-
-set gates {}
-foreach inst $insts {
-  if {[string match "*u_gate_*" [$inst getName]]} {
-    lappend gates $inst
-  }
-}
 
 # PORTS
-# Pins are far smaller than a pixel, so each is marked by a square. A pin
-# belongs to the side that it is nearest to.
+# A pin belongs to the side that it is nearest to.
 set sides {}
+set pin_positions {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -105,14 +57,13 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set distances [list west $x east [expr {$die_width - $x}] south $y north [expr {$die_height - $y}]]
     set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-    add_label -position [list $x $y] -color magenta -size [expr {$text_size / 2}] "\u25a0"
+    lappend pin_positions [list $x $y]
     dict lappend sides $side [list [regsub {\\?\[.*} [$bterm getName] {}] [expr {$side in {west east} ? $y : $x}]]
   }
 }
 
 # Three or more ports that share a prefix, such as s_axis_, make one group. The
 # west and east captions get a line per group, the others are wrapped.
-set char_width [expr {0.8 * $text_size}]
 set captions {}
 dict for {side members} $sides {
   set pins {}
@@ -151,6 +102,7 @@ dict for {side members} $sides {
   dict set captions $side [list $middle $items]
 }
 
+# AREA
 # The side margins are as wide as the longest west or east line.
 set longest 0
 foreach side {west east} {
@@ -168,6 +120,160 @@ set lines_south [expr {[dict exists $captions south] ? [llength [lindex [dict ge
 set area [list [expr {-$margin}] [expr {-($lines_south + 0.5) * $line_height - $gap}] \
   [expr {$die_width + $margin}] [expr {$die_height + 2 * $line_height}]]
 
+# PLACES
+# Every label's box is kept in um, from the size of its text, so that a caption
+# can be put where it covers no other label and no marked cell.
+set taken {}
+
+proc text_box {x y anchor size text} {
+  global scale char_width text_size
+  set width [expr {[string length $text] * $char_width * $size / $text_size * $scale}]
+  set height [expr {1.5 * $size * $scale}]
+  switch -glob $anchor {
+    *left* {set x0 $x}
+    *right* {set x0 [expr {$x - $width}]}
+    default {set x0 [expr {$x - $width / 2}]}
+  }
+  switch -glob $anchor {
+    bottom* {set y0 $y}
+    top* {set y0 [expr {$y - $height}]}
+    default {set y0 [expr {$y - $height / 2}]}
+  }
+  list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
+}
+
+# A caption keeps a text height clear of other labels, because the boxes are
+# estimates and descenders reach below them.
+proc is_free {box} {
+  global taken area gap
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {$x0 - $gap}]
+  set y0 [expr {$y0 - $gap}]
+  set x1 [expr {$x1 + $gap}]
+  set y1 [expr {$y1 + $gap}]
+  lassign $area area_x0 area_y0 area_x1 area_y1
+  if {$x0 < $area_x0 || $y0 < $area_y0 || $x1 > $area_x1 || $y1 > $area_y1} {
+    return 0
+  }
+  foreach other $taken {
+    lassign $other other_x0 other_y0 other_x1 other_y1
+    if {$x0 < $other_x1 && $other_x0 < $x1 && $y0 < $other_y1 && $other_y0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc put_label {x y anchor color size text} {
+  global taken
+  add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
+  lappend taken [text_box $x $y $anchor $size $text]
+}
+
+proc instance_box {insts} {
+  global dbu
+  set boxes [lmap inst $insts {$inst getBBox}]
+  list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu)}]
+}
+
+proc label_instances {insts text anchor color {size 0}} {
+  global text_size
+  if {$size == 0} {
+    set size $text_size
+  }
+  if {$insts eq {}} {
+    return
+  }
+  lassign [instance_box $insts] x_min y_min x_max y_max
+  set x [expr {($x_min + $x_max) / 2}]
+  set y [expr {($y_min + $y_max) / 2}]
+  if {$anchor eq "right center"} {
+    set x [expr {$x_min - 1}]
+  }
+  put_label $x $y $anchor $color $size $text
+}
+
+# A caption goes above, beside or below its cells, where it covers no other
+# label and comes nearest to one of its cells. Each side is tried at its middle
+# and then a line further along at a time, and of two places about as near, the
+# one less far along wins.
+proc caption_instances {insts text color} {
+  global area line_height gap text_size dbu
+  if {$insts eq {}} {
+    return
+  }
+  lassign [instance_box $insts] x_min y_min x_max y_max
+  set x [expr {($x_min + $x_max) / 2}]
+  set y [expr {($y_min + $y_max) / 2}]
+  set centres [lmap inst $insts {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }]
+  set sides [list \
+    [list $x [expr {$y_max + $gap}] "bottom center" 1 0] \
+    [list [expr {$x_max + $gap}] $y "left center" 0 1] \
+    [list $x [expr {$y_min - $gap}] "top center" 1 0] \
+    [list [expr {$x_min - $gap}] $y "right center" 0 1]]
+  set steps [expr {int(([lindex $area 2] - [lindex $area 0]) / $line_height)}]
+  set best {}
+  for {set step 0} {$step <= $steps} {incr step} {
+    foreach side $sides {
+      lassign $side side_x side_y anchor along_x along_y
+      foreach sign {1 -1} {
+        set shift [expr {$sign * $step * $line_height}]
+        set position [list [expr {$side_x + $shift * $along_x}] [expr {$side_y + $shift * $along_y}]]
+        set box [text_box {*}$position $anchor $text_size $text]
+        if {![is_free $box]} {
+          continue
+        }
+        lassign $box x0 y0 x1 y1
+        set distance [tcl::mathfunc::min {*}[lmap centre $centres {
+          lassign $centre centre_x centre_y
+          expr {max(0, $x0 - $centre_x, $centre_x - $x1) + max(0, $y0 - $centre_y, $centre_y - $y1)}
+        }]]
+        if {$best eq {} || $distance < [lindex $best 0] - $gap} {
+          set best [list $distance $position $anchor]
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "picture: no free place for the caption $text"
+  }
+  lassign $best distance position anchor
+  put_label {*}$position $anchor $color $text_size $text
+}
+
+# MACROS
+foreach inst $insts {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    stap_cov_lane {label_instances [list $inst] $name center black}
+    fakeregfile_64x64 {label_instances [list $inst] matrix "right center" black}
+  }
+}
+
+# The snapshot sets are told apart by the set index in the memory's name.
+foreach {index text} {0 "snapshot set A" 1 "snapshot set B"} {
+  set members {}
+  foreach inst $insts {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"
+        && [regexp "g_set\\\\?\\\[$index\\\\?\\\]" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  label_instances $members $text center black
+}
+
+# PIN MARKS AND CAPTIONS
+# Pins are far smaller than a pixel, so each is marked by a square.
+foreach position $pin_positions {
+  put_label {*}$position center magenta [expr {$text_size / 2}] "\u25a0"
+}
+
 dict for {side caption} $captions {
   lassign $caption middle lines
   switch $side {
@@ -182,56 +288,53 @@ dict for {side caption} $captions {
       south {set position [list $middle $offset]; set anchor "top center"}
       north {set position [list $middle $offset]; set anchor "bottom center"}
     }
-    add_label -position $position -anchor $anchor -color magenta -size $text_size $line
+    put_label {*}$position $anchor magenta $text_size $line
     set offset [expr {$offset - $line_height}]
   }
 }
 
 # MARKED CELLS
-# The cells of an ECO, listed one a line, each marked by a small square.
-set marking [expr {([info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {})
-  || ([info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {})}]
-if {[info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {}} {
-  set marked [lmap inst $insts {expr {[string match $::env(MARK_PATTERN) [$inst getName]] ? $inst : [continue]}}]
+# The cells whose names match a pattern, each marked by a small square. A second
+# pattern marks other cells in a colour of their own.
+proc matching {pattern} {
+  global insts
+  set marked [lmap inst $insts {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
   if {[llength $marked] == 0} {
-    error "picture: no cell matches $::env(MARK_PATTERN)"
+    error "picture: no cell matches $pattern"
   }
-  foreach inst $marked {
-    label_instances [list $inst] "\u25a0" center orange [expr {$text_size / 2}]
-  }
-  # The trunk runs across the die, so its caption stands above the cells rather than beside them.
-  label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "bottom center" orange
-} elseif {[info exists ::env(MARK_CELLS)] && $::env(MARK_CELLS) ne {}} {
-  set file [open $::env(MARK_CELLS)]
-  set names {}
-  foreach name [split [string trim [read $file]] \n] {
-    dict set names $name 1
-  }
-  close $file
-  set marked {}
-  foreach inst $insts {
-    if {[dict exists $names [string map {\\ {}} [$inst getName]]]} {
-      lappend marked $inst
-    }
-  }
-  if {[llength $marked] != [dict size $names]} {
-    error "picture: [llength $marked] of the [dict size $names] cells in $::env(MARK_CELLS) found"
-  }
-  foreach inst $marked {
-    label_instances [list $inst] "\u25a0" center orange [expr {$text_size / 2}]
-  }
-  # The caption stands to the west of the marked cells, clear of the labels above them.
-  label_instances $marked "$::env(MARK_TEXT) ([llength $marked] cells)" "right center" orange
+  return $marked
 }
 
-# The gates are too small to see at this scale, so a square is drawn around them, after the
-# marked cells so that it stays on top. Where cells are marked, which gather about the gates'
-# clock entry, the name stands to the east of the square (about 5 um across) rather than above it.
-set gate_anchor "bottom center"
-if {$marking} {
-  set gate_anchor "left center"
+set marks {}
+if {[info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {}} {
+  lappend marks [list [matching $::env(MARK_PATTERN)] $::env(MARK_TEXT) orange]
+}
+if {[info exists ::env(SECOND_MARK_PATTERN)] && $::env(SECOND_MARK_PATTERN) ne {}} {
+  lappend marks [list [matching $::env(SECOND_MARK_PATTERN)] $::env(SECOND_MARK_TEXT) blue]
+}
+
+foreach mark $marks {
+  lassign $mark marked text color
+  foreach inst $marked {
+    label_instances [list $inst] "\u25a0" center $color [expr {$text_size / 2}]
+  }
+}
+
+# The gates are too small to see at this scale, so a square is drawn around
+# them, after the marked cells so that it stays on top. Their name is placed
+# before the captions of the marked cells, which can go further away.
+set gates {}
+foreach inst $insts {
+  if {[string match "*u_gate_*" [$inst getName]]} {
+    lappend gates $inst
+  }
 }
 label_instances $gates "\u25a1" center red [expr {2 * $text_size}]
-label_instances $gates "root gates" $gate_anchor red
+caption_instances $gates "root gates" red
+
+foreach mark $marks {
+  lassign $mark marked text color
+  caption_instances $marked "$text ([llength $marked] cells)" $color
+}
 
 save_image -width $::env(DRAW_WIDTH) -area $area $::env(IMAGE)
