@@ -132,16 +132,16 @@ The spare groups (doc/spec.rst, "Spare cells") stand on a staggered grid over th
       0 o     +     o     +     o     +     o   row 0
         0           30          60          90
 
-The places within 15 um of a point by a route (the Manhattan distance) form a diamond whose corners lie 15 um from the point along the axes. Its area is 2 x 15 x 15 = 450 um2, the same as the grid's 30 x 15 um per point, and neighbouring diamonds share their edges, so the diamonds tile the plane with no gap, and every place lies within 15 um of a point. The core's edges are served by the points just outside the core, which are off the rows and move in like any blocked point. A square grid reaches only as far as its pitch, because the centre of a square is half a pitch from its corners in each direction, so it would need a pitch of 15 um and twice as many groups.
+The places within 15 um of a point by a route (the Manhattan distance) form a diamond whose corners lie 15 um from the point along the axes. Its area is 2 x 15 x 15 = 450 um2, the same as the grid's 30 x 15 um per point, and neighbouring diamonds share their edges, so the diamonds tile the plane with no gap, and every place lies within 15 um of a point. The core's upper and right edges lie beyond the reach of the last row and the last point of a row, so the grid takes one row and one point more there and clamps them onto the edge. A square grid reaches only as far as its pitch, because the centre of a square is half a pitch from its corners in each direction, so it would need a pitch of 15 um and twice as many groups.
 
 Points that fall where no group can stand are moved or dropped:
 
-* A point on a macro or its halo, in the always-on cluster's region at the top, or off the rows moves to the nearest free place in the rows.
+* A point on a macro or its halo, in one of the top's placement regions (the always-on cluster and the input handshake flops at the west edge), on a placement blockage or off the rows moves to the nearest free place in the rows.
 * A point with no free place within 15 um is dropped.
 
 A moved group can lie up to 15 um further than its point from the places of its diamond, so near macros the grid alone does not give the reach, and the floorplan check measures it for every placed standard cell.
 
-The groups are placed by ``flow/spares.tcl`` after global placement, in a stage of their own (``4_spares``), and legalized with the other cells. They are held against repair, resizing and removal by a don't-touch on the combinational spares, the ties and the tie nets. The spare flops carry no don't-touch, because the tree builder stops on a don't-touch flop, and no other step edits them. The lane's groups are placed inside the lane, so they show in the lane's picture, and the top's picture shows only the top's own groups.
+The groups are placed by ``flow/spares.tcl`` after global placement, in a stage of their own (``4_spares``), and legalized with the other cells. A group takes two rows centred on its place, the logic and the ties in one and the flops, the clock gate and the latch in the row above, or below where no row lies above. The groups are held against repair, resizing and removal by a don't-touch on the combinational spares, the ties and the tie nets. The flops, the clock gate and the latch carry none, because the tree builder stops on a sequential cell that is held, and no other step edits them. The lane's groups are placed inside the lane, so they show in the lane's picture, and the top's picture shows only the top's own groups.
 
 .. image:: images/stap_spares.png
    :width: 100%
