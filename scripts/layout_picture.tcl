@@ -142,19 +142,25 @@ proc text_box {x y anchor size text} {
   list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
 }
 
-# A caption keeps a text height clear of other labels, because the boxes are
+# A caption lies inside the picture, on the die or off it but not across its
+# edge, and keeps a text height clear of other labels, because the boxes are
 # estimates and descenders reach below them.
 proc is_free {box} {
-  global taken area gap
+  global taken area gap die_width die_height
   lassign $box x0 y0 x1 y1
-  set x0 [expr {$x0 - $gap}]
-  set y0 [expr {$y0 - $gap}]
-  set x1 [expr {$x1 + $gap}]
-  set y1 [expr {$y1 + $gap}]
   lassign $area area_x0 area_y0 area_x1 area_y1
   if {$x0 < $area_x0 || $y0 < $area_y0 || $x1 > $area_x1 || $y1 > $area_y1} {
     return 0
   }
+  set on_die [expr {$x0 >= 0 && $y0 >= 0 && $x1 <= $die_width && $y1 <= $die_height}]
+  set off_die [expr {$x1 <= 0 || $y1 <= 0 || $x0 >= $die_width || $y0 >= $die_height}]
+  if {!$on_die && !$off_die} {
+    return 0
+  }
+  set x0 [expr {$x0 - $gap}]
+  set y0 [expr {$y0 - $gap}]
+  set x1 [expr {$x1 + $gap}]
+  set y1 [expr {$y1 + $gap}]
   foreach other $taken {
     lassign $other other_x0 other_y0 other_x1 other_y1
     if {$x0 < $other_x1 && $other_x0 < $x1 && $y0 < $other_y1 && $other_y0 < $y1} {
@@ -198,8 +204,8 @@ proc label_instances {insts text anchor color {size 0}} {
 
 # A caption goes above, beside or below its cells, where it covers no other
 # label and comes nearest to one of its cells. Each side is tried at its middle
-# and then a line further along at a time, and of two places about as near, the
-# one less far along wins.
+# and then a line further along at a time, at up to three text heights out, and
+# of two places about as near, the one less far along wins.
 proc caption_instances {insts text color} {
   global area line_height gap text_size dbu
   if {$insts eq {}} {
@@ -212,30 +218,33 @@ proc caption_instances {insts text color} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }]
-  set sides [list \
-    [list $x [expr {$y_max + $gap}] "bottom center" 1 0] \
-    [list [expr {$x_max + $gap}] $y "left center" 0 1] \
-    [list $x [expr {$y_min - $gap}] "top center" 1 0] \
-    [list [expr {$x_min - $gap}] $y "right center" 0 1]]
   set steps [expr {int(([lindex $area 2] - [lindex $area 0]) / $line_height)}]
   set best {}
   for {set step 0} {$step <= $steps} {incr step} {
-    foreach side $sides {
-      lassign $side side_x side_y anchor along_x along_y
-      foreach sign {1 -1} {
-        set shift [expr {$sign * $step * $line_height}]
-        set position [list [expr {$side_x + $shift * $along_x}] [expr {$side_y + $shift * $along_y}]]
-        set box [text_box {*}$position $anchor $text_size $text]
-        if {![is_free $box]} {
-          continue
-        }
-        lassign $box x0 y0 x1 y1
-        set distance [tcl::mathfunc::min {*}[lmap centre $centres {
-          lassign $centre centre_x centre_y
-          expr {max(0, $x0 - $centre_x, $centre_x - $x1) + max(0, $y0 - $centre_y, $centre_y - $y1)}
-        }]]
-        if {$best eq {} || $distance < [lindex $best 0] - $gap} {
-          set best [list $distance $position $anchor]
+    foreach out {1 2 3} {
+      set away [expr {$out * $gap}]
+      set sides [list \
+        [list $x [expr {$y_max + $away}] "bottom center" 1 0] \
+        [list [expr {$x_max + $away}] $y "left center" 0 1] \
+        [list $x [expr {$y_min - $away}] "top center" 1 0] \
+        [list [expr {$x_min - $away}] $y "right center" 0 1]]
+      foreach side $sides {
+        lassign $side side_x side_y anchor along_x along_y
+        foreach sign {1 -1} {
+          set shift [expr {$sign * $step * $line_height}]
+          set position [list [expr {$side_x + $shift * $along_x}] [expr {$side_y + $shift * $along_y}]]
+          set box [text_box {*}$position $anchor $text_size $text]
+          if {![is_free $box]} {
+            continue
+          }
+          lassign $box x0 y0 x1 y1
+          set distance [tcl::mathfunc::min {*}[lmap centre $centres {
+            lassign $centre centre_x centre_y
+            expr {max(0, $x0 - $centre_x, $centre_x - $x1) + max(0, $y0 - $centre_y, $centre_y - $y1)}
+          }]]
+          if {$best eq {} || $distance < [lindex $best 0] - $gap} {
+            set best [list $distance $position $anchor]
+          }
         }
       }
     }
