@@ -263,4 +263,4 @@ At the top the chains are ordered again once the clock tree stands (stage ``7_sc
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed levels. It holds the starting utilization to 54% (within 2 points) and the placed one to at most 70%, the aspect to 1.5:1, the cells out of the macro halos, every port to its side, the SRAM orientations and pairs, the matrix memories and lanes to their places, the routing and supply layers to the settings, and every scan flop to exactly one chain from its ``scan_in`` to its ``scan_out`` port with SE on ``scan_en``. At both levels it also holds every spare group to the mix and ties of the settings and every placed standard cell to within 15 um of a group by a route. A missing input fails the check. The flow itself stops on a macro outside the core or on another, an unconnected supply pin, an untimed endpoint or an unclocked register.
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed levels. It holds the starting utilization to 54% (within 2 points) and the placed one to at most 70%, the aspect to 1.5:1, the cells out of the macro halos, every port to its side, the SRAM orientations and pairs, the matrix memories and lanes to their places, the routing and supply layers to the settings, and every scan flop to exactly one chain from its ``scan_in`` to its ``scan_out`` port with SE on ``scan_en``. At both levels it also holds every spare group to the mix and ties of the settings, the spare flops off the chains, and every placed standard cell to within 15 um of a group by a route. It must fail on a copy of each placed layout without the group whose loss leaves the widest gap, which it writes itself. A missing input fails the check. The flow itself stops on a macro outside the core or on another, an unconnected supply pin, an untimed endpoint or an unclocked register.
