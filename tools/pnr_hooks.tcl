@@ -5,6 +5,14 @@ proc clock_tree_build {max_skew max_slew cluster_size cluster_diameter ndr} {
     -apply_ndr $ndr
 }
 
+# One gated branch built again on its own. The trees behind its clock gates stay as they are, and
+# no gate is copied, so that the branch's first tree can be put back as it was.
+proc clock_branch_build {net max_skew max_slew cluster_size cluster_diameter ndr} {
+  clock_tree_synthesis -clk_nets $net -max_skew $max_skew -max_slew $max_slew \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -apply_ndr $ndr -no_gate_clones
+}
+
 # REPAIR
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
