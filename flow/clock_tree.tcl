@@ -44,6 +44,9 @@ if {[info exists clock_entry_ports]} {
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The arrivals are aimed as sign-off's extraction gives them at SS, without the derates.
+unset_timing_derate
+
 # The platform's clock wire estimate is 51 ohm/um, more than twice the M5 that the tree is routed on.
 set_wire_rc -clock -layer M5
 
@@ -99,6 +102,11 @@ proc register_latencies {clock {other {}}} {
   }
   return $latencies
 }
+
+source $flow_dir/clock_procs.tcl
+source $flow_dir/clock_leaves.tcl
+set trunk_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set trunk_count 0
 
 # CLOCK BALANCE
 # Clocks timed as one system must reach the registers that pass data between them at the same time.
@@ -222,6 +230,13 @@ if {[info exists trunk_root_buffer]} {
   balance_clocks
 }
 
+# LEAF BALANCE
+# The leaves of each branch are balanced once the trunk has set the branches' arrivals, and before
+# the memories are taken up their branches, which they reach early by design.
+detailed_placement
+estimate_parasitics -placement
+balance_leaves
+
 # MEMORY CLOCKS
 # The memories need far more hold on their inputs than a flop, and give their read data late. Each
 # memory clock pin is therefore taken up its own branch, through buffers alone, to the net whose
@@ -310,13 +325,16 @@ if {[llength $memory_masters] > 0} {
   }
 }
 
-# The memories' loads have left the branches' leaves, so each branch is brought back to its target.
-if {[info exists trunk_root_buffer] && [llength $memory_masters] > 0} {
+# BRANCH TARGETS
+# The leaf balance and the memories' moves have shifted the branches, so each is brought back to
+# its target by its pads, or made faster where it has come out late.
+if {[info exists trunk_root_buffer]} {
   detailed_placement
   estimate_parasitics -placement
   foreach gate $trunk_root_gates {
     lassign $gate cell_name below - target
     set net [get_nets -of_objects [get_pins $cell_name/GCLK]]
+    set pads 0
     while {1} {
       set loads [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
       if {[llength $loads] != 1 || ![string match *_branch_delay_* [get_full_name $loads]]} {
@@ -324,9 +342,15 @@ if {[info exists trunk_root_buffer] && [llength $memory_masters] > 0} {
       }
       resize_best [get_full_name $loads] $trunk_pad_buffers [list branch_need $below $target]
       set net [get_nets -of_objects [get_pins -of_objects $loads -filter "direction == output"]]
+      incr pads
     }
-    puts [format "CLOCK: %s registers %.1f ps from their target with the memories moved" $cell_name [expr {[mean_arrival $below] - $target}]]
+    if {$pads == 0 && [branch_need $below $target] < -$balance_tolerance / 2.0} {
+      speed_branch $cell_name $below $target
+    }
+    puts [format "CLOCK: %s registers %.1f ps from their target after the leaf balance" $cell_name [expr {[mean_arrival $below] - $target}]]
   }
+}
+if {[info exists trunk_root_buffer] && [llength $memory_masters] > 0} {
   foreach clock [all_clocks] {
     set target [expr {[mean [register_latencies [get_name $clock]]] - $memory_clock_advance}]
     foreach pin [all_registers -clock $clock -clock_pins] {

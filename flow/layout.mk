@@ -58,7 +58,7 @@ $(call layout_stage,$(1),$(2),4_gplace,flow/global_place.tcl,$(BUILD)/$(1)/3_sca
 $(call layout_stage,$(1),$(2),4_spares,flow/spares.tcl,$(BUILD)/$(1)/4_gplace.odb,flow/spares.tcl flow/$(1).cfg.tcl)
 $(call layout_stage,$(1),$(2),5_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/4_spares.odb,flow/scan_stitch.tcl)
 $(call layout_stage,$(1),$(2),6_placed,flow/detail_place.tcl,$(BUILD)/$(1)/5_stitch.odb,flow/detail_place.tcl flow/report_timing.tcl)
-$(call layout_stage,$(1),$(2),7_cts,flow/clock_tree.tcl,$(BUILD)/$(1)/6_placed.odb,flow/clock_tree.tcl flow/clock_trunk.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),7_cts,flow/clock_tree.tcl,$(BUILD)/$(1)/6_placed.odb,flow/clock_tree.tcl flow/clock_procs.tcl flow/clock_leaves.tcl flow/clock_trunk.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
 $(call layout_stage,$(1),$(2),8_repair,flow/repair.tcl,$(BUILD)/$(1)/$(REPAIR_FROM_$(1)).odb,flow/repair.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
 $(call layout_stage,$(1),$(2),9_groute,flow/global_route.tcl,$(BUILD)/$(1)/8_repair.odb,flow/global_route.tcl flow/$(1).route.cfg.tcl)
 $(call layout_stage,$(1),$(2),10_route,flow/detail_route.tcl,$(BUILD)/$(1)/9_groute.odb,flow/detail_route.tcl $(PNR_HOOKS))
