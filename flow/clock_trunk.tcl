@@ -123,7 +123,7 @@ foreach clock [all_clocks] {
     set root_gates [lmap gate $root_gates {
       lassign $gate cell_name below - old
       if {[is_block_branch $below]} {
-        lreplace $gate 3 3 [expr {$old - $register_mean + $common}]
+        lreplace $gate 3 3 [expr {$old - $register_mean + $clock_designed_arrival + $clock_block_excess}]
       } else {
         lreplace $gate 3 3 [expr {$common + [branch_skew $cell_name]}]
       }

@@ -8,7 +8,7 @@ set memory_clock_taps {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 set memory_clock_tolerance 20
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_max_skew 30
+set cts_max_skew 60                     ;# the trunk balances the branches, not the tree builder
 set cts_max_slew 50
 set cts_cluster_size 24
 set cts_cluster_diameter 20
@@ -38,11 +38,13 @@ set trunk_run_pitch 35
 
 # CLOCK ARRIVAL
 # Both clocks' registers are aimed at one designed arrival at SS, counted without derates as
-# sign-off's extraction gives it. The placement estimate reads clock_estimate_excess above that.
+# sign-off's extraction gives it. The placement estimate reads clock_estimate_excess above that
+# at the top's registers, and clock_block_excess at a hard block's, through its timing view.
 # Inside each gated branch no leaf of registers may arrive more than clock_leaf_window before
 # the branch's latest.
-set clock_designed_arrival 318
-set clock_estimate_excess 5
+set clock_designed_arrival 320
+set clock_estimate_excess 7
+set clock_block_excess 11
 set clock_leaf_window 10
 set clock_leaf_pad_limit 40
 set clock_rebuild_margin 2
