@@ -55,6 +55,14 @@ proc branch_skew {gate} {
   return 0.0
 }
 
+proc clock_skew {clock} {
+  global trunk_clock_skew
+  if {[dict exists $trunk_clock_skew $clock]} {
+    return [dict get $trunk_clock_skew $clock]
+  }
+  return 0.0
+}
+
 proc mean_arrival {pins} {
   mean [lmap pin $pins {arrival $pin}]
 }

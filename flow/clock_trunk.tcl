@@ -109,7 +109,7 @@ foreach clock [all_clocks] {
   # that arrives later is made faster once its leaves are balanced. A hard block's branch keeps its
   # place against the registers' mean, which the tree builder's own step has set. The always-on
   # registers and gates of both clocks take the same arrival.
-  set common [expr {$clock_designed_arrival + $clock_estimate_excess}]
+  set common [expr {$clock_designed_arrival + $clock_estimate_excess + [clock_skew $name]}]
   if {[llength $root_gates] > 0} {
     foreach gate $root_gates {
       lassign $gate cell_name below
@@ -123,7 +123,10 @@ foreach clock [all_clocks] {
     set root_gates [lmap gate $root_gates {
       lassign $gate cell_name below - old
       if {[is_block_branch $below]} {
-        lreplace $gate 3 3 [expr {$old - $register_mean + $clock_designed_arrival + $clock_block_excess}]
+        set pin [get_pins [lindex $below 0]]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set lib [lsearch -inline -glob [dict get $macro_libs $corner] */${master}_$corner.lib]
+        lreplace $gate 3 3 [expr {$old - [block_gap $pin $lib [expr {$clock_designed_arrival + $clock_block_excess}]]}]
       } else {
         lreplace $gate 3 3 [expr {$common + [branch_skew $cell_name]}]
       }

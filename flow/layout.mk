@@ -24,9 +24,9 @@ LAYOUT_COMMON := flow/load.tcl
 LANE_CORNERS := slow typical fast
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/$(LANE)_$(corner).lib)
 
-# The top's core chains are ordered again once its clock tree stands (7_scan_order), so its repair
-# starts from there. The lane has one chain and goes on from the tree.
-REPAIR_FROM_$(LANE) := 7_cts
+# The chains of both levels are ordered again once the clock tree stands (7_scan_order), on the
+# tree's arrivals, so repair starts from there.
+REPAIR_FROM_$(LANE) := 7_scan_order
 REPAIR_FROM_$(TOP) := 7_scan_order
 
 # $(call layout_env,level,constraints)
@@ -108,6 +108,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(eval $(call layout_stages,$(LANE),$(LANE_SDC_FUNC),$(LANE_NETLIST),,,,))
 $(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) $(LANE_DIR)/outline.rpt flow/$(TOP).macros.tcl flow/$(TOP).pins,$(TOP_DIR)/bumps.toml,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef,$(LANE_DIR)/final.gds))
 
+$(eval $(call layout_stage,$(LANE),$(LANE_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(LANE_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(LANE).route.cfg.tcl))
 $(eval $(call layout_stage,$(TOP),$(TOP_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(TOP_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(TOP).route.cfg.tcl))
 
 $(LANE_DIR)/outline.rpt: $(LANE_DIR)/1_floorplan.odb

@@ -43,6 +43,8 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
+set scan_outputs [lmap spec [dict values $scan_chains] {dict get $spec out}]
+
 # CHAINS AS STITCHED
 # Each chain is followed from its scan input. Repair may have put buffers or inverters on the
 # chain's nets since the stitch, so the next scan pin is looked for behind them.
@@ -51,6 +53,11 @@ proc scan_load {net} {
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] in $::scan_outputs} {
+        lappend found [list port $bterm]
+      }
+    }
     foreach iterm [$current getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -85,8 +92,8 @@ proc trace_chain {port} {
   set net [[$block findBTerm $port] getNet]
   while {1} {
     lassign [scan_load $net] kind inst
-    if {$kind eq "end"} {
-      return [list $elements $inst]
+    if {$kind in {end port}} {
+      return [list $elements [list $kind $inst]]
     }
     lappend elements [list $kind $inst]
     set net [[$inst findITerm [dict get {flop QN lockup Q block scan_out} $kind]] getNet]
@@ -122,8 +129,9 @@ proc chain_length {elements} {
   return $length
 }
 
-# Chains are ordered again by the clock that they shift on: the four core_clk chains as one family,
-# the cfg_clk chain as another. The lanes' chains keep the order that the lanes' own layouts gave them.
+# Chains are ordered again by the clock that they shift on: at the top the four core_clk chains as
+# one family and the cfg_clk chain as another, in a lane its one chain. The lanes' chains at the top
+# keep the order that the lanes' own layouts gave them.
 set families {}
 dict for {chain spec} $scan_chains {
   if {[dict exists $spec clocks]} {
@@ -339,10 +347,22 @@ foreach inst $flops {
   lappend loose [[$pin getNet] getName]
   $pin disconnect
 }
-foreach gate [dict values $ends] {
-  set pin [$gate findITerm A]
-  lappend loose [[$pin getNet] getName]
-  $pin disconnect
+# A chain that ends on its output port, ungated as a block's is, takes the port along. The net
+# that the port leaves must not keep the port's name.
+foreach end [dict values $ends] {
+  lassign $end kind object
+  if {$kind eq "end"} {
+    set pin [$object findITerm A]
+    lappend loose [[$pin getNet] getName]
+    $pin disconnect
+  } else {
+    set net [$object getNet]
+    $object disconnect
+    if {[$net getName] eq [$object getName]} {
+      $net rename "[regsub -all {[\[\]]} [$object getName] _]chain"
+    }
+    lappend loose [$net getName]
+  }
 }
 foreach latch $old_lockups {
   foreach pin {D Q} {
@@ -389,10 +409,14 @@ dict for {family chains} $families {
       set previous [net_of [$inst findITerm QN]]
       set previous_inst $inst
     }
-    set gate [dict get $ends $chain]
-    [$gate findITerm A] connect $previous
-    $gate setLocation {*}[$previous_inst getLocation]
-    $gate setPlacementStatus PLACED
+    lassign [dict get $ends $chain] kind object
+    if {$kind eq "end"} {
+      [$object findITerm A] connect $previous
+      $object setLocation {*}[$previous_inst getLocation]
+      $object setPlacementStatus PLACED
+    } else {
+      $object connect $previous
+    }
     incr part
   }
 }

@@ -27,6 +27,9 @@ set trunk_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BU
 # The output branch is planned 5 ps late: its clock gates' enables come from m_axis_tready, and a
 # gate's check falls well before the branches' mean arrival, from which the port delay counts.
 set trunk_branch_skew {*u_gate_output* 5}
+# cfg_clk is planned 5 ps late, within the skew target, because its staging registers hand their
+# bits to the core_clk configuration banks over short paths.
+set trunk_clock_skew {cfg_clk 5}
 set trunk_leaf_buffer BUFx4_ASAP7_75t_L
 set trunk_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_leaf_fanout 16
@@ -44,7 +47,7 @@ set trunk_run_pitch 35
 # the branch's latest.
 set clock_designed_arrival 320
 set clock_estimate_excess 7
-set clock_block_excess 11
+set clock_block_excess 12
 set clock_leaf_window 10
 set clock_leaf_pad_limit 40
 set clock_rebuild_margin 2
@@ -56,7 +59,7 @@ set clock_leaf_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t
 # CLOCK BALANCE
 # cfg_clk has the smaller tree, so it is the one that gets delay at its root. The third figure is
 # the planned gap of core_clk after cfg_clk at their crossing registers.
-set balanced_clocks {core_clk cfg_clk 0}
+set balanced_clocks {core_clk cfg_clk -5}
 set balance_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set balance_tolerance 6
 
