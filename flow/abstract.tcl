@@ -23,7 +23,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(PARASITICS)
 
 # Where the level asks for it, each input of a gate is timed alone, as sign-off times the flat paths
-# that the views stand for (flow/stap_abstract.tcl).
+# that the views stand for (flow/stap_abstract.tcl, or INPUTS_ALONE from the layout include).
+if {[info exists ::env(INPUTS_ALONE)] && $::env(INPUTS_ALONE)} {
+  set abstract_inputs_alone 1
+}
 if {[info exists abstract_inputs_alone] && $abstract_inputs_alone} {
   time_inputs_alone
 }

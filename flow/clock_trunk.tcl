@@ -115,7 +115,7 @@ foreach clock [all_clocks] {
       lassign $gate cell_name below
       if {![is_block_branch $below]} {
         puts [format "TRUNK: %s registers at %.1f ps with no delay below the gate" $cell_name [mean_arrival $below]]
-        if {[mean_arrival $below] > $common + [branch_skew $cell_name] - $clock_rebuild_margin} {
+        if {[mean_arrival $below] > $common + [branch_skew $cell_name] + $clock_rebuild_margin} {
           rebuild_branch $cell_name $below [expr {$common + [branch_skew $cell_name]}]
         }
       }
@@ -126,7 +126,10 @@ foreach clock [all_clocks] {
         set pin [get_pins [lindex $below 0]]
         set master [get_property [get_cells -of_objects $pin] ref_name]
         set lib [lsearch -inline -glob [dict get $macro_libs $corner] */${master}_$corner.lib]
-        lreplace $gate 3 3 [expr {$old - [block_gap $pin $lib [expr {$clock_designed_arrival + $clock_block_excess}]]}]
+        set pin_target [expr {[get_property $pin arrival_max_rise] - [block_gap $pin $lib [expr {$clock_designed_arrival + $clock_block_excess}]]}]
+        puts [format "TRUNK: %s clock pin at %.1f ps with a slew of %.1f ps, aimed at %.1f ps" [get_full_name $pin] \
+          [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] $pin_target]
+        lreplace $gate 3 3 $pin_target
       } else {
         lreplace $gate 3 3 [expr {$common + [branch_skew $cell_name]}]
       }

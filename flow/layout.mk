@@ -129,12 +129,17 @@ $(LANE_PARASITICS): $(LANE_DIR)/final.def scripts/handoff_layout.tcl
 
 $(LANE_HANDOFF_DIR)/$(LANE).v: $(LANE_PARASITICS) ;
 
+# The lane's views time the inputs of a gate as the router does by default, which agrees best with
+# the flat lane. LANE_VIEWS_INPUTS_ALONE=1 times each input alone instead, for the record run of a
+# top built on such views.
+LANE_VIEWS_INPUTS_ALONE ?= 0
+
 $(LANE_DIR)/abstract.sum: FORCE
-	@$(STAMP) $@ flow/abstract.tcl $(PNR_HOOKS) -- $(TOOL_THREADS)
+	@$(STAMP) $@ flow/abstract.tcl $(PNR_HOOKS) -- $(TOOL_THREADS) $(LANE_VIEWS_INPUTS_ALONE)
 
 $(LANE_DIR)/$(LANE)_%.lib: $(LANE_DIR)/12_final.odb $(LANE_PARASITICS) $(LANE_DIR)/abstract.sum
 	@echo "layout: $(LANE) $* view"
-	@CORNER=$* PARASITICS=$(LANE_PARASITICS) $(call layout_env,$(LANE),$(LANE_SDC_FUNC)) \
+	@CORNER=$* PARASITICS=$(LANE_PARASITICS) INPUTS_ALONE=$(LANE_VIEWS_INPUTS_ALONE) $(call layout_env,$(LANE),$(LANE_SDC_FUNC)) \
 	  $(call PNR_RUN,flow/abstract.tcl,$(LANE_DIR)/abstract_$*.log)
 
 $(LANE_DIR)/$(LANE).lef: $(LANE_DIR)/$(LANE)_slow.lib
