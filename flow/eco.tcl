@@ -18,6 +18,7 @@ set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] 
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 if {$failing} {
   lassign [split $signal_layers -] bottom_layer top_layer
+  allow_hold_cells
   routed_timing_repair $eco_hold_margin $rules $bottom_layer $top_layer
   set markers [route_finish]
   puts "ECO: $markers markers left after routing"

@@ -24,6 +24,7 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
+allow_hold_cells
 hold_repair $repair_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt

@@ -57,6 +57,15 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# The kit's delay cells fall under the dont-use list with the other weak cells. Hold repair may use
+# them, since one gives the delay of two or three small buffers.
+proc allow_hold_cells {} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+}
+
 # Port delays count from the mean clock arrival at the registers. The SDC measures it once the tree
 # stands, so it is read again with propagated clocks and the wires estimated or extracted.
 proc read_tree_constraints {{parasitics {estimate_parasitics -placement}}} {

@@ -45,6 +45,7 @@ foreach port $wide_constant_ports {
 estimate_parasitics -placement
 design_repair_case_ports
 repair_timing -setup -skip_pin_swap -setup_margin $repair_setup_margin
+allow_hold_cells
 hold_repair $repair_hold_margin
 global_connect
 

@@ -26,6 +26,7 @@ set balanced_clocks {}
 set port_buffer BUFx4_ASAP7_75t_R
 set wide_constant_ports {}
 set repair_setup_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set repair_hold_margin 10
 
 # ROUTING
