@@ -109,7 +109,7 @@ foreach clock [all_clocks] {
   # that arrives later is made faster once its leaves are balanced. A hard block's branch keeps its
   # place against the registers' mean, which the tree builder's own step has set. The always-on
   # registers and gates of both clocks take the same arrival.
-  set common [expr {$clock_designed_arrival + $clock_estimate_excess + [clock_skew $name]}]
+  set common [expr {$clock_designed_arrival + [dict get $clock_estimate_excess $name] + [clock_skew $name]}]
   if {[llength $root_gates] > 0} {
     foreach gate $root_gates {
       lassign $gate cell_name below

@@ -26,7 +26,9 @@ set trunk_report_ps 10
 set trunk_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The output branch is planned 5 ps late: its clock gates' enables come from m_axis_tready, and a
 # gate's check falls well before the branches' mean arrival, from which the port delay counts.
-set trunk_branch_skew {*u_gate_output* 5}
+# The control branch is planned 4 ps late, because its snapshot registers hand 256 bits to the
+# weight apply's over short paths, which otherwise took a hold buffer a bit.
+set trunk_branch_skew {*u_gate_output* 5 *u_gate_control* 4}
 # cfg_clk is planned 5 ps late, within the skew target, because its staging registers hand their
 # bits to the core_clk configuration banks over short paths.
 set trunk_clock_skew {cfg_clk 5}
@@ -42,11 +44,12 @@ set trunk_run_pitch 35
 # CLOCK ARRIVAL
 # Both clocks' registers are aimed at one designed arrival at SS, counted without derates as
 # sign-off's extraction gives it. The placement estimate reads clock_estimate_excess above that
-# at the top's registers, and clock_block_excess at a hard block's, through its timing view.
+# at each clock's registers of the top, and clock_block_excess at a hard block's, through its
+# timing view.
 # Inside each gated branch no leaf of registers may arrive more than clock_leaf_window before
 # the branch's latest.
 set clock_designed_arrival 320
-set clock_estimate_excess 7
+set clock_estimate_excess {core_clk 7 cfg_clk 3}
 set clock_block_excess 12
 set clock_leaf_window 10
 set clock_leaf_pad_limit 40
