@@ -257,16 +257,17 @@ The trunk is everything ungated between a clock port and the first gate or regis
 
 Every register is aimed at the designed arrival at SS:
 
-* Each gated ``core_clk`` branch gets pads below its root gate, enough to bring its registers from their mean after the leaf balance to the designed arrival. A branch whose registers come out later than the designed arrival is built again until it meets it, with the first levels of its tree sized and placed at the centroid of their sinks. The other branches are not padded up to a slow one.
-* The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts.
-* A lane's registers count at its clock pin plus the insertion delay of the lane's timing view, and its branch is padded like the others.
+* Each gated ``core_clk`` branch gets pads below its root gate, enough to bring its registers from their mean after the leaf balance to the designed arrival. The other branches are never padded up to a slow one. A branch that comes out more than 4 ps after the designed arrival is built again on its own, once for each of three sink-cluster settings (24 sinks within 20 um, 16 within 15 um, 32 within 30 um), and keeps the fastest tree, its first one included. One that is still late after the leaf balance has the buffers of its first two levels sized and moved to the centroid of their loads.
+* The tree builder may leave 60 ps of skew at the top (``cts_max_skew``), so that it no longer delays the large branches to match one another. With its bound at 30 ps it built the engine and weight-apply branches about 14 ps deeper.
+* The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts. The control branch is planned 4 ps later, because its snapshot registers hand 256 bits to the weight apply's over short paths.
+* A lane's registers count at its clock pin plus the insertion delay that the lane's timing view gives at the pin's slew. Each lane's pin is aimed from its arrival and slew as they stand once the trunk is built, and its branch is padded like the others.
 * The always-on ``core_clk`` flops take the designed arrival, so that the paths to and from the branches they serve see no skew.
-* The ``cfg_clk`` registers take the designed arrival too, the register file's behind its own gates included, because the staging registers hand 616 bits to the ``core_clk`` configuration banks. A target of its own would leave ``cfg_clk`` well before ``core_clk``, since the register file sits beside the clock entry, and those 616 copy paths would need hold buffers at FF.
+* The ``cfg_clk`` registers take the designed arrival too, planned 5 ps later, the register file's behind its own gates included. Its staging registers hand 616 bits to the ``core_clk`` configuration banks over short copy paths, so ``cfg_clk`` must not come before ``core_clk`` (design review, G3). A target of its own would leave ``cfg_clk`` well before ``core_clk``, since the register file sits beside the clock entry, and those copy paths would need a hold buffer a bit at FF.
 
 Designed clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block has one designed register arrival at SS, set by ``core_clk``. Its value is ``clock_designed_arrival`` in flow/stap.route.cfg.tcl, and it must not exceed 320 ps, so that the leaf balance and a small change of placement both stay under the 325 ps limit. It is counted without derates, as sign-off's extraction gives it. Up to release 1.2 the trunk brought every branch up to the slowest one that the tree builder made, so the mean arrival followed that branch. In run 29 a change of 0.2 ps in the lane's views put the top's deepest branch 25 ps later and the mean at 339.4 ps.
+The block has one designed register arrival at SS, set by ``core_clk``. Its value is ``clock_designed_arrival`` in flow/stap.route.cfg.tcl, 320 ps, and it must not exceed 320 ps, so that the leaf balance and a small change of placement both stay under the 325 ps limit. It is counted without derates, as sign-off's extraction gives it. Up to release 1.2 the trunk brought every branch up to the slowest one that the tree builder made, so the mean arrival followed that branch. In run 29 a change of 0.2 ps in the lane's views put the top's deepest branch 25 ps later and the mean at 339.4 ps.
 
 A register in a gated branch takes its clock through four parts:
 
@@ -275,18 +276,18 @@ A register in a gated branch takes its clock through four parts:
 * the branch's pads, delay buffers between the root gate and the branch's tree
 * the branch's tree after the leaf balance, from its first level to the mean of its registers
 
-The trunk and the root gate are common to every branch, so the branches differ only in their trees and pads. The designed arrival is derived from the trunk, the root gate and the branches' trees as they come out after the leaf balance. It lies at or above the trunk, the root gate and the slowest tree together, and every other branch makes up the difference with pads. A tree that comes out slower in a later layout is built again, and the designed arrival stays where it is.
+The trunk and the root gate are common to every branch, so the branches differ only in their trees and pads. The designed arrival lies at or above the trunk, the root gate and the slowest tree together, and every other branch makes up the difference with pads. A tree that comes out slower in a later layout is built again, and the designed arrival stays where it is. The derivation with the figures of the release layout is in runs/30_spares_and_clock_arrival.rst.
 
-The flow aims on placement estimates of the wires, which read about ``clock_estimate_excess`` (5 ps) later than sign-off's extraction, so it aims at the designed arrival plus that excess. The constraints' 5% derates are taken off while it aims.
+The flow aims on placement estimates of the wires, with the constraints' 5% derates taken off. The estimates read later than sign-off's extraction, by ``clock_estimate_excess`` at the top's registers (7 ps for ``core_clk``, 3 ps for ``cfg_clk``, whose ends the trunk drives) and by ``clock_block_excess`` (12 ps) at a lane's registers through its timing view, so the flow aims at the designed arrival plus that excess. The excess was measured on the development layouts of run 30, and between layouts it moved by a few ps, which the 5 ps tolerance of the mean must hold.
 
-Once the tree builder has built the gated branches, and before the trunk pads them, the leaves of each branch are balanced, at both levels. A leaf is the tree buffer or clock gate whose output drives register clock pins.
+Once the trunk has set the branches' arrivals, and before the memories are taken up their branches, the leaves of each branch are balanced, at both levels. A unit is what one pad moves: the flops that a tree net drives straight, or a fine clock gate with the flops below it.
 
-* A leaf that arrives earlier than the branch's latest leaf less ``clock_leaf_window`` (10 ps) is padded up to that point.
-* Where the registers sit below a fine clock gate, the pad goes on the gate's clock input, so the gate and its flops move together and the gate's enable keeps its margin.
-* The latest leaves are made faster by sizing their drivers.
+* The driver of the latest unit is sized, while that brings the branch's latest register earlier.
+* A leaf driver whose units arrive earlier than the branch's latest less ``clock_leaf_window`` (10 ps) is sized to bring its earliest register closest to that point without passing the latest. A driver that also feeds tree buffers keeps its size, since that would move the tree below it.
+* A unit that is still early gets pads, on the flops' clock net or on the fine gate's clock input, so the gate and its flops move together and the gate's enable keeps its margin. A pad adds at least 15 ps at SS, and the pads switch at every edge of their branch, so a level takes at most ``clock_leaf_pad_limit`` of them (40 at the top, 12 in the lane), for the earliest units first.
 * Memory clock pins, the always-on sub-trees and the lockup latches are not padded. The memories take the clock 30 ps early by design (above), and the always-on ends are set by the trunk.
 
-Setup at SS is timed again after the balance, because a padded leaf that launches a path gives back the skew that the path had. The scan chains are then ordered on the arrivals of this tree, as in release 1.2 (doc/floorplan.rst, "Scan").
+The leaf balance moves the branches' means, so each branch's pads are sized again to bring it back to its target once the memories have moved. Setup at SS is timed again after the balance, by the repair after the tree, because a padded leaf that launches a path gives back the skew that the path had. The scan chains of both levels are then ordered on the arrivals of this tree (doc/floorplan.rst, "Scan").
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +297,7 @@ Setup at SS is timed again after the balance, because a padded leaf that launche
      - Where
    * - Leaf pad
      - ``clock_leaf_pad_N``
-     - on the input of an early leaf, or on the clock input of a fine clock gate
+     - on the clock net of an early unit's flops, or on the clock input of a fine clock gate
    * - Branch pad
      - ``CLOCK_branch_delay_N``
      - below a root gate, ahead of the branch's tree

@@ -52,11 +52,11 @@ set clock_designed_arrival 320
 set clock_estimate_excess {core_clk 7 cfg_clk 3}
 set clock_block_excess 12
 set clock_leaf_window 10
-set clock_leaf_pad_limit 40
+set clock_leaf_pad_limit 12
 set clock_rebuild_margin 4
 set clock_rebuild_settings {{24 20} {16 15} {32 30}}
 set clock_leaf_late_steps 8
-set clock_leaf_sizes {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_leaf_sizes {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_leaf_pad_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_L}
 
 # CLOCK BALANCE
