@@ -245,11 +245,17 @@ hold-buffers: $(CHECK_TOP_DIR)/final.def
 	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --lane-lib $(LANE_DIR)/$(LANE)_fast.lib --analyse $(PNR_TCL) \
 	  --max-total $(HOLD_BUFFERS_MAX) --out $(CHECKS_DIR)/hold_buffers
 
+# The release's own power targets, below the specification's shares
+POWER_IDLE_MAX ?= 0.07
+POWER_QUARTER_MAX ?= 0.349
+POWER_FULL_MAX_MW ?= 12.70
+
 power-ratio: $(TOP_FINAL) $(LANE_FINAL)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_ratio.py --netlist $(CHECK_TOP_DIR)/final.v \
 	  --lane-netlist $(LANE_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef --lane-spef $(LANE_DIR)/final.spef \
 	  --sdc $(CHECK_SDC_DIR)/$(TOP)_func.sdc --design $(CHECK_DESIGN) \
-	  --simulate $(SIM_NETLIST) --analyse $(PNR_TCL) --out $(CHECKS_DIR)/power
+	  --simulate $(SIM_NETLIST) --analyse $(PNR_TCL) --out $(CHECKS_DIR)/power \
+	  --max-idle-ratio $(POWER_IDLE_MAX) --max-quarter-ratio $(POWER_QUARTER_MAX) --max-full-mw $(POWER_FULL_MAX_MW)
 
 # The ungated clock power reads the idle activity that the power ratio check
 # leaves. That check can fail on its own ratios after writing the activity,
@@ -280,10 +286,10 @@ figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 # parasitics are written from the final layouts by the open tools, as sign-off
 # reads and extracts them, and the constraints are evaluated on them at each
 # corner into plain SDC.
-RELEASES := 1.2
-RELEASE_LAYOUT_1.2 := $(TOP_DIR)
-RELEASE_CONSTRAINTS_1.2 := constraints
-RELEASE_SIGNOFF_1.2 := $(BUILD)/signoff/$(TOP)
+RELEASES := 1.3
+RELEASE_LAYOUT_1.3 := $(TOP_DIR)
+RELEASE_CONSTRAINTS_1.3 := constraints
+RELEASE_SIGNOFF_1.3 := $(BUILD)/signoff/$(TOP)
 
 TOP_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -293,10 +299,11 @@ HANDOFF_LANES := u_lane0 u_lane1
 HANDOFF_TOLERANCE_PS ?= 0.5
 STA ?= sta
 MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SPARE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MEMORY_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(MEMORY_LEFS) $(LANE_DIR)/$(LANE).lef
 OPEN_RUN = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
-HANDOFF_NAMES := $(TOP).gds $(TOP).lef $(TOP).v $(LANE).v $(TOP).spef $(LANE).spef \
+HANDOFF_NAMES := $(TOP).gds $(TOP).lef $(TOP).v $(LANE).v $(TOP).spef $(LANE).spef $(TOP)_spares.tsv \
   $(foreach corner,$(TOP_CORNERS),$(TOP)_$(corner).lib $(LANE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
 
@@ -405,6 +412,12 @@ $(HANDOFF_DIR)/$(1)/$(TOP).gds: $(2)/final.gds $(2)/final.def $(LANE_DIR)/final.
 	  --allow-empty 'fake(ram|regfile)_.*' > $(2)/gds_check.log 2>&1 || { cat $(2)/gds_check.log; exit 1; }
 	@grep '^check_gds_cells' $(2)/gds_check.log
 	cp $$< $$@
+
+# The spare groups of both levels, with each lane's in die coordinates
+$(HANDOFF_DIR)/$(1)/$(TOP)_spares.tsv: $(2)/final.def $(LANE_DIR)/final.def scripts/spare_table.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/spare_table.py --def $(2)/final.def --lane-def $(LANE_DIR)/final.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out $$@
 
 # Files of an earlier hand-off that this one no longer writes are removed.
 handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_NAMES))

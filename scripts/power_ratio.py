@@ -135,6 +135,9 @@ def main():
     parser.add_argument("--ideal-clocks", action="store_true", help="for a netlist without a clock tree")
     parser.add_argument("--out", default="build/checks/power")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--max-idle-ratio", type=float, help="a release's own idle share, below the specification's")
+    parser.add_argument("--max-quarter-ratio", type=float, help="a release's own quarter-load share")
+    parser.add_argument("--max-full-mw", type=float, help="a release's own full-load standard-cell power")
     args = parser.parse_args()
 
     inputs = [args.netlist, args.lane_netlist, args.spef, args.lane_spef, args.sdc, args.design]
@@ -230,12 +233,21 @@ def main():
         print(f"FIGURE power_{run}_sram_estimate_mw {groups['Macro']['total'] * 1e3:.3f}")
     if cells["workload"] <= 0:
         return fail("no standard-cell power at full load")
+    release = {"idle": args.max_idle_ratio, "quarter": args.max_quarter_ratio}
     for run, limit in LIMITS.items():
         ratio = cells[run] / cells["workload"]
         print(f"FIGURE power_{run}_ratio {ratio:.4f}")
         if ratio > limit:
             print(f"power_ratio: FAIL {run} is {100 * ratio:.1f}% of full load, limit {100 * limit:.0f}%")
             status = 1
+        if release[run] is not None:
+            word = "FAIL" if ratio > release[run] else "PASS"
+            print(f"power_ratio: {word} {run} is {100 * ratio:.2f}% of full load, release limit {100 * release[run]:.1f}%")
+            status |= word == "FAIL"
+    if args.max_full_mw is not None:
+        word = "FAIL" if cells["workload"] > args.max_full_mw else "PASS"
+        print(f"power_ratio: {word} full-load standard-cell power {cells['workload']:.3f} mW, release limit {args.max_full_mw:.2f} mW")
+        status |= word == "FAIL"
     print(f"power_ratio: {'FAILED' if status else 'passed'}")
     return status
 
