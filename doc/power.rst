@@ -154,6 +154,41 @@ Release 1.2 puts the sequencer, the training-cell unit, the snapshot memory's re
 
 The derivation in doc/spec.rst ("Ungated clock power") estimated about 0.3 mW. Leakage (0.077 mW at idle) is now a fifth of the idle figure.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the spare cells of both levels and the designed clock arrival (doc/spec.rst). The spares are tied and have their clocks tied low, so they add only leakage. The leaf pads of the clock balance run at every edge of their branch, about 2.4 uW each at full load, so a level takes at most 12 (4 in each lane). The branch pads below the root gates run only while their branch runs. The tree builder's skew bound of 60 ps and the leaf balance's sizing also changed the clock trees. The figures are those of the release 1.3 layout (runs 30 and 32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - of which clock
+     - Share of full load
+     - Limit
+     - 1.2 (run 29)
+   * - Full load
+     - 12.187 mW
+     - 5.557 mW
+     - 100%
+     - at most 12.70 mW
+     - 12.510 mW
+   * - Quarter load
+     - 3.882 mW
+     - 1.895 mW
+     - 31.9%
+     - at most 34.9%
+     - 31.9%
+   * - Idle
+     - 0.432 mW
+     - 0.330 mW
+     - 3.5%
+     - at most 7.0%
+     - 3.3%
+
+Leakage is 0.055 mW at full load and 0.076 mW at idle, the spares' share included. The ungated clock at idle is 0.356 mW against 0.5 mW (0.331 mW in 1.2), of which the trunk buffers and their wires take 0.280 mW (0.256 mW in 1.2) on 22 ``core_clk`` and 46 ``cfg_clk`` buffers. The power check judges the three limits of the release as well as the specification's shares. It failed as it must on a development layout whose 131 leaf pads took full load to 12.940 mW (run 30). One with 64 pads had read 12.780 mW before the check judged that limit.
+
 How they were measured
 ----------------------
 

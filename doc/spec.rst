@@ -284,7 +284,7 @@ Once the trunk has set the branches' arrivals, and before the memories are taken
 
 * The driver of the latest unit is sized, while that brings the branch's latest register earlier.
 * A leaf driver whose units arrive earlier than the branch's latest less ``clock_leaf_window`` (10 ps) is sized to bring its earliest register closest to that point without passing the latest. A driver that also feeds tree buffers keeps its size, since that would move the tree below it.
-* A unit that is still early gets pads, on the flops' clock net or on the fine gate's clock input, so the gate and its flops move together and the gate's enable keeps its margin. A pad adds at least 15 ps at SS, and the pads switch at every edge of their branch, so a level takes at most ``clock_leaf_pad_limit`` of them (40 at the top, 12 in the lane), for the earliest units first.
+* A unit that is still early gets pads, on the flops' clock net or on the fine gate's clock input, so the gate and its flops move together and the gate's enable keeps its margin. A pad adds at least 15 ps at SS, and the pads switch at every edge of their branch, so a level takes at most ``clock_leaf_pad_limit`` of them (12 at the top, 4 in the lane), for the earliest units first. At 2.4 uW each at full load, 64 pads had taken the full-load figure over its limit (run 30).
 * Memory clock pins, the always-on sub-trees and the lockup latches are not padded. The memories take the clock 30 ps early by design (above), and the always-on ends are set by the trunk.
 
 The leaf balance moves the branches' means, so each branch's pads are sized again to bring it back to its target once the memories have moved. Setup at SS is timed again after the balance, by the repair after the tree, because a padded leaf that launches a path gives back the skew that the path had. The scan chains of both levels are then ordered on the arrivals of this tree (doc/floorplan.rst, "Scan").
@@ -327,6 +327,7 @@ Clock skew target
 The tree costs a register-to-register path the skew between the two clock pins and the 5% derates on the part of the two clock paths that they do not share. If the paths part at latency ``Lp`` and reach the registers at ``L``, the derates add 0.05 (``L`` - ``Lp``) on each side, 0.1 (``L`` - ``Lp``) in all. Setup pays this at SS with the launch late, hold pays it at FF with the capture late. CRPR gives back the shared part.
 
 * Hold. The shortest paths are the scan shift steps, from QN of one ``SDFHx1`` straight to SI of the next. At FF, clock to QN is 35 ps and the SI hold time 7.5 ps. After the 8 ps hold uncertainty and the 10 ps that hold repair keeps in hand, a step needs no hold buffer while the tree costs it at most 35 - 7.5 - 8 - 10 = 9.5 ps. The insertion delay at FF is about 185 ps, so two flops whose clocks part at the root gates pay about 17 ps in derates alone. Only chain neighbours on one leaf driver, with about 15 ps of unshared path, meet the step, and then with at most 8 ps of skew.
+  Hold repair buffers only the ends that miss its margin. From release 1.3 it may also use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform's dont-use list bars with the other weak cells. One gives the delay of two or three small buffers, and on the same flow the hold buffers fell from 928 to 727 (run 30).
 * Setup. Placement leaves the worst paths of the top about 10 ps of slack against ideal clocks (``timing_placed`` in run 09). Between registers under different root gates the clock paths part about 30 ps from the port, so at 325 ps of insertion delay the derates take 0.1 x 295 = 30 ps at SS. That is recovered only by repair after the tree, and the nominal skew must not add more than the slack that placement leaves.
 
 .. list-table::
