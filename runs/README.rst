@@ -396,6 +396,26 @@ with the record.
      - 0
      - 7,137.3 um2 (top)
      - ``29_release_1_2.rst``
+   * - 30
+     - both, 1.3 development
+     - spare groups on a staggered grid at both levels (four rows a group, gap groups near the memories, worst reach 13.1 um); every branch aimed at one designed arrival of 320 ps with the leaf balance and branch rebuild, seven layouts t1 to t7 judged by sign-off timing and the own checks; hold repair with delay cells; t7 meets every 1.3 target but the nominal skew (42.4 ps); leaf balance without a pad limit: nominal skew 60.0 ps, full load 12.940 mW
+     - +13.5 ps (top, t7)
+     - 0
+     - +4.2 ps (top, FF, t7)
+     - 0
+     - not kept
+     - not kept
+     - ``30_spares_and_clock_arrival.rst``
+   * - 31
+     - top, 1.3 flow
+     - run 29's failing case built again: the top on lane views that time each input alone; mean register arrival 320.7 ps against the designed 320 ps (339.4 ps in run 29), 681 hold buffers, scan neighbours 13.5 ps (3 pairs)
+     - +20.9 ps (top)
+     - 0
+     - +2.7 ps (top, FF)
+     - 0
+     - not kept
+     - not kept
+     - ``31_failing_case.rst``
    * - own checks, 1.3
      - both
      - the 1.3 own checks on the 1.2 build and on development layouts with spares (spare stage of 7208520, no 1.3 clock balance), each also on inputs that must fail; the floorplan check finds the spare clock pins open at both levels and 1,010 top cells beyond the spare reach
