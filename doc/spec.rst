@@ -258,7 +258,7 @@ The trunk is everything ungated between a clock port and the first gate or regis
 Every register is aimed at the designed arrival at SS:
 
 * Each gated ``core_clk`` branch gets pads below its root gate, enough to bring its registers from their mean after the leaf balance to the designed arrival. The other branches are never padded up to a slow one. A branch that comes out more than 4 ps after the designed arrival is built again on its own, once for each of three sink-cluster settings (24 sinks within 20 um, 16 within 15 um, 32 within 30 um), and keeps the fastest tree, its first one included. One that is still late after the leaf balance has the buffers of its first two levels sized and moved to the centroid of their loads.
-* The tree builder may leave 60 ps of skew at the top (``cts_max_skew``), so that it no longer delays the large branches to match one another. With its bound at 30 ps it built the engine and weight-apply branches about 14 ps deeper.
+* The tree builder may leave 60 ps of skew at the top (``cts_max_skew``), so that it does not delay the large branches to match one another. With its bound at 30 ps it built the engine and weight-apply branches 6 to 14 ps deeper on two development placements, and within 2 ps of the 60 ps trees on the release placement (run 30).
 * The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts. The control branch is planned 4 ps later, because its snapshot registers hand 256 bits to the weight apply's over short paths.
 * A lane's registers count at its clock pin plus the insertion delay that the lane's timing view gives at the pin's slew. Each lane's pin is aimed from its arrival and slew as they stand once the trunk is built, and its branch is padded like the others.
 * The always-on ``core_clk`` flops take the designed arrival, so that the paths to and from the branches they serve see no skew.

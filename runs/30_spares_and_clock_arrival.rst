@@ -115,7 +115,7 @@ The clock flow (``flow/clock_tree.tcl`` with ``clock_leaves.tcl``, ``clock_trunk
 
 The causes found on the way:
 
-- With its skew bound at 30 ps the tree builder delays the large branches to match each other, and the engine and weight-apply branches came out 25 to 30 ps after the designed arrival (t1). Those two held 460 hold buffers against the control branch. At 60 ps it builds them about 14 ps shallower (an experiment on one placement: 289 against 303 ps below the gate), and the trunk does the balancing.
+- With its skew bound at 30 ps the tree builder delays the large branches to match each other, and the engine and weight-apply branches came out 25 to 30 ps after the designed arrival (t1). Those two held 460 hold buffers against the control branch. At 60 ps it built them 14 ps shallower on one placement (289 against 303 ps below the gate, tree step alone) and 6 to 8 ps on another, and the trunk does the balancing. On the release placement the two bounds gave those branches within 2 ps of each other (the third attempt below).
 - The placement estimate read 7.3 ps above sign-off at the top's registers in t1 and 11.4 ps at the lanes' registers through their views. The excess is now set for each clock and for the lanes (``clock_estimate_excess``, ``clock_block_excess``), and it moved by a few ps between layouts (the top's means of t2 to t7 lie 1 to 6 ps from their aim).
 - In t3 one lane's registers arrived 42 ps late: the lane pins were aimed from arrivals taken before the trunk was rebuilt. In t4 they are aimed from the arrivals as they then stand, and the two lanes lie 2 to 9 ps apart at sign-off.
 - Rebuilding a branch on its own and then putting its first tree back did not give the first tree exactly (5 to 7 ps slower), so a branch is now built again only when it comes out over 4 ps late.
@@ -149,7 +149,7 @@ The designed arrival sits at the slowest trees: the engine and weight-apply bran
 Nominal skew
 ------------
 
-The nominal skew is a listed miss in every layout, 38 to 68 ps over the registers of both clocks against 10 ps. Three attempts were made and judged on sign-off timing of the whole layout:
+The nominal skew is a listed miss in every layout, 38 to 68 ps over the registers of both clocks against 10 ps. Three attempts were made, each on the t7 placement with its settings changed in a separate build, and judged on sign-off timing of the whole layout. The leaf balance is the first, also run with no limit on its pads:
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +164,13 @@ The nominal skew is a listed miss in every layout, 38 to 68 ps over the register
      - 60.0 ps
      - mean 325.7 ps and cfg_clk mean 343.7 ps fail, full load 12.940 mW fails, 739 hold buffers
    * - The tree builder's own balance inside the branches, skew bound 30 ps, with the leaf balance of t7
-     - see below
-     - see below
+     - 39.7 ps
+     - mean 321.0 ps, 447 hold buffers, full load 12.466 mW, scan neighbours 7.2 ps; the release keeps the bound of 60 ps for the 0.28 mW
+   * - Every gated branch built again on its own, three sink-cluster settings, the fastest tree kept, with the leaf balance of t7
+     - 51.3 ps
+     - mean 320.7 ps, 691 hold buffers (over 685), scan neighbours 8.2 ps (1 pair over), full load 12.644 mW
 
-A pad adds at least 15 ps at SS, so most early units cannot take one without passing their branch's latest register (537 units were early at the top, 103 could be padded), and the leaves were balanced on placement estimates that differ from the extraction by up to 10 ps at single leaves. At sign-off each large branch still spreads over 20 to 35 ps, which sets the nominal skew.
+A pad adds at least 15 ps at SS, so most early units cannot take one without passing their branch's latest register (537 units were early at the top, 103 could be padded), and the leaves were balanced on placement estimates that differ from the extraction by up to 10 ps at single leaves. At sign-off each large branch still spreads over 20 to 35 ps, which sets the nominal skew. The third attempt also showed that a branch's first tree, put back after it was built again, came out 5 to 12 ps slower than it had been (engine 326.9 then 332.0 ps, control 292.7 then 304.6 ps), which is why the flow builds a branch again only when it is over 4 ps late.
 
 Not run
 -------
