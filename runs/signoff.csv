@@ -9,7 +9,7 @@ stap,bench_cycles_per_problem_frame7_back_to_back,1024
 stap,bench_cycles_per_problem_frame7_with_gap,1024
 stap,bench_power_from_ns,7185.1
 stap,bench_power_to_ns,19682
-stap,cell_area_um2,7092.65
+stap,cell_area_um2,7312.32
 stap,core_area_um2,28419.6
 stap,die_area_um2,29167.5
 stap,excepted_endpoints,16

@@ -38,6 +38,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one root clock gate to another"
 
+[[allow]]
+what = "latch"
+names = ["spare_*_latch"]
+reason = "the spare groups' lockup latches, for metal-only fixes; their clock and data are tied low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

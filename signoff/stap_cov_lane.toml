@@ -36,6 +36,16 @@ output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the lane's chain passes between clock leaves that arrive apart"
+
+[[allow]]
+what = "latch"
+names = ["spare_*_latch"]
+reason = "the spare groups' lockup latches, for metal-only fixes; their clock and data are tied low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
