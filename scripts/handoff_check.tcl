@@ -75,8 +75,20 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   exit 1
 }
 
+# The spare flops and latches have their clock tied low by design, so a warning that lists only
+# their clock pins does not count.
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-set setup_warnings [regexp -all -line {^Warning} $setup_report]
+set setup_warnings 0
+foreach warning [regexp -all -inline {(?n)^Warning.*(?:\n[ \t]+\S.*)*} $setup_report] {
+  set pins [lrange [split $warning "\n"] 1 end]
+  set spare [lmap pin $pins {expr {[regexp {^\s+(\S+/)?spare_r\d+c\d+_\w+/CLK$} $pin] ? $pin : [continue]}}]
+  if {[string match {*unclocked register/latch pins*} $warning] && [llength $pins] > 0
+      && [llength $spare] == [llength $pins]} {
+    puts "handoff_check: $label [llength $pins] spare clock pins tied low"
+    continue
+  }
+  incr setup_warnings
+}
 if {$setup_warnings} {
   puts $setup_report
   puts "handoff_check: $label FAIL check_setup gives $setup_warnings warnings"
