@@ -441,7 +441,7 @@ A spare cell is named ``spare_rRRcCC_ROLE``, where ``RR`` is its group's row of 
      - 2,261
      -
 
-Every placed standard cell of both levels lies within 13.1 um of a group by a route on the release 1.3 layouts (runs 30 and 32, the floorplan check).
+Every placed standard cell of both levels lies within 13.1 um of a group by a route on the release 1.3 layouts (runs 30 and 33, the floorplan check).
 
 The spare flops, gates and latches have their clock tied low. They are on no scan chain, so the chain lengths above do not count them, and they add no load to the clock tree. Their leakage is in the power figures.
 

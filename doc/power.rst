@@ -157,7 +157,7 @@ The derivation in doc/spec.rst ("Ungated clock power") estimated about 0.3 mW. L
 Release 1.3
 -----------
 
-Release 1.3 adds the spare cells of both levels and the designed clock arrival (doc/spec.rst). The spares are tied and have their clocks tied low, so they add only leakage. The leaf pads of the clock balance run at every edge of their branch, about 2.4 uW each at full load, so a level takes at most 12 (4 in each lane). The branch pads below the root gates run only while their branch runs. The tree builder's skew bound of 60 ps and the leaf balance's sizing also changed the clock trees. The figures are those of the release 1.3 layout (runs 30 and 32).
+Release 1.3 adds the spare cells of both levels and the designed clock arrival (doc/spec.rst). The spares are tied and have their clocks tied low, so they add only leakage. The leaf pads of the clock balance run at every edge of their branch, about 2.4 uW each at full load, so a level takes at most 12 (4 in each lane). The branch pads below the root gates run only while their branch runs. The tree builder's skew bound of 60 ps and the leaf balance's sizing also changed the clock trees. The figures are those of the release 1.3 layout (runs 30 and 33).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Run 30: spare cells and the designed clock arrival
 ==================================================
 
-Release 1.3 rebuilds both levels from the 1.2 RTL with spare cells and with the register arrival set by design. This run built the flow for both on the development build, seven times in all (t1 to t7), and judged each layout by a sign-off timing run (``--only timing``) of both levels and by the register skew and hold-buffer checks on its parasitics. The flow of t7 is the one that release 1.3 builds. Its layouts repeat those of the release run (run 32) byte for byte, so the figures of t7 are the release's.
+Release 1.3 rebuilds both levels from the 1.2 RTL with spare cells and with the register arrival set by design. This run built the flow for both on the development build, seven times in all (t1 to t7), and judged each layout by a sign-off timing run (``--only timing``) of both levels and by the register skew and hold-buffer checks on its parasitics. The flow of t7 is the one that release 1.3 builds. Its layouts repeat those of the release run (run 33) byte for byte, so the figures of t7 are the release's.
 
 Spare cells
 -----------

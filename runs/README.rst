@@ -416,6 +416,16 @@ with the record.
      - not kept
      - not kept
      - ``31_failing_case.rst``
+   * - 32
+     - both, 1.3
+     - clean clone of 29e4f3b, ``make signoff`` as typed: both levels failed the structure check (the spare groups' latches and the lane's lockup latches not allowed), the top also its record check (cell area 7,312.3 against 7,092.6 um2) and the hand-off check stopped on the spares' tied clock pins; every other own check passed
+     - +13.5 ps (top), flat +6.0 ps
+     - 0
+     - +4.2 ps (top, FF), flat +4.2 ps
+     - 0
+     - 0
+     - 7,312.3 um2 (top)
+     - ``32_release_1_3_trial.rst``
    * - own checks, 1.3
      - both
      - the 1.3 own checks on the 1.2 build and on development layouts with spares (spare stage of 7208520, no 1.3 clock balance), each also on inputs that must fail; the floorplan check finds the spare clock pins open at both levels and 1,010 top cells beyond the spare reach
