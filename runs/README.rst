@@ -426,6 +426,16 @@ with the record.
      - 0
      - 7,312.3 um2 (top)
      - ``32_release_1_3_trial.rst``
+   * - 33
+     - both, 1.3
+     - clean clone of 9adb2df, ``make signoff`` as typed: SIGNOFF PASS at both levels under --release and every own check, in 63.6 minutes; the layouts are run 30's t7 and run 32's byte for byte
+     - +13.5 ps (top), flat +6.0 ps
+     - 0
+     - +4.2 ps (top, FF), flat +4.2 ps
+     - 0
+     - 0
+     - 7,312.3 um2 (top)
+     - ``33_release_1_3.rst``
    * - own checks, 1.3
      - both
      - the 1.3 own checks on the 1.2 build and on development layouts with spares (spare stage of 7208520, no 1.3 clock balance), each also on inputs that must fail; the floorplan check finds the spare clock pins open at both levels and 1,010 top cells beyond the spare reach

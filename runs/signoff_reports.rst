@@ -1,7 +1,89 @@
 Sign-off reports
 ================
 
-These are the check lines of whole sign-off runs that passed. Release 1.2 is run 29: ``make signoff`` on a clean clone of commit 0d91935, under ``--release``, four jobs, the lane first. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+These are the check lines of whole sign-off runs that passed. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+
+Release 1.3 top (run 33)
+------------------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  crossings    3 of 3 items passed, 158 s
+   PASS  lvs          7 of 7 items passed, 185 s
+   PASS  parasitics   3 of 3 items passed, 292 s
+   PASS  electrical   13 of 13 items passed, 292 s
+   PASS  slack        42 of 42 items passed, 293 s
+   PASS  corners      11 of 11 items passed, 293 s
+   PASS  routing      6 of 6 items passed, 431 s
+   PASS  power        4 of 4 items passed, 533 s
+   PASS  exceptions   3 of 3 items passed, 670 s
+   PASS  constrained  19 of 19 items passed, 670 s
+   PASS  clocks       16 of 16 items passed, 670 s
+   PASS  sdc          21 of 21 items passed, 671 s
+   PASS  equiv        6 of 6 items passed, 733 s
+   PASS  ir           2 of 2 items passed, 838 s
+   PASS  rtl          7 of 7 items passed, 869 s
+   PASS  macros       15 of 15 items passed, 879 s
+   PASS  bench        16 of 16 items passed, 910 s
+   PASS  coverage     3 of 3 items passed, 969 s
+   PASS  drc          3 of 3 items passed, 1817 s
+   PASS  gatesim      24 of 24 items passed, 1869 s
+   PASS  mutants      2 of 2 items passed, 2016 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS stap: 31 passed; not applicable: frozen, antenna, faults
+
+Release 1.3 lane (run 33)
+-------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 5 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 16 s
+   PASS  design       14 of 14 items passed, 19 s
+   PASS  lvs          7 of 7 items passed, 41 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  equiv        5 of 5 items passed, 119 s
+   PASS  routing      5 of 5 items passed, 155 s
+   PASS  parasitics   3 of 3 items passed, 213 s
+   PASS  slack        30 of 30 items passed, 214 s
+   PASS  electrical   13 of 13 items passed, 214 s
+   PASS  corners      11 of 11 items passed, 214 s
+   PASS  coverage     3 of 3 items passed, 260 s
+   PASS  crossings    2 of 2 items passed, 270 s
+   PASS  exceptions   3 of 3 items passed, 359 s
+   PASS  clocks       10 of 10 items passed, 359 s
+   PASS  constrained  19 of 19 items passed, 359 s
+   PASS  sdc          20 of 20 items passed, 359 s
+   PASS  power        3 of 3 items passed, 361 s
+   PASS  bench        7 of 7 items passed, 367 s
+   PASS  rtl          6 of 6 items passed, 388 s
+   PASS  ir           2 of 2 items passed, 404 s
+   PASS  gatesim      8 of 8 items passed, 416 s
+   PASS  drc          3 of 3 items passed, 535 s
+   PASS  mutants      2 of 2 items passed, 580 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS stap_cov_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Release 1.2 top (run 29)
 ------------------------
