@@ -187,7 +187,7 @@ Release 1.3 adds the spare cells of both levels and the designed clock arrival (
      - at most 7.0%
      - 3.3%
 
-Leakage is 0.055 mW at full load and 0.076 mW at idle, the spares' share included. The top's 1,691 spare cells leak 0.23 uW of it at the typical corner (a power report of those cells on a development layout of run 30 with the same spares), and nothing in them switches. The lanes' spares were not measured apart. The ungated clock at idle is 0.356 mW against 0.5 mW (0.331 mW in 1.2), of which the trunk buffers and their wires take 0.280 mW (0.256 mW in 1.2) on 22 ``core_clk`` and 46 ``cfg_clk`` buffers. The power check judges the three limits of the release as well as the specification's shares. It failed as it must on a development layout whose 131 leaf pads took full load to 12.940 mW (run 30). One with 64 pads had read 12.780 mW before the check judged that limit.
+Leakage is 0.055 mW at full load and 0.076 mW at idle, the spares' share included. The top's 1,691 spare cells leak 0.23 uW of it at the typical corner (a power report of those cells on a development layout of run 30 with the same spares), and nothing in them switches. The lanes' spares were not measured apart. At full load the 20 leaf pads (12 at the top, 4 in each lane) draw 0.034 mW and the 22 branch pads below the root gates 0.080 mW, from a power report of those cells with the workload activity of run 33. The ungated clock at idle is 0.356 mW against 0.5 mW (0.331 mW in 1.2), of which the trunk buffers and their wires take 0.280 mW (0.256 mW in 1.2) on 22 ``core_clk`` and 46 ``cfg_clk`` buffers. The power check judges the three limits of the release as well as the specification's shares. It failed as it must on a development layout whose 131 leaf pads took full load to 12.940 mW (run 30). One with 64 pads had read 12.780 mW before the check judged that limit.
 
 How they were measured
 ----------------------
