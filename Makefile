@@ -43,6 +43,7 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # checks), TOP_PLACED_NETLIST, TOP_PLACED_DEF and LANE_PLACED_DEF,
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
+include eco/eco.mk
 
 .PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff handoff-check handoff-arcs \
   bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE

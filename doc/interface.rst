@@ -77,7 +77,7 @@ Output stream (east edge, ``core_clk``):
 
 AXI4-Lite slave (south edge, ``cfg_clk``): ``s_axil_awaddr[7:0]``, ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr[7:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``. There are no protection signals.
 
-Interrupt (south edge, ``cfg_clk``, releases 1.1 and 1.2):
+Interrupt (south edge, ``cfg_clk``, from release 1.1 on):
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Interrupt (south edge, ``cfg_clk``, releases 1.1 and 1.2):
      - Description
    * - ``irq``
      - 1
-     - Active-high level, registered on ``cfg_clk``. High when a flag of ``STATUS[5:0]`` is set with its bit of ``IRQ_ENABLE`` set ("Interrupt"). Release 1.0 has no such port.
+     - Active-high level, registered on ``cfg_clk``. High when a flag of ``STATUS[5:0]`` (``STATUS[6:0]`` from release 1.3.1 on) is set with its bit of ``IRQ_ENABLE`` set ("Interrupt"). Release 1.0 has no such port.
 
 Scan (south edge): ``scan_en``, ``scan_in[6:0]`` and ``scan_out[6:0]``. In functional operation ``scan_en`` is held at 0 and ``scan_in`` is ignored. The chains are listed in the specification ("Scan").
 
@@ -126,6 +126,7 @@ AXI4-Lite transfers
 * Bits that the register map does not name read 0.
 * ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS``, ``SAT_COUNT`` and, from release 1.1 on, ``IRQ_ENABLE`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there and is still answered ``OKAY``.
 * Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing. Offset 0x1C is outside the map in release 1.0 and answers ``DECERR`` there. From release 1.1 on it holds ``IRQ_ENABLE``, and reads and writes of it answer ``OKAY``.
+* From release 1.3.1 on, every write answered ``SLVERR`` or ``DECERR`` sets ``STATUS.REFUSED`` on the edge that takes it, whatever its strobes. A write answered ``OKAY`` never sets it, and a read never does.
 * The low two address bits are ignored.
 
 Registers
@@ -147,8 +148,8 @@ Registers
    * - 0x04
      - ``PARAM``
      - RO
-     - 0x00000102 (1.0), 0x00000202 (1.1 and 1.2)
-     - [7:0] number of covariance lanes (2), [15:8] register map version (1 in release 1.0, 2 from release 1.1 on).
+     - 0x00000102 (1.0), 0x00000202 (1.1 to 1.3), 0x00000302 (from 1.3.1)
+     - [7:0] number of covariance lanes (2), [15:8] register map version (1 in release 1.0, 2 from release 1.1 on, 3 from release 1.3.1 on).
    * - 0x08
      - ``CONTROL``
      - RW
@@ -158,7 +159,7 @@ Registers
      - ``STATUS``
      - RW1C
      - 0
-     - Sticky flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``, and from release 1.1 on [5] ``DONE`` (``IDLE`` has risen). Read-only state: [8] ``IDLE`` (every accepted problem has been sent and the loader branch is stopped), [9] ``LOADER_AWAKE`` (the loader branch runs). Bit 5 reads 0 in release 1.0.
+     - Sticky flags, cleared by writing 1: [0] ``MASK_OVER``, [1] ``MASK_EMPTY``, [2] ``PIVOT``, [3] ``FRAME``, [4] ``SATURATION``, from release 1.1 on [5] ``DONE`` (``IDLE`` has risen), and from release 1.3.1 on [6] ``REFUSED`` (a write was answered ``SLVERR`` or ``DECERR``). Read-only state: [8] ``IDLE`` (every accepted problem has been sent and the loader branch is stopped), [9] ``LOADER_AWAKE`` (the loader branch runs). Bit 5 reads 0 in release 1.0, and bit 6 before release 1.3.1.
    * - 0x10
      - ``SAT_COUNT``
      - RW
@@ -178,7 +179,7 @@ Registers
      - ``IRQ_ENABLE``
      - RW (1.1 on)
      - 0
-     - From release 1.1 on. [5:0] enable ``STATUS[5:0]`` one for one onto ``irq``. Bits [31:6] read 0 and are ignored on write. Not a staging register, so a write takes effect at once and is accepted while ``CONTROL.COMMIT`` reads 1. Outside the map in release 1.0 (``DECERR``).
+     - From release 1.1 on. [5:0] enable ``STATUS[5:0]`` one for one onto ``irq``, and from release 1.3.1 on [6] enables ``STATUS.REFUSED``. The bits above read 0 and are ignored on write ([31:6] before release 1.3.1, [31:7] from it). Not a staging register, so a write takes effect at once and is accepted while ``CONTROL.COMMIT`` reads 1. Outside the map in release 1.0 (``DECERR``).
    * - 0x20
      - ``MASK_LO``
      - RW, staging
@@ -205,7 +206,7 @@ Registers
      - 0
      - Steering vector, n = 0 to 15, FP32. ``STEER[2d]`` is the real part and ``STEER[2d+1]`` the imaginary part of element ``d``.
 
-The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the core domain and cleared by ``core_rst_n``. ``STATUS``, the staging registers and, from release 1.1 on, ``IRQ_ENABLE`` are kept in the configuration domain and cleared by ``cfg_rst_n``.
+The counters ``SAT_COUNT``, ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` are kept in the core domain and cleared by ``core_rst_n``. ``STATUS`` (``REFUSED`` included), the staging registers and, from release 1.1 on, ``IRQ_ENABLE`` are kept in the configuration domain and cleared by ``cfg_rst_n``.
 
 Configuration commit
 --------------------
@@ -229,10 +230,10 @@ Resets
      - Effect
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Drops every problem in flight and the output buffer, frees both snapshot sets, and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept. In release 1.1 ``IRQ_ENABLE`` and ``irq`` are kept too, and ``DONE`` is set once the core leaves reset with nothing in flight, because ``IDLE`` rises then.
+     - Drops every problem in flight and the output buffer, frees both snapshot sets, and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept. From release 1.1 on ``IRQ_ENABLE`` and ``irq`` are kept too, from release 1.3.1 on ``REFUSED``, and ``DONE`` is set once the core leaves reset with nothing in flight, because ``IDLE`` rises then.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank. In release 1.1 ``IRQ_ENABLE`` and ``DONE`` return to 0 with the other flags. ``irq`` is low from the moment the reset pin falls, and after release it stays low until a flag is set again with its enable set.
+     - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank. From release 1.1 on ``IRQ_ENABLE`` and ``DONE`` return to 0 with the other flags, and from release 1.3.1 on ``REFUSED`` and ``IRQ_ENABLE[6]``. ``irq`` is low from the moment the reset pin falls, and after release it stays low until a flag is set again with its enable set.
    * - both
      - the longer of the two
      - Both effects. From release 1.1 on ``DONE`` is set afterwards if the core domain leaves reset after the register file has left its own. If the core leaves first, the event meets the register file in reset and is lost, so ``DONE`` reads 0.
@@ -280,7 +281,7 @@ From release 1.1 on the rise of ``IDLE`` (``IDLE`` is 1 in a cycle after a cycle
 Interrupt
 ---------
 
-This section applies from release 1.1 on. ``irq`` is the OR over k = 0 to 5 of ``IRQ_ENABLE[k]`` AND ``STATUS[k]``, registered on ``cfg_clk``. The register takes the flag and enable values that stand after each ``cfg_clk`` edge, so ``irq`` follows a flag set, an enable write or a write-1-to-clear one ``cfg_clk`` cycle later. For a write this is one ``cfg_clk`` cycle after ``s_axil_bvalid`` rises. ``IDLE`` itself drives no interrupt.
+This section applies from release 1.1 on. ``irq`` is the OR over k = 0 to 5 of ``IRQ_ENABLE[k]`` AND ``STATUS[k]`` (k = 0 to 6 from release 1.3.1 on), registered on ``cfg_clk``. The register takes the flag and enable values that stand after each ``cfg_clk`` edge, so ``irq`` follows a flag set, an enable write or a write-1-to-clear one ``cfg_clk`` cycle later. For a write this is one ``cfg_clk`` cycle after ``s_axil_bvalid`` rises, and so it is for a refused write that sets ``REFUSED``. ``IDLE`` itself drives no interrupt.
 
 What each reset does to ``irq``, ``IRQ_ENABLE`` and ``DONE`` is given in "Resets", and the cases in which a flag, a clear, an enable write or a reset meet are in "Shared resources".
 
@@ -314,6 +315,16 @@ The order of requests that can meet on one resource is fixed as follows.
      - ``cfg_rst_n``: ``irq`` falls at once. ``core_rst_n`` alone: ``irq`` stays high, and ``DONE`` is set when the core leaves reset.
    * - An access to 0x1C in the first cycle after either reset (from release 1.1)
      - Handled like any other access.
+   * - A refused write and a read of ``STATUS`` taken on one edge (from release 1.3.1)
+     - The read returns ``REFUSED`` from before that write, and the next read returns 1.
+   * - A refused write and a write of 1 to ``STATUS[6]`` (from release 1.3.1)
+     - They never meet, because a write to ``STATUS`` is never refused and one write is taken per edge. A clear of bit 6 with other flags clears them all at that edge, and a clear with ``wstrb[0]`` low changes nothing.
+   * - A refused write and ``cfg_rst_n`` (from release 1.3.1)
+     - No write is taken while the reset pin is low, so ``REFUSED`` is 0 after the reset whatever the pending write was. A write held through the reset is taken after release, and sets ``REFUSED`` if it is refused then.
+   * - A refused write during ``core_rst_n`` alone (from release 1.3.1)
+     - The register file keeps working, so the write is answered and sets ``REFUSED``, and the flag is kept through the core reset.
+   * - A refused write in the first cycle after either reset (from release 1.3.1)
+     - Handled like any other write. ``REFUSED`` is set at the edge that takes it.
 
 Covariance lane
 ---------------

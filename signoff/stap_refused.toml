@@ -1,0 +1,63 @@
+include = ["signoff/stap.limits.toml", "signoff/stap_bumps.toml"]
+name = "stap_refused"
+design = "build/stap_refused/src/design.json"
+
+[files]
+synth = "build/stap_refused/synth.v"
+def = "build/stap_refused/final.def"
+gds = "build/stap_refused/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/stap_refused/src/constraints/stap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/stap_refused/src/constraints/stap_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tests/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "stap_cov_lane"
+lef = "build/stap_cov_lane/stap_cov_lane.lef"
+gds = "build/stap_cov_lane/final.gds"
+lib = { slow = "build/stap_cov_lane/stap_cov_lane_slow.lib", typical = "build/stap_cov_lane/stap_cov_lane_typical.lib", fast = "build/stap_cov_lane/stap_cov_lane_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "both resets are asserted asynchronously and released through stap_reset_sync"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one root clock gate to another"
+
+[[allow]]
+what = "latch"
+names = ["spare_*_latch"]
+reason = "the spare groups' lockup latches, for metal-only fixes; those not in use have their clock and data tied low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[power]
+workload = "+test=workload +seed=1"
+
+[[rebuilt]]
+committed = "signoff/stap_bumps.toml"
+built = "build/stap/stap_bumps.toml"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is one 32-bit word, so the byte offset within a word is ignored as doc/interface.rst states"
