@@ -122,8 +122,10 @@ set area [list [expr {-$margin}] [expr {-($lines_south + 0.5) * $line_height - $
 
 # PLACES
 # Every label's box is kept in um, from the size of its text, so that a caption
-# can be put where it covers no other label and no marked cell.
+# can be put where it covers no other label and no marked cell. The squares
+# that mark cells and pins are kept apart from the text.
 set taken {}
+set squares {}
 
 proc text_box {x y anchor size text} {
   global scale char_width text_size
@@ -144,9 +146,10 @@ proc text_box {x y anchor size text} {
 
 # A caption lies inside the picture, on the die or off it but not across its
 # edge, and keeps a text height clear of other labels, because the boxes are
-# estimates and descenders reach below them.
+# estimates and descenders reach below them. It only has to stay off the
+# squares, which lie close together wherever cells are marked.
 proc is_free {box} {
-  global taken area gap die_width die_height
+  global taken squares area gap die_width die_height
   lassign $box x0 y0 x1 y1
   lassign $area area_x0 area_y0 area_x1 area_y1
   if {$x0 < $area_x0 || $y0 < $area_y0 || $x1 > $area_x1 || $y1 > $area_y1} {
@@ -157,23 +160,26 @@ proc is_free {box} {
   if {!$on_die && !$off_die} {
     return 0
   }
-  set x0 [expr {$x0 - $gap}]
-  set y0 [expr {$y0 - $gap}]
-  set x1 [expr {$x1 + $gap}]
-  set y1 [expr {$y1 + $gap}]
-  foreach other $taken {
-    lassign $other other_x0 other_y0 other_x1 other_y1
-    if {$x0 < $other_x1 && $other_x0 < $x1 && $y0 < $other_y1 && $other_y0 < $y1} {
-      return 0
+  foreach {others clearance} [list $taken $gap $squares [expr {$gap / 4}]] {
+    foreach other $others {
+      lassign $other other_x0 other_y0 other_x1 other_y1
+      if {$x0 - $clearance < $other_x1 && $other_x0 < $x1 + $clearance
+          && $y0 - $clearance < $other_y1 && $other_y0 < $y1 + $clearance} {
+        return 0
+      }
     }
   }
   return 1
 }
 
 proc put_label {x y anchor color size text} {
-  global taken
+  global taken squares
   add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
-  lappend taken [text_box $x $y $anchor $size $text]
+  if {$text in [list \u25a0 \u25a1]} {
+    lappend squares [text_box $x $y $anchor $size $text]
+  } else {
+    lappend taken [text_box $x $y $anchor $size $text]
+  }
 }
 
 proc instance_box {insts} {
@@ -205,19 +211,19 @@ proc label_instances {insts text anchor color {size 0}} {
 # A caption goes above, beside or below its cells, where it covers no other
 # label and comes nearest to one of its cells. Each side is tried at its middle
 # and then a line further along at a time, at up to three text heights out, and
-# of two places about as near, the one less far along wins.
+# of two places about as near, the one less far along wins. A caption further
+# than four text heights from every one of its cells would name some other
+# cells, so the picture fails instead.
 proc caption_instances {insts text color} {
   global area line_height gap text_size dbu
   if {$insts eq {}} {
-    return
+    error "picture: no cells for the caption $text"
   }
   lassign [instance_box $insts] x_min y_min x_max y_max
   set x [expr {($x_min + $x_max) / 2}]
   set y [expr {($y_min + $y_max) / 2}]
-  set centres [lmap inst $insts {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }]
+  set cells [lmap inst $insts {instance_box [list $inst]}]
+  set reach [expr {4 * $gap}]
   set steps [expr {int(([lindex $area 2] - [lindex $area 0]) / $line_height)}]
   set best {}
   for {set step 0} {$step <= $steps} {incr step} {
@@ -238,10 +244,13 @@ proc caption_instances {insts text color} {
             continue
           }
           lassign $box x0 y0 x1 y1
-          set distance [tcl::mathfunc::min {*}[lmap centre $centres {
-            lassign $centre centre_x centre_y
-            expr {max(0, $x0 - $centre_x, $centre_x - $x1) + max(0, $y0 - $centre_y, $centre_y - $y1)}
+          set distance [tcl::mathfunc::min {*}[lmap cell $cells {
+            lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+            expr {max(0, $x0 - $cell_x1, $cell_x0 - $x1) + max(0, $y0 - $cell_y1, $cell_y0 - $y1)}
           }]]
+          if {$distance > $reach} {
+            continue
+          }
           if {$best eq {} || $distance < [lindex $best 0] - $gap} {
             set best [list $distance $position $anchor]
           }
@@ -250,9 +259,10 @@ proc caption_instances {insts text color} {
     }
   }
   if {$best eq {}} {
-    error "picture: no free place for the caption $text"
+    error [format "picture: no free place within %.1f um of the cells of the caption %s" $reach $text]
   }
   lassign $best distance position anchor
+  puts [format "picture: caption %s placed %.1f um from its nearest cell" $text $distance]
   put_label {*}$position $anchor $color $text_size $text
 }
 
@@ -331,15 +341,17 @@ foreach mark $marks {
 
 # The gates are too small to see at this scale, so a square is drawn around
 # them, after the marked cells so that it stays on top. Their name is placed
-# before the captions of the marked cells, which can go further away.
+# before the captions of the marked cells, which have more cells to stand by.
 set gates {}
 foreach inst $insts {
   if {[string match "*u_gate_*" [$inst getName]]} {
     lappend gates $inst
   }
 }
-label_instances $gates "\u25a1" center red [expr {2 * $text_size}]
-caption_instances $gates "root gates" red
+if {$gates ne {}} {
+  label_instances $gates "\u25a1" center red [expr {2 * $text_size}]
+  caption_instances $gates "root gates" red
+}
 
 foreach mark $marks {
   lassign $mark marked text color
