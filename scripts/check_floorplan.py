@@ -630,6 +630,7 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
     beyond = 0
     worst = (-1.0, None, None, None)
     gaps = {}
+    centres = {}
     for name, component in components.items():
         master = component["master"]
         if name in spare_names or master.startswith(TAP_MASTERS) or master.startswith(FILL_MASTERS) \
@@ -638,6 +639,7 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
         cells += 1
         x0, y0, x1, y1 = box(component)
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        centres.setdefault((int(x // reach), int(y // reach)), []).append((x, y))
         ranked = nearest_groups(x, y, bins, reach, rings)
         if not ranked:
             fail("spare: no placed group")
@@ -660,6 +662,29 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
     else:
         note(f"spare: worst {message}")
     print(f"FIGURE {level}_spare_worst_reach_um {distance:.2f}")
+
+    # idle groups
+    # A group with no placed standard cell within the reach serves no cell, as along an edge or a
+    # memory. They are counted, not failed, because only a new placement can move them.
+    idle = []
+    for group, members in sorted(groups.items()):
+        boxes = [box(components[name]) for name in members.values()
+                 if components[name]["placed"] and components[name]["master"] in sizes]
+        if not boxes:
+            continue
+        gx0, gy0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        gx1, gy1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        served = any(min(max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1) for x0, y0, x1, y1 in boxes)
+                     <= reach + 1e-6
+                     for i in range(int((gx0 - reach) // reach), int((gx1 + reach) // reach) + 1)
+                     for j in range(int((gy0 - reach) // reach), int((gy1 + reach) // reach) + 1)
+                     for x, y in centres.get((i, j), ()))
+        if not served:
+            idle.append((group, gx0, gy0))
+    listed = ", ".join(f"{group} at ({x:.1f}, {y:.1f})" for group, x, y in idle[:4])
+    note(f"spare: {len(idle)} of {len(groups)} groups have no placed standard cell within {reach:.1f} um"
+         + (f": {listed}" + (f" and {len(idle) - 4} more" if len(idle) > 4 else "") if idle else ""))
+    print(f"FIGURE {level}_spare_groups_out_of_reach {len(idle)}")
 
     # count
     count = len(spare_names)
