@@ -157,7 +157,7 @@ LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
 OWN_CHECKS := scan-shift x-after-reset flat-timing register-skew hold-buffers power-ratio ungated-power figures-final
 SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 
-.PHONY: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS) setup-paths
 
 scan-shift: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_TOP_DIR)/final.v --lane-netlist $(LANE_DIR)/final.v \
@@ -200,6 +200,26 @@ flat-timing: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  VIEWS_FLAT_PORTS=$(FLAT_DIR)/$${mode}_$${tag}_lane_ports.tsv VIEWS_SDC=$(CHECK_SDC_DIR)/$(TOP)_$$mode.sdc \
 	  VIEWS_REPORTS=$(FLAT_DIR) $(PNR_TCL) scripts/lane_views.tcl $$log > /dev/null || status=1; \
 	  grep -h '^lane_views' $$log || status=1; \
+	done; done; exit $$status
+
+# The worst setup paths at SS, flat and in the lane alone under its own SDC, each
+# with the inputs of a gate timed switching together (the router's default, as
+# the flat check times them) and alone (as sign-off times them), with and without
+# the derates. SETUP_PATHS names pairs of pins, flat and in the lane, to report too.
+SETUP_PATHS_DIR := $(CHECKS_DIR)/setup_paths
+SETUP_PATHS_FLAT ?= u_lane0/conv_value[2]$$_DFFE_PP_/CLK u_lane0/mag[40]$$_DFFE_PP_/D
+SETUP_PATHS_LANE ?= conv_value[2]$$_DFFE_PP_/CLK mag[40]$$_DFFE_PP_/D
+
+setup-paths:
+	@status=0; for level in flat lane; do for inputs in joint alone; do \
+	  sdc=$(CHECK_SDC_DIR)/$(TOP)_func.sdc; named='$(SETUP_PATHS_FLAT)'; \
+	  test $$level = lane && { sdc=$(LANE_SDC_FUNC); named='$(SETUP_PATHS_LANE)'; }; \
+	  log=$(SETUP_PATHS_DIR)/$${level}_$$inputs.log; rm -f $$log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) TRACE_LEVEL=$$level TRACE_INPUTS=$$inputs \
+	  TRACE_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) TRACE_LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) TRACE_SDC=$$sdc \
+	  TRACE_PATHS="$$named" TRACE_REPORTS=$(SETUP_PATHS_DIR) \
+	  $(PNR_TCL) scripts/setup_paths.tcl $$log > /dev/null || status=1; \
+	  grep -h '^setup_paths' $$log || status=1; \
 	done; done; exit $$status
 
 # Register skew and arrival read the same sign-off files as flat timing, with
