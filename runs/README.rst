@@ -446,6 +446,16 @@ with the record.
      - not run
      - not run
      - ``own_checks_1_3.rst``
+   * - 34
+     - both, 1.3 (run 33's layouts)
+     - no build: the worst setup paths at SS traced flat and in the lane alone; the top's +13.5 ps is the weight apply's tree parting two levels higher than in 1.2, the flat +6.0 ps is the router's timer timing the sign bit's two inputs of each AO21 as switching together (+91.4 ps timed alone); 11 of 89 top spare groups and none of the lane's 15 have no placed cell within reach
+     - +13.5 ps (top), flat +6.0 ps (+13.5 ps with each input alone)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``34_setup_paths.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
