@@ -61,3 +61,28 @@ built = "build/stap/stap_bumps.toml"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is one 32-bit word, so the byte offset within a word is ignored as doc/interface.rst states"
+
+# The ECO starts from the routed 1.3 top and changes its metal alone.
+[frozen]
+start = "build/stap/final.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+except = ["spare_r00c04_aoi22", "spare_r00c04_inv_a", "spare_r00c04_inv_b", "spare_r00c04_nand2", "spare_r00c04_or2", "spare_r01c04_and2", "spare_r01c04_aoi22", "spare_r01c04_buf_a", "spare_r01c04_flop_a", "spare_r01c04_flop_b", "spare_r01c04_gate", "spare_r01c04_inv_a", "spare_r01c04_inv_b", "spare_r01c04_latch", "spare_r01c04_nand2", "spare_r01c04_nor2", "spare_r01c04_oai22", "spare_r01c04_or2",
+  "u_regs.rdata[6]$_DFFE_PP_", "u_regs.rdata[8]$_DFFE_PP_", "u_regs.irq$_DFF_P_", "u_regs.rdata[22]$_DFFE_PP_",
+  "u_regs.irq_enable[3]$_DFFE_PP_"]
+reason = "the refused-write flag is made in metal on the 1.3 spares: the spares in use change their pins, and the D pins of rdata[6], rdata[8] and irq and the scan inputs of the new flops' chain successors move to spare outputs"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
