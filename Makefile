@@ -307,10 +307,14 @@ figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 # parasitics are written from the final layouts by the open tools, as sign-off
 # reads and extracts them, and the constraints are evaluated on them at each
 # corner into plain SDC.
-RELEASES := 1.3
+RELEASES := 1.3 1.3.1
 RELEASE_LAYOUT_1.3 := $(TOP_DIR)
 RELEASE_CONSTRAINTS_1.3 := constraints
 RELEASE_SIGNOFF_1.3 := $(BUILD)/signoff/$(TOP)
+RELEASE_LAYOUT_1.3.1 := $(ECO_DIR)
+RELEASE_CONSTRAINTS_1.3.1 := $(ECO_SRC)/constraints
+RELEASE_SIGNOFF_1.3.1 := $(BUILD)/signoff/$(ECO)
+RELEASE_SPARES_IN_USE_1.3.1 := $(ECO_DIR)/5_final.record
 
 TOP_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -434,11 +438,12 @@ $(HANDOFF_DIR)/$(1)/$(TOP).gds: $(2)/final.gds $(2)/final.def $(LANE_DIR)/final.
 	@grep '^check_gds_cells' $(2)/gds_check.log
 	cp $$< $$@
 
-# The spare groups of both levels, with each lane's in die coordinates
-$(HANDOFF_DIR)/$(1)/$(TOP)_spares.tsv: $(2)/final.def $(LANE_DIR)/final.def scripts/spare_table.py
+# The spare groups of both levels, with each lane's in die coordinates and the spares that an ECO
+# took into use marked
+$(HANDOFF_DIR)/$(1)/$(TOP)_spares.tsv: $(2)/final.def $(LANE_DIR)/final.def scripts/spare_table.py $(RELEASE_SPARES_IN_USE_$(1))
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/spare_table.py --def $(2)/final.def --lane-def $(LANE_DIR)/final.def \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --out $$@
+	  $(addprefix --lef ,$(SPARE_LEFS)) $(addprefix --in-use ,$(RELEASE_SPARES_IN_USE_$(1))) --out $$@
 
 # Files of an earlier hand-off that this one no longer writes are removed.
 handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_NAMES))
@@ -543,7 +548,8 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check bench mutants coverage synth control-trunk control-check control-directed ci-layout early equiv-placed ci-settings
+CI_STEPS := model-check bench mutants coverage synth control-trunk control-check control-directed ci-layout early equiv-placed ci-settings \
+  eco-bench eco-mutants
 
 ci:
 	@passed=0; failed=0; \
@@ -575,9 +581,9 @@ ci-settings:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: all $(TOP_DIR)/stap_bumps.toml
+signoff: all $(TOP_DIR)/stap_bumps.toml eco-layout eco-synth
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -586,7 +592,7 @@ signoff: all $(TOP_DIR)/stap_bumps.toml
 	exit $$status
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/signoff
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(BUILD)/signoff
 
 # CONTROL GATE CHECKS
 # The control branch stops at idle. Both benches run the design beside a shadow whose

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the 1.1 testbench (the twelve runs of design.json, now tb/stap_tb.sv) and checks of the ECO's sign-off, all of which passed in the release run of 1.1. The release 1.2 plan, which rebuilds both levels with a control root gate and a short idle trunk, got the same review, and its findings are F1 and F2. The release 1.3 plan, which adds spare cells at both levels and sets the clock arrival by design, got the same review too, and its findings are G1 to G7.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. A second reading of the plan added the cases D1 to D5. Each finding below is fixed in the plan and in doc/spec.rst or doc/interface.rst. The last column names the testbench run (``+test=NAME`` in design.json) or flow run that covers it. The release 1.1 plan, which adds the interrupt output as an ECO on the routed 1.0 top, got the same review, and its findings are E1 to E5. Their last column names runs of the 1.1 testbench (the twelve runs of design.json, now tb/stap_tb.sv) and checks of the ECO's sign-off, all of which passed in the release run of 1.1. The release 1.2 plan, which rebuilds both levels with a control root gate and a short idle trunk, got the same review, and its findings are F1 and F2. The release 1.3 plan, which adds spare cells at both levels and sets the clock arrival by design, got the same review too, and its findings are G1 to G7. The release 1.3.1 plan, which adds the refused-write flag in metal alone on the 1.3 spares, got the same review, and its findings are H1 to H4.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - Each group holds an ``ICGx1`` and a ``DLLx1``. The hold-buffer count leaves out the spare cells and the clock pads.
      - own ``check-floorplan`` (spare list), own ``hold-buffers`` (by class)
+   * - H1
+     - In the 1.3 RTL ``STATUS[6]``, ``IRQ_ENABLE[6]`` and ``PARAM[8]`` are constant 0, so synthesis removed their terms and the D pins of the ``rdata[6]``, ``rdata[8]`` and ``irq`` registers have no tie cell in their cones. With only spare pins moving off tie nets, a read of ``STATUS`` returns 0 at bit 6 after a refused write, ``irq`` never rises for it, ``PARAM`` still reads 0x00000202, no new flop can join a chain, and equivalence with the patched RTL fails on three registers.
+     - serious
+     - The ECO lists the existing pins that move to spare outputs: the D pins of ``rdata[6]``, ``rdata[8]`` and ``irq``, and the scan input of each new flop's chain successor. The ``[frozen]`` table of ``signoff/stap_refused.toml`` excepts exactly those five registers and the spares in use.
+     - sign-off ``equiv`` and ``frozen`` of the ECO top, the ECO bench's ``REFUSED``, ``irq`` and ``PARAM`` cases on the ECO netlist (sign-off ``gatesim``), own ``scan-shift`` on the ECO top
+   * - H2
+     - The worst clock pin of 1.3 is at 59.1 ps at SS against 60 ps, on the output of a register-file clock gate. One more clock pin and about 10 um of route on such a net would take it to about 64 ps, and no cell can be resized in metal. The added load would also delay the flops already on that leaf.
+     - serious
+     - Each new clock connection is chosen before routing from its estimated slew and arrival at SS with the new pin and its route added. ``IRQ_ENABLE[6]`` joins the buffered leaf of the ``IRQ_ENABLE`` gate, and the flag's spare gate takes the ungated trunk leaf whose flop arrival comes nearest the ``cfg_clk`` mean, through the group's spare buffer. A leaf without margin stops the stage, and bit 6 would then go behind a spare gate on the leaf gate's enable net.
+     - own ``check-clock-slew`` and ``register-skew`` (nominal, scan neighbour and both means) on the ECO top
+   * - H3
+     - A GDS writer stamps the current time into its library and structure records, so a rebuilt 1.3 GDS would differ from run 33's in those bytes.
+     - not a fault
+     - None needed. The merge writes zero date stamps, and the 1.3 GDS files of runs 30, 32 and 33 are equal byte for byte.
+     - the hashes of the lane and 1.3 top GDS in the declaring run against run 33's
+   * - H4
+     - The 1.3.1 arrival target held both means only to windows around the designed 320 ps, so a ``core_clk`` mean of 325.5 ps after the ECO would pass it while over the 325 ps cap.
+     - minor
+     - The ``core_clk`` mean keeps both its 5 ps window and the 325 ps cap. The ``cfg_clk`` mean keeps its windows at SS and FF, new flops included.
+     - own ``register-skew`` on the ECO top

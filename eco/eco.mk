@@ -57,3 +57,4 @@ eco-mutants: $(ECO_SRC)/design.json
 eco-coverage: $(ECO_SRC)/design.json
 	$(SIGNOFF) run signoff/$(ECO).toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/$(ECO).coverage
 include eco/layout.mk
+include eco/checks.mk
