@@ -102,7 +102,9 @@ def read_def(path):
         if not match:
             continue
         name, rest = match.groups()
-        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+        # The terms stop at the first option, so a routed net's points are not read as pins.
+        terms = re.split(r"\s\+\s", rest, maxsplit=1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", terms)
     design["nets"] = nets
     design["special_layers"] = {}
     for entry in section(text, "SPECIALNETS").split(";\n"):
