@@ -387,7 +387,7 @@ def check_layers(level, target, settings, design):
          f"{', '.join(sorted(set().union(*design['special_layers'].values())))}")
 
 
-def check_scan(level, target, settings, design):
+def check_scan(level, target, settings, design, in_use=frozenset()):
     nets = design["nets"]
     components = design["components"]
     pin_net = {}
@@ -400,7 +400,7 @@ def check_scan(level, target, settings, design):
             if inst == "PIN":
                 port_net[pin] = net
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    spare_flops = {n for n in flops if SPARE_NAME.fullmatch(unescape(n))}
+    spare_flops = {n for n in flops if SPARE_NAME.fullmatch(unescape(n)) and unescape(n) not in in_use}
     repeaters = {n for n, c in components.items() if re.match(r"(BUF|INV|HB|CKINV)", c["master"])}
 
     # Repair may put buffers and inverter pairs on the enable and between chain elements,
@@ -518,13 +518,16 @@ def spare_groups(design, roles):
     return groups
 
 
-def check_spare_ties(spare, groups, design, lef_pins):
+# A spare with any pin off its tied state is in use. Spares listed as in use may keep some inputs on
+# their group's tie nets and drive any net, and every other spare is judged as placed.
+def check_spare_ties(spare, groups, design, lef_pins, in_use=None):
     components = design["components"]
     pin_net = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
             pin_net[(inst, pin)] = net
     faults = []
+    used = set()
     for group, members in sorted(groups.items()):
         high, low = f"{group}_high", f"{group}_low"
         expected = {}
@@ -540,6 +543,16 @@ def check_spare_ties(spare, groups, design, lef_pins):
                     expected[(name, pin)] = high if role == "tie_high" else low
                 else:
                     expected[(name, pin)] = None
+        free = set()
+        for role, name in members.items():
+            pins = [key for key in expected if key[0] == name]
+            if role in ("tie_high", "tie_low") or all(pin_net.get(key) == expected[key] for key in pins):
+                continue
+            used.add(name)
+            if in_use is not None and unescape(name) in in_use:
+                free.update(key for key in pins if lef_pins[components[name]["master"]][key[1]] == "INPUT")
+                for key in pins:
+                    del expected[key]
         for (inst, pin), net in sorted(expected.items()):
             actual = pin_net.get((inst, pin))
             if actual != net:
@@ -549,14 +562,11 @@ def check_spare_ties(spare, groups, design, lef_pins):
             if net not in design["nets"]:
                 faults.append(f"{group} has no net {net}")
                 continue
-            others = [f"{unescape(inst)}/{pin}" for inst, pin in design["nets"][net] if expected.get((inst, pin)) != net]
+            others = [f"{unescape(inst)}/{pin}" for inst, pin in design["nets"][net]
+                      if expected.get((inst, pin)) != net and (inst, pin) not in free]
             if others:
                 faults.append(f"{net} also reaches {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else ""))
-    for fault in faults[:5]:
-        fail(f"spare: {fault}")
-    if len(faults) > 5:
-        fail(f"spare: {len(faults) - 5} more tie faults")
-    return not faults
+    return faults, used
 
 
 # Nearest two groups of a point, by Manhattan distance to their member cells' boxes. The boxes are
@@ -579,7 +589,51 @@ def nearest_groups(x, y, bins, size, rings):
     return ranked
 
 
-def check_spares(level, settings, design, sizes, lef_pins, gap_path):
+# Logic roles of a group, for the reach of the spares left. The tie cells are left out, since they
+# stay the group's constants. Roles that differ only in a last letter (inv_a and inv_b, buf_a and
+# buf_b, hold_a and hold_b, flop_a and flop_b) are one logic role, kept while either cell is unused.
+def logic_role(role):
+    return re.sub(r"_[a-z]$", "", role)
+
+
+# The ECO's record names each spare in use on a line: cell, name, group, role, master (tab-separated).
+def read_record(path):
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.startswith("cell"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5 or fields[0] != "cell":
+            fail(f"spare: cannot read line {number} of {path}: {line.strip()}")
+            return None
+        name, group, role, master = fields[1:]
+        if listed.get(name, (group, role, master)) != (group, role, master):
+            fail(f"spare: {path} lists {name} twice, as {' '.join(listed[name])} and {group} {role} {master}")
+            return None
+        listed[name] = (group, role, master)
+    if not listed:
+        fail(f"spare: {path} lists no spare cell in use")
+        return None
+    return listed
+
+
+def check_record(listed, groups, design):
+    components = design["components"]
+    spares = {unescape(name): (group, role) for group, members in groups.items() for role, name in members.items()}
+    names = {unescape(name): name for name in components}
+    for name, (group, role, master) in sorted(listed.items()):
+        if name not in spares:
+            fail(f"spare: the record names {name}, which is no spare cell of the layout")
+            continue
+        if spares[name] != (f"spare_{group}", role):
+            fail(f"spare: the record gives {name} group {group} and role {role}")
+        if role in ("tie_high", "tie_low"):
+            fail(f"spare: the record takes the tie cell {name} into use")
+        if components[names[name]]["master"] != master:
+            fail(f"spare: the record gives {name} as {master}, the layout holds {components[names[name]]['master']}")
+
+
+def check_spares(level, settings, design, sizes, lef_pins, gap_path, listed=None):
     spare = spare_settings(settings)
     if spare is None:
         return
@@ -605,7 +659,33 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
     if incomplete > 5:
         fail(f"spare: {incomplete - 5} more groups with a wrong mix")
 
-    ties = check_spare_ties(spare, groups, design, lef_pins)
+    # spares in use
+    if listed is not None:
+        check_record(listed, groups, design)
+    faults, used = check_spare_ties(spare, groups, design, lef_pins, set(listed) if listed is not None else None)
+    if listed is not None:
+        for name in sorted(used):
+            if unescape(name) not in listed:
+                fail(f"spare: {unescape(name)} is in use but not in the record")
+        for name in sorted(set(listed) - {unescape(name) for name in used}):
+            fail(f"spare: {name} is listed in use but still on its ties")
+    for fault in faults[:5]:
+        fail(f"spare: {fault}")
+    if len(faults) > 5:
+        fail(f"spare: {len(faults) - 5} more tie faults")
+    ties = not faults
+
+    # groups left
+    serving = set(groups)
+    if listed is not None:
+        logic_roles = {logic_role(role) for role in roles if role not in ("tie_high", "tie_low")}
+        for group, members in sorted(groups.items()):
+            left = {logic_role(role) for role, name in members.items() if name not in used}
+            lacking = sorted(logic_roles - left)
+            if lacking:
+                serving.discard(group)
+                note(f"spare: {group} has no unused {', '.join(lacking)}")
+        note(f"spare: {len(serving)} of {len(groups)} groups keep every logic role ({', '.join(sorted(logic_roles))})")
 
     # reach
     def box(component):
@@ -617,8 +697,14 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
 
     reach = spare["reach"]
     spare_names = {name for members in groups.values() for name in members.values()}
+
+    # On a final layout the clock tree and the hold and repair buffers count as placed cells, as the
+    # placement's buffers do on the placed layout, and so do the spares in use.
+    left_out = spare_names - used if listed is not None else spare_names
     bins = {}
     for group, members in groups.items():
+        if group not in serving:
+            continue
         for name in members.values():
             if not components[name]["placed"] or components[name]["master"] not in sizes:
                 continue
@@ -635,7 +721,7 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
     centres = {}
     for name, component in components.items():
         master = component["master"]
-        if name in spare_names or master.startswith(TAP_MASTERS) or master.startswith(FILL_MASTERS) \
+        if name in left_out or master.startswith(TAP_MASTERS) or master.startswith(FILL_MASTERS) \
                 or not STANDARD_CELL.search(master) or not component["placed"] or master not in sizes:
             continue
         cells += 1
@@ -644,7 +730,7 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
         centres.setdefault((int(x // reach), int(y // reach)), []).append((x, y))
         ranked = nearest_groups(x, y, bins, reach, rings)
         if not ranked:
-            fail("spare: no placed group")
+            fail("spare: no placed group" if listed is None else "spare: no group keeps every logic role")
             return
         nearest, distance = ranked[0]
         beyond += distance > reach + 1e-6
@@ -657,13 +743,19 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
         fail("spare: no placed standard cells")
         return
     distance, name, (x, y), nearest = worst
-    message = (f"reach {distance:.2f} um (limit {reach:.1f}) from {unescape(name)} at ({x:.2f}, {y:.2f}) to {nearest},"
+    kind = "reach" if listed is None else "reach of the spares left"
+    message = (f"{kind} {distance:.2f} um (limit {reach:.1f}) from {unescape(name)} at ({x:.2f}, {y:.2f}) to {nearest},"
                f" {beyond} of {cells} cells beyond")
     if beyond:
         fail(f"spare: {message}")
     else:
         note(f"spare: worst {message}")
-    print(f"FIGURE {level}_spare_worst_reach_um {distance:.2f}")
+    if listed is None:
+        print(f"FIGURE {level}_spare_worst_reach_um {distance:.2f}")
+    else:
+        print(f"FIGURE {level}_spare_left_worst_reach_um {distance:.2f}")
+        print(f"FIGURE {level}_spare_left_cells_beyond {beyond}")
+        print(f"FIGURE {level}_spare_left_groups {len(serving)}")
 
     # idle groups
     # A group with no placed standard cell within the reach serves no cell, as along an edge or a
@@ -683,27 +775,45 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path):
                      for x, y in centres.get((i, j), ()))
         if not served:
             idle.append((group, gx0, gy0))
-    listed = ", ".join(f"{group} at ({x:.1f}, {y:.1f})" for group, x, y in idle[:4])
+    named = ", ".join(f"{group} at ({x:.1f}, {y:.1f})" for group, x, y in idle[:4])
     note(f"spare: {len(idle)} of {len(groups)} groups have no placed standard cell within {reach:.1f} um"
-         + (f": {listed}" + (f" and {len(idle) - 4} more" if len(idle) > 4 else "") if idle else ""))
+         + (f": {named}" + (f" and {len(idle) - 4} more" if len(idle) > 4 else "") if idle else ""))
     print(f"FIGURE {level}_spare_groups_out_of_reach {len(idle)}")
 
     # count
     count = len(spare_names)
-    share = 100.0 * count / (cells + count) if cells + count else 0.0
-    note(f"spare: {len(groups)} groups of {len(roles)} cells, {count} spare cells, {share:.2f}% of {cells + count} placed"
-         f" standard cells, taps left out; mix {'right' if not incomplete else 'wrong'}, ties"
-         f" {'right' if ties else 'wrong'}")
+    others = cells - len(spare_names - left_out)
+    share = 100.0 * count / (others + count) if others + count else 0.0
+    note(f"spare: {len(groups)} groups of {len(roles)} cells, {count} spare cells, {share:.2f}% of {others + count} placed"
+         f" standard cells, taps {'left out' if listed is None else 'and fill left out'};"
+         f" mix {'right' if not incomplete else 'wrong'}, ties {'right' if ties else 'wrong'}")
     print(f"FIGURE {level}_spare_groups {len(groups)}")
     print(f"FIGURE {level}_spare_cells {count}")
     print(f"FIGURE {level}_spare_share_pct {share:.2f}")
+
+    # in use
+    if listed is not None:
+        by_group = {}
+        by_role = {}
+        for group, members in sorted(groups.items()):
+            for role, name in members.items():
+                if name in used:
+                    by_group[group] = by_group.get(group, 0) + 1
+                    by_role[role] = by_role.get(role, 0) + 1
+        note(f"spare: {len(used)} spares in use, " + ", ".join(f"{count} of {group}" for group, count in by_group.items()))
+        print(f"FIGURE {level}_spares_in_use {len(used)}")
+        for group, count in by_group.items():
+            print(f"FIGURE {level}_spares_in_use_group_{group} {count}")
+        for role in roles:
+            if role in by_role:
+                print(f"FIGURE {level}_spares_in_use_role_{role} {by_role[role]}")
 
     # The group whose removal leaves the farthest cell is named, and a copy of the layout without it
     # is written for the check to fail on.
     if not gaps:
         return
     group, (gap, name) = max(gaps.items(), key=lambda item: item[1][0])
-    note(f"spare: without {group} the worst reach would be {gap:.2f} um, at {unescape(name)}")
+    note(f"spare: without {group} the worst {kind} would be {gap:.2f} um, at {unescape(name)}")
     if gap_path:
         write_without_group(design["path"], gap_path, group)
         note(f"spare: {gap_path} holds the layout without {group}")
@@ -749,6 +859,7 @@ def main():
     parser.add_argument("--start-def", help="the netlist that sized the outline, default BUILD/3_scan.def")
     parser.add_argument("--gap-def", help="write here a copy of the placed DEF without the spare group whose removal"
                         " leaves the widest gap")
+    parser.add_argument("--in-use", help="the ECO's record of the spares in use, which --def is judged with")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -759,7 +870,7 @@ def main():
     lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeregfile_64x64")]
     if args.level == "stap":
         lefs.append(os.path.join(os.path.dirname(os.path.normpath(args.build)), "stap_cov_lane", "stap_cov_lane.lef"))
-    for path in [settings_path, placed_path, scan_path] + lefs:
+    for path in [settings_path, placed_path, scan_path] + lefs + ([args.in_use] if args.in_use else []):
         if not os.path.exists(path):
             print(f"FAIL missing input {path}")
             return 1
@@ -773,6 +884,10 @@ def main():
     settings = read_settings(settings_path)
     placed = read_def(placed_path)
     scan = read_def(scan_path)
+    listed = read_record(args.in_use) if args.in_use else None
+    if args.in_use and listed is None:
+        print(f"check_floorplan: {args.level} FAILED, {len(failures)} faults")
+        return 1
     check_outline(args.level, target, scan, placed, sizes, args.build)
     check_placement(placed)
     check_keep_outs(target, placed, sizes)
@@ -780,8 +895,8 @@ def main():
     check_boundary_flops(target, placed)
     check_macros(args.level, placed, sizes)
     check_layers(args.level, target, settings, placed)
-    check_scan(args.level, target, settings, placed)
-    check_spares(args.level, settings, placed, sizes, lef_pins, args.gap_def)
+    check_scan(args.level, target, settings, placed, set(listed or ()))
+    check_spares(args.level, settings, placed, sizes, lef_pins, args.gap_def, listed)
     if args.gap_def and not os.path.exists(args.gap_def):
         fail(f"spare: no layout written without a group to {args.gap_def}")
     print(f"check_floorplan: {args.level} {'FAILED' if failures else 'passed'}, {len(failures)} faults")
