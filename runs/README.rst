@@ -456,6 +456,16 @@ with the record.
      - not run
      - not run
      - ``34_setup_paths.rst``
+   * - 36
+     - top, 1.3.1 (the ECO's final layout)
+     - no build: the floorplan check judges a final layout with spares in use against the ECO's record; the 18 spares in use are exactly those listed, and the reach of the spares left fails at 25.89 um with 1,155 of 43,845 cells beyond, because the two groups taken into use have no unused inverter (listed miss)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``36_eco_floorplan.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
