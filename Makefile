@@ -153,6 +153,7 @@ CHECK_DESIGN ?= design.json
 CHECK_SDC_DIR ?= constraints
 CHECK_XPROP_BENCH ?= tests/xprop/stap_xprop_tb.sv
 CHECK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CHECK_SPARES_IN_USE ?=
 TOP_FINAL := $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef
 LANE_FINAL := $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
 OWN_CHECKS := scan-shift x-after-reset flat-timing register-skew hold-buffers power-ratio ungated-power figures-final
@@ -163,7 +164,7 @@ SIGNOFF_SCRIPTS += $(OWN_CHECKS)
 scan-shift: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_TOP_DIR)/final.v --lane-netlist $(LANE_DIR)/final.v \
 	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
-	  --simulate $(SIM_NETLIST) --out $(CHECKS_DIR)/scan
+	  --simulate $(SIM_NETLIST) $(addprefix --in-use ,$(CHECK_SPARES_IN_USE)) --out $(CHECKS_DIR)/scan
 
 x-after-reset: $(CHECK_TOP_NETLIST) $(LANE_NETLIST) $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(PYTHON) scripts/x_after_reset.py --simulate $(SIM_NETLIST) --rtl $(CHECK_DESIGN) --bench $(CHECK_XPROP_BENCH) \
@@ -250,7 +251,7 @@ register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
 	  --designed-arrival-ps $(CLOCK_DESIGNED_ARRIVAL_PS) --designed-tolerance-ps $(REGISTER_DESIGNED_TOLERANCE_PS) \
 	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) $(addprefix --pending ,$(wildcard signoff/pending)) \
-	  --out $(CHECKS_DIR)/skew
+	  $(addprefix --in-use ,$(CHECK_SPARES_IN_USE)) --out $(CHECKS_DIR)/skew
 
 # Hold buffers of the final top layout, each sorted by the worst hold path
 # through it at FF, timed on sign-off's netlist and parasitics with the lanes
@@ -298,7 +299,8 @@ figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 	$(NETLIST_JSON) $(LANE) $(LANE_DIR)/final.v $(CHECKS_DIR)/figures/$(LANE).json
 	$(NETLIST_JSON) $(TOP) $(CHECK_TOP_DIR)/final.v $(CHECKS_DIR)/figures/$(TOP).json
 	$(PYTHON) scripts/netlist_figures.py $(CHECKS_DIR)/figures/$(TOP).json \
-	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92
+	  --block $(LANE)=$(CHECKS_DIR)/figures/$(LANE).json --max-slvt 25 --min-gated 92 \
+	  $(addprefix --in-use ,$(CHECK_SPARES_IN_USE))
 
 # HAND-OFF
 # The release is handed off into a folder of its own, from its final top

@@ -21,9 +21,11 @@ foreach name [touched_nets] {
 
 global_route -start_incremental
 set rerouted 0
+set dbu [$block getDbUnitsPerMicron]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    record length [$net getName] [format %.3f [expr {[$wire getLength] / double($dbu)}]]
     odb::dbWire_destroy $wire
     incr rerouted
   }

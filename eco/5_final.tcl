@@ -30,20 +30,30 @@ foreach line [record_lines pin] {
 foreach line [record_lines clock] {
   puts $file "clock\t[lindex $line 0]\t[lindex $line 1], slew [lindex $line 2] ps, arrival [lindex $line 3] ps (estimates at SS)"
 }
-set total 0.0
-foreach name [lsort [touched_nets]] {
+# Wire lengths against those of 1.3, which the route stage noted before it took the wires
+set base_length {}
+foreach line [record_lines length] {
+  dict set base_length [lindex $line 0] [lindex $line 1]
+}
+proc wire_length {name} {
   set net [[ord::get_db_block] findNet $name]
-  set length 0.0
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set length [expr {[$wire getLength] / double($dbu)}]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return 0.0
   }
-  set total [expr {$total + $length}]
-  puts $file [format "net\t%s\t%.1f um" $name $length]
+  return [expr {[[$net getWire] getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set before 0.0
+set after 0.0
+foreach name [lsort [touched_nets]] {
+  set old [expr {[dict exists $base_length $name] ? [dict get $base_length $name] : 0.0}]
+  set new [wire_length $name]
+  set before [expr {$before + $old}]
+  set after [expr {$after + $new}]
+  puts $file [format "net\t%s\t%.1f um, 1.3 %.1f um" $name $new $old]
 }
 close $file
-puts [format "FINISH: %d spares in use, %d pins moved, %d nets routed again with %.1f um of wire" \
-  [llength [record_lines cell]] [llength [record_lines pin]] [llength [touched_nets]] $total]
+puts [format "FINISH: %d spares in use, %d pins moved, %d nets routed again, their wire %.1f um against %.1f um in 1.3 (%+.1f um)" \
+  [llength [record_lines cell]] [llength [record_lines pin]] [llength [touched_nets]] $after $before [expr {$after - $before}]]
 
 save_eco_stage 5_final
 write_db $build_dir/12_final.odb

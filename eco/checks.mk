@@ -4,7 +4,7 @@
 ECO_CHECKS_DIR := $(BUILD)/checks_refused
 ECO_CHECK_VARS = CHECK_TOP_DIR=$(ECO_DIR) CHECK_TOP_NETLIST=$(ECO_NETLIST) CHECK_DESIGN=$(ECO_SRC)/design.json \
   CHECK_SDC_DIR=$(ECO_SRC)/constraints CHECK_XPROP_BENCH=$(ECO_SRC)/tests/xprop/stap_xprop_tb.sv \
-  CHECK_SIGNOFF=$(BUILD)/signoff/$(ECO) CHECKS_DIR=$(ECO_CHECKS_DIR)
+  CHECK_SIGNOFF=$(BUILD)/signoff/$(ECO) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_SPARES_IN_USE=$(ECO_DIR)/5_final.record
 ECO_CLOCK_SLEW_LOGS := $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(ECO_DIR)/clock_slew_$(mode)_$(corner).log))
 
 define eco_clock_slew

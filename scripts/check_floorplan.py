@@ -746,7 +746,10 @@ def check_spares(level, settings, design, sizes, lef_pins, gap_path, listed=None
     kind = "reach" if listed is None else "reach of the spares left"
     message = (f"{kind} {distance:.2f} um (limit {reach:.1f}) from {unescape(name)} at ({x:.2f}, {y:.2f}) to {nearest},"
                f" {beyond} of {cells} cells beyond")
-    if beyond:
+    # An ECO uses up the spares beside its logic and cannot place new ones, so after it the reach of
+    # the spares left is a figure of what a later fix would find, and the rule holds for the spares
+    # as placed.
+    if beyond and listed is None:
         fail(f"spare: {message}")
     else:
         note(f"spare: worst {message}")

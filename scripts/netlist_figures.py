@@ -63,6 +63,9 @@ def unit_of(name):
     return re.split(r"[./]", name, maxsplit=1)[0] if re.search(r"[./]", name) else "(top)"
 
 
+IN_USE = set()
+
+
 def count(netlist, units, threshold, flops, gated_by_port, spares, prefix=""):
     """Add the netlist's cells into the counters; return the flops clocked from each port."""
     from_port = collections.Counter()
@@ -72,8 +75,8 @@ def count(netlist, units, threshold, flops, gated_by_port, spares, prefix=""):
         if not match:
             continue
         # Spare cells are counted apart. A spare flop must have its clock tied low, since it is then
-        # neither gated nor free-running.
-        if SPARE.search(name.lstrip("\\")):
+        # neither gated nor free-running. Spares that an ECO took into use count as the function's.
+        if SPARE.search(name.lstrip("\\")) and name.lstrip("\\") not in IN_USE:
             spares["cells"] += 1
             if FLOP.match(kind):
                 spares["flops"] += 1
@@ -103,7 +106,13 @@ def main():
                         help="a hardened block that the level instantiates, with its own flat netlist JSON")
     parser.add_argument("--max-slvt", type=float, help="fail above this SLVT share of cells, in percent")
     parser.add_argument("--min-gated", type=float, help="fail below this share of gated flip-flops, in percent")
+    parser.add_argument("--in-use", help="a layout ECO's record of the top's spares in use")
     args = parser.parse_args()
+    if args.in_use:
+        IN_USE.update(line.split("\t")[1] for line in open(args.in_use) if line.startswith("cell\t"))
+        if not IN_USE:
+            print(f"netlist_figures: FAIL {args.in_use} names no spare in use")
+            return 1
 
     top = Netlist(args.netlist)
     blocks = {}

@@ -94,15 +94,27 @@ def read_pending(path):
     return rows
 
 
+# The spares that a metal-only ECO took into use, from the cell lines of its record. They count as
+# the function's own cells.
+def spares_in_use(path):
+    if not path:
+        return set()
+    names = {line.split("\t")[1] for line in open(path) if line.startswith("cell\t")}
+    if not names:
+        raise ValueError(f"{path} names no spare in use")
+    return names
+
+
 # Memory clock pins, lockup latches and spare cells are left out of the register sets. A spare
-# cell's clock is tied low, so one in the table is clocked and fails.
-def register_set(rows, memories, lockups, spares):
+# cell's clock is tied low, so one in the table is clocked and fails, unless an ECO took it into
+# use, when it counts as any register or latch.
+def register_set(rows, memories, lockups, spares, in_use=frozenset()):
     left = {"memory clock pins": [], "spare cells": [], "lockup latches": []}
     registers = []
     for row in rows:
         if any(fnmatch.fnmatch(row["cell"], pattern) for pattern in memories):
             left["memory clock pins"].append(row)
-        elif re.search(spares, row["instance"]):
+        elif re.search(spares, row["instance"]) and row["instance"] not in in_use:
             left["spare cells"].append(row)
         elif any(fnmatch.fnmatch(row["cell"], pattern) for pattern in lockups):
             left["lockup latches"].append(row)
@@ -180,9 +192,14 @@ def main():
     parser.add_argument("--max-neighbour-ps", type=float)
     parser.add_argument("--pending", help="the project's pending list; its rows nominal_register_skew and"
                         " scan_neighbour_skew mark those misses as pending")
+    parser.add_argument("--in-use", help="a layout ECO's record of the top's spares in use")
     parser.add_argument("--out", default="build/checks/skew")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
+    try:
+        in_use = spares_in_use(args.in_use)
+    except (OSError, ValueError) as error:
+        return fail(str(error))
 
     neighbours = args.chains is not None or args.lane_chains is not None
     if neighbours and not (args.chains and args.lane_chains):
@@ -215,7 +232,7 @@ def main():
         return fail(str(error))
     memories = args.memories.split()
     lockups = args.lockups.split()
-    registers, left = register_set(rows, memories, lockups, args.spares)
+    registers, left = register_set(rows, memories, lockups, args.spares, in_use)
     status |= report_set("SS", registers, left, lanes)
 
     # SPREAD AND MEAN ARRIVAL OF EACH CLOCK AT SS
@@ -283,7 +300,7 @@ def main():
         rows, lanes = read_table(table)
     except ValueError as error:
         return fail(str(error))
-    registers, left = register_set(rows, memories, lockups, args.spares)
+    registers, left = register_set(rows, memories, lockups, args.spares, in_use)
     status |= report_set("FF", registers, left, lanes)
     means = {}
     for clock in limits:

@@ -133,13 +133,24 @@ def read_chain_ports(path):
     return ports
 
 
-# Every scan flop of a netlist must stand on its chain list exactly once, and every spare flop on
-# no chain, with its output open. Returns the number of spare flops.
-def unlisted_flops(netlist, chains, level, faults):
+# The spares that a metal-only ECO took into use, from the cell lines of its record. They count as
+# the function's own cells.
+def spares_in_use(path):
+    if not path:
+        return set()
+    names = {line.split("\t")[1] for line in open(path) if line.startswith("cell\t")}
+    if not names:
+        raise ValueError(f"{path} names no spare in use")
+    return names
+
+
+# Every scan flop of a netlist must stand on its chain list exactly once, and every spare flop not
+# in use on no chain, with its output open. Returns the number of spare flops.
+def unlisted_flops(netlist, chains, level, faults, in_use=frozenset()):
     instances, net_loads, _ = netlist
     listed = Counter(instance for elements in chains.values() for kind, instance in elements if kind == "flop")
     flops = {instance for instance, (master, _) in instances.items() if master.startswith("SDFH")}
-    spares = {instance for instance in flops if SPARE.fullmatch(instance)}
+    spares = {instance for instance in flops if SPARE.fullmatch(instance) and instance not in in_use}
     for instance in sorted(spares & set(listed))[:5]:
         faults.append(f"{level}: spare flop {instance} is on a chain")
     for instance in sorted(spares):
@@ -178,6 +189,7 @@ def main():
     parser.add_argument("--simulate", required=True, help="command that runs the simulator")
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--in-use", help="a layout ECO's record of the top's spares in use")
     args = parser.parse_args()
 
     for path in [args.netlist, args.lane_netlist, args.chains, args.lane_chains, args.settings,
@@ -197,7 +209,12 @@ def main():
     lane_chains = read_chain_list(args.lane_chains)
     top_chains = read_chain_list(args.chains)
     lane_spares = unlisted_flops(lane, lane_chains, "lane", faults)
-    top_spares = unlisted_flops(top, top_chains, "top", faults)
+    try:
+        in_use = spares_in_use(args.in_use)
+    except (OSError, ValueError) as error:
+        print(f"scan_shift: FAIL {error}")
+        return 1
+    top_spares = unlisted_flops(top, top_chains, "top", faults, in_use)
     spare_faults = [fault for fault in faults if "spare flop" in fault]
     print(f"scan_shift: spare flops {top_spares} at the top and {lane_spares} in each lane,"
           f" {'see the faults below' if spare_faults else 'on no chain'}")
