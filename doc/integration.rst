@@ -487,3 +487,12 @@ Software takes the interrupt as follows:
 #. Write the bits that were read back to ``STATUS`` (write 1 to clear).
 
 ``irq`` is low one ``cfg_clk`` cycle after the response to that write is given, unless a new enabled flag was set in the meantime, in which case it stays high and the handler runs again. Note that ``DONE`` can already be set when the interrupt is first enabled, because the core sets it on leaving reset. Software that wants only later completions writes 1 to ``STATUS[5]`` before it enables ``DONE``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds the refused-write flag ``STATUS[6]`` (``REFUSED``) and its enable ``IRQ_ENABLE[6]`` in metal alone on the routed 1.3 top (doc/spec.rst, "Refused writes"). ``PARAM`` reads 0x00000302, register map version 3, so software can tell the two releases apart by that read. Every cell, pin, port budget, view format and base layer of 1.3 is unchanged. The views of 1.3.1 are in ``build/handoff/1.3.1``, written by ``make handoff`` from the ECO's layout, and ``make handoff-check`` times them against the ECO's sign-off.
+
+Software takes the new flag as the others: it enables bit 6 of ``IRQ_ENABLE``, reads ``STATUS`` when ``irq`` is high, and writes 1 to bit 6 to clear it. A read of ``STATUS`` on the edge that takes a refused write returns the flag from before that write.
+
+The ECO took 18 spares of two top-level groups into use (``spare_r01c04`` and ``spare_r00c04``, beside the register file), so 1,673 spare cells remain at the top and 285 in each lane. ``build/handoff/1.3.1/stap_spares.tsv`` marks each spare in use with ``*``. Both groups gave up their inverters, so a later fix beside the register file finds the nearest group with every kind of spare up to 25.9 um away, against the 15 um reach of the groups as placed (the floorplan check of the ECO layout, run 36).

@@ -432,4 +432,79 @@ While ``cfg_rst_n`` is low, ``irq`` is forced low at once by the asynchronously 
 Releases
 ~~~~~~~~
 
-Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. Release 1.3 rebuilds both levels from the 1.2 RTL with the spare cells and the designed clock arrival, on the same die, macro places and pin order. The README's table of releases says how each one is rebuilt.
+Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. Release 1.3 rebuilds both levels from the 1.2 RTL with the spare cells and the designed clock arrival, on the same die, macro places and pin order. Release 1.3.1 adds the refused-write flag in metal alone on the routed 1.3 top ("Refused writes" below). The README's table of releases says how each one is rebuilt.
+
+Refused writes
+--------------
+
+The register file answers a write that it refuses with ``SLVERR`` or ``DECERR``, and an interconnect that drops write responses leaves software with no record of it. Release 1.3.1 adds a sticky flag for such writes and an interrupt enable for it. The cycle-level rules are in doc/interface.rst.
+
+* ``STATUS[6]`` (``REFUSED``) is set by every write answered ``SLVERR`` or ``DECERR``, on the edge that takes the write, and is cleared by writing 1 to bit 6 with ``wstrb[0]`` high. ``cfg_rst_n`` clears it and ``core_rst_n`` keeps it. A write to ``STATUS`` is never refused, so a set and a clear never meet.
+* ``IRQ_ENABLE[6]`` enables it onto ``irq``, and bits [31:7] read 0.
+* ``PARAM[15:8]``, the register map version, reads 3.
+
+Metal-only build
+~~~~~~~~~~~~~~~~
+
+The 1.3 RTL, constraints, flow and layouts stay as they are, and ``make`` rebuilds them byte for byte. The RTL, testbench and model changes are patches in ``eco/`` that make applies to a copy of the sources in ``build/stap_refused/src``. The patched RTL is synthesised only as the reference of the equivalence check. The layout change is a set of stages in ``eco/`` on the routed 1.3 top database (``build/stap/12_final.odb``), which adds, removes, moves and resizes no cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``1_logic``
+     - Takes spares into use, moves the listed pins, and joins the new flops to the ``cfg`` chain.
+   * - ``2_clocks``
+     - Chooses and connects each new clock pin on its estimated slew and arrival at SS.
+   * - ``3_route``
+     - Removes the wires of every net whose pins changed, and routes those nets again with the global and detailed router in incremental mode.
+   * - ``4_repair``
+     - Times the routed ECO at SS and FF on extracted wires. Setup below 0, hold below the 1.3 flow's 5 ps ECO margin, or a slew or load over its limit stops the stage, since only spares and routing may mend them.
+   * - ``5_final``
+     - Checks the routing and the supplies, and writes the final database, DEF, netlist, parasitics and the ECO's summary (``eco_summary.tsv``).
+
+Each stage picks its nets by query of the 1.3 netlist: register pins by register name (``pin_net``), a reset branch of the wanted polarity nearest the spares by walking the reset tree from ``u_cfg_reset.logic_second``, and the decoded words by net name, each checked against the cell that drives it (``driven_net``). A spare group is chosen as the nearest to the centre of the cells that its logic connects, among the groups that still have every role it needs.
+
+The new logic uses 18 spares of two groups. The flag and the enable bit come from ``spare_r01c04`` (at x = 134 um, y = 14 um, beside the ``IRQ_ENABLE`` flops), and the read data terms from ``spare_r00c04`` (at x = 118 um, y = 3 um, beside ``rdata[6]`` and ``rdata[8]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Logic
+   * - ``REFUSED`` flop
+     - ``flop_a``, ``gate``, ``buf_a``, ``inv_a``, ``inv_b``, ``nand2``, ``aoi22``, ``nor2`` of ``spare_r01c04``
+     - Behind the spare gate, enabled by every taken write and by the reset (the enable of the response codes). Its data is 0 in reset, else 1 for an error response, else the flag less a clear of bit 6.
+   * - ``IRQ_ENABLE[6]``
+     - ``flop_b``, ``and2`` of ``spare_r01c04``
+     - On the ``IRQ_ENABLE`` gate's buffered leaf. Its data is ``w_data[6]`` and not reset, as for bits [5:0].
+   * - ``irq``
+     - ``or2``, ``oai22`` of ``spare_r01c04``
+     - The 1.3 term, or not in reset with ``REFUSED`` and ``IRQ_ENABLE[6]`` both set.
+   * - ``rdata[6]``, ``rdata[8]``
+     - ``inv_a``, ``inv_b``, ``aoi22``, ``nand2``, ``or2`` of ``spare_r00c04``
+     - ``rdata[6]`` adds ``REFUSED`` on a ``STATUS`` read and ``IRQ_ENABLE[6]`` on an ``IRQ_ENABLE`` read, and ``rdata[8]`` the version bit on a ``PARAM`` read.
+   * - ``cfg`` chain
+     - ``latch`` of ``spare_r01c04``
+     - The lockup latch after the ``REFUSED`` flop, on that flop's clock.
+
+The resets of the new flops are in their data logic, as in the RTL, so that equivalence pairs them with the patched RTL and both are known after reset.
+
+Five pins of the 1.3 netlist move to spare outputs, because synthesis removed the constant terms of ``STATUS[6]``, ``IRQ_ENABLE[6]`` and ``PARAM[8]`` and left no tie in their cones:
+
+* the D pins of ``rdata[6]``, ``rdata[8]`` and ``irq``;
+* the scan input of ``rdata[22]``, the old head of the ``cfg`` chain, which now follows the lockup latch;
+* the scan input of ``irq_enable[3]``, which now follows ``IRQ_ENABLE[6]``.
+
+No hold fix was needed, so no other pin moves.
+
+The ``REFUSED`` flop heads the ``cfg`` chain (chain 4), after ``scan_in[4]``, and passes its output through the spare lockup latch to ``rdata[22]``, because its clock is a leaf of its own. ``IRQ_ENABLE[6]`` follows ``irq_enable[5]`` on the same leaf, so it needs no latch. The chain grows from 724 to 726 flops, and the list of chains in ``build/stap_refused/scan_chains.tsv`` holds the three new cells.
+
+Each new clock connection is chosen before routing from its slew and arrival at SS. The timer estimates a 1.3 net again when it gains a pin, with the pin and its route, and a new net carries its pins and an estimated route as wire load. A choice must keep every slew of the net at least 2 ps below the 60 ps limit and move the net's other sinks by less than 2 ps.
+
+* ``IRQ_ENABLE[6]`` joins the leaf of its register group (``clknet_0_u_regs__0230_``, driven by a ``BUFx12f`` after the ``IRQ_ENABLE`` gate). Its worst slew goes from 11.7 to 12.1 ps, and the other sinks move by 0.3 ps. The gate's own output net, with little margin, is not touched.
+* The ``REFUSED`` gate was tried on each of the 15 ungated ``cfg_clk`` trunk leaves within 60 um, driving the flop and its latch directly or through the group's ``BUFx2``. It takes ``u_regs/cfg_clk_trunk_leaf_net_4534806`` through the buffer, whose flop arrival (324.7 ps with the derates) comes nearest the ``cfg_clk`` registers' mean (343.6 ps). That leaf's worst slew goes from 28.9 to 31.0 ps.
+
+The ECO has its own sign-off configuration, ``signoff/stap_refused.toml``, with the locked limits of the top, the patched bench and constraints, the resynthesised patched RTL as the equivalence reference, and a ``[frozen]`` table that starts from the 1.3 top's final DEF. It keeps the ports, netlist, logic, clock tree, placement, base layers, pins, pin order and outline, with the 18 spares and the five registers whose pins move as its only exceptions, and its goals are 0 cells added, removed, moved and resized.
