@@ -61,3 +61,63 @@ built = "build/stap/stap_bumps.toml"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is one 32-bit word, so the byte offset within a word is ignored as doc/interface.rst states"
+
+# a write answered DECERR must set REFUSED
+[[fault]]
+patch = "tests/faults/refused_not_on_decerr.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# a write answered OKAY must never set REFUSED
+[[fault]]
+patch = "tests/faults/refused_on_okay.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# a read must never set REFUSED
+[[fault]]
+patch = "tests/faults/refused_read_sets.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# a STATUS write with wstrb[0] low must not clear REFUSED
+[[fault]]
+patch = "tests/faults/refused_clear_any_strobe.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# core_rst_n alone must keep REFUSED
+[[fault]]
+patch = "tests/faults/refused_core_reset.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# cfg_rst_n must clear REFUSED
+[[fault]]
+patch = "tests/faults/refused_no_reset.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# REFUSED with IRQ_ENABLE[6] set must raise irq
+[[fault]]
+patch = "tests/faults/refused_no_irq.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# IRQ_ENABLE[6] must be stored and read back
+[[fault]]
+patch = "tests/faults/enable_bit6_dropped.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# a read of STATUS on the edge of a refused write must return the flag from before it
+[[fault]]
+patch = "tests/faults/refused_read_new_value.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# PARAM must read 0x00000302
+[[fault]]
+patch = "tests/faults/param_version_2.patch"
+build = "make eco-sources"
+fails = "bench"
