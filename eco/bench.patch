@@ -543,7 +543,7 @@
 +    if (value[FRAME] !== 1'b1 || other[FRAME] !== 1'b0 || other[REFUSED] !== 1'b0)
 +      fail($sformatf("a clear of bits 6 and 3 took STATUS from %h to %h", value, other));
 +    report_case("clear of REFUSED with other flags", $sformatf("STATUS %h, after writing %h with wstrb 0001 it reads %h",
-+                                                               value, (32'h1 << REFUSED) | (32'h1 << FRAME), other));
++                                                               value, (32'h1 << REFUSED) | (32'h1 << FRAME) | 32'hFFFF_FF00, other));
 +
 +    // a clear without byte 0
 +    refuse(ID_ADDR, 4'hF, SLVERR, seen);
