@@ -208,11 +208,10 @@
      check_register(ID_ADDR);
      check_register(PARAM_ADDR);
    endtask
-@@ -2657,15 +2708,178 @@
+@@ -2657,15 +2708,177 @@
      write_register(STATUS_ADDR, 32'h3F);
    endtask
  
-+
 +  // REFUSED ACROSS RESETS
 +  string reset_cases [7] = '{
 +    "REFUSED through core_rst_n alone", "refused write during core_rst_n",
@@ -388,7 +387,7 @@
      check_all_registers();
  
      // core_rst_n alone, with a beat and a register read waiting at release
-@@ -2746,6 +2960,8 @@
+@@ -2746,6 +2959,8 @@
      check_idle_registers();
      interrupt_resets();
      check_idle_registers();
@@ -397,11 +396,10 @@
    endtask
  
    // FRAMING, BACKPRESSURE AND REGISTER COLLISIONS
-@@ -2923,12 +3139,256 @@
+@@ -2923,12 +3138,255 @@
      check_all_registers();
    endtask
  
-+
 +  // REFUSED WRITES
 +  string register_cases [15] = '{
 +    "write to ID", "write to PARAM", "write to PROBLEMS_IN", "write to PROBLEMS_OUT",
@@ -654,7 +652,7 @@
      copied = copies;
      send(make_packet(6));
      wait_copy(copied);
-@@ -3067,6 +3527,10 @@
+@@ -3067,6 +3525,10 @@
        $display("%s", line);
      end
      $display("irq judged on %0d cfg_clk cycles, %0d of them with either level allowed", irq_judged, irq_either);
