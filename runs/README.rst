@@ -446,6 +446,16 @@ with the record.
      - not run
      - not run
      - ``own_checks_1_3.rst``
+   * - 35
+     - top, release 1.3.1 sources
+     - bench, faults, mutants and coverage only: the 1.3.1 testbench passes every run on the patched RTL and catches 10 of 10 planted faults; mutants 29 of 30 and 18 of 20, coverage 100% of lines and 815 of 818 branches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``35_refused_bench.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
