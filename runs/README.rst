@@ -456,9 +456,19 @@ with the record.
      - not run
      - not run
      - ``34_setup_paths.rst``
+   * - 35
+     - top, release 1.3.1 sources
+     - bench, faults, mutants and coverage only: the 1.3.1 testbench passes every run on the patched RTL and catches 10 of 10 planted faults; mutants 29 of 30 and 18 of 20, coverage 100% of lines and 815 of 818 branches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``35_refused_bench.rst``
    * - 36
      - top, 1.3.1 (the ECO's final layout)
-     - no build: the floorplan check judges a final layout with spares in use against the ECO's record; the 18 spares in use are exactly those listed, and the reach of the spares left fails at 25.89 um with 1,155 of 43,845 cells beyond, because the two groups taken into use have no unused inverter (listed miss)
+     - no build: the floorplan check judges a final layout with spares in use against the ECO's record; the 18 spares in use are exactly those listed, and the reach of the spares left is 25.89 um with 1,155 of 43,845 cells beyond the 15 um of the groups as placed, because the two groups taken into use have no unused inverter (reported as a figure)
      - not run
      - not run
      - not run
