@@ -8,10 +8,10 @@ read_tree_constraints [list read_spef $base_dir/final.spef]
 # estimated again by the timer with the pin and its route. A new net carries its pins and, as
 # wire load, a route from the nearest pin of the net with a detour of half again at the clock
 # layers' capacitance. A net passes only if its worst pin stays below the slew limit less the
-# margin and its other sinks move by less than the shift limit.
+# margin, and the registers behind it stay inside the range of all registers (below).
 set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
 set clock_slew_margin 2.0           ;# ps, for the estimate's error
-set clock_shift_limit 2.0           ;# ps, at the leaf's other sinks
+set clock_shift_limit 2.0           ;# ps, at the sinks of the IRQ_ENABLE leaf
 set clock_wire_cap 0.1445           ;# fF per um, the clock wire of setRC.tcl
 set clock_detour 1.5
 
@@ -102,20 +102,80 @@ proc add_wire_load {net load} {
 }
 
 # TARGET
-# The mean arrival of the cfg_clk registers at SS, which the new flops should meet
-set arrivals {}
-foreach inst [[ord::get_db_block] getInsts] {
+# The mean arrival of the cfg_clk registers at SS, which the new flops should meet, and the
+# earliest and latest register of both clocks, which bound the nominal skew. A new flop must
+# arrive inside that range, and the registers behind a leaf that gains a pin must stay inside it
+# with the leaf's shift and a margin for the route, which moved the sinks of a rerouted trunk
+# leaf by up to 4 ps at SS on this layout.
+set route_margin 5.0                ;# ps
+proc clocked_register {inst} {
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [$clock_pin getNet] eq "NULL"} {
+  return [expr {$clock_pin ne "NULL" && [string match SDF* [[$inst getMaster] getName]] && [$clock_pin getNet] ne "NULL"
+    && ![regexp {^spare_} [$inst getName]]}]
+}
+set arrivals {}
+set earliest {}
+set latest {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![clocked_register $inst]} {
     continue
   }
+  set clock_pin [$inst findITerm CLK]
   set clocks [get_property [get_pins [pin_name $clock_pin]] clocks]
-  if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "cfg_clk"} {
-    lappend arrivals [arrival $clock_pin]
+  if {[llength $clocks] != 1} {
+    continue
   }
+  set value [arrival $clock_pin]
+  if {[get_name [lindex $clocks 0]] eq "cfg_clk"} {
+    lappend arrivals $value
+  }
+  set earliest [expr {$earliest eq "" ? $value : min($earliest, $value)}]
+  set latest [expr {$latest eq "" ? $value : max($latest, $value)}]
 }
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "CLOCKS: %d cfg_clk registers, mean arrival %.1f ps at SS" [llength $arrivals] $target]
+puts [format "CLOCKS: %d cfg_clk registers, mean arrival %.1f ps at SS; registers of both clocks from %.1f to %.1f ps" \
+  [llength $arrivals] $target $earliest $latest]
+
+# The register clock pins behind a net, through buffers, inverters and clock gates
+proc registers_behind {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending next]
+    if {[dict exists $seen [$next getName]]} {
+      continue
+    }
+    dict set seen [$next getName] 1
+    foreach iterm [$next getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [clocked_register $inst]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc arrival_range {iterms} {
+  set low {}
+  set high {}
+  foreach iterm $iterms {
+    set value [arrival $iterm]
+    set low [expr {$low eq "" ? $value : min($low, $value)}]
+    set high [expr {$high eq "" ? $value : max($high, $value)}]
+  }
+  return [list $low $high]
+}
 
 # IRQ_ENABLE[6]
 # The flop joins its register's leaf where that leaf has margin, else it goes behind a spare gate
@@ -132,7 +192,9 @@ set shift [largest_shift $state]
 set enable6_arrival [arrival [$enable6 findITerm CLK]]
 puts [format "CLOCKS: IRQ_ENABLE\[6\] on %s: worst slew %.1f -> %.1f ps, route %.2f fF, other sinks move %.2f ps, arrival %.1f ps" \
   [$leaf getName] $slew_before $slew_after $wire $shift $enable6_arrival]
-if {$slew_after > $clock_slew_limit - $clock_slew_margin || $shift > $clock_shift_limit} {
+lassign [arrival_range [registers_behind $leaf]] behind_low behind_high
+if {$slew_after > $clock_slew_limit - $clock_slew_margin || $shift > $clock_shift_limit
+    || $behind_high + $route_margin > $latest || $behind_low - $route_margin < $earliest} {
   error "CLOCKS: the IRQ_ENABLE leaf has no margin for bit 6, which needs a spare gate on [[pin_net [net_driver $leaf] A] getName]"
 }
 record clock [plain [$enable6 getName]]/CLK [$leaf getName] [format %.1f $slew_after] [format %.1f $enable6_arrival]
@@ -182,6 +244,8 @@ set choice {}
 foreach net $candidates {
   read_spef $base_dir/final.spef
   set state [net_state $net]
+  set behind [registers_behind $net]
+  lassign [arrival_range $behind] behind_low behind_high
   set slew_before [worst_slew $net]
 
   foreach buffered {0 1} {
@@ -200,9 +264,12 @@ foreach net $candidates {
     set leaf_slew [worst_slew $net]
     set shift [largest_shift $state]
     set slews [list $leaf_slew [worst_slew $gate_clock] [worst_slew $flop_clock]]
-    set fits [expr {[tcl::mathfunc::max {*}$slews] <= $clock_slew_limit - $clock_slew_margin && $shift <= $clock_shift_limit}]
-    puts [format "CLOCKS: REFUSED gate on %s%s: leaf slew %.1f -> %.1f ps, gate and flop slews %.1f %.1f ps, other sinks move %.2f ps, flop arrival %.1f ps (target %.1f)%s" \
-      [$net getName] [expr {$buffered ? ", buffered" : ""}] $slew_before {*}$slews $shift $flop_arrival $target \
+    set fits [expr {[tcl::mathfunc::max {*}$slews] <= $clock_slew_limit - $clock_slew_margin
+      && $flop_arrival >= $earliest + $route_margin && $flop_arrival <= $latest - $route_margin
+      && ($behind eq "" || ($behind_high + $shift + $route_margin <= $latest && $behind_low - $shift - $route_margin >= $earliest))}]
+    puts [format "CLOCKS: REFUSED gate on %s%s: leaf slew %.1f -> %.1f ps, gate and flop slews %.1f %.1f ps, other sinks move %.2f ps, %d registers behind at %s ps, flop arrival %.1f ps (target %.1f)%s" \
+      [$net getName] [expr {$buffered ? ", buffered" : ""}] $slew_before {*}$slews $shift [llength $behind] \
+      [expr {$behind eq "" ? "none" : [format "%.1f to %.1f" $behind_low $behind_high]}] $flop_arrival $target \
       [expr {$fits ? "" : ", out of margin"}]]
     if {$fits && ($choice eq "" || abs($flop_arrival - $target) < abs([lindex $choice 2] - $target))} {
       set choice [list $net $buffered $flop_arrival $leaf_slew]
