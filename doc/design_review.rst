@@ -160,7 +160,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - H2
      - The worst clock pin of 1.3 is at 59.1 ps at SS against 60 ps, on the output of a register-file clock gate. One more clock pin and about 10 um of route on such a net would take it to about 64 ps, and no cell can be resized in metal. The added load would also delay the flops already on that leaf.
      - serious
-     - Each new clock connection is chosen before routing from its estimated slew and arrival at SS with the new pin and its route added. ``IRQ_ENABLE[6]`` joins the buffered leaf of the ``IRQ_ENABLE`` gate, and the flag's spare gate takes the ungated trunk leaf whose flop arrival comes nearest the ``cfg_clk`` mean, through the group's spare buffer. A leaf without margin stops the stage, and bit 6 would then go behind a spare gate on the leaf gate's enable net.
+     - Each new clock connection is chosen before routing from its estimated slew and arrival at SS with the new pin and its route added. ``IRQ_ENABLE[6]`` joins the buffered leaf of the ``IRQ_ENABLE`` gate, and the flag's spare gate takes an ungated trunk leaf, through the group's spare buffer, whose flop arrival comes near the ``cfg_clk`` mean and whose registers stay inside the design's range of arrivals with a margin for the new route. A leaf without margin stops the stage, and bit 6 would then go behind a spare gate on the leaf gate's enable net.
      - own ``check-clock-slew`` and ``register-skew`` (nominal, scan neighbour and both means) on the ECO top
    * - H3
      - A GDS writer stamps the current time into its library and structure records, so a rebuilt 1.3 GDS would differ from run 33's in those bytes.

@@ -126,7 +126,7 @@ AXI4-Lite transfers
 * Bits that the register map does not name read 0.
 * ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS``, ``SAT_COUNT`` and, from release 1.1 on, ``IRQ_ENABLE`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there and is still answered ``OKAY``.
 * Responses: ``OKAY`` (0), ``SLVERR`` (2) for a write to a read-only register or to a staging register while ``CONTROL.COMMIT`` reads 1, and ``DECERR`` (3) for an address outside the map (reads then return 0). A write that is answered with an error changes nothing. Offset 0x1C is outside the map in release 1.0 and answers ``DECERR`` there. From release 1.1 on it holds ``IRQ_ENABLE``, and reads and writes of it answer ``OKAY``.
-* From release 1.3.1 on, every write answered ``SLVERR`` or ``DECERR`` sets ``STATUS.REFUSED`` on the edge that takes it, whatever its strobes. A write answered ``OKAY`` never sets it, and a read never does.
+* From release 1.3.1 on, every write answered ``SLVERR`` or ``DECERR`` sets ``STATUS.REFUSED`` on the edge that takes it, whatever its strobes. A write answered ``OKAY`` never sets it, and a read never does. A staging write taken on the edge at which ``COMMIT`` clears can be answered either way ("Configuration commit"), and ``REFUSED`` follows the answer that it gets.
 * The low two address bits are ignored.
 
 Registers
@@ -238,7 +238,7 @@ Resets
      - the longer of the two
      - Both effects. From release 1.1 on ``DONE`` is set afterwards if the core domain leaves reset after the register file has left its own. If the core leaves first, the event meets the register file in reset and is lost, so ``DONE`` reads 0.
 
-While a reset is asserted, and until its synchronizer has released it, the ports behind it accept and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are low during ``core_rst_n``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` (and ``irq`` in release 1.1) are low during ``cfg_rst_n``. The masking acts as soon as the reset pin falls, without waiting for a clock edge. A transfer that a source holds through the reset is taken after release, as if it had just been offered.
+While a reset is asserted, and until its synchronizer has released it, the ports behind it accept and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are low during ``core_rst_n``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` (and ``irq`` from release 1.1 on) are low during ``cfg_rst_n``. The masking acts as soon as the reset pin falls, without waiting for a clock edge. A transfer that a source holds through the reset is taken after release, as if it had just been offered.
 
 The logic reset inside each domain is the synchronizer's output taken through two more flip-flops, so it asserts on a clock edge. All staging bits therefore clear in one ``cfg_clk`` cycle, and a commit that meets a ``cfg_rst_n`` is either copied whole before that edge or not at all.
 
@@ -320,7 +320,7 @@ The order of requests that can meet on one resource is fixed as follows.
    * - A refused write and a write of 1 to ``STATUS[6]`` (from release 1.3.1)
      - They never meet, because a write to ``STATUS`` is never refused and one write is taken per edge. A clear of bit 6 with other flags clears them all at that edge, and a clear with ``wstrb[0]`` low changes nothing.
    * - A refused write and ``cfg_rst_n`` (from release 1.3.1)
-     - No write is taken while the reset pin is low, so ``REFUSED`` is 0 after the reset whatever the pending write was. A write held through the reset is taken after release, and sets ``REFUSED`` if it is refused then.
+     - No write is taken while the reset pin is low, so ``REFUSED`` is 0 after the reset whatever the pending write was. The flag clears on the edge at which the logic reset asserts, and no port shows it before the reset is released. A write held through the reset is taken after release, and sets ``REFUSED`` if it is refused then.
    * - A refused write during ``core_rst_n`` alone (from release 1.3.1)
      - The register file keeps working, so the write is answered and sets ``REFUSED``, and the flag is kept through the core reset.
    * - A refused write in the first cycle after either reset (from release 1.3.1)

@@ -502,9 +502,9 @@ No hold fix was needed, so no other pin moves.
 
 The ``REFUSED`` flop heads the ``cfg`` chain (chain 4), after ``scan_in[4]``, and passes its output through the spare lockup latch to ``rdata[22]``, because its clock is a leaf of its own. ``IRQ_ENABLE[6]`` follows ``irq_enable[5]`` on the same leaf, so it needs no latch. The chain grows from 724 to 726 flops, and the list of chains in ``build/stap_refused/scan_chains.tsv`` holds the three new cells.
 
-Each new clock connection is chosen before routing from its slew and arrival at SS. The timer estimates a 1.3 net again when it gains a pin, with the pin and its route, and a new net carries its pins and an estimated route as wire load. A choice must keep every slew of the net at least 2 ps below the 60 ps limit and move the net's other sinks by less than 2 ps.
+Each new clock connection is chosen before routing from its slew and arrival at SS. The timer estimates a 1.3 net again when it gains a pin, with the pin and its route, and a new net carries its pins and an estimated route as wire load. A choice must keep every slew of the net at least 2 ps below the 60 ps limit. It must also keep the nominal register skew, which the specification misses at 1.3 and the ECO must not raise: the new flop must arrive inside the range of the design's register arrivals, and the registers behind a leaf that gains a pin must stay inside it by the leaf's estimated shift and a margin of 5 ps for the new route.
 
 * ``IRQ_ENABLE[6]`` joins the leaf of its register group (``clknet_0_u_regs__0230_``, driven by a ``BUFx12f`` after the ``IRQ_ENABLE`` gate). Its worst slew goes from 11.7 to 12.1 ps, and the other sinks move by 0.3 ps. The gate's own output net, with little margin, is not touched.
-* The ``REFUSED`` gate was tried on each of the 15 ungated ``cfg_clk`` trunk leaves within 60 um, driving the flop and its latch directly or through the group's ``BUFx2``. It takes ``u_regs/cfg_clk_trunk_leaf_net_4534806`` through the buffer, whose flop arrival (324.7 ps with the derates) comes nearest the ``cfg_clk`` registers' mean (343.6 ps). That leaf's worst slew goes from 28.9 to 31.0 ps.
+* The ``REFUSED`` gate was tried on each of the 15 ungated ``cfg_clk`` trunk leaves within 60 um, driving the flop and its latch directly or through the group's ``BUFx2``. Only one leaf met the rules: ``u_regs/cfg_clk_trunk_leaf_net_4554808``, through the buffer, with four registers behind it at mid range and the flop's estimated arrival 5 ps before the ``cfg_clk`` registers' mean (338.2 against 343.6 ps with the derates). Its worst slew goes from 9.6 to 13.5 ps. The leaf that the first version of the stage took, on arrival alone, fed the latest ``cfg_clk`` register of the design, whose arrival its new route moved from 340.8 to 344.8 ps, and the nominal skew from 42.4 to 46.4 ps.
 
 The ECO has its own sign-off configuration, ``signoff/stap_refused.toml``, with the locked limits of the top, the patched bench and constraints, the resynthesised patched RTL as the equivalence reference, and a ``[frozen]`` table that starts from the 1.3 top's final DEF. It keeps the ports, netlist, logic, clock tree, placement, base layers, pins, pin order and outline, with the 18 spares and the five registers whose pins move as its only exceptions, and its goals are 0 cells added, removed, moved and resized.
