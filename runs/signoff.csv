@@ -38,3 +38,26 @@ stap_cov_lane,setup_slack_ns,0.02575
 stap_cov_lane,synth_cells,7258
 stap_cov_lane,timed_endpoints,10148
 stap_cov_lane,wire_length_um,45582.4
+stap_refused,bench_capacity_cycles_per_problem,643.4
+stap_refused,bench_cycles_per_problem,1024
+stap_refused,bench_cycles_per_problem_frame5_back_to_back,1024
+stap_refused,bench_cycles_per_problem_frame5_with_gap,1024
+stap_refused,bench_cycles_per_problem_frame6_back_to_back,1024
+stap_refused,bench_cycles_per_problem_frame6_with_gap,1024
+stap_refused,bench_cycles_per_problem_frame7_back_to_back,1024
+stap_refused,bench_cycles_per_problem_frame7_with_gap,1024
+stap_refused,bench_power_from_ns,7195.3
+stap_refused,bench_power_to_ns,19692.2
+stap_refused,cell_area_um2,7312.32
+stap_refused,core_area_um2,28419.6
+stap_refused,die_area_um2,29167.5
+stap_refused,excepted_endpoints,16
+stap_refused,exceptions,7
+stap_refused,hold_slack_ns,0.004211
+stap_refused,max_delays_ns,13.051
+stap_refused,period_ns,1.017
+stap_refused,power_mw,61.7428
+stap_refused,setup_slack_ns,0.01353
+stap_refused,synth_cells,37530
+stap_refused,timed_endpoints,38523
+stap_refused,wire_length_um,406359
