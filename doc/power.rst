@@ -189,6 +189,37 @@ Release 1.3 adds the spare cells of both levels and the designed clock arrival (
 
 Leakage is 0.055 mW at full load and 0.076 mW at idle, the spares' share included. The top's 1,691 spare cells leak 0.23 uW of it at the typical corner (a power report of those cells on a development layout of run 30 with the same spares), and nothing in them switches. The lanes' spares were not measured apart. At full load the 20 leaf pads (12 at the top, 4 in each lane) draw 0.034 mW and the 22 branch pads below the root gates 0.080 mW, from a power report of those cells with the workload activity of run 33. The ungated clock at idle is 0.356 mW against 0.5 mW (0.331 mW in 1.2), of which the trunk buffers and their wires take 0.280 mW (0.256 mW in 1.2) on 22 ``core_clk`` and 46 ``cfg_clk`` buffers. The power check judges the three limits of the release as well as the specification's shares. It failed as it must on a development layout whose 131 leaf pads took full load to 12.940 mW (run 30). One with 64 pads had read 12.780 mW before the check judged that limit.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 takes 18 spare cells of the top into use for the refused-write flag (doc/spec.rst, "Refused writes"). Two flops, a clock gate and a lockup latch join the ``cfg_clk`` tree, the flag's gate on a trunk leaf and ``IRQ_ENABLE[6]`` on the ``IRQ_ENABLE`` gate's leaf, and switch only when a write is taken or the enable is written. The figures are those of ``make eco-checks`` on the ECO's layout in the main build (run 37), measured as for 1.3 with the 1.3.1 testbench's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.3 (run 33)
+     - 1.3.1 (run 37)
+   * - Idle ratio
+     - 7.0%
+     - 3.54%
+     - 3.55%
+   * - Quarter-load ratio
+     - 34.9%
+     - 31.86%
+     - 31.86%
+   * - Full-load standard cells
+     - 12.70 mW
+     - 12.19 mW
+     - 12.189 mW
+   * - Ungated clock at idle
+     - 0.5 mW
+     - 0.356 mW
+     - 0.357 mW
+
+At idle the standard cells draw 0.433 mW, of which 0.332 mW is clock power, and the quarter load draws 3.884 mW. Flops behind a clock gate stay at 99.6% (12,785 of 12,830, the two new flops counted as the function's) and SLVT cells at 2.5%. Sign-off's whole-block figure on the workload is 61.74 mW (61.75 mW in 1.3), and the static IR drop of the top stays at 1.83%.
+
 How they were measured
 ----------------------
 
