@@ -476,6 +476,16 @@ with the record.
      - not run
      - not run
      - ``36_eco_floorplan.rst``
+   * - 37
+     - top, 1.3.1 (the ECO on run 33's top in the main build)
+     - the metal-only ECO: 18 spares of two groups in use, five pins moved, 41 nets routed again (+306 um, 10 neighbours moved by the router); SIGNOFF PASS of the ECO top (not under --release) with 0 cells added, removed, moved or resized, and every own check passing on it; the first clock choice raised the nominal skew to 46.4 ps and was replaced
+     - +13.5 ps (ECO top, signoff), flat +6.0 ps
+     - 0
+     - +4.2 ps (ECO top, FF, signoff), flat +4.2 ps
+     - 0
+     - 0
+     - 7,312.3 um2 (ECO top)
+     - ``37_refused_eco.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
