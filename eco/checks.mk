@@ -29,3 +29,21 @@ eco-checks: $(ECO_SRC)/design.json
 	exit $$status
 
 SIGNOFF_SCRIPTS += eco-checks
+
+# PICTURE
+# The ECO's layout with its spares in use marked
+$(ECO_DIR)/spares_in_use.txt: $(ECO_DIR)/5_final.odb
+	@awk -F'\t' '$$1 == "cell" {print $$2}' $(ECO_DIR)/5_final.record > $@
+	@test -s $@ || { echo "eco: the record names no spare in use"; exit 1; }
+
+doc/images/$(ECO).png: $(ECO_DIR)/5_final.odb $(ECO_DIR)/spares_in_use.txt scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(ECO_MACRO_LEFS)" DEF=$(ECO_DIR)/final.def IMAGE=$@ \
+	  WIDTH=$(PICTURE_WIDTH_$(TOP)) DRAW_WIDTH=$(PICTURE_DRAW_WIDTH_$(TOP)) \
+	  MARK_LIST=$(ECO_DIR)/spares_in_use.txt MARK_TEXT="1.3.1 spares in use" \
+	  $(call PICTURE_RUN,scripts/layout_picture.tcl,$(ECO_DIR)/picture.log) > /dev/null 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/picture.log; exit 1; }
+	@$(MAGICK) $@ -resize $(PICTURE_WIDTH_$(TOP))x $@
+	@if command -v pngquant > /dev/null; then pngquant 24 --speed 1 --nofs --force --output $@ -- $@; fi
+
+pictures: doc/images/$(ECO).png

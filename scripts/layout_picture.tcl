@@ -324,9 +324,35 @@ proc matching {pattern} {
   return $marked
 }
 
+# A list file names its cells one per line, as an ECO's spares in use.
+proc listed {path} {
+  global insts
+  set file [open $path]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set index {}
+  foreach inst $insts {
+    dict set index [$inst getName] $inst
+  }
+  set marked {}
+  foreach name $names {
+    if {![dict exists $index $name]} {
+      error "picture: no cell $name of $path"
+    }
+    lappend marked [dict get $index $name]
+  }
+  if {[llength $marked] == 0} {
+    error "picture: $path names no cell"
+  }
+  return $marked
+}
+
 set marks {}
 if {[info exists ::env(MARK_PATTERN)] && $::env(MARK_PATTERN) ne {}} {
   lappend marks [list [matching $::env(MARK_PATTERN)] $::env(MARK_TEXT) orange]
+}
+if {[info exists ::env(MARK_LIST)] && $::env(MARK_LIST) ne {}} {
+  lappend marks [list [listed $::env(MARK_LIST)] $::env(MARK_TEXT) orange]
 }
 if {[info exists ::env(SECOND_MARK_PATTERN)] && $::env(SECOND_MARK_PATTERN) ne {}} {
   lappend marks [list [matching $::env(SECOND_MARK_PATTERN)] $::env(SECOND_MARK_TEXT) blue]
