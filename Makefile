@@ -49,7 +49,7 @@ include eco/eco.mk
   bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
-all: synth $(LAYOUT_ALL)
+all: synth $(LAYOUT_ALL) eco-layout eco-synth
 
 # SYNTHESIS
 # Each stage reruns when the content of its inputs changes (scripts/stamp).
