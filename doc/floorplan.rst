@@ -166,9 +166,11 @@ A moved group can lie up to 15 um further than its point from the places of its 
      - 1,691 (4.1%)
      - 13.1 um
 
-The figures are those of the release 1.3 layouts (runs 30 and 33). The extra row and point at the core's far edges weigh most in the small lane, and the gap groups stand along the memories, so the share is about twice the 2% that one group for each 450 um2 would give.
+The figures are those of the release 1.3 layouts (runs 30 and 33). The extra row and point at the core's far edges weigh most in the small lane, and the gap groups stand along the memories, so the share is about twice the 2% that one group for each 450 um2 would give. On the final 1.3 top, 10 of the 89 groups have no placed standard cell within the reach (along the west edge and beside and above snapshot set A), and none of the lane's 15 (run 34). Only a new placement can move them, so they are an open item for a later area release.
 
 The groups are placed by ``flow/spares.tcl`` after global placement, in a stage of their own (``4_spares``), and legalized with the other cells. A group takes four rows of at most 2.5 um centred on its place, a flop and the clock gate, the other flop and the latch, then the wider logic cells, then the small logic cells and the ties, so that it fits the channels between the memories. A free place must hold that width. The groups are held against repair, resizing and removal by a don't-touch on the combinational spares, the ties and the tie nets. The flops, the clock gate and the latch carry none, because the tree builder stops on a sequential cell that is held, and no other step edits them. The lane's groups are placed inside the lane, so they show in the lane's picture, and the top's picture shows only the top's own groups.
+
+A layout that an ECO has changed is judged in a mode of its own (``--in-use`` with the ECO's record, run 36). The spares off their ties must be exactly those that the record lists, every other spare must still be on its ties, and the mix of every group must be as placed. The reach is then measured to the groups that still have an unused cell of every logic role. It is reported and not judged, since an ECO uses up the groups beside its logic and cannot place new ones. On the 1.3.1 top the two groups in use gave up their inverters, so 1,155 cells around the register file lie up to 25.9 um from a full group.
 
 .. image:: images/stap_spares.png
    :width: 100%
