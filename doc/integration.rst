@@ -8,7 +8,7 @@ The figures below come from the signed-off layouts of run 17, which built both l
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layouts into ``build/handoff/1.3`` (release 1.2 wrote ``build/handoff/1.2``, and releases 1.0 to 1.1.1 wrote ``build/handoff/1.0`` and ``build/handoff/1.1``, each from its own commit), and ``make handoff-check`` times the files alone against the sign-off report of the layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
+``make handoff`` builds every view from the final layouts into ``build/handoff/1.3`` and, for the 1.3.1 ECO's layout, ``build/handoff/1.3.1`` (release 1.2 wrote ``build/handoff/1.2``, and releases 1.0 to 1.1.1 wrote ``build/handoff/1.0`` and ``build/handoff/1.1``, each from its own commit), and ``make handoff-check`` times the files alone against the sign-off report of the layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -486,6 +486,16 @@ with the record.
      - 0
      - 7,312.3 um2 (ECO top)
      - ``37_refused_eco.rst``
+   * - 38
+     - all, 1.3.1
+     - clean clone of f841237, ``make signoff`` as typed: SIGNOFF PASS for the lane, the 1.3 top and the ECO top under --release and every own check on both tops, in 118 minutes; the lane and 1.3 top are run 33's byte for byte
+     - +13.5 ps (ECO top), flat +6.0 ps
+     - 0
+     - +4.2 ps (ECO top, FF), flat +4.2 ps
+     - 0
+     - 0
+     - 7,312.3 um2 (ECO top)
+     - ``38_release_1_3_1.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels

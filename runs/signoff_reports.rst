@@ -1,7 +1,48 @@
 Sign-off reports
 ================
 
-These are the check lines of whole sign-off runs that passed. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+These are the check lines of whole sign-off runs that passed. Release 1.3.1 is run 38: ``make signoff`` on a clean clone of commit f841237, which signed off the lane (27 passed) and the 1.3 top (31 passed) with the same checks as run 33, and then the ECO top below. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+
+Release 1.3.1 ECO top (run 38)
+------------------------------
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  frozen       10 of 10 items passed, 97 s
+   PASS  crossings    3 of 3 items passed, 180 s
+   PASS  lvs          7 of 7 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 281 s
+   PASS  grid         7 of 7 items passed, 283 s
+   PASS  parasitics   3 of 3 items passed, 316 s
+   PASS  electrical   13 of 13 items passed, 316 s
+   PASS  routing      6 of 6 items passed, 316 s
+   PASS  slack        42 of 42 items passed, 317 s
+   PASS  corners      11 of 11 items passed, 317 s
+   PASS  clocks       16 of 16 items passed, 550 s
+   PASS  constrained  19 of 19 items passed, 550 s
+   PASS  exceptions   3 of 3 items passed, 550 s
+   PASS  sdc          21 of 21 items passed, 550 s
+   PASS  bench        16 of 16 items passed, 611 s
+   PASS  power        4 of 4 items passed, 720 s
+   PASS  macros       15 of 15 items passed, 722 s
+   PASS  rtl          7 of 7 items passed, 863 s
+   PASS  coverage     3 of 3 items passed, 891 s
+   PASS  ir           2 of 2 items passed, 1117 s
+   PASS  drc          3 of 3 items passed, 1767 s
+   PASS  gatesim      24 of 24 items passed, 1968 s
+   PASS  mutants      2 of 2 items passed, 2067 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 200 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS stap_refused: 33 passed; not applicable: antenna
 
 Release 1.3 top (run 33)
 ------------------------
