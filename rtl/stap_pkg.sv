@@ -22,7 +22,7 @@ package stap_pkg;
 
   // REGISTERS AND TEST
   parameter logic [31:0] BLOCK_ID = 32'h5354_4150;
-  parameter logic [7:0] MAP_VERSION = 8'd2;
+  parameter logic [7:0] MAP_VERSION = 8'd3;
   parameter int SCAN_CHAINS = 7;
 
 endpackage
