@@ -339,6 +339,7 @@ module stap_tb;
   } record_t;
 
   record_t records [MAX_RECORDS];
+  string output_label [int];           // why a record's configuration is due, for its output check
   int record_count = 0;
   int output_queue [$];
   int epoch = 0;
@@ -785,6 +786,7 @@ module stap_tb;
   int source_record = -1;
   bit source_restart = 1'b0;
   bit source_hold = 1'b0;              // no new problem starts while set
+  bit source_past_commit = 1'b0;       // offer first beats while a commit waits for a bank that cannot free
   bit auto_stream = 1'b0;
   int auto_spacing = 0;
   int auto_gap = 0;
@@ -1034,7 +1036,7 @@ module stap_tb;
         s_axis_tvalid = 1'b0;
         return;
       end
-      if (source_hold || older_bank_closing()) begin
+      if (source_hold || (older_bank_closing() && !source_past_commit)) begin
         s_axis_tvalid = 1'b0;
         return;
       end
@@ -1368,6 +1370,9 @@ module stap_tb;
       records[index].match_main = 1'b0;
     if ({m_axis_tuser, m_axis_tdata} !== alternative || records[index].alternative < 0)
       records[index].match_alternative = 1'b0;
+    if (!records[index].match_main && !records[index].match_alternative && output_label.exists(index))
+      fail($sformatf("%s: expected configuration %0d, but output beat %0d matches %s", output_label[index],
+                     records[index].config_index, beat, matching_configs(index, beat, {m_axis_tuser, m_axis_tdata})));
     if (!records[index].match_main && !records[index].match_alternative) begin
       string what;
       what = records[index].bad ? "bad frame" : $sformatf("problem %0d configuration %0d", records[index].problem,
@@ -3444,6 +3449,418 @@ module stap_tb;
     check_idle_registers();
   endtask
 
+  // INPUT SIDE
+  localparam int HOLD_CYCLES = 1500;   // sink kept low once both snapshot sets serve
+  localparam int RELEASE_LIMIT = 8192; // two serving phases
+  localparam int RESET_DELAY = 50;     // cfg_rst_n falls this long after the held first beat's edge
+
+  bit ready_kept = 1'b0;               // a packet begun while set must be taken with no refused beat
+  bit packet_watched = 1'b0;
+  longint input_taken = 0;
+  longint last_taken_edge = -1;
+  longint offer_edge = -1;             // first edge that offered the next packet's first beat
+  int offer_quiet = -1;                // edges with s_axis_tvalid low between the last beat and that offer
+  longint watched_start = -1;
+  int watched_quiet = -1;
+
+  always @(posedge step_tick) begin : input_watch
+    longint e;
+    e = edge_count + 1;
+    if (!core_rst_n) begin
+      packet_watched = 1'b0;
+      offer_edge = -1;
+    end
+    if (s_axis_tvalid && source_active && source_beat == 0 && offer_edge < 0) begin
+      offer_edge = e;
+      offer_quiet = last_taken_edge < 0 ? -1 : int'(e - last_taken_edge - 1);
+    end
+    if (packet_watched && s_axis_tvalid && !s_axis_tready)
+      fail($sformatf("s_axis_tready low on edge %0d for beat %0d of a packet begun on edge %0d after %0d quiet cycles, with a slot free",
+                     e, source_beat, watched_start, watched_quiet));
+    if (in_fire) begin
+      input_taken++;
+      last_taken_edge = e;
+      if (source_beat == 0) begin
+        packet_watched = ready_kept;
+        watched_start = e;
+        watched_quiet = offer_quiet;
+      end
+      if (source_beat == source_packet.length - 1) begin
+        packet_watched = 1'b0;
+        offer_edge = -1;
+      end
+    end
+  end
+
+  function automatic string matching_configs(int index, int beat, logic [71:0] value);
+    string names;
+    names = "";
+    for (int c = 0; c < config_total; c++)
+      if (expected_beats[(records[index].problem * config_total + c) * 32 + beat] === value)
+        names = names == "" ? $sformatf("configuration %0d", c) : $sformatf("%s, %0d", names, c);
+    return names == "" ? "no configuration" : names;
+  endfunction
+
+  // A problem whose output tells the two configurations apart.
+  function automatic int telling_problem(int first_config, int second_config);
+    int start;
+    start = random_below(problem_total);
+    for (int k = 0; k < problem_total; k++)
+      if (outputs_differ((start + k) % problem_total, first_config, second_config))
+        return (start + k) % problem_total;
+    return -1;
+  endfunction
+
+  task automatic wait_record(int index, longint cycles, string what);
+    longint limit;
+    limit = edge_count + cycles;
+    while (record_count <= index) begin
+      if (edge_count > limit)
+        fail($sformatf("%s was not taken within %0d cycles", what, cycles));
+      @(posedge step_tick);
+    end
+  endtask
+
+  // Returns on the step before the edge after the given packet's last beat, with the commit state as
+  // the last beat found it.
+  task automatic wait_offer_behind(int index, output longint next_edge, output bit commit_waiting);
+    longint limit;
+    limit = edge_count + 12 * 256;
+    while (!(record_count > index && records[index].last_edge >= 0)) begin
+      if (edge_count > limit)
+        fail("input packets stopped being taken before both snapshot sets were full");
+      @(posedge step_tick);
+    end
+    next_edge = records[index].last_edge + 1;
+    commit_waiting = commit_pending && commit_edge < next_edge;
+    wait_edge(next_edge - 1);
+    if (!s_axis_tvalid || source_beat != 0)
+      fail("bench: the next packet was not offered on the edge after the last beat");
+  endtask
+
+  // BOTH SNAPSHOT SETS FULL
+  // With the sink stopped the output buffer fills and the weight apply stops inside the first problem,
+  // so no set can be released until the sink runs again. The eighth packet may run on past beat 255
+  // into a drop, which needs no slot, so its beats may be taken while both sets serve or wait.
+  string full_cases [3] = '{"ninth packet behind two full sets", "one-beat ninth packet", "ninth packet behind a drop"};
+
+  task automatic fill_both_sets(int drop_beats, packet_t ninth, output int first, output longint next_edge,
+                                output longint taken, output longint release_edge);
+    longint limit;
+    longint taken_before;
+    longint hold_end;
+    sink_ready_percent = 0;
+    first = record_count;
+    taken_before = input_taken;
+    for (int k = 0; k < 8; k++) begin
+      packet_t packet;
+      packet = make_packet(random_below(problem_total));
+      packet.length = k == 7 ? 256 + drop_beats : 256;
+      packet.last_at = packet.length - 1;
+      send(packet);
+    end
+    send(ninth);
+
+    // eight packets back to back
+    limit = edge_count + 8 * 256 + 400;
+    while (!(record_count == first + 8 && records[first + 7].close_edge >= 0)) begin
+      if (edge_count > limit)
+        fail("the eight packets that fill both snapshot sets were not taken back to back");
+      @(posedge step_tick);
+    end
+
+    // ninth offered behind them
+    hold_end = records[first + 7].close_edge + HOLD_CYCLES;
+    next_edge = -1;
+    while (edge_count + 1 <= hold_end) begin
+      longint e;
+      e = edge_count + 1;
+      if (next_edge < 0 && records[first + 7].last_edge >= 0 && e > records[first + 7].last_edge) begin
+        next_edge = e;
+        if (!s_axis_tvalid || source_beat != 0)
+          fail("bench: the ninth packet was not offered on the edge after the eighth packet's last beat");
+      end
+      if (next_edge >= 0 && s_axis_tready)
+        fail($sformatf("s_axis_tready high on edge %0d with both snapshot sets serving (the eighth packet's last beat was taken on edge %0d)",
+                       e, next_edge - 1));
+      @(posedge step_tick);
+    end
+    taken = input_taken - taken_before;
+    if (record_count != first + 8)
+      fail("the ninth packet started while both snapshot sets served");
+    if (taken < 2048 || taken > 2048 + drop_beats || (drop_beats == 0 && taken != 2048))
+      fail($sformatf("%0d beats taken while both snapshot sets served, expected 2048 and up to %0d of a drop", taken, drop_beats));
+
+    // released sink frees a slot
+    release_edge = edge_count + 1;
+    ready_kept = 1'b1;
+    sink_ready_percent = 100;
+    wait_record(first + 8, RELEASE_LIMIT, "after the sink's release the ninth packet");
+  endtask
+
+  task automatic test_input_full();
+    watchdog_limit = 60000;
+    foreach (full_cases[i])
+      cases_due.push_back(full_cases[i]);
+    for (int variant = 0; variant < 3; variant++) begin
+      packet_t ninth;
+      int first;
+      int drop_beats;
+      longint next_edge;
+      longint taken;
+      longint release_edge;
+      longint start;
+      string seen;
+      start_up(random_below(config_total));
+      ninth = make_packet(random_below(problem_total));
+      if (variant == 1) begin
+        ninth.length = 1;
+        ninth.last_at = 0;
+      end
+      drop_beats = variant == 2 ? 1 + random_below(12) : 0;
+      fill_both_sets(drop_beats, ninth, first, next_edge, taken, release_edge);
+      start = records[first + 8].start_edge;
+      seen = $sformatf("%0d beats taken with both sets serving, %0s; ninth packet taken on edge %0d, %0d cycles after the sink's release",
+                       taken, next_edge < 0 ? "the drop waited for a slot"
+                                            : $sformatf("s_axis_tready low from edge %0d for %0d edges", next_edge, release_edge - next_edge),
+                       start, start - release_edge);
+
+      // counted and flagged on its close
+      if (variant == 1) begin
+        logic [31:0] value;
+        request_t request;
+        int response;
+        request = make_request(PROBLEMS_IN_ADDR, '0, 4'h0);
+        request.at_edge = start + SETTLE + 1 + (start + SETTLE + 1) % 2;
+        wait_read(queue_read(request), response, value);
+        if (read_taken_edge != request.at_edge)
+          fail("bench: the PROBLEMS_IN read meant for the end of the settling time landed elsewhere");
+        if (value !== 32'd9)
+          fail($sformatf("PROBLEMS_IN reads %0d %0d cycles after a one-beat ninth packet was taken, expected 9",
+                         value, read_taken_edge - start));
+        seen = $sformatf("%s; PROBLEMS_IN 9 at %0d cycles", seen, read_taken_edge - start);
+        read_register(STATUS_ADDR, value);
+        if (value[FRAME] !== 1'b1)
+          fail($sformatf("STATUS.FRAME clear %0d cycles after a one-beat ninth packet was taken", read_taken_edge - start));
+        seen = $sformatf("%s, FRAME set at %0d cycles", seen, read_taken_edge - start);
+      end
+      wait_drained();
+      ready_kept = 1'b0;
+      report_case(full_cases[variant], seen);
+    end
+    check_idle_registers();
+  endtask
+
+  // COMMIT AGAINST A HELD FIRST BEAT
+  // A problem starts on the edge that takes its first beat, whenever the loader gets to it.
+  string commit_cases [2] = '{"commit waiting behind a held first beat", "cfg_rst_n behind a held first beat"};
+
+  // Configuration for a start on edge start: the waiting commit is copied only once the older bank's
+  // last problem has sent its last beat, on an earlier edge.
+  function automatic int bank_due(int older_user, longint start, int kept, int waiting);
+    longint older_end;
+    older_end = records[older_user].end_edge;
+    return older_end >= 0 && older_end < start ? waiting : kept;
+  endfunction
+
+  task automatic commit_behind_held_beat();
+    int config_a;
+    int config_b;
+    int config_c;
+    int problem [10];
+    int first;
+    int copied;
+    int due;
+    longint next_edge;
+    longint start;
+    bit waiting;
+    string seen;
+    config_a = random_below(config_total);
+    config_b = (config_a + 1 + random_below(config_total - 1)) % config_total;
+    config_c = random_below(config_total);
+    while (config_c == config_a || config_c == config_b)
+      config_c = (config_c + 1) % config_total;
+    foreach (problem[k])
+      problem[k] = random_below(problem_total);
+    problem[8] = telling_problem(config_b, config_c);
+    problem[9] = telling_problem(config_b, config_c);
+    if (problem[8] < 0)
+      fail($sformatf("bench: no problem tells configurations %0d and %0d apart", config_b, config_c));
+    start_up(config_a);
+    sink_ready_percent = 0;
+    source_past_commit = 1'b1;
+    first = record_count;
+
+    // P0 takes A, P1 takes B into the other bank
+    send(make_packet(problem[0]));
+    wait_record(first, 400, "P0");
+    write_config(config_b);
+    copied = copies;
+    commit();
+    for (int k = 1; k < 10; k++)
+      send(make_packet(problem[k]));
+    wait_copy(copied);
+
+    // C waits for P0's bank
+    wait_commit_clear();
+    write_config(config_c);
+    write_register(CONTROL_ADDR, 32'h1);
+
+    // P8 offered behind P7, then the sink released
+    wait_offer_behind(first + 7, next_edge, waiting);
+    if (!waiting)
+      fail("bench: the commit of C was not waiting when P8 was offered");
+    wait_edge(next_edge + 200);
+    check_register(CONTROL_ADDR);
+    wait_edge(next_edge + 400);
+    sink_ready_percent = 100;
+
+    // P8 and P9 judged by the edges that took their first beats
+    for (int k = 8; k < 10; k++) begin
+      wait_record(first + k, RELEASE_LIMIT, $sformatf("P%0d", k));
+      start = records[first + k].start_edge;
+      due = bank_due(first, start, config_b, config_c);
+      output_label[first + k] = $sformatf("P%0d (problem %0d), first beat offered from edge %0d and taken on edge %0d, %0s",
+                                          k, problem[k], k == 8 ? next_edge : records[first + k - 1].last_edge + 1, start,
+                                          due == config_b ? $sformatf("while P0 was in flight, keeps B (%0d) while C (%0d) waits", config_b, config_c)
+                                                          : $sformatf("after P0's last output beat on edge %0d, takes C (%0d)",
+                                                                      records[first].end_edge, config_c));
+      if (records[first + k].config_index != due)
+        fail($sformatf("bench: the commit model gives P%0d configuration %0d, the rules %0d", k, records[first + k].config_index, due));
+      seen = {seen, k == 8 ? "" : "; ", $sformatf("P%0d taken on edge %0d (offered from %0d), %0s", k, start,
+                                                  k == 8 ? next_edge : records[first + k - 1].last_edge + 1, due == config_b ? "B" : "C")};
+    end
+    wait_drained();
+    source_past_commit = 1'b0;
+    report_case(commit_cases[0], $sformatf("A %0d, B %0d, C %0d, P0's last beat on edge %0d: %0s", config_a, config_b, config_c,
+                                           records[first].end_edge, seen));
+  endtask
+
+  task automatic reset_behind_held_beat();
+    int config_a;
+    int config_b;
+    int problem [10];
+    int first;
+    int due;
+    longint next_edge;
+    longint fall;
+    longint start;
+    bit waiting;
+    string rule;
+    config_a = random_below(config_total);
+    config_b = (config_a + 1 + random_below(config_total - 1)) % config_total;
+    foreach (problem[k])
+      problem[k] = random_below(problem_total);
+    problem[8] = telling_problem(config_a, config_b);
+    if (problem[8] < 0)
+      fail($sformatf("bench: no problem tells configurations %0d and %0d apart", config_a, config_b));
+    start_up(config_a);
+    sink_ready_percent = 0;
+    first = record_count;
+    for (int k = 0; k < 10; k++)
+      send(make_packet(problem[k]));
+
+    // B staged during the fill and committed while the older bank is free
+    wait_record(first, 400, "P0");
+    write_config(config_b);
+    wait_record(first + 7, 8 * 256, "P7");
+    commit();
+    wait_offer_behind(first + 7, next_edge, waiting);
+    if (!waiting)
+      fail("bench: the commit of B was not written before P8 was offered");
+
+    // cfg_rst_n for 8 cfg_clk cycles, the sink released after it
+    fall = next_edge + RESET_DELAY;
+    pulse_reset(1'b0, 1'b1, 16, fall);
+    wait_edge(next_edge + 400);
+    sink_ready_percent = 100;
+
+    // A first beat taken before the pin fell was a problem start with the commit set earlier, so the copy
+    // was made on that edge. One taken more than 8 cycles after the fall finds the commit cleared, and
+    // inside those 8 cycles either outcome can occur.
+    wait_record(first + 8, RELEASE_LIMIT, "P8");
+    start = records[first + 8].start_edge;
+    if (start <= fall) begin
+      due = config_b;
+      rule = $sformatf("%0d cycles before cfg_rst_n fell, so B (%0d) was copied on that edge and A (%0d) left", fall - start,
+                       config_b, config_a);
+    end else if (start > fall + 8) begin
+      due = config_a;
+      rule = $sformatf("%0d cycles after cfg_rst_n fell, which cleared the commit of B (%0d), so A (%0d) stays", start - fall,
+                       config_b, config_a);
+    end else begin
+      due = -1;
+      rule = $sformatf("%0d cycles after cfg_rst_n fell, inside the window in which either outcome can occur", start - fall);
+    end
+    output_label[first + 8] = $sformatf("P8 (problem %0d), first beat offered from edge %0d and taken on edge %0d, %0s",
+                                        problem[8], next_edge, start, rule);
+    if (due >= 0 && records[first + 8].config_index != due)
+      fail($sformatf("bench: the commit model gives P8 configuration %0d, the rules %0d", records[first + 8].config_index, due));
+    wait_drained();
+    report_case(commit_cases[1], $sformatf("A %0d, B %0d, P8 taken on edge %0d (offered from %0d), %0s", config_a, config_b,
+                                           start, next_edge, rule));
+  endtask
+
+  task automatic test_input_commit();
+    watchdog_limit = 50000;
+    foreach (commit_cases[i])
+      cases_due.push_back(commit_cases[i]);
+    commit_behind_held_beat();
+    reset_behind_held_beat();
+    check_idle_registers();
+  endtask
+
+  // QUIET GAPS BEFORE A PACKET
+  // Every packet finds a slot free. A first beat after fewer than 16 quiet cycles finds the loader
+  // running and is taken on the edge that offers it; after more than 16 the loader has stopped and the
+  // beat is taken on the third edge after the one that sees it. After exactly 16 either can happen.
+  int quiet_gaps [7] = '{15, 16, 17, 40, 16, 300, 15};
+
+  task automatic test_input_quiet();
+    int first;
+    watchdog_limit = 20000;
+    foreach (quiet_gaps[k])
+      cases_due.push_back($sformatf("packet %0d after %0d quiet cycles", k + 1, quiet_gaps[k]));
+    start_up(random_below(config_total));
+    ready_kept = 1'b1;
+    first = record_count;
+    for (int k = 0; k < 8; k++) begin
+      packet_t packet;
+      packet = make_packet(random_below(problem_total));
+      packet.gap = k == 0 ? 0 : quiet_gaps[k - 1];
+      send(packet);
+    end
+    for (int k = 1; k < 8; k++) begin
+      int gap;
+      longint offered;
+      longint start;
+      gap = quiet_gaps[k - 1];
+      wait_record(first + k, 2000, $sformatf("packet %0d", k));
+
+      // one step on, so that input_watch has seen the start too
+      wait_cycles(1);
+      offered = records[first + k - 1].last_edge + gap + 1;
+      start = records[first + k].start_edge;
+      if (watched_quiet != gap)
+        fail($sformatf("bench: packet %0d was offered after %0d quiet cycles, not %0d", k, watched_quiet, gap));
+      if (!((gap <= 16 && start == offered) || (gap >= 16 && start == offered + 3)))
+        fail($sformatf("first beat after %0d quiet cycles offered on edge %0d and taken on edge %0d, expected %0s", gap, offered,
+                       start, gap < 16 ? "on that edge" : (gap > 16 ? "3 edges later" : "on that edge or 3 edges later")));
+    end
+    wait_drained();
+    ready_kept = 1'b0;
+    for (int k = 1; k < 8; k++) begin
+      longint last;
+      last = records[first + k - 1].last_edge;
+      if (records[first + k].last_edge - records[first + k].start_edge != 255)
+        fail($sformatf("packet %0d took %0d edges for 256 beats", k, records[first + k].last_edge - records[first + k].start_edge + 1));
+      report_case($sformatf("packet %0d after %0d quiet cycles", k, quiet_gaps[k - 1]),
+                  $sformatf("last beat on edge L = %0d, first beat taken on L+%0d, then 255 beats on consecutive edges", last,
+                            records[first + k].start_edge - last));
+    end
+    check_idle_registers();
+  endtask
+
   // WATCHDOG
   initial begin : watchdog
     forever begin
@@ -3513,6 +3930,9 @@ module stap_tb;
       "config": test_config();
       "resets": test_reset();
       "stream": test_stream();
+      "input_full": test_input_full();
+      "input_commit": test_input_commit();
+      "input_quiet": test_input_quiet();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("output packets checked: %0d, loader wake-ups timed: %0d", outputs_done, wakes);
