@@ -69,10 +69,7 @@
       "+test=bursts +seed=9",
       "+test=numeric +seed=10",
       "+test=stream +seed=11",
-      "+test=stream +seed=12",
-      "+test=input_full +seed=13",
-      "+test=input_commit +seed=14",
-      "+test=input_quiet +seed=15"
+      "+test=stream +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

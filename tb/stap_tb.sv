@@ -3598,10 +3598,87 @@ module stap_tb;
     wait_record(first + 8, RELEASE_LIMIT, "after the sink's release the ninth packet");
   endtask
 
+  // ONE-BEAT PACKETS INTO THE LAST SLOT
+  // One set serves and the filling set holds two problems when a 256-beat packet closes the third slot
+  // on edge L. The one-beat packet offered on edge L+1 takes the fourth slot, so the one behind it finds
+  // no slot from edge L+2 until the sink runs again.
+  string single_beats_case = "two one-beat packets behind a third close";
+
+  task automatic single_beats_behind_close(output string seen);
+    packet_t single;
+    int first;
+    longint limit;
+    longint taken_before;
+    longint third_last;
+    longint hold_end;
+    longint taken;
+    longint release_edge;
+    start_up(random_below(config_total));
+    sink_ready_percent = 0;
+    first = record_count;
+    taken_before = input_taken;
+    for (int k = 0; k < 7; k++)
+      send(make_packet(random_below(problem_total)));
+    for (int k = 0; k < 2; k++) begin
+      single = make_packet(random_below(problem_total));
+      single.length = 1;
+      single.last_at = 0;
+      send(single);
+    end
+
+    // four problems serving, three closed behind them
+    limit = edge_count + 7 * 256 + 400;
+    while (!(record_count == first + 7 && records[first + 6].last_edge >= 0)) begin
+      if (edge_count > limit)
+        fail("the seven packets ahead of the one-beat packets were not taken back to back");
+      @(posedge step_tick);
+    end
+    third_last = records[first + 6].last_edge;
+
+    // first one-beat packet into the fourth slot
+    wait_edge(third_last);
+    if (!s_axis_tvalid || source_beat != 0 || source_packet.length != 1)
+      fail("bench: the first one-beat packet was not offered on the edge after the 256-beat packet's last beat");
+    if (record_count != first + 8)
+      fail($sformatf("s_axis_tready low on edge %0d for a one-beat packet, with the fourth slot of the filling set free (the 256-beat packet's last beat was taken on edge %0d)",
+                     third_last + 1, third_last));
+    @(posedge step_tick);
+
+    // second one-beat packet held with no slot free
+    hold_end = third_last + 1 + HOLD_CYCLES;
+    while (edge_count + 1 <= hold_end) begin
+      longint e;
+      e = edge_count + 1;
+      if (e == third_last + 2 && (!s_axis_tvalid || source_beat != 0 || source_packet.length != 1))
+        fail("bench: the second one-beat packet was not offered on the edge after the first");
+      if (s_axis_tready)
+        fail($sformatf("s_axis_tready high on edge %0d with no slot free (the 256-beat packet's last beat was taken on edge %0d and a one-beat packet filled the fourth slot on edge %0d)",
+                       e, third_last, third_last + 1));
+      @(posedge step_tick);
+    end
+    taken = input_taken - taken_before;
+    if (record_count != first + 8)
+      fail("the second one-beat packet started while both snapshot sets served");
+    if (taken != 7 * 256 + 1)
+      fail($sformatf("%0d beats taken before the sink's release, expected %0d", taken, 7 * 256 + 1));
+
+    // released sink frees a slot
+    release_edge = edge_count + 1;
+    ready_kept = 1'b1;
+    sink_ready_percent = 100;
+    wait_record(first + 8, RELEASE_LIMIT, "after the sink's release the second one-beat packet");
+    seen = $sformatf("256-beat packet's last beat on edge L = %0d, first one-beat packet taken on L+%0d, s_axis_tready low from L+2 for %0d edges with %0d beats taken; second one-beat packet taken on edge %0d, %0d cycles after the sink's release",
+                     third_last, records[first + 7].start_edge - third_last, release_edge - third_last - 2, taken,
+                     records[first + 8].start_edge, records[first + 8].start_edge - release_edge);
+    wait_drained();
+    ready_kept = 1'b0;
+  endtask
+
   task automatic test_input_full();
-    watchdog_limit = 60000;
+    watchdog_limit = edge_count + 60000;
     foreach (full_cases[i])
       cases_due.push_back(full_cases[i]);
+    cases_due.push_back(single_beats_case);
     for (int variant = 0; variant < 3; variant++) begin
       packet_t ninth;
       int first;
@@ -3647,6 +3724,11 @@ module stap_tb;
       wait_drained();
       ready_kept = 1'b0;
       report_case(full_cases[variant], seen);
+    end
+    begin
+      string seen;
+      single_beats_behind_close(seen);
+      report_case(single_beats_case, seen);
     end
     check_idle_registers();
   endtask
@@ -3802,7 +3884,7 @@ module stap_tb;
   endtask
 
   task automatic test_input_commit();
-    watchdog_limit = 50000;
+    watchdog_limit = edge_count + 50000;
     foreach (commit_cases[i])
       cases_due.push_back(commit_cases[i]);
     commit_behind_held_beat();
@@ -3818,7 +3900,7 @@ module stap_tb;
 
   task automatic test_input_quiet();
     int first;
-    watchdog_limit = 20000;
+    watchdog_limit = edge_count + 20000;
     foreach (quiet_gaps[k])
       cases_due.push_back($sformatf("packet %0d after %0d quiet cycles", k + 1, quiet_gaps[k]));
     start_up(random_below(config_total));
@@ -3920,14 +4002,28 @@ module stap_tb;
     if (random_start)
       cfg_rst_n = (seed % 3 == 1);
 
+    // The input cases run behind the frames, bursts and config bodies, each from its own reset, to keep
+    // the bench within twelve runs. A fail line then names the case.
     case (test_name)
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();
-      "frames": test_frames();
-      "bursts": test_bursts();
+      "frames": begin
+        test_frames();
+        test_name = "input_full";
+        test_input_full();
+      end
+      "bursts": begin
+        test_bursts();
+        test_name = "input_quiet";
+        test_input_quiet();
+      end
       "numeric": test_numeric();
-      "config": test_config();
+      "config": begin
+        test_config();
+        test_name = "input_commit";
+        test_input_commit();
+      end
       "resets": test_reset();
       "stream": test_stream();
       "input_full": test_input_full();
