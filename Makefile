@@ -250,7 +250,7 @@ register-skew: $(CHECK_TOP_DIR)/final.def $(LANE_DIR)/final.def
 	  --chains $(CHECK_TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
 	  --max-skew-ps $(REGISTER_SKEW_MAX_PS) --max-mean-ps $(REGISTER_MEAN_MAX_PS) \
 	  --designed-arrival-ps $(CLOCK_DESIGNED_ARRIVAL_PS) --designed-tolerance-ps $(REGISTER_DESIGNED_TOLERANCE_PS) \
-	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) $(addprefix --pending ,$(wildcard signoff/pending)) \
+	  --max-neighbour-ps $(SCAN_NEIGHBOUR_MAX_PS) $(addprefix --pending ,$(wildcard tb/pending)) \
 	  $(addprefix --in-use ,$(CHECK_SPARES_IN_USE)) --out $(CHECKS_DIR)/skew
 
 # Hold buffers of the final top layout, each sorted by the worst hold path
