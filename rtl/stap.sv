@@ -226,6 +226,7 @@ module stap
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .tvalid     (s_axis_tvalid),
+    .accept     (accept),
     .loader_busy(loader_busy),
     .accept_ok  (accept_ok),
     .gate_on    (loader_enable),

@@ -5,6 +5,7 @@ module stap_input_wake
   input  logic clk,
   input  logic rst_n,
   input  logic tvalid,
+  input  logic accept,            // a beat is taken on this edge
   input  logic loader_busy,
   input  logic accept_ok,
   input  logic gate_on,           // loader gate enable flop
@@ -40,9 +41,10 @@ module stap_input_wake
 
   // READY
   // Ready needs the branch kept for one more cycle than now, so that a beat taken on
-  // the last ready edge still finds the loader clocked on the edge after it.
+  // the last ready edge still finds the loader clocked on the edge after it. A beat taken
+  // on this edge keeps the branch, so it keeps the ready too.
   assign stay = valid_seen || loader_busy || quiet != QUIET_END;
-  assign stay_longer = valid_seen || loader_busy || quiet < QUIET_END - 1'b1;
+  assign stay_longer = accept || valid_seen || loader_busy || quiet < QUIET_END - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

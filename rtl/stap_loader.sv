@@ -39,18 +39,19 @@ module stap_loader
 );
 
   // INPUT REGISTER
-  // A first beat that finds no free slot waits here, and the lookahead below keeps a second beat out.
+  // A beat is taken only when the lookahead below has found room for it, so every beat leaves
+  // this register on the edge after the one that took it. A problem start therefore follows the
+  // edge that took its first beat by one cycle.
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_last;
   logic        in_commit;
-  logic        stall;
   logic        advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-    end else if (accept || advance) begin
+    end else if (accept || in_valid) begin
       in_valid <= accept;
     end
   end
@@ -79,8 +80,7 @@ module stap_loader
   logic       current_set;
   logic [1:0] current_slot;
 
-  assign stall = in_valid && !in_packet && !discard && !fill_valid;
-  assign advance = in_valid && !stall;
+  assign advance = in_valid;
   assign start = advance && !in_packet && !discard;
   assign data_beat = advance && !discard;
   assign beat = start ? 8'd0 : beat_count;
@@ -144,20 +144,43 @@ module stap_loader
   end
 
   // LOOKAHEAD FOR READY
-  // A slot is free after this cycle unless the fourth problem closes while the other set still serves.
-  logic packet_next;
+  // The ready registered on this edge lets a beat in on the next one, and that beat is framed
+  // after the beat in the input register (framed now) and the beat that the port takes on this
+  // edge (framed on the next). The next beat has room when, after both, a packet or a drop is
+  // in progress, or a slot is free. A slot is free after a close unless that close is the
+  // fourth of the filling set while the other set still serves. Sealing on a quiet input never
+  // takes the last free set, and a release only frees one.
+  logic packet_next;                     // after the beat in the input register
   logic discard_next;
   logic slot_next;
+  logic final_next;                      // the port's beat is the last of its packet
+  logic fourth_next;                     // a close of the port's beat fills the set
+  logic port_close;
+  logic port_discard_begin;
+  logic port_discard_end;
+  logic packet_after;                    // after the port's beat too
+  logic discard_after;
+  logic slot_after;
 
   assign packet_next = (start || in_packet) && !close;
   assign discard_next = discard_begin || (discard && !discard_end);
   assign slot_next = fill_valid && !(close && fill_count == 3'(SLOTS - 1) && other_serving);
-  assign accept_ok = packet_next || discard_next || slot_next;
+
+  assign final_next = data_beat ? beat == 8'(BEATS - 2) : beat_final;
+  assign fourth_next = close ? fill_count == 3'(SLOTS - 2) : fill_count == 3'(SLOTS - 1);
+  assign port_close = accept && !discard_next && (s_last || (packet_next && final_next));
+  assign port_discard_begin = accept && packet_next && final_next && !s_last;
+  assign port_discard_end = accept && discard_next && s_last;
+
+  assign packet_after = (packet_next || (accept && !discard_next)) && !port_close;
+  assign discard_after = port_discard_begin || (discard_next && !port_discard_end);
+  assign slot_after = slot_next && !(port_close && fourth_next && other_serving);
+  assign accept_ok = packet_after || discard_after || slot_after;
   assign busy = in_valid || in_packet || discard;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(accept && stall));
+      assert (!(start && !fill_valid));
     end
   end
 
