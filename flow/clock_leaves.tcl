@@ -99,7 +99,8 @@ proc balance_branch {name root_net window} {
 
   # LATE LEAVES
   # The driver of the latest unit takes the size that brings the branch's latest register
-  # earliest, while that gains at least a quarter of a ps.
+  # earliest, while that gains at least a quarter of a ps. A larger leaf loads the net that
+  # drives it, often a clock gate's weak output, so that net keeps the slew aim too.
   set sized {}
   for {set step 0} {$step < $clock_leaf_late_steps} {incr step} {
     set latest [latest_unit $units]
@@ -114,7 +115,8 @@ proc balance_branch {name root_net window} {
       replace_cell $driver $cell
       estimate_parasitics -placement
       set high [branch_latest $units]
-      if {[output_slew $driver_name] <= $cts_max_slew && $high < [lindex $best 1] - 0.25} {
+      if {[output_slew $driver_name] <= $cts_max_slew && [input_slew $driver_name] <= $cts_max_slew
+          && $high < [lindex $best 1] - 0.25} {
         set best [list $cell $high]
       }
     }
@@ -154,7 +156,7 @@ proc balance_branch {name root_net window} {
       replace_cell [get_cells $cell_name] $size
       estimate_parasitics -placement
       lassign [unit_span [list {} $pins]] trial_low trial_high
-      if {[output_slew $cell_name] <= $cts_max_slew && $trial_high <= $latest + 0.5
+      if {[output_slew $cell_name] <= $cts_max_slew && [input_slew $cell_name] <= $cts_max_slew && $trial_high <= $latest + 0.5
           && abs($aim - $trial_low) < abs($aim - [lindex $best 1])} {
         set best [list $size $trial_low]
       }
@@ -257,7 +259,8 @@ proc speed_branch {gate below target} {
 # The tree builder balances a gated branch against the rest of its clock, which can leave a large
 # branch one level deeper than it needs. A branch whose registers arrive after the target is built
 # again on its own, once with each of clock_rebuild_settings (sinks per cluster, cluster span), and
-# the fastest tree is kept, the first one included.
+# the fastest tree within the slew aim is kept, the first one included. Each build also makes the
+# trees below the branch's fine clock gates, so those are recorded and put back with it.
 proc tree_buffers {net} {
   set found {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -268,9 +271,17 @@ proc tree_buffers {net} {
       lappend found [list [get_full_name $cell] [get_property $cell ref_name] \
         [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] [tree_ends $output] $rule]
       lappend found {*}[tree_buffers $output]
+    } elseif {[string match ICG* [get_property $cell ref_name]] && [get_name $pin] eq "CLK"} {
+      lappend found {*}[tree_buffers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
     }
   }
   return $found
+}
+
+# Worst slew at the pins of a branch's tree buffers
+proc tree_slew {net} {
+  tcl::mathfunc::max 0 {*}[lmap entry [tree_buffers $net] {
+    expr {max([output_slew [lindex $entry 0]], [input_slew [lindex $entry 0]])}}]
 }
 
 proc tree_ends {net} {
@@ -324,7 +335,7 @@ proc rebuild_branch {gate below target} {
     estimate_parasitics -placement
     set mean [mean_arrival $below]
     puts [format "CLOCK: %s registers at %.1f ps built alone with clusters of %d sinks within %d um" $gate $mean $size $span]
-    if {$mean < [lindex $best 1] - 0.5} {
+    if {$mean < [lindex $best 1] - 0.5 && [tree_slew [get_nets $net]] <= $cts_max_slew} {
       set best [list [tree_buffers [get_nets $net]] $mean]
     }
   }

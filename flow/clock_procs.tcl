@@ -175,6 +175,15 @@ proc output_slew {cell_name} {
     expr {[get_property $pin slew_max_rise]}}]
 }
 
+# Worst slew on the net that drives a cell's input, 0 where a port drives it
+proc input_slew {cell_name} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [input_pin $cell_name]]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  output_slew [get_full_name [get_cells -of_objects $driver]]
+}
+
 # The cell among candidates that brings need_command closest to zero within the slew aim
 proc resize_best {cell_name candidates need_command} {
   global cts_max_slew

@@ -258,6 +258,26 @@ proc move_pin {pin net} {
   }
 }
 
+# Relays from a driver to a pin's tap at home (in database units), evenly spaced and placed from the
+# driver's side, each inserted just ahead of the pin
+proc memory_relays {driver pin home} {
+  global memory_relay_cell memory_relay_pitch trunk_dbu
+  set from [[[ord::get_db_block] findInst $driver] getLocation]
+  set length [expr {(abs([lindex $home 0] - [lindex $from 0]) + abs([lindex $home 1] - [lindex $from 1])) / double($trunk_dbu)}]
+  set count [expr {max(0, int(ceil($length / $memory_relay_pitch)) - 1)}]
+  set relays {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {$step / double($count + 1)}]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set relay [get_full_name [insert_buffer -net $net -buffer_cell $memory_relay_cell -load_pins [list [get_full_name $pin]] \
+      -buffer_name memory_clock_relay -net_name memory_clock_relay]]
+    place_at $relay [expr {([lindex $from 0] + $share * ([lindex $home 0] - [lindex $from 0])) / double($trunk_dbu)}] \
+      [expr {([lindex $from 1] + $share * ([lindex $home 1] - [lindex $from 1])) / double($trunk_dbu)}]
+    lappend relays $relay
+  }
+  return $relays
+}
+
 proc upstream_nets {pin} {
   set nets {}
   set net [get_nets -of_objects $pin]
@@ -277,6 +297,7 @@ proc upstream_nets {pin} {
   return $nets
 }
 
+set relay_chains {}
 if {[llength $memory_masters] > 0} {
   foreach clock [all_clocks] {
     set latencies [register_latencies [get_name $clock]]
@@ -296,8 +317,10 @@ if {[llength $memory_masters] > 0} {
         -load_pins [list [get_full_name $pin]] -buffer_name memory_clock_tap -net_name memory_clock_tap]]
       estimate_parasitics -placement
       set mover [get_pins -of_objects [get_cells $tap] -filter "direction == input"]
+      set home [[[ord::get_db_block] findInst $tap] getLocation]
       set best [list [get_full_name [get_nets -of_objects $mover]] [get_property $pin arrival_max_rise]]
-      foreach candidate [upstream_nets $mover] {
+      set candidates [upstream_nets $mover]
+      foreach candidate $candidates {
         move_pin $mover [lindex $candidate 0]
         set arrival [get_property $pin arrival_max_rise]
         set driver [get_full_name [get_cells -of_objects [get_pins [driver_pin [get_full_name $mover]]]]]
@@ -305,7 +328,58 @@ if {[llength $memory_masters] > 0} {
           set best [list [lindex $candidate 0] $arrival]
         }
       }
-      move_pin $mover [lindex $best 0]
+
+      # Relayed taps
+      # A memory far from its branch's upper nets loads them past the slew aim through its wire, so
+      # where no net comes within the tolerance, each is tried again through a chain of relays at
+      # most memory_relay_pitch apart, with the tap beside the pin in each of its sizes. The relays
+      # run at every edge of their branch, so a later memory may start from a relay of an earlier
+      # chain that hangs on the same branch.
+      set relays {}
+      if {abs([lindex $best 1] - $target) > $memory_clock_tolerance} {
+        set relayed {}
+        set shared {}
+        set roots [lmap candidate $candidates {lindex $candidate 0}]
+        foreach chain $relay_chains {
+          if {[lindex $chain 0] in $roots} {
+            foreach relay [lrange $chain 1 end] {
+              lappend shared [list [output_net $relay] [lindex $chain 0]]
+            }
+          }
+        }
+        foreach candidate [concat [lmap candidate $candidates {list [lindex $candidate 0] [lindex $candidate 0]}] $shared] {
+          move_pin $mover [lindex $candidate 0]
+          set driver [get_full_name [get_cells -of_objects [get_pins [driver_pin [get_full_name $mover]]]]]
+          set chain [memory_relays $driver $mover $home]
+          foreach cell $memory_clock_taps {
+            replace_cell [get_cells $tap] $cell
+            estimate_parasitics -placement
+            set arrival [get_property $pin arrival_max_rise]
+            set slews [lmap stage [list $driver {*}$chain $tap] {output_slew $stage}]
+            if {[tcl::mathfunc::max {*}$slews] <= $cts_max_slew && abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+              set best [list [lindex $candidate 0] $arrival]
+              set relayed $cell
+              set root [lindex $candidate 1]
+            }
+          }
+          replace_cell [get_cells $tap] $memory_clock_buffer
+          foreach relay $chain {
+            remove_buffers $relay
+          }
+        }
+        if {$relayed ne {}} {
+          move_pin $mover [lindex $best 0]
+          set driver [get_full_name [get_cells -of_objects [get_pins [driver_pin [get_full_name $mover]]]]]
+          set relays [memory_relays $driver $mover $home]
+          replace_cell [get_cells $tap] $relayed
+          estimate_parasitics -placement
+          lappend relay_chains [list $root {*}$relays]
+          puts [format "CLOCK: %s takes %d relays from %s" [get_full_name $pin] [llength $relays] [lindex $best 0]]
+        }
+      }
+      if {$relays eq {}} {
+        move_pin $mover [lindex $best 0]
+      }
       resize_best $tap $memory_clock_taps [list memory_need [get_full_name $pin] $target]
       pad [driver_pin [get_full_name $mover]] [list [get_full_name $mover]] \
         [list memory_need [get_full_name $pin] $target] memory_clock_delay [centroid [list [get_full_name $pin]]]

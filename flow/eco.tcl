@@ -9,6 +9,36 @@ read_tree_constraints [list extract_routed $build_dir/10_route.spef]
 set timing_report timing_routed
 source $flow_dir/report_timing.tcl
 
+# CLOCK GATE LOADS
+# A clock gate drives its part of the tree from one weak output. On extracted wires a BUFx12f there
+# can read over the 60 ps clock slew limit at SS where the placement estimate gave under 40 ps, so
+# on a level that sets eco_gate_slew every tree buffer on a gate net over it takes the next smaller
+# size of the tree's buffers, and the nets are routed and extracted again.
+if {[info exists eco_gate_slew]} {
+  set resized {}
+  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]] \
+      -filter "direction == input"]
+    if {[tcl::mathfunc::max 0 {*}[lmap pin $loads {get_property $pin slew_max_rise}]] <= $eco_gate_slew} {
+      continue
+    }
+    foreach pin $loads {
+      set cell [get_cells -of_objects $pin]
+      set size [lsearch $cts_buffers [get_property $cell ref_name]]
+      if {$size > 0} {
+        replace_cell $cell [lindex $cts_buffers [expr {$size - 1}]]
+        lappend resized [get_full_name $cell]
+      }
+    }
+  }
+  puts "ECO: [llength $resized] clock gate loads sized down: $resized"
+  if {[llength $resized] > 0} {
+    set markers [route_finish]
+    puts "ECO: $markers markers left after routing the resized loads"
+    extract_routed $build_dir/11_gates.spef
+  }
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Only what still fails is mended: cells are sized or added, their nets routed again and extracted.
 # Hold counts as failing below the ECO's margin, because routing can take an end that repair left

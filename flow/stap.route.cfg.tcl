@@ -6,6 +6,8 @@ set memory_clock_advance 30
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_taps {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set memory_clock_tolerance 20
+set memory_relay_cell BUFx6f_ASAP7_75t_L
+set memory_relay_pitch 30
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 60                     ;# the trunk balances the branches, not the tree builder
@@ -67,7 +69,7 @@ set balance_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set balance_tolerance 6
 
 # REPAIR
-# Hold keeps 10 ps in hand at both corners, and 5 ps once the wires are extracted.
+# Hold keeps 6 ps in hand at both corners until routing, and 5 ps once the wires are extracted.
 set port_buffer BUFx4_ASAP7_75t_R
 set wide_constant_ports {scan_en}
 set repair_setup_margin 5
@@ -78,6 +80,7 @@ set repair_hold_margin 6
 set route_adjustment 0.25
 set route_setup_allowance 20
 set eco_hold_margin 5
+set eco_gate_slew 58
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
