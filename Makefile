@@ -43,13 +43,15 @@ LANE_NETLIST := $(LANE_DIR)/synth.v
 # checks), TOP_PLACED_NETLIST, TOP_PLACED_DEF and LANE_PLACED_DEF,
 # CI_SETTINGS_CHECK and SIGNOFF_SCRIPTS.
 -include flow/layout.mk
-include eco/eco.mk
+
+# The 1.3.1 ECO in eco/ and signoff/stap_refused.toml runs at the commit that declared release 1.3.1.
+# The RTL now holds its function, so make leaves it out.
 
 .PHONY: all synth synth-lane synth-top figures equiv equiv-synth equiv-placed model-check unit handoff handoff-check handoff-arcs \
   bumps bench mutants coverage early ci ci-layout ci-settings signoff clean FORCE
 FORCE:
 
-all: synth $(LAYOUT_ALL) eco-layout eco-synth
+all: synth $(LAYOUT_ALL)
 
 # SYNTHESIS
 # Each stage reruns when the content of its inputs changes (scripts/stamp).
@@ -309,14 +311,10 @@ figures-final: $(CHECK_TOP_DIR)/final.v $(LANE_DIR)/final.v
 # parasitics are written from the final layouts by the open tools, as sign-off
 # reads and extracts them, and the constraints are evaluated on them at each
 # corner into plain SDC.
-RELEASES := 1.3 1.3.1
-RELEASE_LAYOUT_1.3 := $(TOP_DIR)
-RELEASE_CONSTRAINTS_1.3 := constraints
-RELEASE_SIGNOFF_1.3 := $(BUILD)/signoff/$(TOP)
-RELEASE_LAYOUT_1.3.1 := $(ECO_DIR)
-RELEASE_CONSTRAINTS_1.3.1 := $(ECO_SRC)/constraints
-RELEASE_SIGNOFF_1.3.1 := $(BUILD)/signoff/$(ECO)
-RELEASE_SPARES_IN_USE_1.3.1 := $(ECO_DIR)/5_final.record
+RELEASES := 1.3.2
+RELEASE_LAYOUT_1.3.2 := $(TOP_DIR)
+RELEASE_CONSTRAINTS_1.3.2 := constraints
+RELEASE_SIGNOFF_1.3.2 := $(BUILD)/signoff/$(TOP)
 
 TOP_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -550,8 +548,7 @@ unit:
 
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A step that needs an earlier one's result fails with it.
-CI_STEPS := model-check bench mutants coverage synth control-trunk control-check control-directed ci-layout early equiv-placed ci-settings \
-  eco-bench eco-mutants
+CI_STEPS := model-check bench mutants coverage synth control-trunk control-check control-directed ci-layout early equiv-placed ci-settings
 
 ci:
 	@passed=0; failed=0; \
@@ -583,9 +580,9 @@ ci-settings:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: all $(TOP_DIR)/stap_bumps.toml eco-layout eco-synth
+signoff: all $(TOP_DIR)/stap_bumps.toml
 	@status=0; \
-	for level in $(LEVELS) $(ECO); do \
+	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -594,7 +591,7 @@ signoff: all $(TOP_DIR)/stap_bumps.toml eco-layout eco-synth
 	exit $$status
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(BUILD)/signoff
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/signoff
 
 # CONTROL GATE CHECKS
 # The control branch stops at idle. Both benches run the design beside a shadow whose
