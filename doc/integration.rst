@@ -8,7 +8,7 @@ The figures below come from the signed-off layouts of run 17, which built both l
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layouts into ``build/handoff/1.3`` and, for the 1.3.1 ECO's layout, ``build/handoff/1.3.1`` (release 1.2 wrote ``build/handoff/1.2``, and releases 1.0 to 1.1.1 wrote ``build/handoff/1.0`` and ``build/handoff/1.1``, each from its own commit), and ``make handoff-check`` times the files alone against the sign-off report of the layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
+``make handoff`` builds every view from the final layouts into ``build/handoff/1.3.2`` (releases 1.3 and 1.3.1 wrote ``build/handoff/1.3`` and ``build/handoff/1.3.1`` at commit f841237, release 1.2 wrote ``build/handoff/1.2``, and releases 1.0 to 1.1.1 wrote ``build/handoff/1.0`` and ``build/handoff/1.1``, each from its own commit), and ``make handoff-check`` times the files alone against the sign-off report of the layout (runs/16_handoff_views.rst). On run 17's layouts every hand-off figure lies within 0.005 ps of sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -299,40 +299,40 @@ The four core chains and the ``cfg_clk`` chain are ordered after the clock tree 
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
      - 1,874
-     - 15
+     - 17
      - not inverted
    * - core1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
      - 1,874
-     - 29
+     - 22
      - not inverted
    * - core2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
      - 1,874
-     - 12
+     - 22
      - not inverted
    * - core3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
      - 1,874
-     - 27
+     - 33
      - not inverted
    * - cfg
      - ``scan_in[4]``, ``scan_out[4]``
      - ``cfg_clk``
-     - 724
-     - 32
+     - 726
+     - 44
      - not inverted
    * - lane0, lane1
      - ``scan_in[6:5]``, ``scan_out[6:5]``
      - ``core_clk`` (lane branch)
      - 2,302 each
-     - 0
+     - 9 inside each lane
      - not inverted
 
-The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of release 1.2 (run 29), and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again after any new layout. Release 1.0's chains (run 17) held 1,873, 1,873, 1,873, 1,870 and 716 flops with 47, 29, 42, 29 and 0 latches, and chain core0 to core2 inverted.
+The lengths and inversions come from our scan shift check, which shifted every chain at 10 ns on the final netlists of release 1.3.2 (run 39), and the latch counts from the chain list of the same layout. The cut into chains fixes the lengths, but the order and the latches are rebuilt with every layout, so the latch counts and the inversions must be taken again after any new layout.
 
 Spare cells
 -----------
@@ -441,7 +441,7 @@ A spare cell is named ``spare_rRRcCC_ROLE``, where ``RR`` is its group's row of 
      - 2,261
      -
 
-Every placed standard cell of both levels lies within 13.1 um of a group by a route on the release 1.3 layouts (runs 30 and 33, the floorplan check).
+Every placed standard cell of both levels lies within 13.2 um of a group by a route on the release 1.3.2 layouts (run 39, the floorplan check).
 
 The spare flops, gates and latches have their clock tied low. They are on no scan chain, so the chain lengths above do not count them, and they add no load to the clock tree. Their leakage is in the power figures.
 
@@ -478,7 +478,7 @@ Release 1.1 adds one output, the level interrupt ``irq``, as an ECO on the route
 
 In the ``shift`` mode it has 4,000 ps on ``cfg_clk``, like the other ports of that clock.
 
-``irq`` is low from the moment ``cfg_rst_n`` falls, and the reset also clears ``IRQ_ENABLE`` and the status flags, so after release it stays low until a flag is set with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE``, the flags and ``irq``. The core sets ``STATUS.DONE`` when it leaves reset with nothing in flight, because ``IDLE`` rises then.
+``irq`` is low from the moment ``cfg_rst_n`` falls, and the reset also clears ``IRQ_ENABLE`` and the status flags, so after release it stays low until a flag is set with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE``, the flags and ``irq``. The core sets ``STATUS.DONE`` when it leaves reset with nothing in flight and ``s_axis_tvalid`` low until the loader's branch has stopped, because ``IDLE`` rises then.
 
 Software takes the interrupt as follows:
 
@@ -491,8 +491,19 @@ Software takes the interrupt as follows:
 Release 1.3.1
 -------------
 
-Release 1.3.1 adds the refused-write flag ``STATUS[6]`` (``REFUSED``) and its enable ``IRQ_ENABLE[6]`` in metal alone on the routed 1.3 top (doc/spec.rst, "Refused writes"). ``PARAM`` reads 0x00000302, register map version 3, so software can tell the two releases apart by that read. Every cell, pin, port budget, view format and base layer of 1.3 is unchanged. The views of 1.3.1 are in ``build/handoff/1.3.1``, written by ``make handoff`` from the ECO's layout, and ``make handoff-check`` times them against the ECO's sign-off.
+Release 1.3.1 added the refused-write flag ``STATUS[6]`` (``REFUSED``) and its enable ``IRQ_ENABLE[6]`` in metal alone on the routed 1.3 top, on 18 spare cells beside the register file (doc/spec.rst, "Refused writes"). ``PARAM`` reads 0x00000302, register map version 3, so software can tell it from 1.3 by that read. Its views are written by ``make handoff`` at commit f841237.
 
 Software takes the new flag as the others: it enables bit 6 of ``IRQ_ENABLE``, reads ``STATUS`` when ``irq`` is high, and writes 1 to bit 6 to clear it. A read of ``STATUS`` on the edge that takes a refused write returns the flag from before that write.
 
-The ECO took 18 spares of two top-level groups into use (``spare_r01c04`` and ``spare_r00c04``, beside the register file), so 1,673 spare cells remain at the top and 285 in each lane. ``build/handoff/1.3.1/stap_spares.tsv`` marks each spare in use with ``*``. Both groups gave up their inverters, so a later fix beside the register file finds the nearest group with every kind of spare up to 25.9 um away, against the 15 um reach of the groups as placed (the floorplan check of the ECO layout, run 36).
+Release 1.3.2
+-------------
+
+Release 1.3.2 has the register map and function of 1.3.1, ``PARAM`` 0x00000302 included, with the flag in the RTL. The top is laid out again from that RTL on the 1.3 die, macro places, lane places and pin order (the same ``PINS`` section), and the lane is 1.3's. Every port budget and view format is unchanged. The views are in ``build/handoff/1.3.2``.
+
+Three input-side faults of 1.3.1 are mended (doc/interface.rst, "Input acceptance and idle" and "Configuration commit"). They show only at the input stream, and never at the specified rate of one problem per 1,024 cycles:
+
+* With both snapshot sets serving, ``s_axis_tready`` is low on the edge after the one that takes the beat that fills the last free slot, or the last beat of a drop. 1.3.1 took one more beat there and held it until a slot was freed.
+* A problem's commit, its older bank's state and the commit level are those of the edge that takes its first beat. In 1.3.1 a held first beat had them decided when it entered a slot, which could take a later commit or lose one to ``cfg_rst_n``.
+* ``s_axis_tready`` stays high when a beat is taken on the 17th edge of a quiet input. 1.3.1 dropped it for one cycle inside that packet and lost no beat.
+
+All 1,691 spare cells of the top are unused again, and 285 are in each lane. The spare table in ``build/handoff/1.3.2/stap_spares.tsv`` lists them.

@@ -113,15 +113,17 @@ The block holds up to 8 output beats when ``m_axis_tready`` is low. Once they ar
 Input acceptance and idle
 -------------------------
 
-``s_axis_tready`` is registered on the ungated clock. It is low while the loader's clock branch is stopped. The first ``core_clk`` edge that sees ``s_axis_tvalid`` high with the branch stopped starts the branch, ``s_axis_tready`` rises on the second edge after that one, and the beat is taken on the third. ``s_axis_tready`` then stays high while a set slot is free. The loader's branch stops again once no packet is in progress and ``s_axis_tvalid`` has been low for 16 cycles. The source must hold a beat while ``s_axis_tready`` is low, as AXI4-Stream requires, so no beat is lost across a wake-up.
+``s_axis_tready`` is registered on the ungated clock. It is low while the loader's clock branch is stopped. The first ``core_clk`` edge that sees ``s_axis_tvalid`` high with the branch stopped starts the branch, ``s_axis_tready`` rises on the second edge after that one, and the beat is taken on the third. ``s_axis_tready`` then stays high while a set slot is free. The source must hold a beat while ``s_axis_tready`` is low, as AXI4-Stream requires, so no beat is lost across a wake-up.
 
-``s_axis_tready`` also falls when no slot of the filling set is free (both sets serving). At the specified rate of one problem per 1,024 cycles it never does.
+The loader's branch stops again once no packet is in progress and ``s_axis_tvalid`` has been low for 16 cycles. With ``s_axis_tvalid`` low on the 16 edges after the last edge that saw it high, ``s_axis_tready`` is still high on the 17th edge and low from the 18th, when the branch stops. A beat offered on that 17th edge is taken, and ``s_axis_tready`` stays high for its packet. After ``core_rst_n`` the first of the 16 edges is the fourth after the pin rises.
+
+``s_axis_tready`` also falls when no slot of the filling set is free (both sets serving), except while beats are dropped after a missing ``s_axis_tlast``, since those need no slot. It is low on the edge after the one that takes the beat that fills the last free slot, or the last beat of such a drop, so a beat is taken only when a slot, a packet in progress or a drop in progress has room for it. At the specified rate of one problem per 1,024 cycles it never falls.
 
 AXI4-Lite transfers
 -------------------
 
-* ``s_axil_awready`` and ``s_axil_wready`` are registered and rise together for one cycle, one ``cfg_clk`` cycle after both ``s_axil_awvalid`` and ``s_axil_wvalid`` are seen high with no write response waiting. The write is taken in that cycle, and the response is valid from the next cycle until ``s_axil_bready``.
-* ``s_axil_arready`` is registered and rises for one cycle, one cycle after ``s_axil_arvalid`` is seen high with no read response waiting. The read is taken in that cycle, and the data is valid from the next cycle until ``s_axil_rready``.
+* ``s_axil_awready`` and ``s_axil_wready`` are registered and rise together for one cycle. They rise on the ``cfg_clk`` edge after the first edge that samples both ``s_axil_awvalid`` and ``s_axil_wvalid`` high with no write response valid after it, so the write is taken on the second edge after that sampling edge. A response accepted on the sampling edge no longer waits. The response is valid from the cycle after the edge that takes the write until ``s_axil_bready``.
+* ``s_axil_arready`` is registered and rises for one cycle, on the edge after the first edge that samples ``s_axil_arvalid`` high with no read response valid after it, so the read is taken on the second edge after that sampling edge. The data is valid from the cycle after the edge that takes the read until ``s_axil_rready``.
 * A read returns the register's value at the edge that takes it. A read and a write taken on the same edge are independent, and if they address the same register the read returns the value from before the write. A hardware event on that edge shows on the next read.
 * Bits that the register map does not name read 0.
 * ``s_axil_wstrb`` selects bytes for the staging registers. For ``CONTROL``, ``STATUS``, ``SAT_COUNT`` and, from release 1.1 on, ``IRQ_ENABLE`` only byte 0's strobe is read; a write with ``wstrb[0]`` low has no effect there and is still answered ``OKAY``.
@@ -215,9 +217,9 @@ Software writes the staging registers and then writes 1 to ``CONTROL.COMMIT``. A
 
 * While ``COMMIT`` reads 1, a write to a staging register is refused with ``SLVERR`` and changes nothing, so a commit always copies the values that were present when it was set.
 * A second commit waits, with ``COMMIT`` still reading 1, until no problem in flight uses the older bank.
-* A commit and a problem start in the same cycle: the copy is made for that problem if the commit was set in an earlier ``core_clk`` cycle; a commit written in that very cycle is taken at the next problem start. A staging write taken on the edge of the copy is not part of the copy (it is refused anyway while ``COMMIT`` reads 1).
-* A bank counts as in use until the last output beat of every problem that uses it has been taken on ``m_axis``.
-* After ``core_rst_n``, the first problem start always copies the staging registers into a bank, whether or not a commit is pending, and a pending commit is cleared by that copy. So the configuration in force after a core reset is the one that the registers read back.
+* A commit and a problem start in the same cycle: the copy is made for that problem if the commit was set in an earlier ``core_clk`` cycle; a commit written in that very cycle is taken at the next problem start. A staging write taken on the edge of a commit's copy is not part of it (it is refused anyway while ``COMMIT`` reads 1).
+* A bank counts as in use until the last output beat of every problem that uses it has been taken on ``m_axis``. A last beat taken on the edge of a problem start still counts as in use for that start, and the bank is free for a start one edge later.
+* After ``core_rst_n``, the first problem start always copies the staging registers into a bank, whether or not a commit is pending, and a pending commit is cleared by that copy. A staging write taken on the edge of that problem start, or earlier, is part of the copy. So the configuration in force after a core reset is the one that the registers read back.
 
 Resets
 ------
@@ -230,19 +232,19 @@ Resets
      - Effect
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Drops every problem in flight and the output buffer, frees both snapshot sets, and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept. From release 1.1 on ``IRQ_ENABLE`` and ``irq`` are kept too, from release 1.3.1 on ``REFUSED``, and ``DONE`` is set once the core leaves reset with nothing in flight, because ``IDLE`` rises then.
+     - Drops every problem in flight and the output buffer, frees both snapshot sets, and clears the counters. The staging registers, ``STATUS`` and ``COMMIT`` are kept. From release 1.1 on ``IRQ_ENABLE`` and ``irq`` are kept too, from release 1.3.1 on ``REFUSED``. ``DONE`` is set once the core leaves reset with nothing in flight, if ``s_axis_tvalid`` stays low until the loader's branch has stopped, because ``IDLE`` rises then.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
      - Returns the staging registers, ``CONTROL.COMMIT`` and ``STATUS`` to their reset values, and drops a pending AXI4-Lite response. Problems already accepted finish with their own configuration bank. From release 1.1 on ``IRQ_ENABLE`` and ``DONE`` return to 0 with the other flags, and from release 1.3.1 on ``REFUSED`` and ``IRQ_ENABLE[6]``. ``irq`` is low from the moment the reset pin falls, and after release it stays low until a flag is set again with its enable set.
    * - both
      - the longer of the two
-     - Both effects. From release 1.1 on ``DONE`` is set afterwards if the core domain leaves reset after the register file has left its own. If the core leaves first, the event meets the register file in reset and is lost, so ``DONE`` reads 0.
+     - Both effects. From release 1.1 on ``DONE`` is set afterwards if ``IDLE`` rises after the register file has left reset, and is lost otherwise. With ``s_axis_tvalid`` low, ``IDLE`` rises once the loader's branch has counted its quiet cycles after the core reset, so ``DONE`` is set when ``core_rst_n`` rises up to 14 ``core_clk`` cycles before ``cfg_rst_n``, or later, and lost when it rises 15 or more cycles before.
 
 While a reset is asserted, and until its synchronizer has released it, the ports behind it accept and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are low during ``core_rst_n``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` (and ``irq`` from release 1.1 on) are low during ``cfg_rst_n``. The masking acts as soon as the reset pin falls, without waiting for a clock edge. A transfer that a source holds through the reset is taken after release, as if it had just been offered.
 
 The logic reset inside each domain is the synchronizer's output taken through two more flip-flops, so it asserts on a clock edge. All staging bits therefore clear in one ``cfg_clk`` cycle, and a commit that meets a ``cfg_rst_n`` is either copied whole before that edge or not at all.
 
-The minimum lengths cover the asynchronous assertion and its two flip-flops, the clock-gate enable flip-flop and its gate (while a reset is asserted every clock gate of its domain is enabled), and the deepest pipeline that must clear. After the reset pin rises, ``s_axis_tready`` rises on the fifth ``core_clk`` edge, so a beat held through the reset is taken on the sixth. AXI4-Lite requests held through ``cfg_rst_n`` are taken in the same way, once the ready outputs are unmasked.
+The minimum lengths cover the asynchronous assertion and its two flip-flops, the clock-gate enable flip-flop and its gate (while a reset is asserted every clock gate of its domain is enabled), and the deepest pipeline that must clear. After the reset pin rises, ``s_axis_tready`` rises on the fifth ``core_clk`` edge, so a beat held through the reset is taken on the sixth. After ``cfg_rst_n`` rises, the AXI4-Lite ready outputs rise on the sixth ``cfg_clk`` edge, so a request held through the reset is taken on the seventh.
 
 Status events
 -------------
@@ -272,11 +274,11 @@ Status events
      - ``IDLE`` rises
      - not tied to a problem
 
-``FRAME`` and ``PROBLEMS_IN`` change when the loader closes a problem, ``MASK_OVER`` and ``MASK_EMPTY`` when its covariance runs, and ``PIVOT`` when its solve ends. A bad frame takes a slot like any problem but skips the covariance and the solve, so it never sets the mask or pivot flags and never saturates. ``SATURATION`` and ``SAT_COUNT`` count a beat when it enters the output buffer. ``PROBLEMS_OUT`` counts when the last beat of a packet is taken.
+``FRAME`` and ``PROBLEMS_IN`` change when the loader closes a problem, ``MASK_OVER`` and ``MASK_EMPTY`` when its covariance runs, and ``PIVOT`` when its solve ends. ``PROBLEMS_IN`` and ``PROBLEMS_OUT`` step one ``core_clk`` edge after the beat that closes or completes the packet, so a read taken on the second ``core_clk`` edge after that beat, or later, returns the new count. A bad frame takes a slot like any problem but skips the covariance and the solve, so it never sets the mask or pivot flags and never saturates. ``SATURATION`` and ``SAT_COUNT`` count a beat when it enters the output buffer. ``PROBLEMS_OUT`` counts when the last beat of a packet is taken.
 
 A hardware event and a software clear of the same ``STATUS`` bit in one cycle leave the bit set. A write to ``SAT_COUNT`` in a cycle that also counts saturations leaves the count at that cycle's saturations.
 
-From release 1.1 on the rise of ``IDLE`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0) is found in the core domain by flops on the ungated ``core_clk``. The rise is carried to the register file as an event held for two ``core_clk`` cycles, like the other five, so an ``IDLE`` that is high for a single ``core_clk`` cycle still sets ``DONE``. ``IDLE`` also rises when the core leaves a core reset with nothing in flight.
+From release 1.1 on the rise of ``IDLE`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0) is found in the core domain by flops on the ungated ``core_clk``. The rise is carried to the register file as an event held for two ``core_clk`` cycles, like the other five, so an ``IDLE`` that is high for a single ``core_clk`` cycle still sets ``DONE``. ``IDLE`` also rises when the core leaves a core reset with nothing in flight, if ``s_axis_tvalid`` stays low until the loader's branch has stopped.
 
 Interrupt
 ---------
@@ -312,7 +314,7 @@ The order of requests that can meet on one resource is fixed as follows.
    * - ``IRQ_ENABLE`` write and a hardware set of the same flag in one cycle (from release 1.1)
      - Both take effect at that edge, and ``irq`` rises one ``cfg_clk`` cycle later.
    * - A reset while ``irq`` is high (from release 1.1)
-     - ``cfg_rst_n``: ``irq`` falls at once. ``core_rst_n`` alone: ``irq`` stays high, and ``DONE`` is set when the core leaves reset.
+     - ``cfg_rst_n``: ``irq`` falls at once. ``core_rst_n`` alone: ``irq`` stays high, and ``DONE`` is set when the core leaves reset, as in "Resets".
    * - An access to 0x1C in the first cycle after either reset (from release 1.1)
      - Handled like any other access.
    * - A refused write and a read of ``STATUS`` taken on one edge (from release 1.3.1)

@@ -45,7 +45,7 @@ A problem is 8 degrees of freedom over 64 range cells: 512 complex samples in 25
 Problem pipeline
 ----------------
 
-The loader fills the four slots of one snapshot set while the other set serves. A set changes from filling to serving when its four slots are full, or when the input has had no beat for 1,024 cycles and the other set has been released. A set changes back to filling after the last weight-apply read of its last problem. No frame marker closes a set.
+The loader fills the four slots of one snapshot set while the other set serves. A set changes from filling to serving when its four slots are full, or when the input has had no beat for 1,024 cycles and the other set has been released. The quiet time counts only while no packet is in progress. A set changes back to filling after the last weight-apply read of its last problem. No frame marker closes a set.
 
 While a set serves, its problems go through three stages in a pipeline. The covariance of problem k+1 runs during the solve of problem k, and the weight apply of problem k runs during the solve of problem k+1. The two matrix memories alternate between problems: the lanes write one while the engine factors in the other.
 
@@ -191,7 +191,7 @@ This is ``conj(w) * x`` summed over the degrees of freedom, exact in a 38-bit ac
 Accuracy against a double-precision solve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model also solves each problem in double precision from the same integer covariance and loading. For a matrix whose condition number is below 1,000, every weight part agrees with the double-precision one within 2^-13 of the largest weight magnitude, and every output part within 2 LSB plus 2^-12 of the largest output magnitude of that problem.
+The model also solves each problem in double precision from the same integer covariance and loading. For a matrix whose condition number is below 1,000 and a steering vector whose largest part lies between 2^-60 and 2^60 in magnitude, every weight part agrees with the double-precision one within 2^-13 of the largest weight magnitude, and every output part within 2 LSB plus 2^-12 of the largest output magnitude of that problem. Outside that range of steering magnitudes the FMA's clamp at 2^128 and its flush below 2^-126 can put the weights off by orders of magnitude, exactly as the number rules give them.
 
 Clocks, gating and resets
 -------------------------
@@ -202,7 +202,8 @@ Every flip-flop sits behind a clock gate except a small always-on set (below). T
 
 * Root gates. Nine integrated clock gates on ``core_clk`` (loader, set A, set B, each lane, engine, weight apply, output, control) sit in a column beside the clock entry. Each enable comes from a flop beside its gate, so the enable path is short. The sequencer decides one cycle earlier over a normal path across the block.
 * Fine gates are inferred by synthesis for each register group with a common enable inside the units. Multiplier operands are held in gated input registers, which isolates the multipliers without adding logic to their paths.
-* The snapshot SRAM clocks hang on their set's branch, and the matrix SRAM clocks on the engine's branch. Each takes the clock 30 ps (within 20 ps) before the mean arrival of its clock's registers, from a net higher in its own branch and through a buffer of its own, because the memories need about 50 ps of hold on their inputs and give their read data late. A memory behind a clock gate of its own goes no higher than that gate.
+* The snapshot SRAM clocks hang on their set's branch, and the matrix SRAM clocks on the engine's branch. Each takes the clock 30 ps (within 20 ps) before the mean arrival of its clock's registers, from a net higher in its own branch and through a buffer of its own, because the memories need about 50 ps of hold on their inputs and give their read data late. A memory far from that net takes it through a chain of relay buffers at most 30 um apart, so that no net on the way passes the slew aim, and a later memory of the same branch may start from a relay of an earlier chain. A memory behind a clock gate of its own goes no higher than that gate.
+* The tree is built to a slew aim of 50 ps at SS on placement estimates (``cts_max_slew``), under the 60 ps clock slew limit. A clock gate drives its part of the tree from one weak output, where extraction can read over 20 ps above the estimate (61 against 38 ps at a register-file gate that drives one ``BUFx12f``), so the routed top sizes every tree buffer on a gate net over 58 ps one size down (``eco_gate_slew``).
 * While a domain's reset is asserted every gate enable of that domain is on, so the synchronous reset reaches every branch.
 * ``scan_en`` drives the test enable of every gate, so every branch runs during shift.
 
@@ -229,7 +230,7 @@ The ``control`` gate clocks the sequencer (``u_seq``), the training-cell unit (`
    * - ``scan_en``
      - through the gate's test enable
 
-Every port behaves in every cycle as in release 1.1. The sequencer's quiet count runs only while the fill set holds a problem, which is the only time it can seal a set, so that it stands still when the branch stops.
+The control branch changes no port's behaviour in any cycle. The sequencer's quiet count runs only while the fill set holds a problem, which is the only time it can seal a set, so that it stands still when the branch stops.
 
 Always-on set
 ~~~~~~~~~~~~~
@@ -257,7 +258,7 @@ The trunk is everything ungated between a clock port and the first gate or regis
 
 Every register is aimed at the designed arrival at SS:
 
-* Each gated ``core_clk`` branch gets pads below its root gate, enough to bring its registers from their mean after the leaf balance to the designed arrival. The other branches are never padded up to a slow one. A branch that comes out more than 4 ps after the designed arrival is built again on its own, once for each of three sink-cluster settings (24 sinks within 20 um, 16 within 15 um, 32 within 30 um), and keeps the fastest tree, its first one included. One that is still late after the leaf balance has the buffers of its first two levels sized and moved to the centroid of their loads.
+* Each gated ``core_clk`` branch gets pads below its root gate, enough to bring its registers from their mean after the leaf balance to the designed arrival. The other branches are never padded up to a slow one. A branch that comes out more than 4 ps after the designed arrival is built again on its own, once for each of three sink-cluster settings (24 sinks within 20 um, 16 within 15 um, 32 within 30 um), and keeps the fastest tree that holds the slew aim, its first one included. Each build also makes the trees below the branch's fine clock gates, so the kept tree is recorded and put back with them. One that is still late after the leaf balance has the buffers of its first two levels sized and moved to the centroid of their loads.
 * The tree builder may leave 60 ps of skew at the top (``cts_max_skew``), so that it does not delay the large branches to match one another. With its bound at 30 ps it built the engine and weight-apply branches 6 to 14 ps deeper on two development placements, and within 2 ps of the 60 ps trees on the release placement (run 30).
 * The output branch is planned 5 ps later, because its clock gates take their enables from ``m_axis_tready``, and a gate's check falls well before the mean arrival from which the port delay counts. The control branch is planned 4 ps later, because its snapshot registers hand 256 bits to the weight apply's over short paths.
 * A lane's registers count at its clock pin plus the insertion delay that the lane's timing view gives at the pin's slew. Each lane's pin is aimed from its arrival and slew as they stand once the trunk is built, and its branch is padded like the others.
@@ -282,7 +283,7 @@ The flow aims on placement estimates of the wires, with the constraints' 5% dera
 
 Once the trunk has set the branches' arrivals, and before the memories are taken up their branches, the leaves of each branch are balanced, at both levels. A unit is what one pad moves: the flops that a tree net drives straight, or a fine clock gate with the flops below it.
 
-* The driver of the latest unit is sized, while that brings the branch's latest register earlier.
+* The driver of the latest unit is sized, while that brings the branch's latest register earlier and the net that drives it keeps the slew aim.
 * A leaf driver whose units arrive earlier than the branch's latest less ``clock_leaf_window`` (10 ps) is sized to bring its earliest register closest to that point without passing the latest. A driver that also feeds tree buffers keeps its size, since that would move the tree below it.
 * A unit that is still early gets pads, on the flops' clock net or on the fine gate's clock input, so the gate and its flops move together and the gate's enable keeps its margin. A pad adds at least 15 ps at SS, and the pads switch at every edge of their branch, so a level takes at most ``clock_leaf_pad_limit`` of them (12 at the top, 4 in the lane), for the earliest units first. At 2.4 uW each at full load, 64 pads had taken the full-load figure over its limit (run 30).
 * Memory clock pins, the always-on sub-trees and the lockup latches are not padded. The memories take the clock 30 ps early by design (above), and the always-on ends are set by the trunk.
@@ -326,7 +327,7 @@ Clock skew target
 
 The tree costs a register-to-register path the skew between the two clock pins and the 5% derates on the part of the two clock paths that they do not share. If the paths part at latency ``Lp`` and reach the registers at ``L``, the derates add 0.05 (``L`` - ``Lp``) on each side, 0.1 (``L`` - ``Lp``) in all. Setup pays this at SS with the launch late, hold pays it at FF with the capture late. CRPR gives back the shared part.
 
-* Hold. The shortest paths are the scan shift steps, from QN of one ``SDFHx1`` straight to SI of the next. At FF, clock to QN is 35 ps and the SI hold time 7.5 ps. After the 8 ps hold uncertainty and the 10 ps that hold repair keeps in hand, a step needs no hold buffer while the tree costs it at most 35 - 7.5 - 8 - 10 = 9.5 ps. The insertion delay at FF is about 185 ps, so two flops whose clocks part at the root gates pay about 17 ps in derates alone. Only chain neighbours on one leaf driver, with about 15 ps of unshared path, meet the step, and then with at most 8 ps of skew.
+* Hold. The shortest paths are the scan shift steps, from QN of one ``SDFHx1`` straight to SI of the next. At FF, clock to QN is 35 ps and the SI hold time 7.5 ps. After the 8 ps hold uncertainty and the margin that hold repair keeps in hand until routing (6 ps at the top, 10 ps in a lane), a step needs no hold buffer while the tree costs it at most 35 - 7.5 - 8 - 6 = 13.5 ps at the top and 35 - 7.5 - 8 - 10 = 9.5 ps in a lane. The insertion delay at FF is about 185 ps, so two flops whose clocks part at the root gates pay about 17 ps in derates alone. Only chain neighbours on one leaf driver, with about 15 ps of unshared path and so 1.5 ps of derates, meet the step, and then with at most 12 ps of skew at the top and 8 ps in a lane. The target below takes the lane's 8 ps for both levels.
   Hold repair buffers only the ends that miss its margin. From release 1.3 it may also use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform's dont-use list bars with the other weak cells. One gives the delay of two or three small buffers, and on the same flow the hold buffers fell from 928 to 727 (run 30).
 * Setup. Placement leaves the worst paths of the top about 10 ps of slack against ideal clocks (``timing_placed`` in run 09). Between registers under different root gates the clock paths part about 30 ps from the port, so at 325 ps of insertion delay the derates take 0.1 x 295 = 30 ps at SS. That is recovered only by repair after the tree, and the nominal skew must not add more than the slack that placement leaves.
 
@@ -421,18 +422,18 @@ The cycle-level rules, the resets and the ordering cases are given in doc/interf
 Design choices
 ~~~~~~~~~~~~~~
 
-``DONE`` is the interrupt source for the end of the work, and ``IDLE`` drives no interrupt. ``IDLE`` is state. As a source it would hold ``irq`` high for as long as the block is idle, and because a write of 1 to ``STATUS[8]`` does nothing, the handler would be entered again at once. ``IDLE`` can also be high for a single ``core_clk`` cycle at quarter load, when the last packet is counted on the edge at which ``s_axis_tvalid`` wakes the loader. ``cfg_clk`` either misses such a pulse or raises an interrupt whose cause has gone from ``STATUS`` by the time it is read. ``DONE`` holds the rise until software clears it.
+``DONE`` is the interrupt source for the end of the work, and ``IDLE`` drives no interrupt. ``IDLE`` is state. As a source it would hold ``irq`` high for as long as the block is idle, and because a write of 1 to ``STATUS[8]`` does nothing, the handler would be entered again at once. ``IDLE`` can also be high for a single ``core_clk`` cycle at quarter load, when the last output beat is taken on the ``core_clk`` edge before the one at which ``s_axis_tvalid`` wakes the loader. ``cfg_clk`` either misses such a pulse or raises an interrupt whose cause has gone from ``STATUS`` by the time it is read. ``DONE`` holds the rise until software clears it.
 
 The rise of ``IDLE`` is detected in the core domain by three flops on the ungated ``core_clk`` (``IDLE`` is 1 in a cycle after a cycle in which it was 0), in the always-on cluster, because every gated branch may stop once ``IDLE`` has risen. The rise is carried to the register file as an event held for two ``core_clk`` cycles, as the other five flags are, so a rise that lasts one ``core_clk`` cycle still sets ``DONE``. A hardware set and a software clear of ``DONE`` in the same ``cfg_clk`` cycle leave it set, as for the other flags.
 
 ``irq`` comes from a flop so that the pin carries no glitch from the flag and enable logic, and so that the port is registered at the boundary like every other port. This costs one ``cfg_clk`` cycle of latency. The ``irq`` flop and ``DONE`` are on the ungated ``cfg_clk`` trunk, because they must see every edge. Most ``cfg_clk`` tree ends in the register file are clock gates of register groups, and a flop behind one of them would update only when its group is written.
 
-While ``cfg_rst_n`` is low, ``irq`` is forced low at once by the asynchronously asserted reset, as the AXI4-Lite ready and valid outputs are. The logic reset asserts only on a clock edge two flops later, and the interrupt controller must not see an interrupt whose cause the reset is clearing. ``IRQ_ENABLE`` and the flags return to 0 in that reset, so after release ``irq`` stays low until a flag is set again with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE`` and the flags, so an ``irq`` that is high stays high through a core reset. ``IDLE`` rises when the core leaves reset with nothing in flight, so ``DONE`` is set then.
+While ``cfg_rst_n`` is low, ``irq`` is forced low at once by the asynchronously asserted reset, as the AXI4-Lite ready and valid outputs are. The logic reset asserts only on a clock edge two flops later, and the interrupt controller must not see an interrupt whose cause the reset is clearing. ``IRQ_ENABLE`` and the flags return to 0 in that reset, so after release ``irq`` stays low until a flag is set again with its enable set. ``core_rst_n`` alone keeps ``IRQ_ENABLE`` and the flags, so an ``irq`` that is high stays high through a core reset. ``IDLE`` rises when the core leaves reset with nothing in flight and ``s_axis_tvalid`` low until the loader's branch has stopped, so ``DONE`` is set then.
 
 Releases
 ~~~~~~~~
 
-Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. Release 1.3 rebuilds both levels from the 1.2 RTL with the spare cells and the designed clock arrival, on the same die, macro places and pin order. Release 1.3.1 adds the refused-write flag in metal alone on the routed 1.3 top ("Refused writes" below). The README's table of releases says how each one is rebuilt.
+Release 1.1 was built as a functional ECO on the routed 1.0 top, because the SoC floorplan already held the 1.0 abstract. Release 1.2 holds the interrupt in the RTL and rebuilds both levels with the control branch and the trunk above, on the same die, macro places and pin order as 1.1, with ``irq`` after the last pin of the south edge. Release 1.3 rebuilds both levels from the 1.2 RTL with the spare cells and the designed clock arrival, on the same die, macro places and pin order. Release 1.3.1 adds the refused-write flag in metal alone on the routed 1.3 top ("Refused writes" below). Release 1.3.2 holds the flag in the RTL, takes an input beat only when a slot, a packet or a drop in progress has room for it (doc/interface.rst, "Input acceptance and idle"), and lays the top out again from that RTL on the same die, macro places and pin order, with the 1.3 lane. The README's table of releases says how each one is rebuilt.
 
 Refused writes
 --------------
@@ -446,65 +447,4 @@ The register file answers a write that it refuses with ``SLVERR`` or ``DECERR``,
 Metal-only build
 ~~~~~~~~~~~~~~~~
 
-The 1.3 RTL, constraints, flow and layouts stay as they are, and ``make`` rebuilds them byte for byte. The RTL, testbench and model changes are patches in ``eco/`` that make applies to a copy of the sources in ``build/stap_refused/src``. The patched RTL is synthesised only as the reference of the equivalence check. The layout change is a set of stages in ``eco/`` on the routed 1.3 top database (``build/stap/12_final.odb``), which adds, removes, moves and resizes no cell:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Work
-   * - ``1_logic``
-     - Takes spares into use, moves the listed pins, and joins the new flops to the ``cfg`` chain.
-   * - ``2_clocks``
-     - Chooses and connects each new clock pin on its estimated slew and arrival at SS.
-   * - ``3_route``
-     - Removes the wires of every net whose pins changed, and routes those nets again with the global and detailed router in incremental mode.
-   * - ``4_repair``
-     - Times the routed ECO at SS and FF on extracted wires. Setup below 0, hold below the 1.3 flow's 5 ps ECO margin, or a slew or load over its limit stops the stage, since only spares and routing may mend them.
-   * - ``5_final``
-     - Checks the routing and the supplies, and writes the final database, DEF, netlist, parasitics and the ECO's summary (``eco_summary.tsv``).
-
-Each stage picks its nets by query of the 1.3 netlist: register pins by register name (``pin_net``), a reset branch of the wanted polarity nearest the spares by walking the reset tree from ``u_cfg_reset.logic_second``, and the decoded words by net name, each checked against the cell that drives it (``driven_net``). A spare group is chosen as the nearest to the centre of the cells that its logic connects, among the groups that still have every role it needs.
-
-The new logic uses 18 spares of two groups. The flag and the enable bit come from ``spare_r01c04`` (at x = 134 um, y = 14 um, beside the ``IRQ_ENABLE`` flops), and the read data terms from ``spare_r00c04`` (at x = 118 um, y = 3 um, beside ``rdata[6]`` and ``rdata[8]``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-     - Logic
-   * - ``REFUSED`` flop
-     - ``flop_a``, ``gate``, ``buf_a``, ``inv_a``, ``inv_b``, ``nand2``, ``aoi22``, ``nor2`` of ``spare_r01c04``
-     - Behind the spare gate, enabled by every taken write and by the reset (the enable of the response codes). Its data is 0 in reset, else 1 for an error response, else the flag less a clear of bit 6.
-   * - ``IRQ_ENABLE[6]``
-     - ``flop_b``, ``and2`` of ``spare_r01c04``
-     - On the ``IRQ_ENABLE`` gate's buffered leaf. Its data is ``w_data[6]`` and not reset, as for bits [5:0].
-   * - ``irq``
-     - ``or2``, ``oai22`` of ``spare_r01c04``
-     - The 1.3 term, or not in reset with ``REFUSED`` and ``IRQ_ENABLE[6]`` both set.
-   * - ``rdata[6]``, ``rdata[8]``
-     - ``inv_a``, ``inv_b``, ``aoi22``, ``nand2``, ``or2`` of ``spare_r00c04``
-     - ``rdata[6]`` adds ``REFUSED`` on a ``STATUS`` read and ``IRQ_ENABLE[6]`` on an ``IRQ_ENABLE`` read, and ``rdata[8]`` the version bit on a ``PARAM`` read.
-   * - ``cfg`` chain
-     - ``latch`` of ``spare_r01c04``
-     - The lockup latch after the ``REFUSED`` flop, on that flop's clock.
-
-The resets of the new flops are in their data logic, as in the RTL, so that equivalence pairs them with the patched RTL and both are known after reset.
-
-Five pins of the 1.3 netlist move to spare outputs, because synthesis removed the constant terms of ``STATUS[6]``, ``IRQ_ENABLE[6]`` and ``PARAM[8]`` and left no tie in their cones:
-
-* the D pins of ``rdata[6]``, ``rdata[8]`` and ``irq``;
-* the scan input of ``rdata[22]``, the old head of the ``cfg`` chain, which now follows the lockup latch;
-* the scan input of ``irq_enable[3]``, which now follows ``IRQ_ENABLE[6]``.
-
-No hold fix was needed, so no other pin moves.
-
-The ``REFUSED`` flop heads the ``cfg`` chain (chain 4), after ``scan_in[4]``, and passes its output through the spare lockup latch to ``rdata[22]``, because its clock is a leaf of its own. ``IRQ_ENABLE[6]`` follows ``irq_enable[5]`` on the same leaf, so it needs no latch. The chain grows from 724 to 726 flops, and the list of chains in ``build/stap_refused/scan_chains.tsv`` holds the three new cells.
-
-Each new clock connection is chosen before routing from its slew and arrival at SS. The timer estimates a 1.3 net again when it gains a pin, with the pin and its route, and a new net carries its pins and an estimated route as wire load. A choice must keep every slew of the net at least 2 ps below the 60 ps limit. It must also keep the nominal register skew, which the specification misses at 1.3 and the ECO must not raise: the new flop must arrive inside the range of the design's register arrivals, and the registers behind a leaf that gains a pin must stay inside it by the leaf's estimated shift and a margin of 5 ps for the new route.
-
-* ``IRQ_ENABLE[6]`` joins the leaf of its register group (``clknet_0_u_regs__0230_``, driven by a ``BUFx12f`` after the ``IRQ_ENABLE`` gate). Its worst slew goes from 11.7 to 12.1 ps, and the other sinks move by 0.3 ps. The gate's own output net, with little margin, is not touched.
-* The ``REFUSED`` gate was tried on each of the 15 ungated ``cfg_clk`` trunk leaves within 60 um, driving the flop and its latch directly or through the group's ``BUFx2``. Only one leaf met the rules: ``u_regs/cfg_clk_trunk_leaf_net_4554808``, through the buffer, with four registers behind it at mid range and the flop's estimated arrival 5 ps before the ``cfg_clk`` registers' mean (338.2 against 343.6 ps with the derates). Its worst slew goes from 9.6 to 13.5 ps. The leaf that the first version of the stage took, on arrival alone, fed the latest ``cfg_clk`` register of the design, whose arrival its new route moved from 340.8 to 344.8 ps, and the nominal skew from 42.4 to 46.4 ps.
-
-The ECO has its own sign-off configuration, ``signoff/stap_refused.toml``, with the locked limits of the top, the patched bench and constraints, the resynthesised patched RTL as the equivalence reference, and a ``[frozen]`` table that starts from the 1.3 top's final DEF. It keeps the ports, netlist, logic, clock tree, placement, base layers, pins, pin order and outline, with the 18 spares and the five registers whose pins move as its only exceptions, and its goals are 0 cells added, removed, moved and resized.
+Release 1.3.1 made the flag in metal alone on 18 spare cells of the routed 1.3 top, with no cell added, removed, moved or resized. Its RTL and testbench patches, layout stages and sign-off configuration (``signoff/stap_refused.toml``) stay in ``eco/`` and run at the commit that declared it. From release 1.3.2 the flag is in the RTL, and the top is synthesised and laid out with it.
