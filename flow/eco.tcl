@@ -9,7 +9,7 @@ read_tree_constraints [list extract_routed $build_dir/10_route.spef]
 set timing_report timing_routed
 source $flow_dir/report_timing.tcl
 
-# CLOCK GATE LOADS
+# CLOCK SLEW
 # A clock gate drives its part of the tree from one weak output. On extracted wires a BUFx12f there
 # can read over the 60 ps clock slew limit at SS where the placement estimate gave under 40 ps, so
 # on a level that sets eco_gate_slew every tree buffer on a gate net over it takes the next smaller
@@ -32,6 +32,37 @@ if {[info exists eco_gate_slew]} {
     }
   }
   puts "ECO: [llength $resized] clock gate loads sized down: $resized"
+
+  # A tree net driven by a buffer that still reads over eco_gate_slew has its wires routed again
+  # with the global and detailed router in incremental mode, since a detour on the first route
+  # can take its far end past the limit.
+  set block [ord::get_db_block]
+  set detoured {}
+  foreach cell [get_cells -filter "ref_name =~ BUF*"] {
+    if {![string match *clkbuf_* [get_full_name $cell]]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[tcl::mathfunc::max 0 {*}[lmap pin $loads {get_property $pin slew_max_rise}]] > $eco_gate_slew} {
+      lappend detoured [$block findNet [get_full_name $net]]
+    }
+  }
+  if {[llength $detoured] > 0} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route -start_incremental
+    foreach net $detoured {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    puts "ECO: [llength $detoured] tree nets routed again: [lmap net $detoured {$net getName}]"
+    lappend resized {*}[lmap net $detoured {$net getName}]
+  }
   if {[llength $resized] > 0} {
     set markers [route_finish]
     puts "ECO: $markers markers left after routing the resized loads"
