@@ -152,6 +152,7 @@ Not run
 
 - The unit benches: ``tools/unit_top.sh`` fails 2 of its 12 tests (registers
   and idle) on three reads that still expect release 1.0's register map
-  (offset 0x1C answering ``DECERR``, ``STATUS`` bits 5 and 6 zero). It has
-  failed so since release 1.1, and it is not in CI or the sign-off. The
+  (offset 0x1C answering ``DECERR``, ``STATUS`` bits 5 and 6 zero), which the
+  RTL has left since the interrupt came into it in release 1.2. The bench is
+  not in CI or the sign-off, and it is listed as a miss in the README. The
   arithmetic and data unit benches pass.
