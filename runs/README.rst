@@ -496,6 +496,26 @@ with the record.
      - 0
      - 7,312.3 um2 (ECO top)
      - ``38_release_1_3_1.rst``
+   * - 39
+     - top, 1.3.2 (main build)
+     - the top from the mended RTL: the tree stage stopped on far set A memories, then relays, the whole kept tree of a rebuilt branch and routed sizing of clock gate loads; own checks pass but the nominal skew (46.7 ps) and one scan neighbour pair (9.7 ps); trials of late-leaf sizing and latches at leaf pads not kept
+     - +11.1 ps (router, routed), flat +6.0 ps
+     - 0
+     - +5.3 ps (router, routed), flat +3.4 ps
+     - not kept
+     - 0
+     - not kept
+     - ``39_release_1_3_2_layout.rst``
+   * - 40
+     - all, 1.3.2
+     - clean clone of 3edc7a6, ``make signoff`` as typed: lane SIGNOFF PASS under --release; top 27 checks passed with five still running and the own checks not started when recorded; layouts equal the main build's byte for byte
+     - +21.2 ps (top, signoff), flat +6.0 ps
+     - 0
+     - +3.4 ps (top, FF, signoff), flat +3.4 ps
+     - 0
+     - 0
+     - not kept
+     - ``40_release_1_3_2.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels
