@@ -1,7 +1,46 @@
 Sign-off reports
 ================
 
-These are the check lines of whole sign-off runs that passed. Release 1.3.1 is run 38: ``make signoff`` on a clean clone of commit f841237, which signed off the lane (27 passed) and the 1.3 top (31 passed) with the same checks as run 33, and then the ECO top below. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+These are the check lines of whole sign-off runs that passed, and of release 1.3.2's top as far as it had run when recorded. Release 1.3.2 is run 40: ``make signoff`` on a clean clone of commit 3edc7a6, the lane first. Release 1.3.1 is run 38: ``make signoff`` on a clean clone of commit f841237, which signed off the lane (27 passed) and the 1.3 top (31 passed) with the same checks as run 33, and then the ECO top below. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+
+Release 1.3.2 top (run 40)
+--------------------------
+
+The lane gave ``SIGNOFF PASS stap_cov_lane: 27 passed``. The top's lines below are those that had ended when the run was recorded. Mutants, levels, goals, faults and record were still running.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  size         2 of 2 items passed, 91 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  structure    7 of 7 items passed, 98 s
+   PASS  grid         7 of 7 items passed, 132 s
+   PASS  lvs          7 of 7 items passed, 516 s
+   PASS  crossings    3 of 3 items passed, 785 s
+   PASS  routing      6 of 6 items passed, 1244 s
+   PASS  parasitics   3 of 3 items passed, 1433 s
+   PASS  electrical   13 of 13 items passed, 1434 s
+   PASS  slack        42 of 42 items passed, 1438 s
+   PASS  corners      11 of 11 items passed, 1438 s
+   PASS  macros       15 of 15 items passed, 1632 s
+   PASS  coverage     3 of 3 items passed, 1984 s
+   PASS  bench        16 of 16 items passed, 2201 s
+   PASS  equiv        6 of 6 items passed, 2255 s
+   PASS  exceptions   3 of 3 items passed, 2599 s
+   PASS  constrained  19 of 19 items passed, 2600 s
+   PASS  clocks       16 of 16 items passed, 2600 s
+   PASS  sdc          21 of 21 items passed, 2601 s
+   PASS  rtl          7 of 7 items passed, 2897 s
+   PASS  power        4 of 4 items passed, 3034 s
+   PASS  ir           2 of 2 items passed, 4069 s
+           note: 1.75% on VDD and 1.83% on VSS
+   PASS  drc          3 of 3 items passed, 4826 s
+           note: 70828 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 5192 s
 
 Release 1.3.1 ECO top (run 38)
 ------------------------------
