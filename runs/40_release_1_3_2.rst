@@ -10,9 +10,10 @@ commits after 3edc7a6 change only documents and records.
 .. code-block:: text
 
    SIGNOFF PASS stap_cov_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-   stap: 27 passed (gatesim 24 of 24, drc, lvs, equiv, slack 42 of 42, power, ir among them),
-         N/A frozen and antenna; mutants, levels, goals, faults and record still running
-         when this record was written, 2 hours 3 minutes into the run
+   stap: 30 passed (gatesim 24 of 24, mutants, drc, lvs, equiv, slack 42 of 42, power, ir,
+         levels and goals among them), N/A frozen and antenna; faults and record still
+         running when this record was written, 2 hours 11 minutes into the run
+   mutants: survivors 9, 108 and 109, as in releases 1.1 to 1.3.1
 
 The final layouts equal the main build's byte for byte, and the lane's is run
 33's. SHA-256, the first 16 digits:

@@ -6,7 +6,7 @@ These are the check lines of whole sign-off runs that passed, and of release 1.3
 Release 1.3.2 top (run 40)
 --------------------------
 
-The lane gave ``SIGNOFF PASS stap_cov_lane: 27 passed``. The top's lines below are those that had ended when the run was recorded. Mutants, levels, goals, faults and record were still running.
+The lane gave ``SIGNOFF PASS stap_cov_lane: 27 passed``. The top's lines below are those that had ended when the run was recorded. Faults and record were still running.
 
 .. code-block:: text
 
@@ -41,6 +41,9 @@ The lane gave ``SIGNOFF PASS stap_cov_lane: 27 passed``. The top's lines below a
    PASS  drc          3 of 3 items passed, 4826 s
            note: 70828 markers lie in 13 rules that stock blocks break too, and are not judged
    PASS  gatesim      24 of 24 items passed, 5192 s
+   PASS  mutants      2 of 2 items passed, 5464 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
 
 Release 1.3.1 ECO top (run 38)
 ------------------------------
