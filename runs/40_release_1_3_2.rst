@@ -10,9 +10,7 @@ commits after 3edc7a6 change only documents and records.
 .. code-block:: text
 
    SIGNOFF PASS stap_cov_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-   stap: 30 passed (gatesim 24 of 24, mutants, drc, lvs, equiv, slack 42 of 42, power, ir,
-         levels and goals among them), N/A frozen and antenna; faults and record still
-         running when this record was written, 2 hours 11 minutes into the run
+   SIGNOFF PASS stap: 32 passed; not applicable: frozen, antenna
    mutants: survivors 9, 108 and 109, as in releases 1.1 to 1.3.1
 
 The final layouts equal the main build's byte for byte, and the lane's is run
@@ -62,7 +60,7 @@ Timing on sign-off's extraction, worst slack in ps:
 Own checks
 ----------
 
-Run 40's own checks had not started when this record was written. The same
+Run 40's own checks were running when this record was written, 2 hours 24 minutes into the run. The same
 checks on the main build, whose final DEF and GDS are run 40's byte for byte,
 read the top's sign-off folder of run 40 for the netlist and parasitics:
 
