@@ -508,7 +508,7 @@ with the record.
      - ``39_release_1_3_2_layout.rst``
    * - 40
      - all, 1.3.2
-     - clean clone of 3edc7a6, ``make signoff`` as typed: lane SIGNOFF PASS under --release; top 30 checks passed with faults and record still running and the own checks not started when recorded; layouts equal the main build's byte for byte
+     - clean clone of 3edc7a6, ``make signoff`` as typed: SIGNOFF PASS for the lane (27) and the top (32) under --release; own checks running when recorded, and the register skew check fails on the main build's identical layout; layouts equal the main build's byte for byte
      - +21.2 ps (top, signoff), flat +6.0 ps
      - 0
      - +3.4 ps (top, FF, signoff), flat +3.4 ps
