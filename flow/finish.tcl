@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/11_eco.odb
+# The stage before is the ECO's, or at a level that trims its clock cells the trim's.
+read_db $build_dir/$::env(FINISH_FROM).odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

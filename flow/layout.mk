@@ -19,10 +19,15 @@ PICTURE_SPARES := spare_*
 PICTURE_SPARES_TEXT := spare groups
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(TOOL_THREADS) -no_splash -exit -log $(2) $(1)
 
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 4_spares 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 12_final
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 4_spares 5_stitch 6_placed 7_cts 7_scan_order 8_repair 9_groute 10_route 11_eco 11_trim 12_final
 LAYOUT_COMMON := flow/load.tcl
 LANE_CORNERS := slow typical fast
 LANE_VIEWS := $(LANE_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/$(LANE)_$(corner).lib)
+
+# The top's clock cells are trimmed on the routed layout (11_trim) before it is finished; the
+# lane is finished from its ECO stage.
+FINISH_FROM_$(LANE) := 11_eco
+FINISH_FROM_$(TOP) := 11_trim
 
 # The chains of both levels are ordered again once the clock tree stands (7_scan_order), on the
 # tree's arrivals, so repair starts from there.
@@ -30,7 +35,8 @@ REPAIR_FROM_$(LANE) := 7_scan_order
 REPAIR_FROM_$(TOP) := 7_scan_order
 
 # $(call layout_env,level,constraints)
-layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(2) REPAIR_FROM=$(REPAIR_FROM_$(1))
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(2) REPAIR_FROM=$(REPAIR_FROM_$(1)) \
+  FINISH_FROM=$(FINISH_FROM_$(1))
 
 # $(call layout_step,level,constraints,script,log)
 define layout_step
@@ -63,7 +69,7 @@ $(call layout_stage,$(1),$(2),8_repair,flow/repair.tcl,$(BUILD)/$(1)/$(REPAIR_FR
 $(call layout_stage,$(1),$(2),9_groute,flow/global_route.tcl,$(BUILD)/$(1)/8_repair.odb,flow/global_route.tcl flow/$(1).route.cfg.tcl)
 $(call layout_stage,$(1),$(2),10_route,flow/detail_route.tcl,$(BUILD)/$(1)/9_groute.odb,flow/detail_route.tcl $(PNR_HOOKS))
 $(call layout_stage,$(1),$(2),11_eco,flow/eco.tcl,$(BUILD)/$(1)/10_route.odb,flow/eco.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
-$(call layout_stage,$(1),$(2),12_final,flow/finish.tcl,$(BUILD)/$(1)/11_eco.odb,flow/finish.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
+$(call layout_stage,$(1),$(2),12_final,flow/finish.tcl,$(BUILD)/$(1)/$(FINISH_FROM_$(1)).odb,flow/finish.tcl flow/$(1).route.cfg.tcl $(PNR_HOOKS))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/12_final.odb ;
 
@@ -111,8 +117,93 @@ $(eval $(call layout_stages,$(TOP),$(TOP_SDC_FUNC),$(TOP_NETLIST),$(LANE_VIEWS) 
 $(eval $(call layout_stage,$(LANE),$(LANE_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(LANE_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(LANE).route.cfg.tcl))
 $(eval $(call layout_stage,$(TOP),$(TOP_SDC_FUNC),7_scan_order,flow/scan_order.tcl,$(TOP_DIR)/7_cts.odb,flow/scan_order.tcl flow/$(TOP).route.cfg.tcl))
 
+$(eval $(call layout_stage,$(TOP),$(TOP_SDC_FUNC),11_trim,flow/clock_trim.tcl,$(TOP_DIR)/11_eco.odb,flow/clock_trim.tcl $(TOP_DIR)/trim/swaps.tsv))
+
 $(LANE_DIR)/outline.rpt: $(LANE_DIR)/1_floorplan.odb
 $(TOP_DIR)/6_placed.v: $(TOP_DIR)/6_placed.odb
+
+# CLOCK TRIM
+# On the routed top, clock cells take another threshold-voltage flavour of the same footprint and
+# pin shapes (flow/trim_arrivals.tcl, scripts/clock_trim.py, flow/clock_trim.tcl), where that
+# narrows the spread of the register arrivals at SS and keeps every scan neighbour step at FF
+# within TRIM_NEIGHBOUR_AIM_PS. Each choice is judged on the wires as sign-off extracts them and
+# with the lanes flat, so the trim needs no placement and no routing. The hold slack at FF and the
+# setup slack at SS may not fall below their floors where they lay above them. The swaps are then
+# timed again, and the stage fails if a figure came out worse than foreseen.
+TRIM_DIR := $(TOP_DIR)/trim
+TRIM_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LANE_DIR)/$(LANE).lef
+TRIM_NEIGHBOUR_AIM_PS ?= 6.5
+TRIM_HOLD_FLOOR_PS ?= 3.0
+TRIM_SETUP_FLOOR_PS ?= 5.0
+TRIM_SLEW_AIM_PS ?= 58
+TRIM_MAX_SWAPS ?= 60
+TRIM_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TRIM_NETLIST=$(TRIM_DIR)/$(TOP).v TRIM_SPEF=$(TRIM_DIR)/$(TOP).spef \
+  TRIM_LANE_NETLIST=$(LANE_HANDOFF_DIR)/$(LANE).v TRIM_LANE_SPEF=$(LANE_PARASITICS) TRIM_LANE_MODULE=$(LANE)
+TRIM_INPUTS := $(TRIM_DIR)/$(TOP).spef $(LANE_PARASITICS) flow/trim_arrivals.tcl
+TRIM_TIMED := func_slow func_typical func_fast shift_slow shift_typical shift_fast
+
+$(TRIM_DIR)/$(TOP).spef: $(TOP_DIR)/11_eco.odb scripts/handoff_layout.tcl $(LANE_DIR)/$(LANE).lef
+	@echo "layout: $(TOP) wires of the ECO stage as sign-off extracts them"
+	@rm -rf $(TRIM_DIR) && mkdir -p $(TRIM_DIR)/before $(TRIM_DIR)/after
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(TOP) HANDOFF_DIR=$(TRIM_DIR) DEF=$(TOP_DIR)/11_eco.def MACRO_LEFS='$(TRIM_MACRO_LEFS)' \
+	  $(call OPEN_RUN,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_layout.tcl,$(TRIM_DIR)/extract.log)
+
+$(TRIM_DIR)/$(TOP).v: $(TRIM_DIR)/$(TOP).spef ;
+
+# Arrivals and the flavours' trials at SS and FF, and the paths under a margin in each mode
+$(TRIM_DIR)/before/arrivals_%.tsv: $(TRIM_INPUTS)
+	@echo "layout: $(TOP) clock trim, arrivals at $*"
+	@$(TRIM_ENV) TRIM_OUT=$(@D) TRIM_SDC=$(TOP_SDC_FUNC) TRIM_CORNER=$(if $(filter SS,$*),slow,fast) \
+	  $(call PNR_RUN,flow/trim_arrivals.tcl,$(@D)/arrivals_$*.log)
+
+$(TRIM_DIR)/before/paths_%.tsv: $(TRIM_INPUTS)
+	@$(TRIM_ENV) TRIM_OUT=$(@D) TRIM_MODE=$(word 1,$(subst _, ,$*)) TRIM_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	  TRIM_CORNER=$(if $(filter SS,$(word 2,$(subst _, ,$*))),slow,fast) \
+	  TRIM_TIMING=$(if $(filter SS,$(word 2,$(subst _, ,$*))),30,15) $(call PNR_RUN,flow/trim_arrivals.tcl,$(@D)/paths_$*.log)
+
+$(TRIM_DIR)/swaps.tsv: $(foreach tag,SS FF,$(TRIM_DIR)/before/arrivals_$(tag).tsv) \
+  $(foreach file,func_FF shift_FF func_SS,$(TRIM_DIR)/before/paths_$(file).tsv) scripts/clock_trim.py \
+  $(TOP_DIR)/scan_chains.tsv $(LANE_DIR)/scan_chains.tsv
+	@echo "layout: $(TOP) clock trim, choosing swaps"
+	@$(PYTHON) scripts/clock_trim.py --arrivals-ss $(TRIM_DIR)/before/arrivals_SS.tsv --arrivals-ff $(TRIM_DIR)/before/arrivals_FF.tsv \
+	  --candidates-ss $(TRIM_DIR)/before/candidates_SS.tsv --candidates-ff $(TRIM_DIR)/before/candidates_FF.tsv \
+	  --below $(TRIM_DIR)/before/below_SS.tsv --hold-paths $(TRIM_DIR)/before/paths_func_FF.tsv $(TRIM_DIR)/before/paths_shift_FF.tsv \
+	  --setup-paths $(TRIM_DIR)/before/paths_func_SS.tsv --chains $(TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv \
+	  --designed-arrival-ps $(CLOCK_DESIGNED_ARRIVAL_PS) --neighbour-aim $(TRIM_NEIGHBOUR_AIM_PS) --hold-floor $(TRIM_HOLD_FLOOR_PS) \
+	  --setup-floor $(TRIM_SETUP_FLOOR_PS) --max-slew $(TRIM_SLEW_AIM_PS) --max-swaps $(TRIM_MAX_SWAPS) \
+	  --foreseen $(TRIM_DIR)/foreseen.txt --swaps $@ > $(TRIM_DIR)/choice.log || { tail -n 20 $(TRIM_DIR)/choice.log; exit 1; }
+	@tail -n 1 $(TRIM_DIR)/choice.log
+
+# The swaps timed again: arrivals at SS and FF, and the worst slack in each mode at each corner,
+# against the figures foreseen and the untrimmed slack.
+$(TRIM_DIR)/after/arrivals_%.tsv: $(TRIM_DIR)/swaps.tsv $(TRIM_INPUTS)
+	@$(TRIM_ENV) TRIM_OUT=$(@D) TRIM_SWAPS=$< TRIM_SDC=$(TOP_SDC_FUNC) TRIM_CORNER=$(if $(filter SS,$*),slow,fast) \
+	  $(call PNR_RUN,flow/trim_arrivals.tcl,$(@D)/arrivals_$*.log)
+
+$(TRIM_DIR)/before/slack_%.log: $(TRIM_INPUTS)
+	@mkdir -p $(@D)/slack
+	@$(TRIM_ENV) TRIM_OUT=$(@D)/slack TRIM_MODE=$(word 1,$(subst _, ,$*)) TRIM_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	  TRIM_CORNER=$(word 2,$(subst _, ,$*)) TRIM_TIMING=0 $(call PNR_RUN,flow/trim_arrivals.tcl,$@)
+
+$(TRIM_DIR)/after/slack_%.log: $(TRIM_DIR)/swaps.tsv $(TRIM_INPUTS)
+	@mkdir -p $(@D)/slack
+	@$(TRIM_ENV) TRIM_OUT=$(@D)/slack TRIM_SWAPS=$< TRIM_MODE=$(word 1,$(subst _, ,$*)) \
+	  TRIM_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	  TRIM_CORNER=$(word 2,$(subst _, ,$*)) TRIM_TIMING=0 $(call PNR_RUN,flow/trim_arrivals.tcl,$@)
+
+$(TRIM_DIR)/verified: $(foreach tag,SS FF,$(TRIM_DIR)/after/arrivals_$(tag).tsv) \
+  $(foreach side,before after,$(foreach timed,$(TRIM_TIMED),$(TRIM_DIR)/$(side)/slack_$(timed).log))
+	@echo "layout: $(TOP) clock trim, timed again"
+	@$(PYTHON) scripts/clock_trim.py --verify --arrivals-ss $(TRIM_DIR)/after/arrivals_SS.tsv --arrivals-ff $(TRIM_DIR)/after/arrivals_FF.tsv \
+	  --chains $(TOP_DIR)/scan_chains.tsv --lane-chains $(LANE_DIR)/scan_chains.tsv --designed-arrival-ps $(CLOCK_DESIGNED_ARRIVAL_PS) \
+	  --neighbour-aim $(TRIM_NEIGHBOUR_AIM_PS) --hold-floor $(TRIM_HOLD_FLOOR_PS) --setup-floor $(TRIM_SETUP_FLOOR_PS) \
+	  --foreseen $(TRIM_DIR)/foreseen.txt --slack-before $(TRIM_DIR)/before/slack_*.log --slack-after $(TRIM_DIR)/after/slack_*.log \
+	  > $(TRIM_DIR)/verify.log || { cat $(TRIM_DIR)/verify.log; exit 1; }
+	@cat $(TRIM_DIR)/verify.log
+	@touch $@
+
+$(TOP_DIR)/11_trim.odb: $(TRIM_DIR)/verified
+$(TOP_DIR)/11_trim.odb: export TRIM_SWAPS = $(TRIM_DIR)/swaps.tsv
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own from the final layout, the LEF with the slow one.
