@@ -7,7 +7,7 @@ read_db $build_dir/11_eco.odb
 # flavours share one footprint and one set of pin shapes, so placement and wires stay as routed.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set handle [open $::env(TRIM_SWAPS)]
+set handle [open $build_dir/trim/swaps.tsv]
 set count 0
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string match "#*" $line]} {

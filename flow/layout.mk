@@ -203,7 +203,6 @@ $(TRIM_DIR)/verified: $(foreach tag,SS FF,$(TRIM_DIR)/after/arrivals_$(tag).tsv)
 	@touch $@
 
 $(TOP_DIR)/11_trim.odb: $(TRIM_DIR)/verified
-$(TOP_DIR)/11_trim.odb: export TRIM_SWAPS = $(TRIM_DIR)/swaps.tsv
 
 # LANE VIEWS
 # Each corner's timing view is written in a session of its own from the final layout, the LEF with the slow one.
