@@ -263,7 +263,7 @@ After the floorplan every ``DFFHQNxN`` is swapped for the ``SDFHxN`` of the same
 
 The SDFH has only QN, so each flop passes the inverse of its SI on. The stitch joins QN to SI, and the shift simulation must count one inversion for each flop and each inverter that repair puts on a chain (``scripts/check_floorplan.py`` prints the count per chain). Where a chain passes from one root gate's branch to another, a ``DLLx1`` lockup latch, clocked by the launching flop's clock and open while that clock is low, holds the bit for half a cycle. The order of each chain is written to ``build/LEVEL/scan_chains.tsv``.
 
-At both levels the chains are ordered again once the clock tree stands (stage ``7_scan_order``), because a scan path has no logic to absorb the skew between two leaves of the tree. At the top the four ``core_clk`` chains are ordered as one family and the ``cfg_clk`` chain as another (from release 1.2; before it the ``cfg_clk`` chain kept its stitch). The lane's one chain is ordered from release 1.3, since the leaf balance moves its leaves apart, and it ends on its own ``scan_out`` port, ungated, which moves to the new last flop. Flops are grouped by leaf, the tree buffer or clock gate that drives their clock pins, and each leaf by its branch, the root gate above it. The leaves are walked from the family's first scan input, each time to the leaf of least cost: its distance from the last flop in microns, 30 um for each picosecond by which its clock arrival lies more than 2 ps from that of the leaf before, and 20 um for a change of branch, 200 um where the chain leaves a clock gate. Within a leaf each next flop is the nearest one left, and each family's order is cut into equal chains on the same ports. A lockup latch goes where the scan input after a crossing has less hold slack than the repair margin, where the two clocks arrive more than 2 ps apart on the placement estimates, where the chain passes between branches, and where either flop hangs on the trunk, but never on a leaf that a clock gate drives, since those leaves have no clock slew to spare. The estimates differ from the routed layout by about 2 ps at single leaves, by whole branches (the output branch about 5 ps later, the loader's 5 to 9 ps earlier) and at the trunk by 3 to 14 ps (run 29), hence the tight step and the latches between branches. Up to the 1.2 trial layout the ``core_clk`` leaves were walked in 12 um bands instead, 20 um of a band at a time from the latest clock arrival to the earliest, which left 125 neighbour pairs more than 8 ps apart at FF, 103 of them on the unordered ``cfg_clk`` chain (run 28). The chain list is written again from the reordered layout. The table gives the chains of the release 1.3.2 layout (run 39).
+At both levels the chains are ordered again once the clock tree stands (stage ``7_scan_order``), because a scan path has no logic to absorb the skew between two leaves of the tree. At the top the four ``core_clk`` chains are ordered as one family and the ``cfg_clk`` chain as another (from release 1.2; before it the ``cfg_clk`` chain kept its stitch). The lane's one chain is ordered from release 1.3, since the leaf balance moves its leaves apart, and it ends on its own ``scan_out`` port, ungated, which moves to the new last flop. Flops are grouped by leaf, the tree buffer or clock gate that drives their clock pins, and each leaf by its branch, the root gate above it. The leaves are walked from the family's first scan input, each time to the leaf of least cost: its distance from the last flop in microns, 30 um for each picosecond by which its clock arrival lies more than 2 ps from that of the leaf before, and 20 um for a change of branch, 200 um where the chain leaves a clock gate. Within a leaf each next flop is the nearest one left, and each family's order is cut into equal chains on the same ports. A lockup latch goes where the scan input after a crossing has less hold slack than the repair margin, where the two clocks arrive more than 2 ps apart on the placement estimates, where the chain passes between branches, and where either flop hangs on the trunk, but never on a leaf that a clock gate drives, since those leaves have no clock slew to spare. The estimates differ from the routed layout by about 2 ps at single leaves, by whole branches (the output branch about 5 ps later, the loader's 5 to 9 ps earlier) and at the trunk by 3 to 14 ps (run 29), hence the tight step and the latches between branches. Up to the 1.2 trial layout the ``core_clk`` leaves were walked in 12 um bands instead, 20 um of a band at a time from the latest clock arrival to the earliest, which left 125 neighbour pairs more than 8 ps apart at FF, 103 of them on the unordered ``cfg_clk`` chain (run 28). The chain list is written again from the reordered layout. On the routed top the clock trim then holds every step under 6.5 ps on sign-off's extraction (doc/spec.rst, "Designed clock arrival"), which mends a step that the estimates misread. The table gives the chains of the release 1.3.2 layout (run 39).
 
 .. list-table::
    :header-rows: 1

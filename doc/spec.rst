@@ -290,6 +290,15 @@ Once the trunk has set the branches' arrivals, and before the memories are taken
 
 The leaf balance moves the branches' means, so each branch's pads are sized again to bring it back to its target once the memories have moved. Setup at SS is timed again after the balance, by the repair after the tree, because a padded leaf that launches a path gives back the skew that the path had. The scan chains of both levels are then ordered on the arrivals of this tree (doc/floorplan.rst, "Scan").
 
+Once the top is routed, its clock cells are trimmed on the wires as sign-off extracts them (stage ``11_trim``, run 41). A clock cell of the top may take another threshold-voltage flavour with the same footprint and pins, which moves every register below it by 2.6 to 21 ps at SS and moves no wire. The swaps are taken one at a time, each the one that narrows the spread of the register arrivals at SS the most, while
+
+* every scan neighbour step at FF stays under 6.5 ps,
+* the ``core_clk`` mean stays within 4 ps of the designed arrival and the ``cfg_clk`` mean within 9 ps,
+* the slew at the swapped cell's loads stays under 58 ps at SS, and
+* no hold slack at FF and no setup slack at SS falls below 3 and 5 ps where it lay above them.
+
+The swaps are then timed again in both modes at SS, TT and FF, and the stage fails where a figure comes out worse than foreseen. The settings are the ``TRIM_`` variables of flow/layout.mk. The lane is not trimmed, because its registers lie well inside the top's spread.
+
 .. list-table::
    :header-rows: 1
 
