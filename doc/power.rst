@@ -223,7 +223,7 @@ At idle the standard cells draw 0.433 mW, of which 0.332 mW is clock power, and 
 Release 1.3.2
 -------------
 
-Release 1.3.2 holds the refused-write flag in the RTL and lays the top out again (doc/spec.rst, "Releases"). Its tree has 18 ``BUFx6f`` relays that take far snapshot memories up their set's branch, and they run only while that set's branch runs. Hold repair leaves 322 buffers, against 579 in 1.3. The figures are those of ``make power-ratio`` and ``make ungated-power`` on the main build's layout, whose final DEF and GDS are those of the release run (run 40) byte for byte, measured as for 1.3.
+Release 1.3.2 holds the refused-write flag in the RTL and lays the top out again (doc/spec.rst, "Releases"). Its tree has 18 ``BUFx6f`` relays that take far snapshot memories up their set's branch, and they run only while that set's branch runs. Hold repair leaves 322 buffers, against 579 in 1.3. The routed top's clock trim gives 12 clock buffers the SLVT flavour and 10 the RVT one (doc/spec.rst, "Designed clock arrival"). The figures are those of ``make power-ratio`` and ``make ungated-power`` in the release run (run 42), measured as for 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -231,25 +231,25 @@ Release 1.3.2 holds the refused-write flag in the RTL and lays the top out again
    * - Figure
      - Limit
      - 1.3 (run 33)
-     - 1.3.2 (runs 39 and 40)
+     - 1.3.2 (run 42)
    * - Idle ratio
      - 7.0%
      - 3.54%
-     - 3.47%
+     - 3.48%
    * - Quarter-load ratio
      - 34.9%
      - 31.86%
-     - 31.67%
+     - 31.68%
    * - Full-load standard cells
      - 12.70 mW
      - 12.19 mW
-     - 12.286 mW, of which 5.558 mW clock
+     - 12.293 mW, of which 5.564 mW clock
    * - Ungated clock at idle
      - 0.5 mW
      - 0.356 mW
      - 0.350 mW
 
-At idle the standard cells draw 0.426 mW, of which 0.324 mW is clock power, and the quarter load draws 3.892 mW. Flops behind a clock gate are 99.6% (12,784 of 12,830) and SLVT cells 2.1%. A development layout whose rebuilt branches kept a trial's ``BUFx12f`` pairs below their fine gates drew 12.852 mW at full load, and the power check failed it against the 12.70 mW target (run 39).
+At idle the standard cells draw 0.427 mW, of which 0.325 mW is clock power, and the quarter load draws 3.894 mW. The untrimmed layout of run 40 drew 12.286 mW at full load and 0.426 mW at idle. Flops behind a clock gate are 99.6% (12,784 of 12,830) and SLVT cells 2.1%. A development layout whose rebuilt branches kept a trial's ``BUFx12f`` pairs below their fine gates drew 12.852 mW at full load, and the power check failed it against the 12.70 mW target (run 39).
 
 How they were measured
 ----------------------

@@ -516,6 +516,26 @@ with the record.
      - 0
      - not kept
      - ``40_release_1_3_2.rst``
+   * - 41
+     - top, 1.3.2 (main build)
+     - the clock trim on the routed top: 22 clock cells take another threshold-voltage flavour on sign-off's extraction; nominal skew 46.7 to 34.7 ps, scan neighbour skew 9.7 to 6.1 ps at FF; ``signoff --only`` with parasitics, slack, clocks, electrical, equiv and structure passes
+     - +21.2 ps (top, signoff), flat +6.0 ps
+     - 0
+     - +4.8 ps (top, FF, signoff), flat +4.8 ps
+     - 0
+     - 0
+     - 7,430.2 um2
+     - ``41_clock_trim.rst``
+   * - 42
+     - all, 1.3.2
+     - clean clone of 1744cdf, ``make signoff`` as typed: SIGNOFF PASS for the lane (27) and the top (32) under --release and every own check; the top's layout equals the main build's byte for byte
+     - +21.2 ps (top, signoff), flat +6.0 ps
+     - 0
+     - +4.8 ps (top, FF, signoff), flat +4.8 ps
+     - 0
+     - 0
+     - 7,430.2 um2
+     - ``42_release_1_3_2.rst``
 
 Placement rows give the placed utilization where no cell area was kept. The
 synthesis areas are before the scan swap. Up to run 11 the own checks timed the two levels

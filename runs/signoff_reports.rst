@@ -1,10 +1,53 @@
 Sign-off reports
 ================
 
-These are the check lines of whole sign-off runs that passed. Release 1.3.2 is run 40: ``make signoff`` on a clean clone of commit 3edc7a6, the lane first. Release 1.3.1 is run 38: ``make signoff`` on a clean clone of commit f841237, which signed off the lane (27 passed) and the 1.3 top (31 passed) with the same checks as run 33, and then the ECO top below. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
+These are the check lines of whole sign-off runs that passed. Release 1.3.2 is run 42: ``make signoff`` on a clean clone of commit 1744cdf, the lane first, with the top's clock cells trimmed. Run 40 signed off the same top untrimmed, from a clean clone of commit 3edc7a6. Release 1.3.1 is run 38: ``make signoff`` on a clean clone of commit f841237, which signed off the lane (27 passed) and the 1.3 top (31 passed) with the same checks as run 33, and then the ECO top below. Release 1.3 is run 33: ``make signoff`` on a clean clone of commit 9adb2df, under ``--release``, four jobs, the lane first. Release 1.2 is run 29, on a clean clone of commit 0d91935. Before it come the first passing runs of the lane (run 07) and of the top reading the lane's views (run 10). Times are seconds from the start of each run.
 
-Release 1.3.2 top (run 40)
+Release 1.3.2 top (run 42)
 --------------------------
+
+The lane gave ``SIGNOFF PASS stap_cov_lane: 27 passed``. The top's lines follow.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  lvs          7 of 7 items passed, 424 s
+   PASS  crossings    3 of 3 items passed, 601 s
+   PASS  routing      6 of 6 items passed, 1408 s
+   PASS  power        4 of 4 items passed, 1705 s
+   PASS  electrical   13 of 13 items passed, 1725 s
+   PASS  parasitics   3 of 3 items passed, 1726 s
+   PASS  slack        42 of 42 items passed, 1730 s
+   PASS  corners      11 of 11 items passed, 1731 s
+   PASS  bench        16 of 16 items passed, 2023 s
+   PASS  equiv        6 of 6 items passed, 2064 s
+   PASS  ir           2 of 2 items passed, 2507 s
+   PASS  coverage     3 of 3 items passed, 2507 s
+   PASS  exceptions   3 of 3 items passed, 2552 s
+   PASS  clocks       16 of 16 items passed, 2553 s
+   PASS  constrained  19 of 19 items passed, 2553 s
+   PASS  sdc          21 of 21 items passed, 2554 s
+   PASS  rtl          7 of 7 items passed, 2782 s
+   PASS  macros       15 of 15 items passed, 2987 s
+   PASS  gatesim      24 of 24 items passed, 5036 s
+   PASS  drc          3 of 3 items passed, 5203 s
+   PASS  mutants      2 of 2 items passed, 5471 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 895 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS stap: 32 passed; not applicable: frozen, antenna
+
+Release 1.3.2 top, untrimmed (run 40)
+-------------------------------------
 
 The lane gave ``SIGNOFF PASS stap_cov_lane: 27 passed``. The top's lines follow.
 
